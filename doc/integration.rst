@@ -1,0 +1,156 @@
+Aomori-PSO integration notes
+============================
+
+Aomori-PSO resamples the four column stripes of an 8K frame along the panel orbit and adds the wear of each subpixel into a map in DRAM. It is placed as a strip of about 760 x 169 um between the picture-quality engine and the panel transmitter, with each stripe's input pins above its slice and its output pins below. It runs at 1.0625 GHz (941 ps) and carries four pixels per cycle. Ports and registers are defined in the interface description, and their behaviour in the specification.
+
+Ports and budgets
+-----------------
+
+The timing of `pso_top` assumes the budgets below. Each input is taken as driven by `BUFx4_ASAP7_75t_R`, and each output as loaded with 5 fF.
+
+=============  ============================  ==========================  ==========  ============================
+Interface      Ports                         Edge                        Clock       Delay at the port
+=============  ============================  ==========================  ==========  ============================
+Pixels in      `pix_in0_*` to `pix_in3_*`    north, above each slice     `clk`       input 0 to 380 ps
+Pixels out     `pix_out0_*` to `pix_out3_*`  south, below each slice     `clk`       output 0 to 380 ps
+AXI4 master    `axi_*`                       east                        `clk`       input and output 0 to 500 ps
+Register ring  `ring_in_*`, `ring_out_*`     west                        `ring_clk`  input and output 0 to 2.5 ns
+Core clock     `clk`                         south, middle of the strip  \-          \-
+Other ports    `ring_clk`, resets, `scan_*`  west                        both        0 to 40% of the period
+=============  ============================  ==========================  ==========  ============================
+
+Clocks
+------
+
+==========  ==========  ==========  ====================================
+Clock       Functional  Scan shift  Domain
+==========  ==========  ==========  ====================================
+`clk`       941 ps      10 ns       pixel path, stress, AXI4, orbit
+`ring_clk`  5 ns        10 ns       register ring, asynchronous to `clk`
+==========  ==========  ==========  ====================================
+
+Both clocks must run while either reset is asserted, because the minimum reset lengths count edges of both. The clock latency to the registers of each level is part of its Liberty model.
+
+Resets
+------
+
+`rst_n` and `ring_rst_n` are active low and can be asserted asynchronously at any time and in either order. The block releases each through a synchronizer in its domain, and a link reset formed from both clears the crossings whenever either is asserted, so you need no sequence between them.
+
+============  ============================  ======================================================================================================================================
+Reset         Minimum low time              First access after the rising edge
+============  ============================  ======================================================================================================================================
+`rst_n`       10 ns (2 `ring_clk` periods)  a pixel or `sof` on the 8th `clk` edge, and ring requests to core-held registers from 3 `ring_clk` edges after the core has left reset
+`ring_rst_n`  25 ns (5 `ring_clk` periods)  a flit on the 4th `ring_clk` edge
+============  ============================  ======================================================================================================================================
+
+While the core is in reset, input pixels are ignored, the AXI4 master holds its valid outputs at 0 (from the second `clk` edge after `rst_n` falls), and the ring node returns requests to core-held registers unchanged. A core reset returns the core-held registers to their reset values, so you must program them again afterwards. While the ring is in reset, the node drops the flits that it holds and sends nothing. A ring reset also loses any write that the FIFO has accepted but not yet executed.
+
+Connect `rst_n` also to the AXI4 reset of the NoC port that the master is attached to. AXI4 requires one reset for both ends of an interface, and a core reset must abandon the outstanding transactions on both sides at once. The merge starts clean at the next frame.
+
+Pixel streams
+-------------
+
+The upstream engine must present the four streams in lockstep, so that the four `pix_in<n>_valid` are equal in each cycle and `pix_in0_sof` marks the frame start for all of them. There is no backpressure in either direction, and the panel transmitter must take each output pixel as it comes.
+
+An input line is W + 8 contiguous pixels (four guard columns, W active columns and four guard columns), and `valid` must stay 1 from its first pixel to its `eol`. The guard columns must carry the neighbouring stripe's real pixels. The left guard of stream 0 and the right guard of stream 3 are not used. Lines may follow each other with no gap.
+
+Vertical blanking, from the `eol` of the last row of a frame to the next `sof`, must be at least max(4 (W + 8), 3 (W + 8) + 64) cycles. At the full width of 1,920 that is 7,712 cycles, or four line periods. The block flushes the last output rows of the frame in that time. A frame that starts earlier cuts the output of the previous frame short and sets that slice's sticky frame error in STATUS.
+
+Output lines are W contiguous pixels. An output row leaves one to three input lines after its source row, depending on the vertical orbit offset.
+
+AXI4 master
+-----------
+
+The wear merge uses ID 0 and INCR bursts of at most 16 beats of 16 bytes, which never cross a 4 KB boundary. At full width a finished block row needs 960 read beats and 960 write beats within one line period, which is about half of each channel at peak and 12.5% on average.
+
+No block is lost when the data of every read burst starts within 1,700 `clk` cycles of its AR handshake and `axi_awready` and `axi_wready` stay 1. You must size the interconnect and the DRAM queues for that bound. A slower answer does not stall the pixel path. Its blocks are lost, written with strobes 0, counted in LOST_COUNT and flagged as overrun in STRESS_STATUS. A response other than OKAY loses its blocks in the same way.
+
+Each wear map takes H x 16 ceil(W / 8) bytes (16,588,800 bytes at 1,920 x 4,320) from a 16-byte aligned base.
+
+Register ring
+-------------
+
+The node answers the window 0x4000 to 0x4FFF on your 200 MHz register ring, and a flit leaves it two `ring_clk` cycles after it enters. A request that the node executes returns with response 1. A request that it cannot execute now returns unchanged with response 0, and the sender must retry it. That happens when the write FIFO is full, while the core is in reset, and on the first read of a core-held register.
+
+Each sender must keep at most one outstanding request to the block and send the next one only after the previous one has returned with response 1. Otherwise a refused write can execute after a later one, and a commit can overtake the writes that it should follow.
+
+A read of a core-held register takes two passes. The first starts a fetch and returns unchanged, and a retry after the fetch has arrived returns the value. The node releases a fetched value when it is read, when any write is accepted, or 256 `ring_clk` cycles after it arrived, and a later read then starts a new fetch.
+
+================  =====================  ============================================================================================
+Addresses         Held in                Registers
+================  =====================  ============================================================================================
+0x4000 to 0x40FF  `pso_top`, `clk`       CONTROL, COMMIT, ORBIT_CONFIG, GEOMETRY, STATUS, STATUS_CLEAR, ORBIT_TABLE, HKERNEL, VKERNEL
+0x4100 to 0x41FF  `pso_stress`, `clk`    PWL, MAP_A_BASE, MAP_B_BASE, STRESS_STATUS, LOST_COUNT, STRESS_CLEAR
+0x4F00 to 0x4F01  `pso_top`, `ring_clk`  RING_ID, MIRROR
+================  =====================  ============================================================================================
+
+Other addresses in the window read 0 and ignore writes. MIRROR copies the status bits into the ring domain, so you can poll it in one pass.
+
+Host duties
+-----------
+
+After a core reset, bring the block up in this order:
+
+1. Clear both wear maps in DRAM (fold them first if they hold wear), and write MAP_A_BASE and MAP_B_BASE.
+2. Write GEOMETRY, the PWL tables, ORBIT_CONFIG, ORBIT_TABLE and the kernels.
+3. Write COMMIT. Before the first frame after reset the commit is applied at once, and the generator finishes the new set within 64 `clk` cycles. A frame that starts earlier uses the identity set.
+4. Set CONTROL[0] to enable wear, and start video.
+
+CONTROL and GEOMETRY are taken at each frame start. ORBIT_CONFIG, the orbit table and the kernels take effect only through a commit, at the first frame start after it, and the orbit then restarts at entry 0. COMMIT[0] reads 1 until the commit has been taken.
+
+A wear-map counter holds 513 frames at full-scale drive, so you must swap the maps at least once in 512 frames:
+
+1. Write CONTROL[1] to select the other map. The set takes it at the next frame start.
+2. Poll STRESS_STATUS[3] (map A) or STRESS_STATUS[4] (map B), or MIRROR[8] or MIRROR[9], until the swapped-out map reads idle. The merge of the last block rows of a frame runs into the next frame, so the map stays busy for a while after the frame start.
+3. Read the map and fold it into your long-term wear record, then clear it to 0. An entry with bit 63 set has saturated and gives a lower bound only. The map must be folded and cleared before you select it again.
+
+After each fold, read STATUS[3:0], STRESS_STATUS[2:0] and LOST_COUNT, and clear them through STATUS_CLEAR and STRESS_CLEAR.
+
+Scan
+----
+
+Scan is mux-D (`SDFHx1_ASAP7_75t_R`) with ten chains at the top, and it shifts at 10 ns on both clocks.
+
+======  ==================================================
+Chain   Registers
+======  ==================================================
+0 to 3  chain k of slice 0 to slice 3, joined west to east
+4 to 7  chains 0 to 3 of `pso_stress`
+8       `pso_top` registers on `clk`
+9       `pso_top` registers on `ring_clk`
+======  ==================================================
+
+`scan_en` is the shift enable and also drives the test enable of each clock gate. `scan_mode` bypasses the reset synchronizers, so that the tester controls the resets. Hold `scan_mode` at 1 for the whole test and `scan_en` at 1 while shifting, and tie both to 0 in functional operation. The scan ports are on the west edge. The chain lengths are known once the chains are stitched in the first full pass.
+
+Power
+-----
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. `pso_top` adds M7 straps over the whole die and joins the partitions' M6 pins, and its supply pins are on M7. The static IR limit is 3% per rail, divided into 2.0% inside each partition and 1.0% in `pso_top`. The analysis of `pso_top` draws each partition's power, taken from the partition's sign-off run, at its supply pins. The SRAM powers below are assumed, so an IR figure that rests on them is an estimate.
+
+=================  =====  =====  =====
+Macro              Power  Count  Total
+=================  =====  =====  =====
+`fakeram_256x128`  3 mW   24     72 mW
+`fakeram_256x64`   2 mW   8      16 mW
+=================  =====  =====  =====
+
+The logic power comes from the activity of the sustained workload and has not been measured yet.
+
+Hand-off views
+--------------
+
+You receive each level (`pso_slice`, `pso_stress` and `pso_top`) in two revisions. A0 is the routed design at the base limits. B0 is an ECO on the routed A0 database of each level, with the hold uncertainty raised to 10 ps and the data-net transition cut to 110 ps, and it keeps the function, clock tree, macros, pins, grid and floorplan of A0. No view is committed to the repository. `make handoff LEVEL=<level>` builds them from a clean checkout into build/<level>/handoff/a0/ and build/<level>/handoff/b0/.
+
+============  =======================================================  =========================================================
+View          Files                                                    Contents
+============  =======================================================  =========================================================
+Layout        `<level>.gds`                                            the routed layout with fill
+Abstract      `<level>.lef`                                            outline, pins and obstructions
+Timing model  `<level>_SS.lib`, `<level>_TT.lib`, `<level>_FF.lib`     one corner per file, each written by a separate tool run
+Netlist       `<level>.v`                                              the routed netlist with scan
+Parasitics    `<level>_SS.spef`, `<level>_TT.spef`, `<level>_FF.spef`  extracted from the routed layout, one corner per file
+Constraints   `<level>.func.sdc`, `<level>.shift.sdc`                  the constraints of each mode, with the B0 limits in b0/
+ECO script    the ECO script and its patches                           b0/ only, as applied to the A0 database
+============  =======================================================  =========================================================
+
+None of these views exists yet. They need routing, which comes with the first full pass, and the B0 views need the routed A0 databases. Until then the flow stops at placement. The LEF abstracts and Liberty models of `pso_slice` and `pso_stress` that it writes from the placed databases serve only the placement of `pso_top`, and they are not hand-off views. The committed constraints (constraints/<level>.func.sdc and constraints/<level>.shift.sdc) are the source of the A0 constraint views.
