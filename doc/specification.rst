@@ -62,7 +62,7 @@ where e0 is the edge sample, e1 the next one inward, and k >= 1 the distance of 
 - Rows: for a row tap r < 0, e0 is row 0, e1 row 1 and k = -r. For r > H - 1, e0 is row H - 1, e1 row H - 2 and k = r - H + 1. Row prediction acts on the samples of one column before the vertical filter.
 - Columns: in slice 0, for an active column a < 0, e0 is the vertically filtered column 0, e1 column 1 and k = -a. In slice 3, for a > W - 1, e0 is column W - 1, e1 column W - 2 and k = a - W + 1. Column prediction acts on vertically filtered samples, before the horizontal filter.
 
-With `H_TAPS` = 6, the window of slice 1 to 3 reaches input column W + 8 at dx = +2 (one past the right guard). The aligner repeats the last guard column there, and an interpolating kernel gives that tap weight 0 at that position. In slice 3 the column is predicted like every other column beyond the edge.
+With `H_TAPS` = 6, the window reaches input column W + 8 at dx = +2 (one past the right guard). In slice 0 to slice 2 the aligner repeats the last guard column there, and an interpolating kernel gives that tap weight 0 at that position. In slice 3 the column is predicted like every other column beyond the edge.
 
 Slice pipeline
 --------------
@@ -150,12 +150,12 @@ Block sums and wear banks
 
 Lane k takes slice k's output stream. Output column c and row o fall in block (c >> 2, o >> 2). A lane has W / 4 blocks per block row. For every four pixels of a block row (one row of a block), the lane adds the increments per colour (a 10-bit row sum) into the block's entry in a wear bank, in a read, update and write-back that takes at most four cycles. Row 0 of a block row writes the row sum over the entry, and rows 1 to 3 add to it. An entry holds three 12-bit sums, {B[35:24], G[23:12], R[11:0]}, in a 64-bit word whose other bits are 0.
 
-Block b of lane k is in bank 2k + (b & 1) at address b >> 1. A block row is finished after its row 3. A lane does not update banks in a frame whose set has wear disabled.
+Block b of lane k is in bank 2k + (b & 1) at address b >> 1. A block row is finished after its row 3. A lane does not update banks in a frame whose set has wear disabled, and the merge issues no transaction for it.
 
 Wear-map layout
 ~~~~~~~~~~~~~~~
 
-A wear-map entry is 64 bits per block: R in [20:0], G in [41:21], B in [62:42], and the saturation flag in [63]. Each counter saturates at 2^21 - 1, and the flag is set once any counter of the entry has saturated. A counter holds 513 frames at full-scale increments (16 x 255 per frame).
+A wear-map entry is 64 bits per block: R in [20:0], G in [41:21], B in [62:42], and the saturation flag in [63]. Each counter saturates at 2^21 - 1. The flag is set when a merge clamps any counter of the entry (a sum above 2^21 - 1), and once set it stays set. A counter holds 513 frames at full-scale increments (16 x 255 per frame).
 
 Per lane and block row, the entries are consecutive in a lane segment of S = 16 ceil(W / 8) bytes, and a block row holds the four lane segments in lane order. Block b of lane k in block row R of a frame is at
 
