@@ -143,9 +143,7 @@ Port                Width      Direction  Meaning
 `pix_out_eol`       1          out
 `orbit_load`        1          in         the per-frame set below is valid
 `orbit_dx`          3          in         signed, -2 to +2
-`orbit_fx`          4          in         horizontal phase in sixteenths
 `orbit_dy`          2          in         signed, -1 to +1
-`orbit_fy`          4          in         vertical phase in sixteenths
 `orbit_hcoef`       8 H_TAPS   in         tap t in [8t+7:8t], signed
 `orbit_vcoef`       32         in         tap t in [8t+7:8t], signed
 `frame_width`       11         in         W
@@ -271,7 +269,7 @@ Meeting                                                      Outcome
 lane bank update against a merge read of the same bank       the lane is served first; the merge read waits for a free cycle of that bank
 merge read of a finished entry against the next block row    if the lane's first update of that block in the next block row has been issued, the entry is lost and counted, and its write strobes are 0
 AXI4 read against an earlier write to the same address       no read of a block row is issued before every write response of the previous block row has returned, so the read sees the write
-ring write against a commit                                  the FIFO keeps order: a write accepted before the commit is part of it, a later one is not
+ring write against a commit                                  the shadows take the working copies as they stand at the frame start that takes the commit, so every write executed before that cycle is part of it
 configuration write during a frame                           top registers are sampled at frame start (CONTROL, GEOMETRY) or at commit (table, kernels); stress registers act from the next cycle
 commit and frame start in one cycle                          the commit is taken at the next frame start
 `orbit_load` against frame start                             the set launched at a frame start is the one finished before it; a set still being computed goes to the next frame

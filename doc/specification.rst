@@ -116,7 +116,7 @@ The sequencer holds a position index `pos` and a frame count `step`. Working cop
 
 At every frame start, after the launch:
 
-1. If a commit is pending, the shadows take the working copies, the commit is cleared, and `pos` and `step` become 0.
+1. If a commit is pending, the shadows take the working copies as they stand (including writes executed after the commit), the commit is cleared, and `pos` and `step` become 0.
 2. Otherwise, if `step` equals frames per step minus 1, `step` becomes 0 and `pos` moves to the next entry (after the last entry, to 0). Otherwise `step` counts up.
 3. The generator starts on the set of the next frame, from entry `pos` of the shadow table.
 
