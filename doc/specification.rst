@@ -88,14 +88,14 @@ A `sof` that arrives before the flush has ended starts an early frame. The slice
 Per-frame set and orbit switching
 ---------------------------------
 
-The per-frame set holds everything that changes at a frame boundary.
+The per-frame set holds everything that changes at a frame boundary. The phases fx and fy are used only by the coefficient generator, so the set carries the coefficients instead.
 
 ==============  =====  ===============================  ==========================
 Field           Width  Meaning                          Used by
 ==============  =====  ===============================  ==========================
 tag             8      frame number modulo 256          stress
-dx, fx          3, 4   horizontal offset and phase      slices
-dy, fy          2, 4   vertical offset and phase        slices
+dx              3      horizontal offset                slices
+dy              2      vertical offset                  slices
 hcoef           8 x H_TAPS  horizontal coefficients     slices
 vcoef           8 x 4  vertical coefficients            slices
 width, height   11, 13  GEOMETRY                        slices, stress
