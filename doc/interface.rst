@@ -256,7 +256,7 @@ read of a core-held address, first attempt        returned unchanged; the node s
 read of a core-held address whose fetch is held   executed with the fetched value, and the held value is released
 ================================================  ================================================================================
 
-A fetch passes through the write FIFO behind every write accepted before it, so the value that it returns includes them. A held value is released when it is read, when any write is accepted, or 256 `ring_clk` cycles after it arrived. The node fetches one address at a time.
+A fetch passes through the write FIFO behind every write accepted before it, so the value that it returns includes them. A held value is released when it is read, when a write to a core-held register is accepted, when the core is reset, or 256 `ring_clk` cycles after it arrived. A fetch in flight when such a write is accepted is dropped on arrival. The node fetches one address at a time.
 
 A sender must issue its next request to this block only after the previous one has returned with response 1. Two outstanding writes from one sender can otherwise execute out of order after a refusal, and a commit can overtake the writes that it should follow.
 

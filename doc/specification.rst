@@ -171,19 +171,28 @@ For each finished block row, the merge reads the wear map, adds the bank entries
 - Bursts are at most 16 beats, never cross a 4 KB boundary, and each covers one lane segment's beats in order. A burst is issued once row 3 of every block that it covers has been written in the bank. Bursts of the four lanes are issued in strict round-robin order, lane 0 first, within a block row.
 - When read data arrives, the merge reads the two bank entries of the beat, adds them to the counters, and sends the write beat. The write burst of the same address and length is issued with the first beat of its read data. At most 64 read bursts and 32 write bursts are outstanding. `axi_rready` is 0 while the merge cannot take a beat.
 - No read burst of a block row is issued before every write response of the previous block row has returned.
-- A block is lost if its bank entry cannot be read before the lane's first update of that block in the next block row has been issued (overrun), or if its read beat came with a response other than OKAY (read error). A lost block is written with strobes 0 and counted once in LOST_COUNT. A write response other than OKAY counts every block of its burst in LOST_COUNT and sets the write error flag, so a block can be counted twice. The pixel path never stalls.
+- A block is lost if its bank entry cannot be read before the lane's first update of that block in the next block row has been issued (overrun). The check is made in the cycle in which the merge's bank read is granted, and the update counts as issued once the lane's row-0 write of that entry has been given the bank port. A block is also lost if its read beat came with a response other than OKAY (read error). A lost block is written with strobes 0 and counted once in LOST_COUNT. A write response other than OKAY counts every block of its burst in LOST_COUNT and sets the write error flag, so a block can be counted twice. The pixel path never stalls.
 
-No block is lost when every read burst's data starts within 1,700 cycles of its AR handshake and `axi_wready` and `axi_awready` are 1, at full width and with no horizontal blanking. The bound follows from the line period of 1,928 cycles, less the 124 cycles in which a burst's blocks are finished, less the merge's own pipeline.
+- An early frame can leave the last block row of the old frame unfinished. At the lane's next `sof` the merge issues no burst that covers an unfinished block, and counts every block of those bursts that had been started in LOST_COUNT. The block row, and the busy time of its map, end once the bursts that were issued have their write responses.
+
+No block is lost when every read burst's data starts within 1,700 cycles of its AR handshake and arrives on consecutive cycles, every write response returns within 2,000 cycles of its burst's last write beat, and `axi_wready` and `axi_awready` are 1, at full width and with no horizontal blanking. The bound follows from the line period of 1,928 cycles, less the 124 cycles in which a burst's blocks are finished, less the merge's own pipeline.
 
 Map swap and idle status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host swaps the maps through CONTROL[1], which the set takes at the next frame start. A map is busy from the first lane pixel of a frame that uses it, with wear enabled, until the last write response of that frame's last block row has returned. The merge of a frame's last block rows runs into the next frame, so the host must wait until STRESS_STATUS (or MIRROR) shows the swapped-out map idle before it folds and clears it. It must do so at least every 512 frames.
+The host swaps the maps through CONTROL[1], which the set takes at the next frame start. A map is busy from the first lane pixel of a frame that uses it, with wear enabled, until the last write response of that frame's last block row has returned. The merge of a frame's last block rows runs into the next frame, so the host must wait until the swapped-out map is idle before it folds and clears it. A map shows idle until the first lane pixel of a frame that uses it, so the host follows this order:
+
+1. Write CONTROL[1] and wait for its ring response.
+2. Read the tag of the last launched set (STATUS[23:16] or MIRROR[23:16]) and wait until it changes. The last frame that uses the old map has then started on every lane.
+3. Wait until STRESS_STATUS or MIRROR shows the old map idle.
+4. Fold and clear the old map.
+
+The host must do this at least every 512 frames.
 
 Register ring
 -------------
 
-The node in the top handles each flit in two `ring_clk` cycles (interface, Ring request handling). Ring writes to core-held registers pass through a dual-clock write FIFO of four entries into the core-domain configuration port. Reads of core-held registers pass through the same FIFO as fetch requests, and their data returns over the core-to-ring handshake.
+The node in the top handles each flit in two `ring_clk` cycles (interface, Ring request handling). Ring writes to core-held registers pass through a dual-clock write FIFO of four entries into the core-domain configuration port. Reads of core-held registers pass through the same FIFO as fetch requests, and their data returns over the core-to-ring handshake. A write to a core-held register that is accepted while a fetch is in flight spoils the fetch, and its value is dropped on arrival, so a sender always reads back its own write. The link reset abandons a fetch in flight and releases a held value, so a core reset never leaves the node waiting for a fetch that will not return.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
