@@ -175,7 +175,7 @@ For each finished block row, the merge reads the wear map, adds the bank entries
 
 - An early frame can leave the last block row of the old frame unfinished. At the lane's next `sof` the merge issues no burst that covers an unfinished block, and counts every block of those bursts that had been started in LOST_COUNT. The block row, and the busy time of its map, end once the bursts that were issued have their write responses.
 
-No block is lost when every read burst's data starts within 1,700 cycles of its AR handshake and arrives on consecutive cycles, every write response returns within 2,000 cycles of its burst's last write beat, and `axi_wready` and `axi_awready` are 1, at full width and with no horizontal blanking. The bound follows from the line period of 1,928 cycles, less the 124 cycles in which a burst's blocks are finished, less the merge's own pipeline.
+No block is lost when every read burst's data starts within 1,700 cycles of its AR handshake and arrives on consecutive cycles, every write response returns within 2,000 cycles of its burst's last write beat, and `axi_wready` and `axi_awready` are 1, at full width and with no horizontal blanking. The bound follows from the line period of 1,928 cycles, less the 124 cycles in which a burst's blocks are finished, less the merge's own pipeline. At a smaller width the line period is shorter, so the same bound holds only while the line period P (with horizontal blanking) exceeds the read latency by at least 228 cycles.
 
 Map swap and idle status
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@ SEED = 0x50534F
 WIDTH = 32
 HEIGHT = 8
 FRAMES = 3
-HBLANK = 6
+HBLANK = 230
 VBLANK = 200
 
 # orbit table entries (x, y) in sixteenths

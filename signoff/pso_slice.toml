@@ -1,0 +1,26 @@
+include = "signoff/pso_slice.limits.toml"
+design = "designs/pso_slice.json"
+
+[files]
+synth = "build/pso_slice/synth.v"
+odb = "build/pso_slice/final.odb"
+gds = "build/pso_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pso_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pso_slice.shift.sdc"]
+
+# the kit's model ORs writes into the word; this one replaces it
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after placement"
