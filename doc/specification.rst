@@ -173,7 +173,7 @@ For each finished block row, the merge reads the wear map, adds the bank entries
 - No read burst of a block row is issued before every write response of the previous block row has returned.
 - A block is lost if its bank entry cannot be read before the lane's first update of that block in the next block row has been issued (overrun). The check is made in the cycle in which the merge's bank read is granted, and the update counts as issued once the lane's row-0 write of that entry has been given the bank port. A block is also lost if its read beat came with a response other than OKAY (read error). A lost block is written with strobes 0 and counted once in LOST_COUNT. A write response other than OKAY counts every block of its burst in LOST_COUNT and sets the write error flag, so a block can be counted twice. The pixel path never stalls.
 
-- An early frame can leave the last block row of the old frame unfinished. At the lane's next `sof` the merge issues no burst that covers an unfinished block, and counts every block of those bursts that had been started in LOST_COUNT. The block row, and the busy time of its map, end once the bursts that were issued have their write responses.
+- An early frame can leave the last block row of the old frame unfinished, and the merge never waits for its missing rows. A block row cut in its rows 0 to 2 is dropped without a merge and is not counted. A block row cut in its row 3 is merged with the rows already added, and a group of fewer than four pixels is dropped. The busy time of the map ends with the last block row that was merged.
 
 No block is lost when every read burst's data starts within 1,700 cycles of its AR handshake and arrives on consecutive cycles, every write response returns within 2,000 cycles of its burst's last write beat, and `axi_wready` and `axi_awready` are 1, at full width and with no horizontal blanking. The bound follows from the line period of 1,928 cycles, less the 124 cycles in which a burst's blocks are finished, less the merge's own pipeline. At a smaller width the line period is shorter, so the same bound holds only while the line period P (with horizontal blanking) exceeds the read latency by at least 228 cycles.
 
