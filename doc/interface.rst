@@ -24,7 +24,7 @@ Port                   Width  Direction  Meaning
 `pix_out<n>_eol`       1      out        last pixel of an output row
 =====================  =====  =========  =====================================================
 
-An input line holds the active width W plus four guard columns on each side, W + 8 pixels on consecutive cycles. `valid` must stay 1 from the first pixel of a line to its `eol`. Lines may follow each other with no gap. `sof` and `eol` are read only while `valid` is 1. The four streams must be presented in lockstep, so `pix_in0_sof` marks the frame start for all of them. Pixels are ignored while the core is in reset.
+An input line holds the active width W plus four guard columns on each side, W + 8 pixels on consecutive cycles. `valid` must stay 1 from the first pixel of a line to its `eol`. Lines may follow each other with no gap. `sof` and `eol` are read only while `valid` is 1. The four streams must be presented in lockstep, so `pix_in0_sof` marks the frame start for all of them. Pixels are ignored while the core is in reset, and so are lines outside a frame (before its `sof`, or after its row H - 1).
 
 An output line holds W pixels on consecutive cycles. Output row 0 carries `sof` on its first pixel, and every output row carries `eol` on its last.
 
