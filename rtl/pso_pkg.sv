@@ -2,7 +2,7 @@
 package pso_pkg;
 
   // horizontal filter taps, 3 to 6
-  localparam int H_TAPS = 4;
+  localparam int H_TAPS = 6;
 
   // pixel and frame geometry
   localparam int PIX_W = 30;
