@@ -1,0 +1,139 @@
+# Aomori-PSO implementation flow
+
+SHELL := /bin/bash
+LEVEL ?= pso_slice
+RTL_DIR ?= rtl
+BLOCKS := pso_slice pso_stress
+LEVELS := $(BLOCKS) pso_top
+
+OUT := build/$(LEVEL)
+STAMPS := $(OUT)/stamps
+LOGS := $(OUT)/logs
+OPENROAD := openroad -threads 4 -no_init -exit
+YOSYS := yosys
+export LEVEL RTL_DIR
+
+# OpenROAD draws the layout picture without a display
+export QT_QPA_PLATFORM := offscreen
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+# Inputs named by the level's settings
+CFG := flow/$(LEVEL).cfg.tcl
+cfg_value = $(shell printf 'source $(CFG)\nputs [set $(1)]\n' | tclsh)
+RTL_FILES := $(addprefix $(RTL_DIR)/,$(call cfg_value,rtl_files))
+HARD_BLOCKS := $(call cfg_value,hard_blocks)
+BLOCK_VIEWS := $(foreach block,$(HARD_BLOCKS),build/$(block)/views/$(block).lef $(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
+COMMON := flow/kit.tcl $(CFG)
+SESSION := $(COMMON) flow/session.tcl $(BLOCK_VIEWS)
+SDC_FUNC := constraints/$(LEVEL).func.sdc
+
+# Run an OpenROAD script into its log, and show the log's end when it fails
+openroad = $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; exit 1; }
+
+# A stage reruns when the hash of its inputs changes, whatever their dates.
+# The stamp is rewritten only when the hash differs, so make's date test then follows content.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ echo "RTL_DIR=$(RTL_DIR)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+.PHONY: FORCE synth scan floorplan pdn global_place place abstract blocks ci-flow check-floorplan check-floorplan-bad early clean-level
+FORCE:
+
+# Synthesis
+$(STAMPS)/synth.hash: flow/synth.tcl $(COMMON) $(RTL_FILES) FORCE
+	$(stamp)
+$(OUT)/synth.v: $(STAMPS)/synth.hash
+	$(YOSYS) -c flow/synth.tcl -q -l $(LOGS)/synth.log
+synth: $(OUT)/synth.v
+
+# Scan flop swap
+$(STAMPS)/scan.hash: flow/scan.tcl $(SESSION) $(OUT)/synth.v FORCE
+	$(stamp)
+$(OUT)/2_scan.odb: $(STAMPS)/scan.hash
+	$(call openroad,flow/scan.tcl,scan)
+scan: $(OUT)/2_scan.odb
+
+# Floorplan, with the hardened blocks' views at the top
+$(STAMPS)/floorplan.hash: flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(SESSION) $(OUT)/2_scan.odb FORCE
+	$(stamp)
+$(OUT)/3_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call openroad,flow/floorplan.tcl,floorplan)
+floorplan: $(OUT)/3_floorplan.odb
+
+# Power grid
+$(STAMPS)/pdn.hash: flow/pdn.tcl flow/pdn_$(LEVEL).tcl $(SESSION) $(OUT)/3_floorplan.odb FORCE
+	$(stamp)
+$(OUT)/4_pdn.odb: $(STAMPS)/pdn.hash
+	$(call openroad,flow/pdn.tcl,pdn)
+pdn: $(OUT)/4_pdn.odb
+
+# Global placement and scan stitching
+$(STAMPS)/global_place.hash: flow/global_place.tcl $(SESSION) $(SDC_FUNC) $(OUT)/4_pdn.odb FORCE
+	$(stamp)
+$(OUT)/5_global_place.odb: $(STAMPS)/global_place.hash
+	$(call openroad,flow/global_place.tcl,global_place)
+global_place: $(OUT)/5_global_place.odb
+
+# Repair, detailed placement, reports and a picture
+$(STAMPS)/place.hash: flow/detail_place.tcl flow/image.tcl $(SESSION) $(SDC_FUNC) $(OUT)/5_global_place.odb FORCE
+	$(stamp)
+$(OUT)/6_place.odb: $(STAMPS)/place.hash
+	$(call openroad,flow/detail_place.tcl,detail_place)
+	$(call openroad,flow/image.tcl,image)
+	@cat $(OUT)/reports/place_summary.txt
+place: $(OUT)/6_place.odb
+
+# Abstract and timing views of a hardened block, one corner per session
+$(STAMPS)/abstract.hash: flow/abstract.tcl $(SESSION) $(SDC_FUNC) $(OUT)/6_place.odb FORCE
+	$(stamp)
+$(OUT)/views/$(LEVEL).lef: $(STAMPS)/abstract.hash
+	@mkdir -p $(OUT)/views
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(call openroad,flow/abstract.tcl,abstract_$$corner); \
+	done
+abstract: $(OUT)/views/$(LEVEL).lef
+
+# Views of the hardened blocks that the top reads
+ifneq ($(HARD_BLOCKS),)
+$(BLOCK_VIEWS): blocks
+blocks:
+	for block in $(HARD_BLOCKS); do $(MAKE) abstract LEVEL=$$block || exit 1; done
+endif
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(OUT)/6_place.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep check_floorplan; exit $${PIPESTATUS[0]}
+
+# The check must reject the damaged copy that tests/cases/floorplan_bad makes, on each damaged item
+check-floorplan-bad: $(OUT)/6_place.odb
+	$(call openroad,tests/cases/floorplan_bad/damage.tcl,floorplan_bad)
+	@if CHECK_DB=$(OUT)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the damaged floorplan passed"; exit 1; \
+	fi
+	@while read -r item; do \
+	  grep -q "FAIL $$item" $(LOGS)/check_floorplan_bad.log || { echo "check-floorplan-bad: $$item was not rejected"; exit 1; }; \
+	  echo "check-floorplan-bad: $$item rejected"; \
+	done < tests/cases/floorplan_bad/expected.txt
+
+# Landing checks: pso_slice through global placement
+ci-flow:
+	$(MAKE) global_place LEVEL=pso_slice
+	for mode in shift func; do \
+	  LEVEL=pso_slice MODE=$$mode $(OPENROAD) flow/ci_checks.tcl > build/pso_slice/logs/ci_$$mode.log 2>&1; \
+	  status=$$?; grep "^ci:" build/pso_slice/logs/ci_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+
+# signoff's early checks on the most advanced placed database, or on the netlist where the level is not placed
+EARLY_INPUT ?= $(firstword $(wildcard $(OUT)/6_place.odb $(OUT)/5_global_place.odb) $(OUT)/synth.v)
+early:
+	@test -f signoff/$(LEVEL).toml || { echo "early: signoff/$(LEVEL).toml does not exist"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+
+clean-level:
+	rm -rf $(OUT)

@@ -1,0 +1,170 @@
+Aomori-PSO floorplan and clock plan
+===================================
+
+Aomori-PSO is laid out as a strip of about 757 x 167 um. The four slices and the stress partition are hardened blocks that stand side by side from west to east, in the order of the pixel stripes. The top's own logic sits in a region at the west end, beside the register ring ports, and every long east-west connection runs in one channel along the south edge. This page explains how the outline, the macros, the pins, the power grid and the clocks are derived, and how you build and check them.
+
+Building the floorplan
+----------------------
+
+The flow is a set of OpenROAD and Yosys scripts in ``flow/``, one for each stage, driven by make. Each stage writes a checkpoint database into ``build/LEVEL/`` and reruns only when the content of one of its inputs has changed.
+
+===========================================  ============================================================================
+Command                                      Result
+===========================================  ============================================================================
+``make synth LEVEL=pso_slice``               netlist ``synth.v``, with flops on DFFHQNx1 and the register names kept
+``make scan LEVEL=...``                      ``2_scan.odb``, every DFFHQNx1 replaced by SDFHx1_ASAP7_75t_R
+``make floorplan LEVEL=...``                 ``3_floorplan.odb``: outline, macros, pins, regions, rows and taps
+``make pdn LEVEL=...``                       ``4_pdn.odb``, with every supply pin checked against the grid
+``make global_place LEVEL=...``              ``5_global_place.odb``, timing-driven placement and stitched scan chains
+``make place LEVEL=...``                     ``6_place.odb``: port buffers, repair, legal placement, reports and a picture
+``make abstract LEVEL=pso_slice``            ``views/``: the block's LEF abstract and one Liberty view per corner
+``make check-floorplan LEVEL=...``           the floorplan and scan check of the placed database
+``make check-floorplan-bad``                 shows that the check rejects the damaged floorplan of ``tests/cases/floorplan_bad``
+``make ci-flow``                             pso_slice through global placement, with the landing checks
+``make early LEVEL=...``                     signoff's early checks on the placed database, or on the netlist
+===========================================  ============================================================================
+
+The settings of each level are in ``flow/LEVEL.cfg.tcl``, arranged by stage. The outline is given there once, as whole sites and rows, and every position in the floorplan scripts is derived from it and from the macro sizes that the LEF files give. The top reads the partitions' views, so ``make place LEVEL=pso_top`` first brings both partitions up to date.
+
+The landing check fails when a constraint names an object that does not exist, when an endpoint is unconstrained, when a macro is not fixed, lies outside the core, leaves the manufacturing grid or overlaps another, when the legalized placement is not legal, or when a supply pin does not reach the grid. In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the registers behind clock gates are untimed in the flow's own session. The check counts them and does not fail on them, because signoff times them.
+
+Outline
+-------
+
+Every outline is a whole number of sites (0.054 um) and rows (0.27 um). The die adds one row at the bottom and at the top and two sites at each side, so that the outer rails and their vias stay inside the die and no rail touches the edge.
+
+==============  ==================  ==================  ==================================  ===================
+Level           Core (um)           Die (um)            Macros                              Utilization target
+==============  ==================  ==================  ==================================  ===================
+``pso_slice``   149.904 x 151.200   150.120 x 151.740   6 x ``fakeram_256x128``             53%
+``pso_stress``  111.888 x 151.200   112.104 x 151.740   8 x ``fakeram_256x64``              52%
+``pso_top``     756.972 x 166.860   757.188 x 167.400   4 x ``pso_slice``, ``pso_stress``   none
+==============  ==================  ==================  ==================================  ===================
+
+The core height of 560 rows is a multiple of 2.16 um, the common multiple of the row height and the M4 track pitch (0.048 um). A macro that is flush with the north or the south core edge then lands on the M4 track grid after a shift of at most one track, and its pins, which lie on M4, stay on track. The slice width holds three macro pairs of 45.44 um (two macros of 16.72 um and a 12 um pin channel) and two gaps. The stress width holds two pairs (90.88 um) and an east strip of about 21 um for the AXI4 registers.
+
+Utilization is the area of the standard cells, taps included and fill left out, plus the macro area, over the core area. The outline is a first estimate and is fixed at RTL freeze. The check fails when the placed design is over its target. Because the clock tree, hold buffers and repair still add cells after placement, a placed utilization some points below the target is expected.
+
+Slice
+-----
+
+The six line store macros stand flush with the north core edge in three face-to-face pairs, one pair for each stored line. In each pair the left macro (even words) is mirrored (MY) and the right macro (odd words) is not (R0), so that both pin edges face a 12 um pin channel between them. The channels hold the SRAM address and data registers and the hold buffers that the SRAM pins need. The macros of one pair are found by name in the order of ``u_line_store.g_pair[P].g_bank[B]``.
+
+The two gaps between the pairs (6.792 um) face only the back edges of the macros, which have no pins. They are covered by hard placement blockages, and their rows are removed. Rows are cut 1 um away from every macro edge, and every row segment, the pin channels included, has a tap at each end.
+
+The filters, the aligner and the output registers fill the logic band of 67.2 um below the macros.
+
+=============================================================================  ======  =============================================
+Pins                                                                           Edge    Place
+=============================================================================  ======  =============================================
+``pix_in_*``                                                                   north   over the three pin channels, 11 in each
+``scan_en``, ``scan_in``                                                       south   west end
+``rst_n``, ``slice_index``, ``orbit_*``, ``frame_width``, ``frame_height``     south   west half
+``clk``                                                                        south   middle of the edge
+``pix_out_*``, ``frame_error``                                                 south   east half
+``scan_out``                                                                   south   east end
+=============================================================================  ======  =============================================
+
+North and south pins are on M3, and east and west pins on M4. The power grid uses neither layer, so no pin can touch a strap.
+
+Stress
+------
+
+The eight wear banks form four face-to-face pairs, one pair for each lane, across the west 90.88 um. Lanes 0 and 1 are flush with the south core edge and lanes 2 and 3 with the north core edge, lane 0 and lane 2 to the west. Lane k owns banks 2k (left, MY) and 2k + 1 (right, R0), found by name in the order of ``g_lane[K].u_bank.g_bank[B]``. The lanes, the block sums and the merge engine are placed in the band of 67.2 um between the macro rows, and the AXI4 registers in the east strip.
+
+==============================================================================  ======  ==================================================
+Pins                                                                            Edge    Place
+==============================================================================  ======  ==================================================
+``lane0_*``, ``lane2_*``                                                        south   mouth of the west pin channel, below their banks
+``lane1_*``, ``clk``, ``lane3_*``                                               south   mouth of the east pin channel, clock in its middle
+set, configuration port, status, ``rst_n``, scan                                south   below the AXI4 strip
+``axi_*``                                                                       east    AW, W, B, AR and R channels from the south
+==============================================================================  ======  ==================================================
+
+The middle of the stress partition's south edge lies under a bank, so the clock pin is placed at the middle of the east pin channel's mouth, 12.3 um east of the middle.
+
+Top
+---
+
+The partitions are placed from west to east at y = 12.24 um, with x on multiples of 0.144 um and y on multiples of 0.048 um, so that their M3, M4 and M5 pins lie on the top's tracks. This gives the following strips and channels.
+
+=====================  ===========  ================================================================================
+Area                   Width (um)   Contents
+=====================  ===========  ================================================================================
+west region            28.0         the top's own logic: reset, ring node, write FIFO, message, configuration port, register file, sequencer, coefficient generator
+partition gaps         2.088        routing only, no rows
+south channel          11.97        broadcast set, configuration port, wear tap pipelines, scan, the clock trunk and the output port buffers
+north strip            3.15         input port buffers
+east strip             6.048        AXI4 port buffers
+=====================  ===========  ================================================================================
+
+The west region is an inclusive placement region. Its members are the registers of the listed units (``west_region_registers`` in the settings) and the logic that feeds them, traced back to the next register or port. The broadcast and wear tap pipelines are left free, so that the placer spreads their stages along the channel. Cells that port buffering or repair puts inside the region join it before legalization.
+
+The pixel ports stand straight above and below the slice pins that they feed, the AXI4 ports level with the stress pins across the east strip, and ``clk`` at the middle of the south edge. The ring ports, the resets and the scan ports are on the west edge.
+
+Channel load
+~~~~~~~~~~~~
+
+The south channel carries every long east-west net, because M7 is vertical and the partitions use M1 to M6 underneath it. The table counts the nets that cross the channel at the east end of each section. The broadcast set is one bus of 104 nets (``orbit_load`` and 103 set bits). East of slice 3 only the 35 nets that stress reads remain.
+
+======================  =====  ====  ======  ========  ======  =====  ====  =====  =====
+Cut                     Set    cfg   Status  Wear tap  Errors  Reset  Scan  Clock  Total
+======================  =====  ====  ======  ========  ======  =====  ====  =====  =====
+west region to slice 0  104    46    37      0         4       1      18    1      211
+slice 0 to slice 1      104    46    37      33        3       1      18    1      243
+slice 1 to slice 2      104    46    37      66        2       1      18    1      275
+slice 2 to slice 3      104    46    37      99        1       1      18    1      307
+slice 3 to stress       35     46    37      132       0       1      10    1      262
+======================  =====  ====  ======  ========  ======  =====  ====  =====  =====
+
+The scan column counts ``scan_en``, the four slice chains, the four slice chain outputs returning to the west ports, the four inputs and four outputs of the stress chains, and chain 8. The pixel outputs cross the channel north to south, 33 nets below each slice.
+
+The channel has 437 tracks on M4 and M6 (250 and 187), less about 26 M6 tracks under the channel's supply straps. The busiest cut, between slice 2 and slice 3, uses about 75% of them. The top's global route must show that this fits.
+
+Power grid
+----------
+
+====================================  ===========  ==========  ==========  ===================================
+Layer                                 Width (um)   Pitch (um)  Direction   Use
+====================================  ===========  ==========  ==========  ===================================
+M1, M2                                0.018        0.54        horizontal  rails along the rows
+M5                                    0.12         5.4         vertical    straps, run on over the macros
+M6                                    0.288        5.4         horizontal  straps, the partitions' supply pins
+M7 (top only)                         0.544        10.8        vertical    straps over the whole die, the top's supply pins
+====================================  ===========  ==========  ==========  ===================================
+
+In a partition the M5 straps cross the macros and drop onto their M4 supply rails through a macro grid. The M6 straps are the partition's supply pins. At the top, the same rails and M5 and M6 straps serve the west region, the channels and the strips, and the M7 straps join each partition's M6 pins through a macro grid. Every connection between M6 and M7 uses a cut pitch of 0.078 um, because the default via arrays stand closer than the V6 spacing rule allows. Routing stops at M6 in the partitions and at M7 at the top, as the specification's limits require.
+
+Clocks
+------
+
+============  ===============================  ======================  ==================================================================
+Clock         Port                             Period                  Domain
+============  ===============================  ======================  ==================================================================
+``clk``       middle of the top's south edge   941 ps, 10 ns in shift  pixel path, stress, AXI4, sequencer, coefficient generator
+``ring_clk``  west edge                        5 ns, 10 ns in shift    ring node and the ring side of the crossings, in the west region
+============  ===============================  ======================  ==================================================================
+
+The ``clk`` trunk is fed at the middle of the south edge and runs along the south channel to each partition's clock pin. The tree is built in a later stage. It is balanced to the partitions' registers rather than to their pins, so that the arrival at each clock pin plus that partition's own insertion delay from its timing view equals the latency of the top's registers. Until then every stage times with ideal clocks, and clock wires are estimated on M5.
+
+The two clocks are unrelated. Every crossing is in the top's west region and is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with no hold check.
+
+Each partition has four scan chains and the top two of its own, chain 8 on ``clk`` and chain 9 on ``ring_clk``. The chains are stitched after global placement. Each clock's scan flops are split by height into bands of equal count, one chain for each band, and ordered in a serpentine within it. A synchronizer's first stage never ends a chain.
+
+Partition port budgets
+----------------------
+
+The partitions' budgets follow from the top's structure. Pixels reach a slice from the top's ports through buffers only, so the slice gets the port budget of 380 ps plus about 70 ps for the buffers. The set, the configuration port and the lanes come from registers in the top's channel, which need about 300 ps for their clock-to-output time and the wire. Outputs that go to the west region may use 600 ps of the next cycle, because their wire is up to 600 um long. The AXI4 port of stress goes straight to the top's east ports, so it gets the top's 500 ps plus 40 ps for the port buffers.
+
+=================================================================================  ==========  =========
+Ports (functional mode)                                                            Input (ps)  Output (ps)
+=================================================================================  ==========  =========
+slice ``pix_in_*``, ``pix_out_*``                                                  450         450
+slice set, ``rst_n``, ``slice_index``, scan inputs                                 300
+slice ``frame_error``, ``scan_out``                                                            600
+stress lanes, set, configuration port, ``rst_n``, scan inputs                      300
+stress ``cfg_rdata``, ``status_*``, ``scan_out``                                               600
+stress ``axi_*``                                                                   540         540
+=================================================================================  ==========  =========
+
+Every minimum delay is 0. In shift mode every port has 40% of the 10 ns period. A partition's timing views are written from its functional constraints without the port drivers and without the case analysis on ``scan_en``, so that they keep the scan arcs that the top's shift mode times.

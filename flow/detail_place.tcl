@@ -1,0 +1,92 @@
+# Design repair and detailed placement
+
+source flow/session.tcl
+read_physical_views
+read_checkpoint 5_global_place
+read_constraints func
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Buffer the ports, then repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Cells that buffering left inside a region, or at the die edge beside it, join it, since the legalizer keeps every other cell out
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+      if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+
+# Connect the new cells' supplies, then legalize
+global_connect
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out_dir/reports/place_$net.rpt
+}
+
+write_db $out_dir/6_place.odb
+write_def $out_dir/6_place.def
+write_verilog $out_dir/6_place.v
+
+# Timing at SS with estimated wires
+estimate_parasitics -placement
+set report $out_dir/reports/place.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+
+# Cell count, utilization and SLVT share
+set cells 0
+set slvt 0
+set taps 0
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* [$master getName]]} {
+    incr taps
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set slvt_share [expr {100.0 * $slvt / $cells}]
+
+set summary [open $out_dir/reports/place_summary.txt w]
+foreach line [list \
+  [format "cells %d (plus %d taps)" $cells $taps] \
+  [format "utilization %.1f%% (target %s): cells and taps %.0f um2, macros %.0f um2, core %.0f um2" $utilization \
+    [expr {[info exists target_utilization] ? "$target_utilization%" : "none"}] $cell_area $macro_area $core_area] \
+  [format "slvt %.1f%% of cells (limit 28%%)" $slvt_share] \
+  [format "setup worst slack %.1f ps, tns %.1f ps at SS" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]] \
+  [format "hold worst slack %.1f ps at FF" [expr {1e12 * [sta::worst_slack_cmd min]}]] \
+] {
+  puts "place: $line"
+  puts $summary $line
+}
+close $summary

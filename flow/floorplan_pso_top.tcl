@@ -1,0 +1,135 @@
+# Top outline, partitions, regions and pins
+
+# Partitions are placed on multiples of 0.144 um in x and 0.048 um in y, so that their M3, M4 and M5 pins stay on the top's tracks
+proc round_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+proc round_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+set slices [instances_of pso_slice]
+set stress [instances_of pso_stress]
+if {[llength $slices] != 4 || [llength $stress] != 1} {
+  error "floorplan: expected 4 pso_slice and 1 pso_stress, found [llength $slices] and [llength $stress]"
+}
+set slice_master [[ord::get_db] findMaster pso_slice]
+set stress_master [[ord::get_db] findMaster pso_stress]
+set slice_width [expr {[$slice_master getWidth] / 1000.0}]
+set stress_width [expr {[$stress_master getWidth] / 1000.0}]
+set partition_height [expr {max([$slice_master getHeight], [$stress_master getHeight]) / 1000.0}]
+
+# West region, the slices and stress from west to east, and the east strip
+set partition_y [round_down [expr {$bottom_margin_rows * 0.27 + $south_channel}] 0.048]
+set x [round_up [expr {$west_region + $partition_gap}] 0.144]
+set partition_x {}
+foreach name $slices {
+  lappend partition_x $name $x
+  set x [round_up [expr {$x + $slice_width + $partition_gap}] 0.144]
+}
+lappend partition_x $stress $x
+set stress_end [expr {$x + $stress_width}]
+set sites [expr {int(ceil(($stress_end + $east_strip) / 0.054 - 1e-6)) - $side_margin_sites}]
+set rows [expr {int(ceil(($partition_y + $partition_height + $north_strip) / 0.27 - 1e-6)) - $bottom_margin_rows}]
+
+initialize_outline $sites $rows
+foreach {name x} $partition_x {
+  fix_macro $name $x $partition_y R0
+}
+puts [format "floorplan: south channel %.3f um, north strip %.3f um, east strip %.3f um" \
+  [expr {$partition_y - $core_bottom}] [expr {$core_top - $partition_y - $partition_height}] [expr {$core_right - $stress_end}]]
+
+# Region of the top's own logic: its registers and the logic that feeds them, leaving the channel pipelines free
+set region [odb::dbRegion_create $block top_logic]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [um $core_left] [um $core_bottom] [um $west_region] [um $core_top]
+set group [odb::dbGroup_create $region top_logic]
+set members {}
+proc is_register {master} {
+  return [regexp {^(SDF|DFF)} [$master getName]]
+}
+foreach inst [$block getInsts] {
+  if {![is_register [$inst getMaster]]} {
+    continue
+  }
+  foreach pattern $west_region_registers {
+    if {[string match $pattern [$inst getName]]} {
+      dict set members [$inst getName] $inst
+      break
+    }
+  }
+}
+set front [dict values $members]
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$driver isOutputSignal] || [$master isBlock] || [is_register $master] || [string match ICG* [$master getName]] || [dict exists $members [$source getName]]} {
+          continue
+        }
+        dict set members [$source getName] $source
+        lappend next $source
+      }
+    }
+  }
+  set front $next
+}
+dict for {name inst} $members {
+  $group addInst $inst
+}
+puts "floorplan: [dict size $members] instances in the west region"
+
+# Location of a partition pin in die coordinates
+proc partition_pin {inst pin} {
+  set mterm [[$inst getMaster] findMTerm $pin]
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  lassign [$inst getLocation] x y
+  return [list [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 1000.0}] [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 1000.0}]]
+}
+
+# Partition pin that a port's net reaches
+proc partition_pin_of {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  error "floorplan: port $port reaches no partition pin"
+}
+
+# Pixel streams straight above and below the slice pins that they feed
+foreach port [ports pix_in0_valid pix_in0_sof pix_in0_eol pix_in0_data pix_in1_valid pix_in1_sof pix_in1_eol pix_in1_data \
+    pix_in2_valid pix_in2_sof pix_in2_eol pix_in2_data pix_in3_valid pix_in3_sof pix_in3_eol pix_in3_data] {
+  lassign [partition_pin_of $port] inst pin
+  place_edge_pin $port north [lindex [partition_pin $inst $pin] 0] M3
+}
+foreach port [ports pix_out0_valid pix_out0_sof pix_out0_eol pix_out0_data pix_out1_valid pix_out1_sof pix_out1_eol pix_out1_data \
+    pix_out2_valid pix_out2_sof pix_out2_eol pix_out2_data pix_out3_valid pix_out3_sof pix_out3_eol pix_out3_data] {
+  lassign [partition_pin_of $port] inst pin
+  place_edge_pin $port south [lindex [partition_pin $inst $pin] 0] M3
+}
+
+# AXI4 ports level with the stress pins across the east strip
+foreach bterm [$block getBTerms] {
+  if {[string match axi_* [$bterm getName]]} {
+    lassign [partition_pin_of [$bterm getName]] inst pin
+    place_edge_pin [$bterm getName] east [lindex [partition_pin $inst $pin] 1] M4
+  }
+}
+
+# Clock trunk fed at the middle of the south edge
+set middle [expr {$die_width / 2}]
+spread_pins clk south [expr {$middle - 0.5}] [expr {$middle + 0.5}] M3
+
+# Ring, resets and scan on the west edge
+spread_pins [ports ring_in_valid ring_in_flit ring_clk ring_rst_n ring_out_valid ring_out_flit] west \
+  [expr {$core_top - 70.0}] [expr {$core_top - 2.0}] M4
+spread_pins [ports rst_n scan_mode scan_en scan_in scan_out] west [expr {$core_bottom + 2.0}] [expr {$core_bottom + 40.0}] M4

@@ -1,0 +1,53 @@
+# ASAP7 kit views
+
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_lib_dir $kit_dir/lib/NLDM
+set kit_tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set kit_site asap7sc7p5t
+
+# Liberty names carry the corner and a release date per cell group
+proc kit_cell_libs {corner vts} {
+  global kit_lib_dir
+  set files {}
+  foreach vt $vts {
+    lappend files $kit_lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $kit_lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $kit_lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+proc kit_seq_lib {corner vt} {
+  global kit_lib_dir
+  return $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+proc kit_cell_lefs {vts} {
+  global kit_dir
+  set files {}
+  foreach vt $vts {
+    set tag [string map {VT {}} $vt]
+    lappend files $kit_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  return $files
+}
+
+# fakeram views have one Liberty file for every corner
+proc kit_macro_lef {name} {
+  global kit_dir
+  return $kit_dir/lef/$name.lef
+}
+
+proc kit_macro_lib {name} {
+  global kit_lib_dir
+  return $kit_lib_dir/$name.lib
+}
+
+# Cells that no stage may add
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL*}
+
+proc vt_suffix {vt} {
+  return [string map {LVT L RVT R SLVT SL} $vt]
+}

@@ -1,0 +1,61 @@
+# pso_stress settings
+
+# synthesis
+set top_module pso_stress
+set rtl_files {
+  pso_pkg.sv
+  pso_clock_gate.sv
+  pso_sync.sv
+  pso_sram_256x64.sv
+  pso_stress.sv
+  pso_stress_bank.sv
+  pso_stress_block_sum.sv
+  pso_stress_burst.sv
+  pso_stress_lane.sv
+  pso_stress_merge.sv
+  pso_stress_pwl.sv
+  pso_stress_queue.sv
+  pso_stress_regs.sv
+}
+set macro_masters {fakeram_256x64}
+set hard_blocks {}
+set synth_vts {RVT LVT SLVT}
+set synth_period_ps 941
+
+# scan: chains by clock, stitched after global placement
+set scan_enable_port scan_en
+set scan_chains {clk {0 1 2 3}}
+set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_no_chain_end {*sync*stage1*}
+
+# floorplan: the outline is fixed at RTL freeze
+set core_sites 2072
+set core_rows 560
+set bottom_margin_rows 1
+set top_margin_rows 1
+set side_margin_sites 2
+set pin_channel 12.0
+set macro_halo 1.0
+set target_utilization 52.0
+
+# floorplan checks
+set pin_sides {
+  south {lane* clk rst_n orbit_load frame_* wear_* cfg_* status_* scan_*}
+  east {axi_*}
+}
+set clock_at_middle 0
+set macro_orientations {MY R0}
+set macro_edges {north south}
+set macro_layout pairs
+set channel_edges {}
+
+# power grid
+set strap_pitch 5.4
+set supply_pin_layer M6
+
+# placement
+set max_displacement {500 100}
+set place_density 0.62
+set min_routing_layer M2
+set max_routing_layer M6

@@ -1,0 +1,95 @@
+# pso_top settings
+
+# synthesis: the partitions' RTL is read for their ports only
+set top_module pso_top
+set rtl_files {
+  pso_pkg.sv
+  pso_clock_gate.sv
+  pso_reset_sync.sv
+  pso_slice.sv
+  pso_slice_aligner.sv
+  pso_slice_filter.sv
+  pso_slice_flush.sv
+  pso_slice_frame_set.sv
+  pso_slice_horizontal_filter.sv
+  pso_slice_input.sv
+  pso_slice_line_store.sv
+  pso_slice_output.sv
+  pso_slice_predict.sv
+  pso_slice_row_taps.sv
+  pso_slice_vertical_filter.sv
+  pso_slice_word_assembly.sv
+  pso_sram_256x128.sv
+  pso_sram_256x64.sv
+  pso_stress.sv
+  pso_stress_bank.sv
+  pso_stress_block_sum.sv
+  pso_stress_burst.sv
+  pso_stress_lane.sv
+  pso_stress_merge.sv
+  pso_stress_pwl.sv
+  pso_stress_queue.sv
+  pso_stress_regs.sv
+  pso_sync.sv
+  pso_top.sv
+  pso_top_broadcast.sv
+  pso_top_coef_gen.sv
+  pso_top_config.sv
+  pso_top_message.sv
+  pso_top_regfile.sv
+  pso_top_reset.sv
+  pso_top_ring_node.sv
+  pso_top_sequencer.sv
+  pso_top_wear_tap.sv
+  pso_top_write_fifo.sv
+}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set hard_blocks {pso_slice pso_stress}
+set synth_vts {RVT LVT SLVT}
+set synth_period_ps 941
+
+# scan: the partitions' chains are joined in the RTL, the top's own flops make one chain per clock
+set scan_enable_port scan_en
+set scan_chains {clk {8} ring_clk {9}}
+set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}
+set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
+set scan_no_chain_end {*sync*stage1*}
+
+# floorplan: strips and channels around the partitions
+set west_region 28.0
+set partition_gap 2.0
+set south_channel 12.0
+set north_strip 3.0
+set east_strip 6.0
+set bottom_margin_rows 1
+set top_margin_rows 1
+set side_margin_sites 2
+set macro_halo 1.0
+set west_region_registers {
+  u_reset.* u_ring_node.* u_write_fifo.* u_message.* u_config.* u_regfile.* u_sequencer.* u_coef_gen.*
+}
+
+# floorplan checks
+set pin_sides {
+  north {pix_in*}
+  south {pix_out* clk}
+  east {axi_*}
+  west {ring_* rst_n scan_*}
+}
+set clock_at_middle 1
+set macro_orientations {R0}
+set macro_edges {}
+set macro_layout row
+set channel_edges {south north east}
+
+# power grid
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+set supply_pin_layer M7
+
+# placement
+# Repair buffers over a partition must reach a channel row, 12 um or more away
+set max_displacement {500 300}
+set place_density 0.50
+set min_routing_layer M2
+set max_routing_layer M7

@@ -1,0 +1,89 @@
+# Synthesis
+
+yosys -import
+set level $::env(LEVEL)
+set rtl_dir $::env(RTL_DIR)
+set out_dir build/$level
+source flow/kit.tcl
+source flow/$level.cfg.tcl
+file mkdir $out_dir/reports
+
+# Read cell and macro views as black boxes
+set libs [kit_cell_libs SS $synth_vts]
+foreach lib $libs {
+  read_liberty -lib $lib
+}
+foreach macro $macro_masters {
+  read_liberty -lib [kit_macro_lib $macro]
+}
+
+# Elaborate the RTL, with the hardened blocks as black boxes
+set slang_args [list -D SYNTHESIS --top $top_module]
+foreach block $hard_blocks {
+  lappend slang_args --blackboxed-module $block
+}
+foreach file $rtl_files {
+  lappend slang_args $rtl_dir/$file
+}
+read_slang {*}$slang_args
+hierarchy -check -top $top_module
+
+# slang hands each black box instance the block's generate variables as parameters, which no netlist reader takes
+foreach block $hard_blocks {
+  set dump [tee -q -s result.string dump t:$block]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
+    setparam -unset $name t:$block
+  }
+}
+
+# Strip assertions and prints
+chformal -remove
+delete t:\$print
+
+# Run generic synthesis without ABC
+synth -top $top_module -flatten -noabc
+opt -purge
+
+# Name every flop after its register before mapping
+splitnets
+yosys rename -wire t:\$_*DFF*
+
+# Map flops to DFFHQNx1, which has a scan twin
+set dont_use_args {}
+foreach pattern $kit_dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty [kit_seq_lib SS [lindex $synth_vts 0]] {*}$dont_use_args
+opt
+
+# Map logic for delay at the clock period
+setundef -zero
+set constraint_file $out_dir/abc.constr
+set fh [open $constraint_file w]
+puts $fh "set_driving_cell BUFx2_ASAP7_75t_[vt_suffix [lindex $synth_vts 0]]"
+puts $fh "set_load 3.9"
+close $fh
+set abc_libs {}
+foreach lib $libs {
+  lappend abc_libs -liberty $lib
+}
+abc -D $synth_period_ps {*}$abc_libs {*}$dont_use_args -constr $constraint_file
+splitnets
+opt_clean -purge
+
+# Tie constants and buffer feedthroughs
+set suffix [vt_suffix [lindex $synth_vts 0]]
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$suffix H -locell TIELOx1_ASAP7_75t_$suffix L
+insbuf -buf BUFx2_ASAP7_75t_$suffix A Y
+opt_clean -purge
+
+# Check and report
+tee -o $out_dir/reports/synth_check.txt check -mapped
+set stat_libs {}
+foreach lib $libs {
+  lappend stat_libs -liberty $lib
+}
+tee -o $out_dir/reports/synth_stat.txt stat {*}$stat_libs
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
