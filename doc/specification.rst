@@ -18,7 +18,7 @@ Level            Instances             Units                                    
 `pso_top`        \-                    orbit sequencer, coefficient generator, ring node, write FIFO, register file, status mirror, reset synchronizers, parameter broadcast, wear tap pipelines, port buffers   none
 ===============  ====================  =======================================================================  ==================
 
-The number of horizontal taps is `H_TAPS`, set in `pso_pkg` to 4. The RTL accepts 3 to 6.
+The number of horizontal taps is `H_TAPS`, set in `pso_pkg` to 6 because six taps bring the slice nearest its planned 22,000 cells at trial synthesis. The RTL accepts 3 to 6.
 
 Frame geometry
 --------------

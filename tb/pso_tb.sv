@@ -851,6 +851,10 @@ module pso_tb;
     f1 = frame(vblank_min(1920), 0, 0, 0);
     wait_output(f0);
     $display("  frame %0d out", f0);
+    wait_row(f1, 6, 0);
+    reg_check(STRESS_STATUS, 32'h08, 32'h18, "STRESS_STATUS in a frame on map A, map B never used");
+    ring_register(MIRROR, data);
+    if (data[9:8] !== 2'b01) fail($sformatf("MIRROR map busy bits %b in a frame on map A", data[9:8]));
     wait_output(f1);
     $display("  frame %0d out", f1);
 
@@ -1036,6 +1040,8 @@ module pso_tb;
     int xs [16];
     int ys [16];
     int f [8];
+    int early;
+    int outside [2];
     int lost;
     logic [31:0] data;
 
@@ -1057,8 +1063,9 @@ module pso_tb;
     wear_begin();
     wait_clk(120);
 
-    phase("frames at exactly the minimum vertical blanking");
+    phase("frames at exactly the minimum vertical blanking, a line before the first sof");
     f[0] = frame(0, 0, WEAR_HBLANK, 1);
+    u_video.frames[f[0]].lead = 1;
     for (int index = 1; index <= 4; index++) f[index] = frame(vblank_min(32), 0, WEAR_HBLANK, index % 2);
     wait_started(f[3]);
     wait_clk(60);
@@ -1089,6 +1096,24 @@ module pso_tb;
     wait_merge_idle(200);
     check_wear(f[0], f[3], -1, 32'h0, 32'hFFFF_FFFF, lost);
     check_stress_status(3'b000, 0, "blanking");
+
+    phase("early frames swept across the first flush line");
+    for (int gap = 8; gap < 24; gap++) early = frame(gap, 0, 0, gap % 2);
+    f[7] = frame(vblank_min(32), 0, 0, 1);
+    wait_output(f[7]);
+    reg_check(STATUS, 32'hF, 32'h0000000F, "STATUS after the early frames");
+    reg_write(STATUS_CLEAR, 32'hF);
+    reg_check(STATUS, 32'h0, 32'h0000000F, "STATUS after clearing");
+
+    phase("lines outside a frame, during the flush and before the sof");
+    outside[0] = frame(vblank_min(32), 0, 0, 0);
+    u_video.frames[outside[0]].lead = 2;
+    u_video.frames[outside[0]].trail = 3;
+    outside[1] = frame(vblank_min(32), 0, 40, 1);
+    u_video.frames[outside[1]].lead = 1;
+    u_video.frames[outside[1]].trail = 1;
+    wait_output(outside[1]);
+    reg_check(STATUS, 32'h0, 32'h0000000F, "STATUS after lines outside a frame");
   endtask
 
   task automatic test_merge();
@@ -1544,6 +1569,7 @@ module pso_tb;
     int f1;
     int lost;
     int slot;
+    int status;
     logic [31:0] data;
     realtime fall_time;
 
@@ -1596,6 +1622,23 @@ module pso_tb;
     check_wear(f0, f1, -1, 32'h0, 32'hFFFF_FFFF, lost);
     check_stress_status(3'b000, 0, "after the ring reset");
     reg_check(STATUS, {8'h0, 8'(u_video.frames[f1].tag), 16'h0}, 32'h00FF010F, "STATUS");
+
+    // Scan mode bypasses the synchronizers, and the link reset must still clear both sides of
+    // every crossing, so nothing fetched or queued before the reset may come back after it.
+    phase("ring resets in scan mode");
+    scan_mode = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      for (int index = 0; index <= round % 4; index++)
+        reg_write(ORBIT_TABLE + 16'(2 + index), 32'h0000_0300 + 32'(16 * round + index));
+      u_ring.attempt(1'b0, GEOMETRY, 32'h0, data, status);
+      u_ring.wait_edges(round / 4);
+      ring_reset(25.0);
+      reg_check(MAP_A_BASE, 32'h0000_5000, 32'hFFFFFFFF, $sformatf("round %0d MAP_A_BASE", round));
+      reg_check(ORBIT_TABLE + 16'd2, u_video.model_read(ORBIT_TABLE + 16'd2), 32'hFFFFFFFF,
+                $sformatf("round %0d ORBIT_TABLE[2]", round));
+      reg_check(CONTROL, 32'h1, 32'hFFFFFFFF, $sformatf("round %0d CONTROL", round));
+    end
+    scan_mode = 1'b0;
   endtask
 
   task automatic test_reset_both();
@@ -1992,8 +2035,8 @@ module pso_tb;
     missing = u_video.frames_missing();
     if (missing > 0) fail($sformatf("%0d frames did not leave on every stream", missing));
     total = errors + u_video.errors + u_ring.errors + u_axi.errors;
-    $display("summary: %0d frames, %0d output pixels, %0d pixels not judged, %0d ring refusals, %0d AXI bursts",
-             u_video.frames_started, u_video.output_pixels, u_video.ignored_pixels,
+    $display("summary: %0d frames, %0d output pixels, %0d pixels after a cut, %0d ring refusals, %0d AXI bursts",
+             u_video.frames_started, u_video.output_pixels, u_video.cut_pixels,
              u_ring.refusals, u_axi.read_bursts);
     $display("FIGURE cycles %0d", u_video.now_edge());
     if (total == 0) $display("BENCH PASS");

@@ -69,6 +69,8 @@ module pso_tb_video (
     logic        cut;
     longint      cut_edge;
     longint      earliest;
+    int          lead;
+    int          trail;
   } frame_t;
 
   frame_t      frames [FRAMES];
@@ -100,7 +102,7 @@ module pso_tb_video (
   longint out_last_edge [4];
   int     expected_row [4][LINE];
   logic   row_known [4];
-  int     ignored_pixels = 0;
+  int     cut_pixels = 0;
 
   // vectors of the model
   logic        model_mode = 1'b0;
@@ -405,11 +407,19 @@ module pso_tb_video (
   int     source_blank = 0;
   longint source_target = 0;
 
+  // Lines before the sof (negative rows) and after row H - 1 lie outside the frame and carry
+  // their own pixels.
+  function automatic logic [29:0] stray_pixel(input int f, input int k, input int row,
+                                              input int column);
+    return u_ref.picture(frames[f].seed ^ 16'h5A5A, 0, row + 4096, k * source_width + column - 4);
+  endfunction
+
   // drive one cycle of the source
   always @(posedge clk) begin
     logic [3:0][29:0] data;
     longint sample;
     int f;
+    logic in_frame;
     sample = now_edge() + 1;
 
     // pick the next queued frame
@@ -420,7 +430,7 @@ module pso_tb_video (
       if (frames[f].rows <= 0) frames[f].rows = int'(geometry[28:16]);
       source_target = (last_eol_edge >= 0) ? last_eol_edge + frames[f].gap : 0;
       if (frames[f].earliest > source_target) source_target = frames[f].earliest;
-      source_row = 0;
+      source_row = -frames[f].lead;
       source_column = 0;
       source_state = SOURCE_WAIT;
       driving = 1'b1;
@@ -430,8 +440,9 @@ module pso_tb_video (
 
     // stop at a line start when asked to
     if (source_state == SOURCE_LINE && source_column == 0 && abort_request) begin
-      frames[source_frame].rows = source_row;
-      if (source_row == 0) begin
+      if (source_row < frames[source_frame].rows)
+        frames[source_frame].rows = (source_row > 0) ? source_row : 0;
+      if (source_row <= 0) begin
         frames[source_frame].cut = 1'b1;
         frames[source_frame].cut_edge = sample;
       end
@@ -440,25 +451,28 @@ module pso_tb_video (
 
     if (source_state == SOURCE_LINE) begin
       f = source_frame;
+      in_frame = source_row >= 0 && source_row < frames[f].rows;
       if (source_row == 0 && source_column == 0) begin
         frame_start(f, sample);
         source_width = frames[f].width;
         fill_frame(f);
       end
-      if (source_column == 0 && source_row < ROWS) line_edge[f][source_row] = sample;
-      for (int k = 0; k < 4; k++) data[k] = pixel(f, k, source_row, source_column);
+      if (in_frame && source_column == 0 && source_row < ROWS) line_edge[f][source_row] = sample;
+      for (int k = 0; k < 4; k++)
+        data[k] = in_frame ? pixel(f, k, source_row, source_column) :
+                           stray_pixel(f, k, source_row, source_column);
       in_valid <= '1;
       in_data <= data;
       in_sof <= (source_row == 0 && source_column == 0) ? 4'hF : 4'h0;
       in_eol <= (source_column == source_width + 7) ? 4'hF : 4'h0;
-      if (source_column >= 4 && source_column < source_width + 4) active_cycles++;
+      if (in_frame && source_column >= 4 && source_column < source_width + 4) active_cycles++;
       source_column++;
       if (source_column == source_width + 8) begin
         last_eol_edge = sample;
-        frames[f].eol_edge = sample;
+        if (in_frame) frames[f].eol_edge = sample;
         source_column = 0;
         source_row++;
-        if (source_row == frames[f].rows) begin
+        if (source_row == frames[f].rows + frames[f].trail) begin
           end_frame();
         end else if (frames[f].hblank > 0) begin
           source_blank = frames[f].hblank;
@@ -616,10 +630,13 @@ module pso_tb_video (
       f = out_frame[k];
       width = frames[f].width;
 
-      // frames cut by an early frame or a reset are not judged after the cut
+      // A frame cut by an early frame may end at any pixel, but what still leaves must be its
+      // own next pixels, and no eol may follow the cut.
       if (frames[f].cut && edge_now > frames[f].cut_edge) begin
-        ignored_pixels++;
-        continue;
+        cut_pixels++;
+        if (out_eol[k] === 1'b1)
+          fail($sformatf("stream %0d frame %0d row %0d column %0d: eol after the frame was cut", k,
+                         f, out_row[k], out_col[k]));
       end
 
       if (out_col[k] == 0) begin
