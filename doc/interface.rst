@@ -107,7 +107,7 @@ Port            Width  Direction  Meaning
 `scan_out`      10     out
 ==============  =====  =========  =========================================================
 
-`scan_en` and `scan_mode` must be 0 in functional operation.
+`scan_en` and `scan_mode` must be 0 in functional operation. With `scan_mode` at 1 the reset pins reach the logic without their synchronizers, as scan test needs.
 
 Reset lengths and first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
