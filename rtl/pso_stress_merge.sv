@@ -76,7 +76,7 @@ module pso_stress_merge (
 );
 
   localparam int SLOTS = 3;
-  localparam int W_DEPTH = 6;
+  localparam int W_DEPTH = 8;
 
   // register the lane progress once
   logic            frame_start_q;
@@ -499,9 +499,9 @@ module pso_stress_merge (
   logic       beat_active;
   logic [1:0] aw_count;
   logic [5:0] write_outstanding;
-  logic [2:0] w_count;
-  logic [2:0] w_inflight;
-  logic [3:0] w_stage_valid;
+  logic [3:0] w_count;
+  logic [3:0] w_inflight;
+  logic [4:0] w_stage_valid;
   logic       aw_push;
 
   assign has_odd = !(row_odd & burst_segment_end & beat_last);
@@ -530,7 +530,7 @@ module pso_stress_merge (
 
   // Room for the write beat and, on the first beat, for its burst. The
   // checks are registered and assume a beat finishes in the cycle before.
-  assign w_inflight = 3'(w_stage_valid[0]) + 3'(w_stage_valid[1]) + 3'(w_stage_valid[2]) + 3'(w_stage_valid[3]);
+  assign w_inflight = 4'(w_stage_valid[0]) + 4'(w_stage_valid[1]) + 4'(w_stage_valid[2]) + 4'(w_stage_valid[3]) + 4'(w_stage_valid[4]);
   assign aw_credit = !beat_first | aw_room;
   assign beat_active = running & head_valid & burst_valid & w_room & aw_credit;
 
@@ -539,7 +539,7 @@ module pso_stress_merge (
       w_room <= 1'b0;
       aw_room <= 1'b0;
     end else begin
-      w_room <= (w_count + w_inflight + 3'(beat_done)) < 3'(W_DEPTH);
+      w_room <= (w_count + w_inflight + 4'(beat_done)) < 4'(W_DEPTH);
       aw_room <= ((aw_count + 2'(aw_push)) < 2'd2) & ((write_outstanding + 6'(aw_push)) < 6'd32);
     end
   end
@@ -591,17 +591,19 @@ module pso_stress_merge (
     end
   end
 
-  // Write beats follow the last bank read of their beat by four cycles.
+  // Write beats follow the last bank read of their beat by five cycles.
   // Stages 1 to 3 wait for the capture, stage 3 selects the lane's bank
-  // sums and stage 4 adds and saturates.
+  // sums, stage 4 adds and stage 5 saturates.
   logic [3:0][127:0] w_stage_data;
-  logic [3:0]        w_stage_even;
-  logic [3:0]        w_stage_odd;
-  logic [3:0]        w_stage_last;
+  logic [4:0]        w_stage_even;
+  logic [4:0]        w_stage_odd;
+  logic [4:0]        w_stage_last;
   logic [2:0][1:0]   w_stage_lane;
   logic [35:0]       even_sums;
   logic [35:0]       odd_sums;
   logic [5:0][21:0]  total;
+  logic [5:0][21:0]  total_q;
+  logic [1:0]        flag_q;
   logic [63:0]       even_entry;
   logic [63:0]       odd_entry;
   logic [144:0]      w_out;
@@ -610,15 +612,15 @@ module pso_stress_merge (
     if (!rst_n) begin
       w_stage_valid <= '0;
     end else begin
-      w_stage_valid <= {w_stage_valid[2:0], beat_done};
+      w_stage_valid <= {w_stage_valid[3:0], beat_done};
     end
   end
 
   always_ff @(posedge clk) begin
     w_stage_data <= {w_stage_data[2:0], head[127:0]};
-    w_stage_even <= {w_stage_even[2:0], !(even_lost | even_lost_now)};
-    w_stage_odd <= {w_stage_odd[2:0], has_odd & !(odd_lost | odd_lost_now)};
-    w_stage_last <= {w_stage_last[2:0], beat_last};
+    w_stage_even <= {w_stage_even[3:0], !(even_lost | even_lost_now)};
+    w_stage_odd <= {w_stage_odd[3:0], has_odd & !(odd_lost | odd_lost_now)};
+    w_stage_last <= {w_stage_last[3:0], beat_last};
     w_stage_lane <= {w_stage_lane[1:0], burst_lane};
   end
 
@@ -628,28 +630,37 @@ module pso_stress_merge (
     odd_sums <= bank_data[{w_stage_lane[2], 1'b1}];
   end
 
-  // add to the counters and saturate
+  // add to the counters
   for (genvar colour = 0; colour < 3; colour++) begin : g_sum
     assign total[colour] = {1'b0, w_stage_data[3][21 * colour +: 21]} + {10'd0, even_sums[12 * colour +: 12]};
     assign total[colour + 3] = {1'b0, w_stage_data[3][64 + 21 * colour +: 21]} + {10'd0, odd_sums[12 * colour +: 12]};
-    assign even_entry[21 * colour +: 21] = total[colour][21] ? 21'h1FFFFF : total[colour][20:0];
-    assign odd_entry[21 * colour +: 21] = total[colour + 3][21] ? 21'h1FFFFF : total[colour + 3][20:0];
   end
 
-  assign even_entry[63] = w_stage_data[3][63] | total[0][21] | total[1][21] | total[2][21];
-  assign odd_entry[63] = w_stage_data[3][127] | total[3][21] | total[4][21] | total[5][21];
+  always_ff @(posedge clk) begin
+    total_q <= total;
+    flag_q <= {w_stage_data[3][127], w_stage_data[3][63]};
+  end
+
+  // saturate
+  for (genvar colour = 0; colour < 3; colour++) begin : g_saturate
+    assign even_entry[21 * colour +: 21] = total_q[colour][21] ? 21'h1FFFFF : total_q[colour][20:0];
+    assign odd_entry[21 * colour +: 21] = total_q[colour + 3][21] ? 21'h1FFFFF : total_q[colour + 3][20:0];
+  end
+
+  assign even_entry[63] = flag_q[0] | total_q[0][21] | total_q[1][21] | total_q[2][21];
+  assign odd_entry[63] = flag_q[1] | total_q[3][21] | total_q[4][21] | total_q[5][21];
 
   // write lost entries as zero with strobes 0
   pso_stress_queue #(
     .WIDTH      (145),
     .DEPTH      (W_DEPTH),
-    .COUNT_W    (3),
+    .COUNT_W    (4),
     .CLEAR_DATA (1'b1)
   ) u_w_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (w_stage_valid[3]),
-    .push_data ({w_stage_last[3], {8{w_stage_odd[3]}}, {8{w_stage_even[3]}}, w_stage_odd[3] ? odd_entry : 64'd0, w_stage_even[3] ? even_entry : 64'd0}),
+    .push      (w_stage_valid[4]),
+    .push_data ({w_stage_last[4], {8{w_stage_odd[4]}}, {8{w_stage_even[4]}}, w_stage_odd[4] ? odd_entry : 64'd0, w_stage_even[4] ? even_entry : 64'd0}),
     .out_ready (axi_wready),
     .out_valid (axi_wvalid),
     .out_data  (w_out),
