@@ -26,7 +26,7 @@ Command                                      Result
 
 The settings of each level are in ``flow/LEVEL.cfg.tcl``, arranged by stage. The outline is given there once, as whole sites and rows, and every position in the floorplan scripts is derived from it and from the macro sizes that the LEF files give. The top reads the partitions' views, so ``make place LEVEL=pso_top`` first brings both partitions up to date.
 
-The landing check fails when a constraint names an object that does not exist, when an endpoint is unconstrained, when a macro is not fixed, lies outside the core, leaves the manufacturing grid or overlaps another, when the legalized placement is not legal, or when a supply pin does not reach the grid. In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the registers behind clock gates are untimed in the flow's own session. The check counts them and does not fail on them, because signoff times them.
+The landing check fails when a constraint names an object that does not exist, when an endpoint is unconstrained, when a macro is not fixed, lies outside the core, leaves the manufacturing grid or overlaps another, when the legalized placement is not legal, or when a supply pin does not reach the grid. In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, which would leave the registers behind the gates untimed. The check therefore holds ``scan_en`` at 1 on the scan flops only and leaves the clock gates' test enables free, so that those registers are timed, as signoff times them.
 
 Outline
 -------

@@ -11,15 +11,13 @@ set failures {}
 if {[catch {read_constraints $mode} message]} {
   lappend failures $message
 } else {
-  # OpenSTA passes no clock through a gate whose test enable is held at 1, so in shift mode this session
-  # gives each gate's output a clock of its own, as signoff times those registers
+  # OpenSTA passes no clock through a gate whose test enable is held at 1. In shift mode this session
+  # holds only the scan flops' enables at 1, so that the gated registers are timed, as signoff times them.
   if {$mode eq "shift"} {
-    set gates 0
-    foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
-      create_generated_clock -name gated_[incr gates] -source [get_pins -of_objects $gate -filter "name == CLK"] \
-        -divide_by 1 [get_pins -of_objects $gate -filter "name == GCLK"]
-    }
-    puts "ci: $gates clock gates passed in $mode mode"
+    unset_case_analysis [get_ports $scan_enable_port]
+    set scan_flops [get_cells -hierarchical * -filter "ref_name =~ SDFH*"]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+    puts "ci: scan enable held at 1 on [llength $scan_flops] scan flops, left free on the clock gates"
   }
   utl::teeStringBegin
   check_setup -verbose

@@ -33,7 +33,11 @@ module pso_stress_regs (
   logic [31:0] read_value;
   logic [7:0]  done_tag;
   logic [31:0] lost_count;
-  logic [32:0] lost_sum;
+  logic [12:0] low_sum;
+  logic [11:0] count_low;
+  logic [19:0] count_high;
+  logic        low_carry;
+  logic        count_full;
 
   // decode addresses 0x100 to 0x1FF of the window
   assign hit = cfg_valid & (cfg_addr[11:8] == 4'h1);
@@ -93,19 +97,31 @@ module pso_stress_regs (
     end
   end
 
-  assign lost_sum = {1'b0, lost_count} + {21'd0, lost_increment};
+  // Count in two halves, so that no carry runs through 32 bits in one cycle.
+  // A carry out of the low half reaches the high half one cycle later, and
+  // a carry out of the high half saturates the count.
+  assign low_sum = {1'b0, count_low} + {1'b0, lost_increment};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost_count <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      low_carry <= 1'b0;
+      count_full <= 1'b0;
     end else if (clear_write && cfg_data[3]) begin
-      lost_count <= {20'd0, lost_increment};
-    end else if (lost_sum[32]) begin
-      lost_count <= 32'hFFFFFFFF;
+      count_low <= lost_increment;
+      count_high <= '0;
+      low_carry <= 1'b0;
+      count_full <= 1'b0;
     end else begin
-      lost_count <= lost_sum[31:0];
+      count_low <= low_sum[11:0];
+      low_carry <= low_sum[12];
+      count_high <= count_high + 20'(low_carry);
+      count_full <= count_full | (low_carry & (count_high == 20'hFFFFF));
     end
   end
+
+  assign lost_count = count_full ? 32'hFFFFFFFF : {count_high, count_low};
 
   // record merge completion and map status
   always_ff @(posedge clk) begin
