@@ -137,3 +137,10 @@ early:
 
 clean-level:
 	rm -rf $(OUT)
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+include model/murphi/Makefile.inc

@@ -1,6 +1,6 @@
 # pso_stress scan shift mode
 
-# Locate the port budget helpers beside the installed signoff command
+# Locate the port budget procedures beside the installed signoff command
 set signoff_command [lindex [auto_execok signoff] 0]
 while {[file type $signoff_command] eq "link"} {
   set signoff_command [file join [file dirname $signoff_command] [file readlink $signoff_command]]

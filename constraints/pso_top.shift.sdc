@@ -1,6 +1,6 @@
 # pso_top scan shift mode
 
-# Locate the port budget helpers beside the installed signoff command
+# Locate the port budget procedures beside the installed signoff command
 set signoff_command [lindex [auto_execok signoff] 0]
 while {[file type $signoff_command] eq "link"} {
   set signoff_command [file join [file dirname $signoff_command] [file readlink $signoff_command]]
@@ -23,6 +23,24 @@ set_timing_derate -late 1.05 -net_delay
 # Shift mode holds scan shift and scan test mode high, so the resets bypass their synchronizers
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+
+# The stress view has no arcs to the AXI4 fields that the interface description fixes (ID 0, INCR bursts
+# of at most 16 beats of 16 bytes, cache 4'b0011, no lock, protection or QoS, 16-byte aligned addresses),
+# so they are held at those values here
+foreach {pin value} {
+  awid 0000 arid 0000 awsize 100 arsize 100 awburst 01 arburst 01 awcache 0011 arcache 0011
+  awprot 000 arprot 000 awqos 0000 arqos 0000
+} {
+  set width [string length $value]
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set_case_analysis [string index $value [expr {$width - 1 - $bit}]] [get_pins "u_stress/axi_${pin}\[$bit\]"]
+  }
+}
+set_case_analysis 0 [get_pins {u_stress/axi_awlock u_stress/axi_arlock}]
+set_case_analysis 0 [get_pins {u_stress/axi_awlen[4] u_stress/axi_awlen[5] u_stress/axi_awlen[6] u_stress/axi_awlen[7]}]
+set_case_analysis 0 [get_pins {u_stress/axi_arlen[4] u_stress/axi_arlen[5] u_stress/axi_arlen[6] u_stress/axi_arlen[7]}]
+set_case_analysis 0 [get_pins {u_stress/axi_awaddr[0] u_stress/axi_awaddr[1] u_stress/axi_awaddr[2] u_stress/axi_awaddr[3]}]
+set_case_analysis 0 [get_pins {u_stress/axi_araddr[0] u_stress/axi_araddr[1] u_stress/axi_araddr[2] u_stress/axi_araddr[3]}]
 
 # Design rules
 set_max_transition 160 [current_design]

@@ -91,14 +91,14 @@ The partitions are placed from west to east at y = 12.24 um, with x on multiples
 =====================  ===========  ================================================================================
 Area                   Width (um)   Contents
 =====================  ===========  ================================================================================
-west region            28.0         the top's own logic: reset, ring node, write FIFO, message, configuration port, register file, sequencer, coefficient generator
+west region            28.0         the top's own logic: reset, ring node, write FIFO, message, register file, sequencer, coefficient generator
 partition gaps         2.088        routing only, no rows
 south channel          11.97        broadcast set, configuration port, wear tap pipelines, scan, the clock trunk and the output port buffers
 north strip            3.15         input port buffers
 east strip             6.048        AXI4 port buffers
 =====================  ===========  ================================================================================
 
-The west region is an inclusive placement region. Its members are the registers of the listed units (``west_region_registers`` in the settings) and the logic that feeds them, traced back to the next register or port. The broadcast and wear tap pipelines are left free, so that the placer spreads their stages along the channel. Cells that port buffering or repair puts inside the region join it before legalization.
+The west region is an inclusive placement region. Its members are the registers of the listed units (``west_region_registers`` in the settings) and the logic that feeds them, traced back to the next register or port. The broadcast pipeline, the configuration port and the wear tap pipelines are left free, so that the placer spreads their stages along the channel. Cells that port buffering or repair puts inside the region join it before legalization.
 
 The pixel ports stand straight above and below the slice pins that they feed, the AXI4 ports level with the stress pins across the east strip, and ``clk`` at the middle of the south edge. The ring ports, the resets and the scan ports are on the west edge.
 

@@ -55,7 +55,8 @@ set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_i
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
 set scan_no_chain_end {*sync*stage1*}
 
-# floorplan: strips and channels around the partitions
+# floorplan: strips and channels around the partitions, and the units that stay in the west region
+# The configuration port is left out, so that its pipeline stages spread along the channel to stress.
 set west_region 28.0
 set partition_gap 2.0
 set south_channel 12.0
@@ -66,7 +67,7 @@ set top_margin_rows 1
 set side_margin_sites 2
 set macro_halo 1.0
 set west_region_registers {
-  u_reset.* u_ring_node.* u_write_fifo.* u_message.* u_config.* u_regfile.* u_sequencer.* u_coef_gen.*
+  u_reset.* u_ring_node.* u_write_fifo.* u_message.* u_regfile.* u_sequencer.* u_coef_gen.*
 }
 
 # floorplan checks

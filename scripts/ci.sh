@@ -31,7 +31,7 @@ step model python3 model/test_model.py
 
 # Sources, bench and mutants at every level
 for level in pso_top pso_slice pso_stress; do
-  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/signoff/ci_function_$level"
+  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 8 --out "build/signoff/ci_function_$level"
 done
 
 # Flow through global placement of the slice, with its own checks
@@ -40,8 +40,11 @@ step floorplan_pso_slice make check-floorplan LEVEL=pso_slice
 step floorplan_check_rejects make check-floorplan-bad
 
 # Constraints and taps before routing at every level
-for level in pso_slice pso_stress pso_top; do
-  step "early_$level" make early LEVEL=$level
+# The slice is judged on its placed database, the others on their netlists
+step early_pso_slice make early LEVEL=pso_slice
+for level in pso_stress pso_top; do
+  step "synth_$level" make synth LEVEL=$level
+  step "early_$level" make early LEVEL=$level EARLY_INPUT=build/$level/synth.v
 done
 
 echo "ci: ${passed} passed, ${failed} failed"
