@@ -14,18 +14,28 @@ module pso_top_wear_tap
   output logic             lane_eol
 );
 
+  logic                  tap_rst_n;
   logic [4:0]            valid;
   logic [4:0][PIX_W+1:0] stream;
 
+  // Take the core reset through a register of the tap's own, so that the
+  // long reset net from the west region ends at one flip-flop per lane.
+  always_ff @(posedge clk) begin
+    tap_rst_n <= core_rst_n;
+  end
+
   // tap register and four stages, the same depth for every lane
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!tap_rst_n) begin
       valid <= '0;
-      stream <= '0;
     end else begin
       valid <= {valid[3:0], tap_valid};
-      stream <= {stream[3:0], {tap_data, tap_sof, tap_eol}};
     end
+  end
+
+  // Pixel data, sof and eol count only with valid, so they need no reset.
+  always_ff @(posedge clk) begin
+    stream <= {stream[3:0], {tap_data, tap_sof, tap_eol}};
   end
 
   assign lane_valid = valid[4];
