@@ -34,7 +34,7 @@ set scan_no_chain_end {*sync*stage1*}
 
 # floorplan: the outline is fixed at RTL freeze
 set core_sites 2776
-set core_rows 560
+set core_rows 576
 set bottom_margin_rows 1
 set top_margin_rows 1
 set side_margin_sites 2
