@@ -36,12 +36,12 @@ Every outline is a whole number of sites (0.054 um) and rows (0.27 um). The die 
 ==============  ==================  ==================  ==================================  ===================
 Level           Core (um)           Die (um)            Macros                              Utilization target
 ==============  ==================  ==================  ==================================  ===================
-``pso_slice``   149.904 x 151.200   150.120 x 151.740   6 x ``fakeram_256x128``             53%
+``pso_slice``   149.904 x 155.520   150.120 x 156.060   6 x ``fakeram_256x128``             53%
 ``pso_stress``  111.888 x 151.200   112.104 x 151.740   8 x ``fakeram_256x64``              52%
 ``pso_top``     756.972 x 166.860   757.188 x 167.400   4 x ``pso_slice``, ``pso_stress``   none
 ==============  ==================  ==================  ==================================  ===================
 
-The core height of 560 rows is a multiple of 2.16 um, the common multiple of the row height and the M4 track pitch (0.048 um). A macro that is flush with the north or the south core edge then lands on the M4 track grid after a shift of at most one track, and its pins, which lie on M4, stay on track. The slice width holds three macro pairs of 45.44 um (two macros of 16.72 um and a 12 um pin channel) and two gaps. The stress width holds two pairs (90.88 um) and an east strip of about 21 um for the AXI4 registers.
+The core heights, 576 rows in the slices and 560 in stress, are multiples of 2.16 um, the common multiple of the row height and the M4 track pitch (0.048 um). A macro that is flush with the north or the south core edge then lands on the M4 track grid after a shift of at most one track, and its pins, which lie on M4, stay on track. The slices first had 560 rows too. With ``H_TAPS`` at 6 they placed at 54.1%, over their target, so they were made 576 rows tall and placed at 52.6%. The slice width holds three macro pairs of 45.44 um (two macros of 16.72 um and a 12 um pin channel) and two gaps. The stress width holds two pairs (90.88 um) and an east strip of about 21 um for the AXI4 registers.
 
 Utilization is the area of the standard cells, taps included and fill left out, plus the macro area, over the core area. The outline is a first estimate and is fixed at RTL freeze. The check fails when the placed design is over its target. Because the clock tree, hold buffers and repair still add cells after placement, a placed utilization some points below the target is expected.
 
