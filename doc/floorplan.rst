@@ -1,7 +1,7 @@
 Aomori-PSO floorplan and clock plan
 ===================================
 
-Aomori-PSO is laid out as a strip of about 757 x 167 um. The four slices and the stress partition are hardened blocks that stand side by side from west to east, in the order of the pixel stripes. The top's own logic sits in a region at the west end, beside the register ring ports, and every long east-west connection runs in one channel along the south edge. This page explains how the outline, the macros, the pins, the power grid and the clocks are derived, and how you build and check them.
+Aomori-PSO is laid out as a strip of about 757 x 172 um. The four slices and the stress partition are hardened blocks that stand side by side from west to east, in the order of the pixel stripes. The top's own logic sits in a region at the west end, beside the register ring ports, and every long east-west connection runs in one channel along the south edge. This page explains how the outline, the macros, the pins, the power grid and the clocks are derived, and how you build and check them.
 
 Building the floorplan
 ----------------------
@@ -38,7 +38,7 @@ Level           Core (um)           Die (um)            Macros                  
 ==============  ==================  ==================  ==================================  ===================
 ``pso_slice``   149.904 x 155.520   150.120 x 156.060   6 x ``fakeram_256x128``             53%
 ``pso_stress``  111.888 x 151.200   112.104 x 151.740   8 x ``fakeram_256x64``              52%
-``pso_top``     756.972 x 166.860   757.188 x 167.400   4 x ``pso_slice``, ``pso_stress``   none
+``pso_top``     756.972 x 171.180   757.188 x 171.720   4 x ``pso_slice``, ``pso_stress``   none
 ==============  ==================  ==================  ==================================  ===================
 
 The core heights, 576 rows in the slices and 560 in stress, are multiples of 2.16 um, the common multiple of the row height and the M4 track pitch (0.048 um). A macro that is flush with the north or the south core edge then lands on the M4 track grid after a shift of at most one track, and its pins, which lie on M4, stay on track. The slices first had 560 rows too. With ``H_TAPS`` at 6 they placed at 54.1%, over their target, so they were made 576 rows tall and placed at 52.6%. The slice width holds three macro pairs of 45.44 um (two macros of 16.72 um and a 12 um pin channel) and two gaps. The stress width holds two pairs (90.88 um) and an east strip of about 21 um for the AXI4 registers.
@@ -52,7 +52,7 @@ The six line store macros stand flush with the north core edge in three face-to-
 
 The two gaps between the pairs (6.792 um) face only the back edges of the macros, which have no pins. They are covered by hard placement blockages, and their rows are removed. Rows are cut 1 um away from every macro edge, and every row segment, the pin channels included, has a tap at each end.
 
-The filters, the aligner and the output registers fill the logic band of 67.2 um below the macros.
+The filters, the aligner and the output registers fill the logic band of 71.5 um below the macros.
 
 =============================================================================  ======  =============================================
 Pins                                                                           Edge    Place
