@@ -1,0 +1,13 @@
+Runs
+====
+
+One line for each run that decided something. Stage names are the flow's. Overflow and DRC count need a global and a detailed route, which no run has reached yet. Area is standard-cell area with taps, macros left out.
+
+===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
+Run                          Level        Stage        WNS at SS      TNS at SS   Hold (FF)   Overflow  DRC   Area (um2)  Record
+===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
+H_TAPS trial at 4, 5, 6      pso_slice    synthesis    \-             \-          \-          \-        \-    \-          h_taps_trial.rst
+Placement A                  pso_slice    placement    +46.5 ps       0           -1.0 ps     \-        \-    3,824       placement_first.rst
+Placement A                  pso_stress   placement    -141.3 ps      -19.5 ns    -2.9 ps     \-        \-    5,677       placement_first.rst
+Placement A                  pso_top      placement    -235.9 ps      -9.7 ns     +24.1 ps    \-        \-    3,010       placement_first.rst
+===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
