@@ -13,6 +13,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Repair setup on the estimated wires, so that placed timing reflects sizing and buffering, not only the netlist
+estimate_parasitics -placement
+repair_timing -setup
+
 # Cells that buffering left inside a region, or at the die edge beside it, join it, since the legalizer keeps every other cell out
 set block [ord::get_db_block]
 set core [$block getCoreArea]
