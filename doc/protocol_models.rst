@@ -93,7 +93,7 @@ Each model has a switch for every rule that it depends on. ``make model-findings
    * - Rule
      - Switch
      - Error without the rule
-   * - At the lane's sof, the merge issues no burst that covers an unfinished block of the previous frame. It counts every started block of such a burst in LOST_COUNT, and the block row ends when the bursts that it did issue have their write responses.
+   * - At the lane's sof, the merge issues no burst that covers an unfinished block of the previous frame, and the block row ends when the bursts that it did issue have their write responses. The model counts every started block of such a burst in LOST_COUNT. The RTL instead drops a block row cut in its rows 0 to 2 without counting it, and merges one cut in row 3, as the specification states. Both avoid the deadlock, and the model was not rerun with the RTL's counting.
      - merge_axi ``ABANDON_CUT_ROW``
      - deadlock
    * - After swapping the maps, the host waits until STATUS shows the tag of a later frame start, and only then waits for the old map to show idle.

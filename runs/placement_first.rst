@@ -39,4 +39,26 @@ The top missed by 236 ps. The core reset leaves the west region from one registe
 
 An earlier top run missed by 259 ps on the same reset net into the wear tap registers of lane 3. Each wear tap now takes the reset through a register of its own, and its data registers have no reset, which removed those paths. Yosys merges equal registers, so the partition resets cannot simply be replicated in the RTL; that needs a register that synthesis keeps apart, or timing repair of the net.
 
+Run B: setup repair at placement
+--------------------------------
+
+The placement stage then got `repair_timing -setup` after `repair_design`, on the same estimated wires. The RTL was unchanged.
+
+=============  ==================  ============  ============  ==========  ===========  =====
+Level          Placed cells, taps  Utilization   WNS at SS     TNS at SS   Hold at FF   SLVT
+=============  ==================  ============  ============  ==========  ===========  =====
+pso_slice      23,062 + 3,201      52.6% (53%)   +46.5 ps      0           -1.0 ps      2.0%
+pso_stress     36,765 + 2,884      66.8% (52%)   -6.2 ps       -44.9 ps    -2.9 ps      3.0%
+pso_top        18,757 + 3,535      87.8%         -166.1 ps     -4.4 ns     +24.1 ps     1.5%
+=============  ==================  ============  ============  ==========  ===========  =====
+
+Stress is now inside the 47 ps margin (5% of the period). The top still misses it. Repair shortened the coefficient generator's path, and the worst paths left are the core reset from the west region into stress and the read of the top's registers into the core-to-ring message:
+
+::
+
+    -166.11 core_rst_n$_SDFF_PN0_ -> u_stress
+    -120.81 cfg_addr[0]$_SDFF_PN0_ -> u_message.fetch_data[4]$_SDFFE_PN0P_
+
+The reset needs a register near stress that synthesis keeps apart from the others, and the register read needs a pipeline stage. Both are RTL changes for the next pass.
+
 What was not run: global routing, the clock trees, hold repair, and any sign-off timing.

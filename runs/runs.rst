@@ -10,4 +10,7 @@ H_TAPS trial at 4, 5, 6      pso_slice    synthesis    \-             \-        
 Placement A                  pso_slice    placement    +46.5 ps       0           -1.0 ps     \-        \-    3,824       placement_first.rst
 Placement A                  pso_stress   placement    -141.3 ps      -19.5 ns    -2.9 ps     \-        \-    5,677       placement_first.rst
 Placement A                  pso_top      placement    -235.9 ps      -9.7 ns     +24.1 ps    \-        \-    3,010       placement_first.rst
+Placement B                  pso_slice    placement    +46.5 ps       0           -1.0 ps     \-        \-    3,824       placement_first.rst
+Placement B                  pso_stress   placement    -6.2 ps        -44.9 ps    -2.9 ps     \-        \-    5,679       placement_first.rst
+Placement B                  pso_top      placement    -166.1 ps      -4.4 ns     +24.1 ps    \-        \-    3,012       placement_first.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

@@ -4,19 +4,19 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top after placement](runs/pso_top_place.png)
 
-**Status: not signed off.** Every level is synthesized and placed at full size (`H_TAPS` = 6). Clock trees, routing, GDS, the whole sign-off command, the B0 ECO and the hand-off views are not built yet. The figures below come from the runs named in the table, on commit FIGURES_COMMIT.
+**Status: not signed off.** Every level is synthesized and placed at full size (`H_TAPS` = 6). Clock trees, routing, GDS, the whole sign-off command, the B0 ECO and the hand-off views are not built yet. The figures below come from the runs named in the table, on commit bb189a3.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 941 ps | placed WNS: pso_slice SLICE_WNS, pso_stress STRESS_WNS, pso_top TOP_WNS (estimated wires, ideal clocks) | runs/placement_first.rst |
+| Core clock at SS | 941 ps | placed WNS: pso_slice +46.5 ps, pso_stress -6.2 ps, pso_top -166.1 ps (estimated wires, ideal clocks; a placed design may miss by 5% of the period, 47 ps, before the clock tree) | runs/placement_first.rst, run B |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
-| Cells, pso_slice | about 22,000 | 22,642 after synthesis, SLICE_CELLS placed | runs/h_taps_trial.rst |
-| Cells, pso_stress | about 19,000 | 34,889 after synthesis (off the estimate) | runs/h_taps_trial.rst |
-| Cells, pso_top own logic | about 10,000 | 12,470 after synthesis | runs/h_taps_trial.rst |
-| Utilization | 53% slices, 52% stress | SLICE_UTIL and STRESS_UTIL placed (before clock tree and repair) | runs/placement_first.rst |
-| SLVT share | at most 28% of cells | SLVT_SHARE placed | runs/placement_first.rst |
+| Cells, pso_slice | about 22,000 | 22,642 after synthesis, 23,062 placed | runs/h_taps_trial.rst |
+| Cells, pso_stress | about 19,000 | 36,422 after synthesis, off the estimate | runs/placement_first.rst |
+| Cells, pso_top own logic | about 10,000 | 13,467 after synthesis with the five partition instances, 18,757 placed with port buffers and repair | runs/placement_first.rst |
+| Utilization | 53% slices, 52% stress | 52.6% and 66.8% placed, before the clock tree | runs/placement_first.rst, run B |
+| SLVT share | at most 28% of cells | 2.0%, 3.0% and 1.5% of cells placed | runs/placement_first.rst, run B |
 | Mutants | 85% over all, 70% in control | top 29 of 30 and 18 of 20; both partitions pass | runs/mutants_first.rst |
 | Coverage | 90% of lines and branches | passes at every level | runs/mutants_first.rst |
 | Hold uncertainty, slew, I/O budgets, IR drop, channels, clock slew | see the specification | not measured yet: they need the clock tree and routing | |
@@ -26,9 +26,9 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 The open items stand in signoff/pending with their figures. In short:
 
-- Placed setup timing misses the 5% margin (47 ps) at pso_stress and at pso_top. At the top the long paths run from the west region to stress across the die: the reset and configuration pipelines, and the scan ports of the stress chains, which the locked limits place on the west edge. runs/placement_first.rst gives the paths.
+- Placed setup timing at pso_top misses the 5% margin (47 ps) by 119 ps: the core reset net runs from the west region into stress, and the read of the top's registers into the core-to-ring message is one stage short. runs/placement_first.rst gives the paths.
 - No level has a clock tree, routing or GDS, so the sign-off command has only run its function, lock, design and early checks.
-- The stress partition is 34,889 cells against its estimate of 19,000, and its placed utilization is above its 52% target in the first outline, which is fixed at RTL freeze.
+- The stress partition is 36,422 cells against its estimate of 19,000, and its placed utilization (66.8%) is above its 52% target in the first outline, which is fixed at RTL freeze.
 
 ## Using the repository
 
