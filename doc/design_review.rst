@@ -75,8 +75,8 @@ Each row is a case that failed on the plan as first written, with its severity, 
    * - S1
      - serious
      - The host could not tell when the swapped-out map was idle. The merge of a frame's last block rows runs past the next frame start, so the merge could read a counter, the host fold and clear it, and the merge then write back the old count plus the new sum. The next fold added the old count again, up to 512 frames of false wear with no flag set.
-     - STRESS_STATUS[4:3] and MIRROR[9:8] show each map busy from the first lane pixel of a frame that uses it with wear enabled until the last write response of that frame. The host waits until the swapped-out map reads idle before it folds and clears it.
-     - `+test=errors` (map swap, busy and idle status, fold after idle).
+     - STRESS_STATUS[4:3] and MIRROR[9:8] show each map busy from the first lane pixel of a frame that uses it with wear enabled until the last write response of that frame. Because a map reads idle until its frame's first lane pixel, the host first waits for the tag of the next launched set and then for the swapped-out map to read idle, and only then folds and clears it. The protocol model of the merge found that order.
+     - `+test=errors` (map swap, busy and idle status, fold after idle). `+test=workload` (an unused map never reads busy). `make model` (merge_axi without the swap cut).
    * - S2
      - serious
      - The static IR analysis of `pso_top` saw only the top cells. The partitions entered as abstracts with timing models, which carry no power, although the M7 grid feeds 88 mW of SRAM and about 107,000 partition cells. A thin grid would pass the 1.0% share of the top, and the sum of partition and top drops would stay low.
