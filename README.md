@@ -27,6 +27,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 The open items stand in signoff/pending with their figures. In short:
 
 - Placed setup timing at pso_top misses the 5% margin (47 ps) by 119 ps: the core reset net runs from the west region into stress, and the read of the top's registers into the core-to-ring message is one stage short. runs/placement_first.rst gives the paths.
+- The top's functional constraints treat the scan ports as false paths, because the west-edge scan ports reach chains up to 700 um away. The reason is structural, and no proof or testbench assertion covers it yet.
 - No level has a clock tree, routing or GDS, so the sign-off command has only run its function, lock, design and early checks.
 - The stress partition is 36,422 cells against its estimate of 19,000, and its placed utilization (66.8%) is above its 52% target in the first outline, which is fixed at RTL freeze.
 
