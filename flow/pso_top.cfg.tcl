@@ -47,6 +47,8 @@ set macro_masters {fakeram_256x128 fakeram_256x64}
 set hard_blocks {pso_slice pso_stress}
 set synth_vts {RVT LVT SLVT}
 set synth_period_ps 941
+# the copies of the last core reset stage, one beside each partition
+set keep_registers *reset_copy*
 
 # scan: the partitions' chains are joined in the RTL, the top's own flops make one chain per clock
 set scan_enable_port scan_en
@@ -94,3 +96,11 @@ set max_displacement {500 300}
 set place_density 0.50
 set min_routing_layer M2
 set max_routing_layer M7
+
+# clock tree and hold repair
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set hold_margin 8
+
+# routing: room left on the lower layers for pin access
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

@@ -85,6 +85,11 @@ module pso_top
   output logic [9:0]              scan_out
 );
 
+  logic                          core_sync_rst_n;
+  logic                          core_pipe_rst_n;
+  logic [3:0]                    slice_reset_copy;
+  logic                          stress_reset_copy;
+  logic                          core_reset_copy;
   logic                          core_rst_n;
   logic                          ring_node_rst_n;
   logic                          link_core_rst_n;
@@ -96,10 +101,7 @@ module pso_top
   logic                          fifo_full;
   logic                          pop_valid;
   logic [41:0]                   pop_entry;
-  logic                          cfg_valid;
-  logic                          cfg_write;
-  logic [8:0]                    cfg_addr;
-  logic [CFG_DATA_W-1:0]         cfg_data;
+  logic                          local_valid;
   logic [CFG_DATA_W-1:0]         local_rdata;
   logic                          stress_cfg_valid;
   logic                          stress_cfg_write;
@@ -164,12 +166,43 @@ module pso_top
     .ring_rst_n       (ring_rst_n),
     .scan_mode        (scan_mode),
     .core_rst_n       (core_rst_n),
+    .core_sync_rst_n  (core_sync_rst_n),
+    .core_pipe_rst_n  (core_pipe_rst_n),
     .ring_node_rst_n  (ring_node_rst_n),
     .link_core_rst_n  (link_core_rst_n),
     .link_ring_rst_n  (link_ring_rst_n),
     .core_active      (core_active),
     .core_active_ring (core_active_ring)
   );
+
+  // Give each slice, stress and the top's own logic a copy of the last reset stage, so that
+  // placement can put each copy beside its loads. Synthesis keeps registers named reset_copy.
+  // Each copy has a process of its own, because a register of equal bits would still shrink.
+  for (genvar k = 0; k < 4; k++) begin : g_slice_reset
+    always_ff @(posedge clk) begin
+      if (!core_sync_rst_n) begin
+        slice_reset_copy[k] <= 1'b0;
+      end else begin
+        slice_reset_copy[k] <= core_pipe_rst_n;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_sync_rst_n) begin
+      stress_reset_copy <= 1'b0;
+      core_reset_copy <= 1'b0;
+    end else begin
+      stress_reset_copy <= core_pipe_rst_n;
+      core_reset_copy <= core_pipe_rst_n;
+    end
+  end
+
+  assign core_rst_n = core_reset_copy;
+
+  // every partition and the top leave reset in the same cycle
+  assert property (@(posedge clk) disable iff (!rst_n)
+    slice_reset_copy == {4{core_reset_copy}} && stress_reset_copy == core_reset_copy);
 
   // register ring
   pso_top_ring_node u_ring_node (
@@ -218,10 +251,7 @@ module pso_top
     .core_rst_n       (core_rst_n),
     .pop_valid        (pop_valid),
     .pop_entry        (pop_entry),
-    .cfg_valid        (cfg_valid),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_data         (cfg_data),
+    .local_valid      (local_valid),
     .local_rdata      (local_rdata),
     .stress_cfg_valid (stress_cfg_valid),
     .stress_cfg_write (stress_cfg_write),
@@ -236,10 +266,9 @@ module pso_top
     .clk                (clk),
     .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
-    .cfg_valid          (cfg_valid),
-    .cfg_write          (cfg_write),
-    .cfg_addr           (cfg_addr),
-    .cfg_data           (cfg_data),
+    .pop_valid          (pop_valid),
+    .pop_entry          (pop_entry),
+    .read_valid         (local_valid),
     .read_data          (local_rdata),
     .commit_request     (commit_request),
     .shadow_load        (shadow_load),
@@ -327,7 +356,7 @@ module pso_top
   // resampler slices, scan chains run west to east
   pso_slice u_slice0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_reset_copy[0]),
     .slice_index   (2'd0),
     .pix_in_valid  (pix_in0_valid),
     .pix_in_data   (pix_in0_data),
@@ -352,7 +381,7 @@ module pso_top
 
   pso_slice u_slice1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_reset_copy[1]),
     .slice_index   (2'd1),
     .pix_in_valid  (pix_in1_valid),
     .pix_in_data   (pix_in1_data),
@@ -377,7 +406,7 @@ module pso_top
 
   pso_slice u_slice2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_reset_copy[2]),
     .slice_index   (2'd2),
     .pix_in_valid  (pix_in2_valid),
     .pix_in_data   (pix_in2_data),
@@ -402,7 +431,7 @@ module pso_top
 
   pso_slice u_slice3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_reset_copy[3]),
     .slice_index   (2'd3),
     .pix_in_valid  (pix_in3_valid),
     .pix_in_data   (pix_in3_data),
@@ -461,7 +490,7 @@ module pso_top
   // stress accumulator
   pso_stress u_stress (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (stress_reset_copy),
     .lane0_valid        (lane_valid[0]),
     .lane0_data         (lane_data[0]),
     .lane0_sof          (lane_sof[0]),

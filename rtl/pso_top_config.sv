@@ -6,10 +6,7 @@ module pso_top_config
   input  logic                  core_rst_n,
   input  logic                  pop_valid,
   input  logic [41:0]           pop_entry,
-  output logic                  cfg_valid,
-  output logic                  cfg_write,
-  output logic [8:0]            cfg_addr,
-  output logic [CFG_DATA_W-1:0] cfg_data,
+  input  logic                  local_valid,
   input  logic [CFG_DATA_W-1:0] local_rdata,
   output logic                  stress_cfg_valid,
   output logic                  stress_cfg_write,
@@ -20,14 +17,17 @@ module pso_top_config
   output logic [CFG_DATA_W-1:0] fetch_value
 );
 
-  logic [1:0][41:0]            stress_stage;
+  logic                        cfg_valid;
+  logic                        cfg_write;
+  logic [7:0]                  cfg_addr;
+  logic [CFG_DATA_W-1:0]       cfg_data;
+  logic [1:0][40:0]            stress_stage;
   logic [1:0]                  stress_valid;
   logic                        stress_read;
   logic [3:0]                  return_token;
   logic [1:0][CFG_DATA_W-1:0]  return_stage;
-  logic                        local_read;
 
-  // register the request from the FIFO
+  // register the stress requests from the FIFO, the register file takes its own
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cfg_valid <= 1'b0;
@@ -35,9 +35,9 @@ module pso_top_config
       cfg_addr <= '0;
       cfg_data <= '0;
     end else begin
-      cfg_valid <= pop_valid;
+      cfg_valid <= pop_valid & pop_entry[40];
       cfg_write <= pop_entry[41];
-      cfg_addr <= pop_entry[40:32];
+      cfg_addr <= pop_entry[39:32];
       cfg_data <= pop_entry[31:0];
     end
   end
@@ -54,12 +54,12 @@ module pso_top_config
   end
 
   assign stress_cfg_valid = stress_valid[1];
-  assign stress_cfg_write = stress_stage[1][41];
-  assign stress_cfg_addr = {3'd0, stress_stage[1][40:32]};
+  assign stress_cfg_write = stress_stage[1][40];
+  assign stress_cfg_addr = {4'h1, stress_stage[1][39:32]};
   assign stress_cfg_data = stress_stage[1][31:0];
 
   // bring stress read data back in two stages
-  assign stress_read = stress_cfg_valid & !stress_cfg_write & stress_cfg_addr[8];
+  assign stress_read = stress_cfg_valid & !stress_cfg_write;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -72,8 +72,7 @@ module pso_top_config
   end
 
   // hand read results to the message channel
-  assign local_read = cfg_valid & !cfg_write & !cfg_addr[8];
-  assign fetch_valid = local_read | return_token[3];
+  assign fetch_valid = local_valid | return_token[3];
   assign fetch_value = return_token[3] ? return_stage[1] : local_rdata;
 
 endmodule

@@ -5,10 +5,9 @@ module pso_top_regfile
   input  logic                          clk,
   input  logic                          core_rst_n,
   input  logic                          scan_en,
-  input  logic                          cfg_valid,
-  input  logic                          cfg_write,
-  input  logic [8:0]                    cfg_addr,
-  input  logic [CFG_DATA_W-1:0]         cfg_data,
+  input  logic                          pop_valid,
+  input  logic [41:0]                   pop_entry,
+  output logic                          read_valid,
   output logic [CFG_DATA_W-1:0]         read_data,
   output logic                          commit_request,
   input  logic                          shadow_load,
@@ -37,6 +36,10 @@ module pso_top_regfile
   localparam logic [17:0] TERM_SLOPE = 18'h01000;
   localparam logic [17:0] TERM_SLOPE_NEGATIVE = 18'h3F000;
 
+  logic                      request_valid;
+  logic                      request_write;
+  logic [7:0]                request_address;
+  logic [28:0]               request_data;
   logic                      write_request;
   logic                      control_write;
   logic                      config_write;
@@ -51,21 +54,42 @@ module pso_top_regfile
   logic [4*V_TAPS-1:0][17:0] vkernel;
   logic                      shadow_clk;
   logic [12:0]               table_entry;
+  logic [CFG_DATA_W-1:0]     read_value;
+  logic [CFG_DATA_W-1:0]     read_result;
+
+  // Register the top's own requests here, straight from the write FIFO and in the same cycle as
+  // the configuration port registers those for stress. The port's registers lie along the channel
+  // to stress, too far away to drive the write decode and the read mux.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      request_valid <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_data <= '0;
+    end else begin
+      request_valid <= pop_valid & !pop_entry[40];
+      if (pop_valid && !pop_entry[40]) begin
+        request_write <= pop_entry[41];
+        request_address <= pop_entry[39:32];
+        request_data <= pop_entry[28:0];
+      end
+    end
+  end
 
   // decode writes
-  assign write_request = cfg_valid & cfg_write & !cfg_addr[8];
-  assign control_write = write_request & (cfg_addr[7:0] == 8'h00);
-  assign commit_request = write_request & (cfg_addr[7:0] == 8'h01);
-  assign config_write = write_request & (cfg_addr[7:0] == 8'h02);
-  assign geometry_write = write_request & (cfg_addr[7:0] == 8'h03);
-  assign clear_write = write_request & (cfg_addr[7:0] == 8'h05);
+  assign write_request = request_valid & request_write;
+  assign control_write = write_request & (request_address == 8'h00);
+  assign commit_request = write_request & (request_address == 8'h01);
+  assign config_write = write_request & (request_address == 8'h02);
+  assign geometry_write = write_request & (request_address == 8'h03);
+  assign clear_write = write_request & (request_address == 8'h05);
 
   // CONTROL, ORBIT_CONFIG and GEOMETRY
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       control <= '0;
     end else if (control_write) begin
-      control <= cfg_data[1:0];
+      control <= request_data[1:0];
     end
   end
 
@@ -74,8 +98,8 @@ module pso_top_regfile
       last_index <= '0;
       step_frames <= '0;
     end else if (config_write) begin
-      last_index <= cfg_data[3:0];
-      step_frames <= cfg_data[15:8];
+      last_index <= request_data[3:0];
+      step_frames <= request_data[15:8];
     end
   end
 
@@ -84,8 +108,8 @@ module pso_top_regfile
       frame_width <= 11'd1920;
       frame_height <= 13'd4320;
     end else if (geometry_write) begin
-      frame_width <= cfg_data[10:0];
-      frame_height <= cfg_data[28:16];
+      frame_width <= request_data[10:0];
+      frame_height <= request_data[28:16];
     end
   end
 
@@ -94,7 +118,7 @@ module pso_top_regfile
     if (!core_rst_n) begin
       frame_error_flag <= '0;
     end else begin
-      frame_error_flag <= frame_error | (frame_error_flag & ~({4{clear_write}} & cfg_data[3:0]));
+      frame_error_flag <= frame_error | (frame_error_flag & ~({4{clear_write}} & request_data[3:0]));
     end
   end
 
@@ -133,7 +157,7 @@ module pso_top_regfile
 
     pso_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((write_request & (cfg_addr[7:0] == 8'(8'h10 + i))) | !core_rst_n),
+      .enable      ((write_request & (request_address == 8'(8'h10 + i))) | !core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -142,7 +166,7 @@ module pso_top_regfile
       if (!core_rst_n) begin
         entry <= '0;
       end else begin
-        entry <= {cfg_data[13:8], cfg_data[6:0]};
+        entry <= {request_data[13:8], request_data[6:0]};
       end
     end
 
@@ -169,7 +193,7 @@ module pso_top_regfile
 
     pso_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((write_request & (cfg_addr[7:0] == 8'(8'h20 + k))) | !core_rst_n),
+      .enable      ((write_request & (request_address == 8'(8'h20 + k))) | !core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (term_clk)
     );
@@ -178,7 +202,7 @@ module pso_top_regfile
       if (!core_rst_n) begin
         term <= RESET_VALUE;
       end else begin
-        term <= cfg_data[17:0];
+        term <= request_data[17:0];
       end
     end
 
@@ -205,7 +229,7 @@ module pso_top_regfile
 
     pso_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((write_request & (cfg_addr[7:0] == 8'(8'h40 + k))) | !core_rst_n),
+      .enable      ((write_request & (request_address == 8'(8'h40 + k))) | !core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (term_clk)
     );
@@ -214,7 +238,7 @@ module pso_top_regfile
       if (!core_rst_n) begin
         term <= RESET_VALUE;
       end else begin
-        term <= cfg_data[17:0];
+        term <= request_data[17:0];
       end
     end
 
@@ -230,31 +254,47 @@ module pso_top_regfile
   end
 
   // read the working copies and status
-  assign table_entry = orbit_table[cfg_addr[3:0]];
+  assign table_entry = orbit_table[request_address[3:0]];
 
   always_comb begin
-    read_data = '0;
-    case (cfg_addr[7:4])
+    read_value = '0;
+    case (request_address[7:4])
       4'h0: begin
-        case (cfg_addr[3:0])
-          4'h0: read_data = {30'd0, control};
-          4'h1: read_data = {31'd0, commit_pending};
-          4'h2: read_data = {16'd0, step_frames, 4'd0, last_index};
-          4'h3: read_data = {3'd0, frame_height, 5'd0, frame_width};
-          4'h4: read_data = {8'd0, last_tag, 7'd0, commit_pending, 4'd0, frame_error_flag};
+        case (request_address[3:0])
+          4'h0: read_value = {30'd0, control};
+          4'h1: read_value = {31'd0, commit_pending};
+          4'h2: read_value = {16'd0, step_frames, 4'd0, last_index};
+          4'h3: read_value = {3'd0, frame_height, 5'd0, frame_width};
+          4'h4: read_value = {8'd0, last_tag, 7'd0, commit_pending, 4'd0, frame_error_flag};
           default: ;
         endcase
       end
-      4'h1: read_data = {18'd0, table_entry[12:7], 1'b0, table_entry[6:0]};
+      4'h1: read_value = {18'd0, table_entry[12:7], 1'b0, table_entry[6:0]};
       4'h2, 4'h3: begin
-        if (cfg_addr[4:0] < 5'(4 * H_TAPS)) begin
-          read_data = {14'd0, hkernel[cfg_addr[4:0]]};
+        if (request_address[4:0] < 5'(4 * H_TAPS)) begin
+          read_value = {14'd0, hkernel[request_address[4:0]]};
         end
       end
-      4'h4: read_data = {14'd0, vkernel[cfg_addr[3:0]]};
+      4'h4: read_value = {14'd0, vkernel[request_address[3:0]]};
       default: ;
     endcase
   end
+
+  // Register the read result and hand it on one cycle later, so that the read mux and the
+  // capture into the core-to-ring message each have a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_valid <= 1'b0;
+      read_result <= '0;
+    end else begin
+      read_valid <= request_valid & !request_write;
+      read_result <= read_value;
+    end
+  end
+
+  // The output reads 0 outside the read cycle. The gate also keeps read_result from being named
+  // after the top-level net, which would take it out of the west region's placement fence.
+  assign read_data = read_valid ? read_result : '0;
 
   // status word for the ring mirror
   assign status_word = {8'd0, last_tag, 5'd0, commit_pending, stress_status, frame_error_flag, core_active};

@@ -5,7 +5,9 @@ module pso_top_reset (
   input  logic rst_n,
   input  logic ring_rst_n,
   input  logic scan_mode,
-  output logic core_rst_n,
+  input  logic core_rst_n,
+  output logic core_sync_rst_n,
+  output logic core_pipe_rst_n,
   output logic ring_node_rst_n,
   output logic link_core_rst_n,
   output logic link_ring_rst_n,
@@ -13,9 +15,8 @@ module pso_top_reset (
   output logic core_active_ring
 );
 
-  logic       core_sync_rst_n;
   logic       link_rst_n;
-  logic [3:0] core_pipe;
+  logic [2:0] core_pipe;
 
   // synchronize each reset in its own domain
   pso_reset_sync u_core_reset_sync (
@@ -49,16 +50,16 @@ module pso_top_reset (
     .sync_rst_n  (link_ring_rst_n)
   );
 
-  // delay the core release by four stages
+  // delay the core release by three stages, the fourth is in the top
   always_ff @(posedge clk) begin
     if (!core_sync_rst_n) begin
       core_pipe <= '0;
     end else begin
-      core_pipe <= {core_pipe[2:0], 1'b1};
+      core_pipe <= {core_pipe[1:0], 1'b1};
     end
   end
 
-  assign core_rst_n = core_pipe[3];
+  assign core_pipe_rst_n = core_pipe[2];
 
   // flag the core as active
   always_ff @(posedge clk) begin
