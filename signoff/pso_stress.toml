@@ -58,3 +58,25 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Unread inputs and constant outputs
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid", "axi_rlast"]
+reason = "The merge issues every transaction with ID 0 and counts the beats of each read burst itself, so the response IDs and RLAST are ignored, as the interface description's AXI4 master table states."
+
+[[allow]]
+what = "unread_input"
+names = ["frame_height[0]", "frame_height[1]"]
+reason = "Stress counts whole block rows of four rows, and the height must be a multiple of 4, so only frame_height[12:2] is read."
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_arid", "axi_awsize", "axi_arsize", "axi_awburst", "axi_arburst", "axi_awlock", "axi_arlock", "axi_awcache", "axi_arcache", "axi_awprot", "axi_arprot", "axi_awqos", "axi_arqos"]
+reason = "The interface description fixes these AXI4 fields for every transaction (ID 0, 16-byte beats, INCR bursts, cache 4'b0011, no lock, protection or QoS)."
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "Bursts are at most 16 beats, so the upper four length bits are 0, and burst addresses are 16-byte aligned, so the lower four address bits are 0."
