@@ -41,7 +41,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: FORCE synth scan floorplan pdn global_place place abstract blocks ci-flow check-floorplan check-floorplan-bad early clean-level
+.PHONY: FORCE synth scan floorplan pdn global_place place cts global_route route finish gds abstract blocks ci-flow check-floorplan check-floorplan-bad early clean-level
 FORCE:
 
 # Synthesis
@@ -88,8 +88,48 @@ $(OUT)/6_place.odb: $(STAMPS)/place.hash
 	@cat $(OUT)/reports/place_summary.txt
 place: $(OUT)/6_place.odb
 
+# Clock tree and repair
+$(STAMPS)/cts.hash: flow/cts.tcl $(SESSION) $(SDC_FUNC) $(OUT)/6_place.odb FORCE
+	$(stamp)
+$(OUT)/7_cts.odb: $(STAMPS)/cts.hash
+	$(call openroad,flow/cts.tcl,cts)
+	@grep "^cts: setup" $(LOGS)/cts.log
+cts: $(OUT)/7_cts.odb
+
+# Global routing and repair
+$(STAMPS)/global_route.hash: flow/global_route.tcl $(SESSION) $(SDC_FUNC) $(OUT)/7_cts.odb FORCE
+	$(stamp)
+$(OUT)/8_global_route.odb: $(STAMPS)/global_route.hash
+	$(call openroad,flow/global_route.tcl,global_route)
+	@grep "^global_route: setup" $(LOGS)/global_route.log
+global_route: $(OUT)/8_global_route.odb
+
+# Detailed routing
+$(STAMPS)/detail_route.hash: flow/detail_route.tcl $(SESSION) $(OUT)/8_global_route.odb FORCE
+	$(stamp)
+$(OUT)/9_route.odb: $(STAMPS)/detail_route.hash
+	$(call openroad,flow/detail_route.tcl,detail_route)
+route: $(OUT)/9_route.odb
+
+# Fill, final views and parasitics
+$(STAMPS)/finish.hash: flow/finish.tcl $(SESSION) $(OUT)/9_route.odb FORCE
+	$(stamp)
+$(OUT)/final.odb: $(STAMPS)/finish.hash
+	$(call openroad,flow/finish.tcl,finish)
+	LEVEL=$(LEVEL) STAGE=final $(call openroad,flow/image.tcl,image_final)
+finish: $(OUT)/final.odb
+
+# GDS from the final DEF, the kit's cell drawings and the hardened blocks' own GDS
+GDS_BLOCKS := $(foreach block,$(HARD_BLOCKS),build/$(block)/final.gds)
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+$(OUT)/final.gds: $(OUT)/final.odb flow/gds.py $(GDS_BLOCKS)
+	GDS_LEFS="$(shell printf 'source flow/kit.tcl\nsource $(CFG)\nputs [concat $$kit_tech_lef [kit_cell_lefs $$synth_vts] [lmap m $$macro_masters {kit_macro_lef $$m}]]\n' | tclsh) $(foreach block,$(HARD_BLOCKS),$(abspath build/$(block)/views/$(block).lef))" \
+	GDS_CELLS="$(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" GDS_BLOCKS="$(abspath $(GDS_BLOCKS))" GDS_ALLOW_EMPTY='^fakeram' \
+	  $(PYTHON_EXE) flow/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(OUT)/final.def $@ $(call cfg_value,top_module) > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
+gds: $(OUT)/final.gds
+
 # Abstract and timing views of a hardened block, one corner per session
-$(STAMPS)/abstract.hash: flow/abstract.tcl $(SESSION) $(SDC_FUNC) $(OUT)/6_place.odb FORCE
+$(STAMPS)/abstract.hash: flow/abstract.tcl $(SESSION) $(SDC_FUNC) $(OUT)/final.odb FORCE
 	$(stamp)
 $(OUT)/views/$(LEVEL).lef: $(STAMPS)/abstract.hash
 	@mkdir -p $(OUT)/views
@@ -100,9 +140,9 @@ abstract: $(OUT)/views/$(LEVEL).lef
 
 # Views of the hardened blocks that the top reads
 ifneq ($(HARD_BLOCKS),)
-$(BLOCK_VIEWS): blocks
+$(BLOCK_VIEWS) $(GDS_BLOCKS): blocks
 blocks:
-	for block in $(HARD_BLOCKS); do $(MAKE) abstract LEVEL=$$block || exit 1; done
+	for block in $(HARD_BLOCKS); do $(MAKE) abstract gds LEVEL=$$block || exit 1; done
 endif
 
 # Floorplan and scan targets on the placed database

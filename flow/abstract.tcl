@@ -4,14 +4,13 @@
 set session_corners [list $::env(CORNER)]
 source flow/session.tcl
 read_physical_views
-read_checkpoint 6_place
+read_checkpoint final
 
 # The constraints leave out the port drivers for a timing view
 set ::timing_model_view 1
+set ::clock_tree_built 1
 read_constraints func
-source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_spef $out_dir/final.spef
 
 file mkdir $out_dir/views
 write_timing_model -library_name ${top_module}_$::env(CORNER) -cell_name $top_module \

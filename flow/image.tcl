@@ -1,5 +1,6 @@
 # Layout picture
 
 set level $::env(LEVEL)
-read_db build/$level/6_place.odb
-save_image -width 1600 build/$level/$level.png
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_place"}]
+read_db build/$level/$stage.odb
+save_image -width 1600 build/$level/${level}_$stage.png

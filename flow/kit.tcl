@@ -51,3 +51,10 @@ set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3
 proc vt_suffix {vt} {
   return [string map {LVT L RVT R SLVT SL} $vt]
 }
+
+# Clock tree buffers in low Vt, which keeps the insertion delay short
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Filler cells of every Vt; decap cells are left out, since they can break spacing to routed wires
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL}

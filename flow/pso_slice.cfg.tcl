@@ -33,7 +33,7 @@ set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set scan_no_chain_end {*sync*stage1*}
 
 # floorplan: the outline is fixed at RTL freeze
-set core_sites 2776
+set core_sites 2882
 set core_rows 576
 set bottom_margin_rows 1
 set top_margin_rows 1
@@ -62,3 +62,11 @@ set max_displacement {500 100}
 set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M6
+
+# clock tree and hold repair
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set hold_margin 8
+
+# routing: room left on the lower layers for pin access
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

@@ -1,0 +1,120 @@
+# Clock tree and timing repair
+
+source flow/session.tcl
+read_physical_views
+read_checkpoint 6_place
+read_constraints func
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+
+# Take the SRAMs' clock pins off the net, because the tree builder would give them a macro tree of their own,
+# clocked well ahead of the registers that read them
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# Build the tree with low-Vt buffers, balanced to the hardened blocks' registers through their timing views
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+
+# Hang each SRAM on the nearest leaf of the register tree that its own registers' clock reaches
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    # Dummy loads that the tree builder adds drive nothing
+    if {$net eq "NULL"} {
+      continue
+    }
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        set name [$master getName]
+        if {[regexp {^(BUF|INV|CKINV)} $name]} {
+          lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[regexp {^ICG} $name]} {
+          lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+        } else {
+          set is_leaf 1
+        }
+      }
+    }
+    if {$is_leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_centre $iterm]
+    }
+  }
+  return ""
+}
+
+foreach {iterm old_net} $sram_clocks {
+  # The old net is the gate or port net that fed the SRAM; its leaves now lie below the new tree
+  lassign [pin_centre $iterm] x y
+  set best ""
+  set best_distance 1e18
+  foreach net [leaf_nets $old_net] {
+    set location [net_driver_location $net]
+    if {$location eq ""} {
+      continue
+    }
+    lassign $location leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $old_net
+  }
+  $iterm connect $best
+  puts [format "cts: [[$iterm getInst] getName] clocked from [$best getName], %.1f um away" [expr {$best_distance / 1000.0}]]
+}
+
+# Read the constraints again, so that port budgets follow the built tree
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_clock_skew > $out_dir/reports/cts_skew.rpt
+
+# Repair setup and then hold with margin, since flat timing reads a partition's hold a few ps worse than the partition alone
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement -max_displacement $max_displacement
+global_connect
+check_placement -verbose
+
+write_db $out_dir/7_cts.odb
+
+# Timing at SS and FF with estimated signal wires and the built tree
+estimate_parasitics -placement
+set report $out_dir/reports/cts.rpt
+report_checks -path_delay max -group_path_count 5 > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_clock_skew >> $report
+puts [format "cts: setup worst slack %.1f ps, tns %.1f ps; hold worst slack %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]

@@ -1,0 +1,36 @@
+# Global routing and repair on routed wire estimates
+
+source flow/session.tcl
+read_physical_views
+read_checkpoint 7_cts
+set ::clock_tree_built 1
+read_constraints func
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, and write the congestion map where it overflows
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+
+# Repair slew, load and timing on the routed estimates, then legalize and route the changes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement -max_displacement $max_displacement
+global_connect
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_incremental.rpt
+
+write_db $out_dir/8_global_route.odb
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+set report $out_dir/reports/global_route.rpt
+report_checks -path_delay max -group_path_count 5 > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+puts [format "global_route: setup worst slack %.1f ps, tns %.1f ps; hold worst slack %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
