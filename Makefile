@@ -178,9 +178,30 @@ early:
 clean-level:
 	rm -rf $(OUT)
 
+# Sign-off: every level to GDS, the signoff command at each level, partitions first, then the project's own checks
+SIGNOFF_ARGS ?= --record -j 8
+.PHONY: signoff signoff-runs own-signoff-checks
+signoff:
+	for level in $(LEVELS); do $(MAKE) gds LEVEL=$$level || exit 1; done
+	$(MAKE) abstract LEVEL=pso_slice
+	$(MAKE) abstract LEVEL=pso_stress
+	status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) own-signoff-checks || status=1; \
+	exit $$status
+signoff-runs:
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
+	exit $$status
+own-signoff-checks:
+	status=0; \
+	for check in scan-shift xcheck own-checks; do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
 # Landing checks, as CI runs them
 .PHONY: ci
 ci:
 	scripts/ci.sh
 
 include model/murphi/Makefile.inc
+include scripts/own_checks_sim.mk

@@ -1,0 +1,1 @@
+/(orbit_load | !rst_n)/s/ | !rst_n//

@@ -1,0 +1,1 @@
+/assign enable = /s/!rst_n | //
