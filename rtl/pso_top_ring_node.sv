@@ -49,6 +49,7 @@ module pso_top_ring_node
   logic [31:0]       held_data;
   logic [7:0]        hold_count;
   logic [31:0]       mirror;
+  logic              out_valid;
 
   // take the flit
   always_ff @(posedge ring_clk) begin
@@ -95,15 +96,18 @@ module pso_top_ring_node
   // send the flit on, answered where executed
   always_ff @(posedge ring_clk) begin
     if (!ring_node_rst_n) begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
       ring_out_flit <= '0;
     end else begin
-      ring_out_valid <= flit_valid;
+      out_valid <= flit_valid;
       ring_out_flit[49] <= flit[49] | execute;
       ring_out_flit[48:32] <= flit[48:32];
       ring_out_flit[31:0] <= (execute & !write) ? read_data : data;
     end
   end
+
+  // The synchronizer asserts the node reset at once, so the output is quiet before the first ring edge too
+  assign ring_out_valid = out_valid & ring_node_rst_n;
 
   // track the fetch of one core-held address
   assign fetch_arrived = message_arrived & message_data[32];
