@@ -71,29 +71,47 @@ proc net_driver_location {net} {
   return ""
 }
 
+# Each SRAM gets a leaf buffer of its own beside the nearest leaf buffer and fed from the same net,
+# so that it is clocked with the registers without loading their leaf net
+set sram_index 0
 foreach {iterm old_net} $sram_clocks {
-  # The old net is the gate or port net that fed the SRAM; its leaves now lie below the new tree
   lassign [pin_centre $iterm] x y
   set best ""
   set best_distance 1e18
   foreach net [leaf_nets $old_net] {
-    set location [net_driver_location $net]
-    if {$location eq ""} {
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
       continue
     }
-    lassign $location leaf_x leaf_y
+    lassign [net_driver_location $net] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    set best $old_net
+    $iterm connect $old_net
+    puts "cts: [[$iterm getInst] getName] left on [$old_net getName], which has no leaf buffer"
+    continue
   }
-  $iterm connect $best
-  puts [format "cts: [[$iterm getInst] getName] clocked from [$best getName], %.1f um away" [expr {$best_distance / 1000.0}]]
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$sram_index]
+  set net [odb::dbNet_create $block sram_clock_$sram_index]
+  $net setSigType CLOCK
+  lassign [$best getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr sram_index
+  puts [format "cts: [[$iterm getInst] getName] clocked by [$buffer getName] beside [$best getName], %.1f um away" [expr {$best_distance / 1000.0}]]
 }
+global_connect
 
 # Read the constraints again, so that port budgets follow the built tree
 set ::clock_tree_built 1

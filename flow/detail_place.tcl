@@ -8,10 +8,13 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Buffer the ports, then repair slew, load and fanout
+# Buffer the ports, then repair slew, load and fanout. Case analysis holds the scan enable, and
+# both commands skip a constant net, so it is freed here to get its buffer tree to the scan flops.
+unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Repair setup on the estimated wires, so that placed timing reflects sizing and buffering, not only the netlist
 estimate_parasitics -placement
