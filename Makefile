@@ -195,7 +195,7 @@ signoff-runs:
 	exit $$status
 own-signoff-checks:
 	status=0; \
-	for check in scan-shift xcheck own-checks; do $(MAKE) $$check || status=1; done; \
+	for check in scan-shift scan-shift-bad xcheck xcheck-bad own-checks own-checks-bad; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Landing checks, as CI runs them
@@ -205,3 +205,4 @@ ci:
 
 include model/murphi/Makefile.inc
 include scripts/own_checks_sim.mk
+include scripts/own_checks_phys.mk

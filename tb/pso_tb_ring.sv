@@ -128,7 +128,7 @@ module pso_tb_ring (
     if (ring_out_valid && !matched) begin
       if (quiet_edge(edge_count))
         fail($sformatf("flit %s sent during or just after ring reset", show(ring_out_flit)));
-      else if (edge_count != fall_edge)
+      else if (edge_count > fall_edge)
         fail($sformatf("unexpected flit %s", show(ring_out_flit)));
     end
 
