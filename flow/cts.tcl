@@ -21,9 +21,30 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# Build the tree with low-Vt buffers, balanced to the hardened blocks' registers through their timing views
+# Build the tree with low-Vt buffers, balanced to the hardened blocks' registers through their timing views.
+# The builder would size for Liberty's transition limit, far above the clock path's.
+configure_cts_characterization -max_slew $cts_max_slew
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+
+# Drive the wire from the clock pin to the root of the tree by a buffer at the pin, since the port's
+# own driver is weak and the root stands in the middle of its registers
+set clock_net [[$block findBTerm $clock_port] getNet]
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clock_port_buffer]
+set root_net [odb::dbNet_create $block clock_port_net]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $clock_net
+[$root_buffer findITerm Y] connect $root_net
+set core [$block getCoreArea]
+set root_x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [[$root_buffer getMaster] getWidth])}]
+set root_y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [[$root_buffer getMaster] getHeight])}]
+$root_buffer setLocation $root_x $root_y
+$root_buffer setPlacementStatus PLACED
 
 # Hang each SRAM on the nearest leaf of the register tree that its own registers' clock reaches
 proc leaf_nets {root} {
@@ -113,10 +134,57 @@ foreach {iterm old_net} $sram_clocks {
 }
 global_connect
 
+# Split clock wires that are longer than a buffer can drive within the transition target
+repair_clock_nets -max_wire_length $cts_max_wire
+
 # Read the constraints again, so that port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# Upsize the driver of every clock net that misses the tree's transition target at SS. The builder's
+# own estimate reads lower than the placed wires give, most on gated nets and SRAM leaves.
+set clock_sizes {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+set slow_scene [sta::find_scene SS]
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [string trim [$vertex slew_scenes_string $edge [list $slow_scene] max 0 3]])}]
+      }
+    }
+    if {$slew > $cts_max_slew} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set index [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+    set next [lindex $clock_sizes [expr {$index + 1}]]
+    if {$index < 0 || ![string match [string range [lindex $clock_sizes $index] 0 2]* $next]} {
+      continue
+    }
+    replace_cell $name $next
+    incr resized
+  }
+  puts "cts: sizing round $round, [dict size $drivers] clock drivers miss [expr {$cts_max_slew}] ps at SS, $resized upsized"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
 report_clock_skew > $out_dir/reports/cts_skew.rpt
 
 # Repair setup and then hold with margin, since flat timing reads a partition's hold a few ps worse than the partition alone

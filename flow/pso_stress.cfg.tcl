@@ -61,6 +61,7 @@ set min_routing_layer M2
 set max_routing_layer M6
 
 # clock tree and hold repair
+set clock_port clk
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 8
