@@ -36,12 +36,14 @@ Every outline is a whole number of sites (0.054 um) and rows (0.27 um). The die 
 ==============  ==================  ==================  ==================================  ===================
 Level           Core (um)           Die (um)            Macros                              Utilization target
 ==============  ==================  ==================  ==================================  ===================
-``pso_slice``   149.904 x 155.520   150.120 x 156.060   6 x ``fakeram_256x128``             53%
-``pso_stress``  111.888 x 151.200   112.104 x 151.740   8 x ``fakeram_256x64``              52%
+``pso_slice``   155.628 x 155.520   155.844 x 156.060   6 x ``fakeram_256x128``             53%
+``pso_stress``  154.548 x 151.200   154.764 x 151.740   8 x ``fakeram_256x64``              52%
 ``pso_top``     756.972 x 171.180   757.188 x 171.720   4 x ``pso_slice``, ``pso_stress``   none
 ==============  ==================  ==================  ==================================  ===================
 
-The core heights, 576 rows in the slices and 560 in stress, are multiples of 2.16 um, the common multiple of the row height and the M4 track pitch (0.048 um). A macro that is flush with the north or the south core edge then lands on the M4 track grid after a shift of at most one track, and its pins, which lie on M4, stay on track. The slices first had 560 rows too. With ``H_TAPS`` at 6 they placed at 54.1%, over their target, so they were made 576 rows tall and placed at 52.6%. The slice width holds three macro pairs of 45.44 um (two macros of 16.72 um and a 12 um pin channel) and two gaps. The stress width holds two pairs (90.88 um) and an east strip of about 21 um for the AXI4 registers.
+The core heights, 576 rows in the slices and 560 in stress, are multiples of 2.16 um, the common multiple of the row height and the M4 track pitch (0.048 um). A macro that is flush with the north or the south core edge then lands on the M4 track grid after a shift of at most one track, and its pins, which lie on M4, stay on track. The slices first had 560 rows too. With ``H_TAPS`` at 6 they placed at 54.1%, over their target, so they were made 576 rows tall and placed at 52.6%. The slice width holds three macro pairs of 45.44 um (two macros of 16.72 um and a 12 um pin channel) and two gaps. The stress width holds two pairs (90.88 um) and an east strip of 63.7 um.
+
+The widths were set for the first full pass from the placed cell area plus 15% for the clock tree and the hold buffers: the slices from 149.904 to 155.628 um and stress from 111.888 to 154.548 um, since stress synthesizes to about 36,400 cells against its estimate of 19,000. The first full pass placed them at 50.8% and 48.4% and routed the slice at 51.3%. These outlines are the ones fixed at RTL freeze.
 
 Utilization is the area of the standard cells, taps included and fill left out, plus the macro area, over the core area. The outline is a first estimate and is fixed at RTL freeze. The check fails when the placed design is over its target. Because the clock tree, hold buffers and repair still add cells after placement, a placed utilization some points below the target is expected.
 
@@ -50,7 +52,7 @@ Slice
 
 The six line store macros stand flush with the north core edge in three face-to-face pairs, one pair for each stored line. In each pair the left macro (even words) is mirrored (MY) and the right macro (odd words) is not (R0), so that both pin edges face a 12 um pin channel between them. The channels hold the SRAM address and data registers and the hold buffers that the SRAM pins need. The macros of one pair are found by name in the order of ``u_line_store.g_pair[P].g_bank[B]``.
 
-The two gaps between the pairs (6.792 um) face only the back edges of the macros, which have no pins. They are covered by hard placement blockages, and their rows are removed. Rows are cut 1 um away from every macro edge, and every row segment, the pin channels included, has a tap at each end.
+The two gaps between the pairs (9.654 um) face only the back edges of the macros, which have no pins. They are covered by hard placement blockages, and their rows are removed. Rows are cut 1 um away from every macro edge, and every row segment, the pin channels included, has a tap at each end.
 
 The filters, the aligner and the output registers fill the logic band of 71.5 um below the macros.
 
@@ -70,7 +72,7 @@ North and south pins are on M3, and east and west pins on M4. The power grid use
 Stress
 ------
 
-The eight wear banks form four face-to-face pairs, one pair for each lane, across the west 90.88 um. Lanes 0 and 1 are flush with the south core edge and lanes 2 and 3 with the north core edge, lane 0 and lane 2 to the west. Lane k owns banks 2k (left, MY) and 2k + 1 (right, R0), found by name in the order of ``g_lane[K].u_bank.g_bank[B]``. The lanes, the block sums and the merge engine are placed in the band of 67.2 um between the macro rows, and the AXI4 registers in the east strip.
+The eight wear banks form four face-to-face pairs, one pair for each lane, across the west 90.88 um. Lanes 0 and 1 are flush with the south core edge and lanes 2 and 3 with the north core edge, lane 0 and lane 2 to the west. Lane k owns banks 2k (left, MY) and 2k + 1 (right, R0), found by name in the order of ``g_lane[K].u_bank.g_bank[B]``. The lanes, the block sums, the merge engine and the AXI4 registers are left to the timing-driven placer, in the band of 67.2 um between the macro rows and in the east strip.
 
 ==============================================================================  ======  ==================================================
 Pins                                                                            Edge    Place

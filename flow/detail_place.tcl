@@ -8,6 +8,11 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# Give every load of a constant a tie cell of its own nearby, since synthesis leaves one tie cell for
+# the whole level and repair skips constant nets
+repair_tie_fanout -separation 1 [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]
+repair_tie_fanout -separation 1 [lindex $kit_tie_high 0]/[lindex $kit_tie_high 1]
+
 # Buffer the ports, then repair slew, load and fanout. Case analysis holds the scan enable, and
 # both commands skip a constant net, so it is freed here to get its buffer tree to the scan flops.
 unset_case_analysis [get_ports $scan_enable_port]

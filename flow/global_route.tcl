@@ -15,15 +15,15 @@ foreach {layer adjustment} $route_adjustments {
 # Route, and write the congestion map where it overflows
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 
-# Repair slew, load and timing on the routed estimates, then legalize and route the changes
+# Repair slew, load and timing on the routed estimates, then legalize and route again. The incremental
+# router stopped with GRT-0228 (edge usage 65533) on hold buffers that were not yet legalized.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement -max_displacement $max_displacement
 global_connect
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_incremental.rpt
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_repaired.rpt
 
 write_db $out_dir/8_global_route.odb
 

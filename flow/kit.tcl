@@ -59,6 +59,11 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Filler cells of every Vt; decap cells are left out, since they can break spacing to routed wires
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL}
 
-# Transition limit that the clock tree is built to, below the 80 ps that every clock pin must meet at SS
-set cts_max_slew 60
-set cts_max_wire 60
+# Transition limit that the clock tree is built to at placement, well below the 80 ps that every clock pin
+# must meet at SS, since routed clock nets read up to 1.7 times their placed estimate
+set cts_max_slew 45
+set cts_max_wire 45
+
+# Tie cells, with their output pins
+set kit_tie_low {TIELOx1_ASAP7_75t_R L}
+set kit_tie_high {TIEHIx1_ASAP7_75t_R H}

@@ -29,9 +29,9 @@ step() {
 # Reference model
 step model python3 model/test_model.py
 
-# Sources, bench and mutants at every level
+# Sources, bench, mutants and coverage at every level
 for level in pso_top pso_slice pso_stress; do
-  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 8 --out "build/signoff/ci_function_$level"
+  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j 8 --out "build/signoff/ci_function_$level"
 done
 
 # Flow through global placement of the slice, with its own checks

@@ -1,0 +1,60 @@
+First full pass
+===============
+
+Each partition was taken from RTL through clock tree, global and detailed routing, fill and GDS (`make gds LEVEL=...`), and the signoff command ran on the result. The flow runs four threads in every OpenROAD session. Figures are at SS unless a corner is named. The pass needed three runs of the partitions, because the first routed sign-off run of `pso_slice` showed two flow faults that every level shares.
+
+Run 1: first routed partitions
+------------------------------
+
+The partition outlines were widened before this run from the placed cell area plus 15% for the tree and hold buffers: `pso_slice` to a core of 155.628 x 155.520 um and `pso_stress` to 154.548 x 151.200 um (the floorplan description, Outline).
+
+============  =================  ==============  ===============  ===============  =======================================
+Level         Placed cells       Placed WNS      After the tree   Global route     Detailed route
+============  =================  ==============  ===============  ===============  =======================================
+pso_slice     23,055 + 3,201     +47.6 ps        +16.0 ps         +4.3 ps          clean after 4 iterations, 38 minutes
+pso_stress    36,696 + 3,448     -7.4 ps         +0.3 ps          +0.1 ps          stopped in iteration 2 (1,120 markers)
+============  =================  ==============  ===============  ===============  =======================================
+
+Hold repair after the tree added 814 buffers in the slice and 1,798 in stress. Global routing had no overflow; the busiest layer was M2 at 22.7% in the slice. Stress's first detailed-routing iteration took 27 minutes and ended with 11,643 markers, most of them end-of-line keep-outs and rechecks on M2. The second iteration brought that down to 1,120. The run was stopped there, because the slice's sign-off run had already shown the faults below.
+
+The signoff command on the routed slice passed 24 checks and failed three:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 4468 pins over; worst u_flush.phase[1]$_DFF_P_/SE 147.7 ns (at most 0.16)
+    FAIL  clocks       7 of 10 items passed
+            fail port_skew/func/SS/clk: 0.054122 ns (at most 0.04705), u_line_store.g_pair[2].g_bank[0].u_sram.we$_SDFF_PN0_/CLK at 0.2626, mean 0.2085
+            fail slew/func/TT: 90.65 ps (at most 60), u_line_store.g_pair[2].g_bank[0].u_sram.we$_SDFF_PN0_/CLK; 24 of 4407 pins over
+    FAIL  gatesim      0 of 22 items passed
+            fail synth/test=workload: fails from seed1, ones: BENCH FAIL ring edge 1: unexpected flit
+
+Setup slack was +37.6 ps and hold slack +0.5 ps, in both modes at every corner. DRC, LVS, IR drop (0.67%), power (49.2 mW), routing, equivalence, coverage and mutants passed.
+
+The causes were these:
+
+* The scan enable had no buffer tree. Functional constraints hold `scan_en` at 0 by case analysis, and both `buffer_ports` and `repair_design` leave a constant net alone, so one port drove 4,468 SE pins. The placement stage now frees the case analysis around port buffering and design repair.
+* The SRAMs' clock pins, which are taken off the clock net while the tree is built, had been hung directly on the nearest leaf net. The SRAM's pin capacitance and 15 to 20 um of wire slowed that leaf's registers, which are port registers, by 54 ps. Each SRAM now gets a leaf buffer of its own, fed from the same net as the nearest leaf buffer.
+* The bench judged `ring_out_valid` at the first ring edge. gatesim fills every register with random values at time zero, after the asynchronous reset's event, so the node's output register is only known from the first edge on. The bench now judges it from the edge after reset has acted. An RTL change that gated the output with the node reset was tried and reverted, because it did not remove the miss.
+
+The project's clock slew check on the same layout found 38 pins over 80 ps at SS. The tree builder sized for Liberty's transition limit (320 ps), which `configure_cts_characterization -max_slew` did not change on this version. The worst pins were the SRAM leaf buffers' input net, a 75 um net from one BUFx24, and the clock pin's own wire to the root buffer in stress (94 ps at the pin, 110.7 ps at the root).
+
+Run 2 and the tree fix
+----------------------
+
+Run 2 carried the first two fixes and was stopped in detailed routing once the clock slew check, run on its placed tree with estimated parasitics, still showed 13 pins over 80 ps (worst 92.7 ps). The tree stage then gained three steps, each judged on the slice's placed tree:
+
+===========================================================  =======================  ====================
+Step                                                         Worst clock pin at SS    Pins over 80 ps
+===========================================================  =======================  ====================
+tree as built                                                92.7 ps                  13
+plus a BUFx12f at the clock pin, drivers upsized to 60 ps    84.9 ps                  4
+plus clock wires split at 60 um (`repair_clock_nets`)        57.7 ps                  0
+===========================================================  =======================  ====================
+
+On stress's placed tree the same steps gave 58.9 ps at SS, with no pin over 80 ps.
+
+Run 3
+-----
+
+Run 3 carries every fix above. Global routing of the slice then stopped with `GRT-0228` (edge usage 65533) inside the incremental route around the hold repair, on buffers that were not yet legalized. The stage now repairs, legalizes and routes again in full. Stress's run 3 had already passed that stage with the incremental route, and its later stages were not repeated, so its database comes from the earlier form of the global-route script.
