@@ -164,19 +164,19 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     if {$slew > $cts_max_slew} {
       foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
       }
     }
   }
   set resized 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set index [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+  foreach cell [dict values $drivers] {
+    set index [lsearch -exact $clock_sizes [get_property $cell ref_name]]
     set next [lindex $clock_sizes [expr {$index + 1}]]
     if {$index < 0 || ![string match [string range [lindex $clock_sizes $index] 0 2]* $next]} {
       continue
     }
-    replace_cell $name $next
+    replace_cell $cell $next
     incr resized
   }
   puts "cts: sizing round $round, [dict size $drivers] clock drivers miss [expr {$cts_max_slew}] ps at SS, $resized upsized"
