@@ -162,8 +162,14 @@ if {[llength $unplaced]} {
   error "floorplan: [llength $unplaced] pins not placed: [lrange $unplaced 0 9]"
 }
 
-# Cut rows around the macros, drop row segments that reach under hard blockages, and insert taps
+# Cut rows around the macros, drop row segments that reach under hard blockages, and insert taps.
+# Slivers of row left between two halos, as between the top's partitions, would get overlapping end taps.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < [um $min_row_width]} {
+    odb::dbRow_destroy $row
+  }
+}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     continue

@@ -40,6 +40,7 @@ set top_margin_rows 1
 set side_margin_sites 2
 set pin_channel 12.0
 set macro_halo 1.0
+set min_row_width 1.0
 set target_utilization 53.0
 
 # floorplan checks

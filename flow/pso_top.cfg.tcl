@@ -68,6 +68,7 @@ set bottom_margin_rows 1
 set top_margin_rows 1
 set side_margin_sites 2
 set macro_halo 1.0
+set min_row_width 1.0
 set west_region_registers {
   u_reset.* u_ring_node.* u_write_fifo.* u_message.* u_regfile.* u_sequencer.* u_coef_gen.*
 }
