@@ -15,6 +15,11 @@ name = "shift"
 sdc = ["constraints/pso_slice.shift.sdc"]
 
 # the kit's model ORs writes into the word; this one replaces it
+# Outline fixed at RTL freeze, a core of 155.628 x 155.520 um
+[[goal]]
+figure = "core_area_um2"
+max = 24204
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

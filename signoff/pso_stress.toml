@@ -15,6 +15,11 @@ name = "shift"
 sdc = ["constraints/pso_stress.shift.sdc"]
 
 # the kit's model ORs writes into the word; this one replaces it
+# Outline fixed at RTL freeze, a core of 154.548 x 151.200 um
+[[goal]]
+figure = "core_area_um2"
+max = 23368
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

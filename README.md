@@ -4,32 +4,47 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top after placement](runs/pso_top_place.png)
 
-**Status: not signed off.** Every level is synthesized and placed at full size (`H_TAPS` = 6). Clock trees, routing, GDS, the whole sign-off command, the B0 ECO and the hand-off views are not built yet. The figures below come from the runs named in the table, on commit bb189a3.
+**Status: not signed off.** The first full pass is under way. Both partitions have been routed to GDS at full size (`H_TAPS` = 6) and run through the whole signoff command: `pso_slice` passed 24 checks and `pso_stress` 25, and each still fails the checks listed below. The top is being routed on those partition views. The B0 ECO and the hand-off views are not built yet. Partition figures come from run 3 of runs/first_full_pass.rst (flow of commit 09061c1, with the slice's global route as in commit 9abd883; sign-off records in runs/signoff.csv).
+
+RTL freeze is declared at commit a999144, and with it the partition outlines: cores of 155.628 x 155.520 um (`pso_slice`) and 154.548 x 151.200 um (`pso_stress`), which signoff holds as goals on the core area. From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at every level.
 
 ## Targets and results
 
+Figures marked (est.) rest on the SRAMs' typical-only timing views, which signoff derates by 10%.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 941 ps | placed WNS: pso_slice +46.5 ps, pso_stress -6.2 ps, pso_top -166.1 ps (estimated wires, ideal clocks; a placed design may miss by 5% of the period, 47 ps, before the clock tree) | runs/placement_first.rst, run B |
+| Core clock at SS, pso_slice | 941 ps | setup +46.5 ps (est.), hold -3.8 ps at FF | signoff, run 3 |
+| Core clock at SS, pso_stress | 941 ps | setup +8.9 ps (est.), hold -1.7 ps at FF (est.) | signoff, run 3 |
+| Core clock at SS, pso_top | 941 ps | placed WNS +4.5 ps (estimated wires, ideal clocks) | runs/first_full_pass.rst |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
-| Cells, pso_slice | about 22,000 | 22,642 after synthesis, 23,062 placed | runs/h_taps_trial.rst |
-| Cells, pso_stress | about 19,000 | 36,422 after synthesis, off the estimate | runs/placement_first.rst |
-| Cells, pso_top own logic | about 10,000 | 13,467 after synthesis with the five partition instances, 18,757 placed with port buffers and repair | runs/placement_first.rst |
-| Utilization | 53% slices, 52% stress | 52.6% and 66.8% placed, before the clock tree | runs/placement_first.rst, run B |
-| SLVT share | at most 28% of cells | 2.0%, 3.0% and 1.5% of cells placed | runs/placement_first.rst, run B |
-| Mutants | 85% over all, 70% in control | top 29 of 30 and 18 of 20; both partitions pass | runs/mutants_first.rst |
-| Coverage | 90% of lines and branches | passes at every level | runs/mutants_first.rst |
-| Hold uncertainty, slew, I/O budgets, IR drop, channels, clock slew | see the specification | not measured yet: they need the clock tree and routing | |
+| Cells, pso_slice | about 22,000 | 22,636 after synthesis, 24,506 routed (taps and fill aside) | signoff, run 3 |
+| Cells, pso_stress | about 19,000 | 36,414 after synthesis, 39,234 routed, off the estimate | signoff, run 3 |
+| Cells, pso_top own logic | about 10,000 | 19,250 placed with port buffers, repair and the partition instances | runs/first_full_pass.rst |
+| Utilization | at most 53% slices, 52% stress | 51.50% and 49.80% routed | own check, run 3 |
+| SLVT share | at most 28% of cells | 2.08% and 3.38% routed | own check, run 3 |
+| Clock slew at every tree pin | at most 80 ps | pso_slice 98.3 ps at SS (6 pins over), pso_stress 56.9 ps | own check, run 3 |
+| Clock skew and insertion at SS | reported | pso_slice 102.6 ps over 175.0 to 277.7 ps; pso_stress 67.5 ps over 186.8 to 254.3 ps | own check, run 3 |
+| Port registers' clock spread | 5% of the period (47 ps) | pso_slice 49.0 ps, pso_stress 40.9 ps | signoff clocks, run 3 |
+| IR drop inside a partition | 2.0% | 0.78% and 0.84% | signoff ir, run 3 |
+| Power at the workload, TT | reported | 49.2 mW per slice, 56.7 mW stress | signoff power, run 3 |
+| DRC, LVS, routing | clean | clean in both partitions | signoff, run 3 |
+| Mutants | 85% over all, 70% in control | 90% and 90% (slice), 86.7% and 80% (stress), top 29 of 30 and 17 of 20 | signoff |
+| Coverage | 90% of lines and branches | 100% and 100% (slice), 99.7% and 98.5% (stress) | signoff, run 3 |
+| Top IR drop, flat timing, top clock balance, channels | see the specification | not measured yet: the top is not routed | |
 | B0 ECO (hold 10 ps, slew 110 ps) | see the specification | not started | |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- Placed setup timing at pso_top misses the 5% margin (47 ps) by 119 ps: the core reset net runs from the west region into stress, and the read of the top's registers into the core-to-ring message is one stage short. runs/placement_first.rst gives the paths.
+- Both partitions fail `electrical`: the synthesized netlist has one tie cell for the whole level, which drove 48 SRAM write-data pins in the slice and 274 pins in stress at up to 1.7 ns of slew. The placement stage now repairs tie fanout; that run (run 4) is not signed off yet.
+- Both partitions miss hold by a few picoseconds at FF (-3.8 ps and -1.7 ps), and the slice's port registers lie 49.0 ps from the mean clock arrival against 47 ps.
+- The slice's gated aligner subtree reaches 98.3 ps of clock slew at SS once routed, against 80 ps. The tree is now built to 45 ps on placed wires.
+- The top is being routed. Its full sign-off run, flat timing across the hierarchy, the top's clock balance against the partitions' registers and the IR sum have not run yet.
 - The top's functional constraints treat the scan ports as false paths, because the west-edge scan ports reach chains up to 700 um away. The reason is structural, and no proof or testbench assertion covers it yet.
-- No level has a clock tree, routing or GDS, so the sign-off command has only run its function, lock, design and early checks.
-- The stress partition is 36,422 cells against its estimate of 19,000, and its placed utilization (66.8%) is above its 52% target in the first outline, which is fixed at RTL freeze.
+- The stress partition is 36,414 cells against its estimate of 19,000. Its outline was widened to hold them at 52%.
+- The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
 
 ## Using the repository
 
@@ -37,15 +52,17 @@ The open items stand in signoff/pending with their figures. In short:
 |---|---|
 | `make ci` | the landing checks (the test command that CI runs) |
 | `make place LEVEL=pso_slice` | synthesis, scan swap, floorplan, power grid and placement of one level (`pso_slice`, `pso_stress`, `pso_top`) |
+| `make gds LEVEL=pso_slice` | the same level on through clock tree, routing, fill and GDS |
+| `make signoff` | every level from its sources to GDS, the signoff command at each level (partitions first), then the project's own checks |
 | `tb/run_bench.sh` | the top-level testbench with Verilator, every run |
 | `python3 model/test_model.py` | the reference model's self-tests |
 | `python3 model/make_cases.py` | regenerates the model vectors in tests/cases/model |
 | `make model` | the rumur models of the wear merge and the ring (needs Debian's `rumur`) |
 | `signoff run signoff/pso_top.toml` | the sign-off command at one level |
 
-`make ci` runs: the model's self-tests; `signoff run --only lock,design,bench,mutants` at every level; the flow of `pso_slice` through global placement with its landing checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies); the floorplan check and its rejection of a damaged floorplan; and `signoff run --early` at every level. Build results go to `build/`, which you may point at a cache folder.
+`make ci` runs: the model's self-tests; `signoff run --only lock,design,bench,mutants,coverage` at every level; the flow of `pso_slice` through global placement with its landing checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies); the floorplan check and its rejection of a damaged floorplan; and `signoff run --early` at every level. Build results go to `build/`, which you may point at a cache folder.
 
-The project needs these installed tools: the `signoff` command (the project's sign-off, which nothing in the repository wraps or replaces), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+The project needs these installed tools: the `signoff` command (the project's sign-off, which nothing in the repository wraps or replaces), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make signoff` takes several hours and runs outside CI.
 
 ## Documents
 
