@@ -21,8 +21,18 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# Build the tree with low-Vt buffers, balanced to the hardened blocks' registers through their timing views.
-# The builder would size for Liberty's transition limit, far above the clock path's.
+# Take the hardened blocks' clock pins off the net too. Balanced to the blocks' timing views, the builder put the
+# top's registers 413 ps behind the blocks' pins instead of the blocks' 220 ps, so each block gets a trunk of its own.
+set block_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hard_blocks} {
+    set iterm [$inst findITerm clk]
+    $iterm disconnect
+    lappend block_clocks $iterm
+  }
+}
+
+# Build the tree with low-Vt buffers. The builder would size for Liberty's transition limit, far above the clock path's.
 configure_cts_characterization -max_slew $cts_max_slew
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
@@ -141,6 +151,112 @@ repair_clock_nets -max_wire_length $cts_max_wire
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# Feed each hardened block from the clock pin's buffer through a trunk of buffers, then delay the registers' tree
+# or a trunk until each block's pin arrival plus its own insertion delay equals the registers' mean latency at SS
+proc mean_register_latency {} {
+  global hard_blocks
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies $hard_blocks] clk] {
+    set total [expr {$total + [dict get $corners SS]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc block_latency {iterm} {
+  global block_insertion_ps
+  set inst [$iterm getInst]
+  set vertex [lindex [[get_pins -of_objects [get_cells [$inst getName]] -filter "name==clk"] vertices] 0]
+  set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk SS]
+  return [expr {$arrival + 1e-12 * [dict get $block_insertion_ps [[$inst getMaster] getName]]}]
+}
+
+# Put one more buffer between an input pin and the net that feeds it
+proc add_delay {iterm master name} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set feed [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [pin_centre $iterm] x y
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}] [expr {min(max($y - 1000, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setPlacementStatus PLACED
+}
+
+if {[llength $hard_blocks]} {
+  set register_root [lindex [$root_net getITerms] 0]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set register_root $iterm
+    }
+  }
+  set trunk_master [[ord::get_db] findMaster $cts_trunk_buffer]
+  set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
+  lassign [$root_buffer getLocation] root_x root_y
+
+  # Trunk buffers on the straight line from the clock pin's buffer to each block's pin, one every trunk step
+  foreach iterm $block_clocks {
+    lassign [pin_centre $iterm] pin_x pin_y
+    set name [[$iterm getInst] getName]
+    set stages [expr {max(1, int(ceil((abs($pin_x - $root_x) + abs($pin_y - $root_y)) / (1000.0 * $cts_trunk_step))))}]
+    set feed $root_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $trunk_master clock_trunk_${name}_$stage]
+      set net [odb::dbNet_create $block clock_trunk_${name}_$stage]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      set x [expr {int($root_x + ($pin_x - $root_x) * $stage / double($stages + 1))}]
+      set y [expr {int($root_y + ($pin_y - $root_y) * $stage / double($stages + 1))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $net
+    }
+    $iterm connect $feed
+    puts "cts: $name fed through $stages trunk buffers"
+  }
+  global_connect
+  estimate_parasitics -placement
+
+  # Delay the registers' tree until no block is later than the registers, then each block that is earlier
+  set count 0
+  while {$count < 40} {
+    set latency [mean_register_latency]
+    set latest 0.0
+    foreach iterm $block_clocks {
+      set latest [expr {max($latest, [block_latency $iterm])}]
+    }
+    puts [format "cts: registers' mean latency %.1f ps, latest block's registers %.1f ps" [expr {1e12 * $latency}] [expr {1e12 * $latest}]]
+    if {$latency >= $latest - 5e-12} {
+      break
+    }
+    add_delay $register_root $delay_master clock_delay_registers_$count
+    global_connect
+    estimate_parasitics -placement
+    incr count
+  }
+  foreach iterm $block_clocks {
+    set name [[$iterm getInst] getName]
+    for {set stage 0} {$stage < 40} {incr stage} {
+      set latency [mean_register_latency]
+      set arrival [block_latency $iterm]
+      puts [format "cts: $name registers %.1f ps against the top's %.1f ps" [expr {1e12 * $arrival}] [expr {1e12 * $latency}]]
+      if {$arrival >= $latency - 8e-12} {
+        break
+      }
+      add_delay $iterm $delay_master clock_delay_${name}_$stage
+      global_connect
+      estimate_parasitics -placement
+    }
+  }
+}
 
 # Upsize the driver of every clock net that misses the tree's transition target at SS. The builder's
 # own estimate reads lower than the placed wires give, most on gated nets and SRAM leaves.

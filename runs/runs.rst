@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something. Stage names are the flow's. Overflow and DRC count need a global and a detailed route, which no run has reached yet. Area is standard-cell area with taps, macros left out.
+One line for each run that decided something. Stage names are the flow's. WNS and hold come from the stage's own reports, and from signoff where the stage is sign-off. Area is standard-cell area with taps, macros left out.
 
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
 Run                          Level        Stage        WNS at SS      TNS at SS   Hold (FF)   Overflow  DRC   Area (um2)  Record
@@ -13,4 +13,9 @@ Placement A                  pso_top      placement    -235.9 ps      -9.7 ns   
 Placement B                  pso_slice    placement    +46.5 ps       0           -1.0 ps     \-        \-    3,824       placement_first.rst
 Placement B                  pso_stress   placement    -6.2 ps        -44.9 ps    -2.9 ps     \-        \-    5,679       placement_first.rst
 Placement B                  pso_top      placement    -166.1 ps      -4.4 ns     +24.1 ps    \-        \-    3,012       placement_first.rst
+Full pass, run 1             pso_slice    sign-off     +37.6 ps       0           +0.5 ps     0         0     3,896       first_full_pass.rst
+Full pass, run 1             pso_stress   routing      +0.1 ps (GR)   0           +8.0 ps     0         1120  \-          first_full_pass.rst
+Full pass, run 3             pso_slice    sign-off     +46.5 ps       0           -3.8 ps     0         0     4,037       first_full_pass.rst
+Full pass, run 3             pso_stress   sign-off     +8.9 ps        0           -1.7 ps     0         0     6,019       first_full_pass.rst
+Full pass, run 1             pso_top      placement    +4.5 ps        0           +21.6 ps    \-        \-    3,117       first_full_pass.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
