@@ -242,18 +242,31 @@ if {[llength $hard_blocks]} {
     estimate_parasitics -placement
     incr count
   }
+  # The first delay buffer on each trunk gives the step, and the rest of the gap is filled at once
+  set latency [mean_register_latency]
   foreach iterm $block_clocks {
     set name [[$iterm getInst] getName]
-    for {set stage 0} {$stage < 40} {incr stage} {
-      set latency [mean_register_latency]
+    set stage 0
+    set step 0.0
+    while {$stage < 60} {
       set arrival [block_latency $iterm]
       puts [format "cts: $name registers %.1f ps against the top's %.1f ps" [expr {1e12 * $arrival}] [expr {1e12 * $latency}]]
       if {$arrival >= $latency - 8e-12} {
         break
       }
-      add_delay $iterm $delay_master clock_delay_${name}_$stage
+      set count 1
+      if {$step > 0} {
+        set count [expr {max(1, int(($latency - $arrival) / $step))}]
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        add_delay $iterm $delay_master clock_delay_${name}_$stage
+        incr stage
+      }
       global_connect
       estimate_parasitics -placement
+      if {$step == 0} {
+        set step [expr {[block_latency $iterm] - $arrival}]
+      }
     }
   }
 }
@@ -305,7 +318,7 @@ report_clock_skew > $out_dir/reports/cts_skew.rpt
 
 # Repair setup and then hold with margin, since flat timing reads a partition's hold a few ps worse than the partition alone
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $max_displacement
 global_connect
 check_placement -verbose

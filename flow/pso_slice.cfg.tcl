@@ -69,6 +69,7 @@ set clock_port clk
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 15
+set hold_buffer_percent 30
 
 # routing: room left on the lower layers for pin access
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

@@ -103,6 +103,8 @@ set clock_port clk
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 8
+# the top's scan links cross gated subtrees up to 280 ps apart, which took over 7,000 hold buffers in run 1
+set hold_buffer_percent 45
 
 # routing: room left on the lower layers for pin access
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

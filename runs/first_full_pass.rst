@@ -58,3 +58,44 @@ Run 3
 -----
 
 Run 3 carries every fix above. Global routing of the slice then stopped with `GRT-0228` (edge usage 65533) inside the incremental route around the hold repair, on buffers that were not yet legalized. The stage now repairs, legalizes and routes again in full. Stress's run 3 had already passed that stage with the incremental route, and its later stages were not repeated, so its database comes from the earlier form of the global-route script.
+
+Run 3 then signed off as follows:
+
+============  ============  ===========  ===========  ==========================  =====================================
+Level         Setup (SS)    Hold         Checks       Failed checks               Own checks
+============  ============  ===========  ===========  ==========================  =====================================
+pso_slice     +46.5 ps      -3.8 ps FF   24 of 27     slack, clocks, electrical   utilization 51.50%, SLVT 2.08%, clock slew 98.3 ps (6 pins over)
+pso_stress    +8.9 ps       -1.7 ps FF   25 of 27     slack, electrical           utilization 49.80%, SLVT 3.38%, clock slew 56.9 ps
+============  ============  ===========  ===========  ==========================  =====================================
+
+Both `electrical` misses come from the netlist's single tie cell (`hilomap -singleton`): 48 SRAM write-data pins of the slice and 274 pins behind the constant AXI4 fields of stress saw up to 1.7 ns of slew, because repair leaves constant nets alone. The hold misses are a port path into the first scan flop (slice) and the chip enable of one wear bank (stress), a few picoseconds under a hold margin of 8 ps that the flow's estimate had met. The slice's `clocks` miss is 8 pixel input registers 49.0 ps from the mean arrival against 47.05 ps. Routed, the slice's aligner subtree reached 98.3 ps of clock slew at SS, where the placed estimate had read 57.7 ps.
+
+Run 4
+-----
+
+Run 4 repairs tie fanout at placement (48 TIELO cells added in the slice), builds the tree to 45 ps with clock wires split at 45 um, and repairs hold with a margin of 15 ps (1,049 hold buffers after the tree and 235 after global routing in the slice). It ran in a separate work tree on the flow of commit 8fb635b, while the top was built on the run-3 partitions.
+
+The slice signed off with 26 of 27 checks:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst current_pixel[9]$_DFF_P_/D 0.1613 ns (at most 0.16), _23383_/Y 0.1604 ns (at most 0.16)
+
+=======================  ============  ============
+pso_slice                Run 3         Run 4
+=======================  ============  ============
+Setup slack at SS        +46.5 ps      +47.8 ps
+Hold slack               -3.8 ps       +2.4 ps
+Port register spread     49.0 ps       39.7 ps
+Clock skew (signoff)     88.2 ps       77.7 ps
+Worst clock pin, SS      98.3 ps       55.5 ps
+Slew misses              50 pins       2 pins, by 1.3 ps
+Utilization              51.50%        51.66%
+Power at TT              49.2 mW       49.3 mW
+IR drop                  0.78%         0.78%
+=======================  ============  ============
+
+The two pins left over the slew limit miss by 1.3 ps and 0.4 ps at SS only. A repair margin on slew, or an ECO on the routed database, is the next step; neither has run.
