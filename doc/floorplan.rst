@@ -1,7 +1,7 @@
 Aomori-PSO floorplan and clock plan
 ===================================
 
-Aomori-PSO is laid out as a strip of about 757 x 172 um. The four slices and the stress partition are hardened blocks that stand side by side from west to east, in the order of the pixel stripes. The top's own logic sits in a region at the west end, beside the register ring ports, and every long east-west connection runs in one channel along the south edge. This page explains how the outline, the macros, the pins, the power grid and the clocks are derived, and how you build and check them.
+Aomori-PSO is laid out as a strip of 822.852 x 171.720 um. The four slices and the stress partition are hardened blocks that stand side by side from west to east, in the order of the pixel stripes. The top's own logic sits in a region at the west end, beside the register ring ports, and every long east-west connection runs in one channel along the south edge. This page explains how the outline, the macros, the pins, the power grid and the clocks are derived, and how you build and check them.
 
 Building the floorplan
 ----------------------
@@ -38,7 +38,7 @@ Level           Core (um)           Die (um)            Macros                  
 ==============  ==================  ==================  ==================================  ===================
 ``pso_slice``   155.628 x 155.520   155.844 x 156.060   6 x ``fakeram_256x128``             53%
 ``pso_stress``  154.548 x 151.200   154.764 x 151.740   8 x ``fakeram_256x64``              52%
-``pso_top``     756.972 x 171.180   757.188 x 171.720   4 x ``pso_slice``, ``pso_stress``   none
+``pso_top``     822.636 x 171.180   822.852 x 171.720   4 x ``pso_slice``, ``pso_stress``   none
 ==============  ==================  ==================  ==================================  ===================
 
 The core heights, 576 rows in the slices and 560 in stress, are multiples of 2.16 um, the common multiple of the row height and the M4 track pitch (0.048 um). A macro that is flush with the north or the south core edge then lands on the M4 track grid after a shift of at most one track, and its pins, which lie on M4, stay on track. The slices first had 560 rows too. With ``H_TAPS`` at 6 they placed at 54.1%, over their target, so they were made 576 rows tall and placed at 52.6%. The slice width holds three macro pairs of 45.44 um (two macros of 16.72 um and a 12 um pin channel) and two gaps. The stress width holds two pairs (90.88 um) and an east strip of 63.7 um.
@@ -97,7 +97,7 @@ west region            28.0         the top's own logic: reset, ring node, write
 partition gaps         2.088        routing only, no rows
 south channel          11.97        broadcast set, configuration port, wear tap pipelines, scan, the clock trunk and the output port buffers
 north strip            3.15         input port buffers
-east strip             6.048        AXI4 port buffers
+east strip             6.012        AXI4 port buffers
 =====================  ===========  ================================================================================
 
 The west region is an inclusive placement region. Its members are the registers of the listed units (``west_region_registers`` in the settings) and the logic that feeds them, traced back to the next register or port. The broadcast pipeline, the configuration port and the wear tap pipelines are left free, so that the placer spreads their stages along the channel. Cells that port buffering or repair puts inside the region join it before legalization.
@@ -147,9 +147,11 @@ Clock         Port                             Period                  Domain
 ``ring_clk``  west edge                        5 ns, 10 ns in shift    ring node and the ring side of the crossings, in the west region
 ============  ===============================  ======================  ==================================================================
 
-The ``clk`` trunk is fed at the middle of the south edge and runs along the south channel to each partition's clock pin. The tree is built in a later stage. It is balanced to the partitions' registers rather than to their pins, so that the arrival at each clock pin plus that partition's own insertion delay from its timing view equals the latency of the top's registers. Until then every stage times with ideal clocks, and clock wires are estimated on M5.
+The clock tree stage (``flow/cts.tcl``) builds each level's tree with low-Vt buffers from a BUFx12f placed at the clock pin, so that the pin drives only a short wire. The SRAMs' clock pins are left off the net while the tree is built and then get a leaf buffer each, fed from the same net as the nearest leaf buffer of the registers. Clock wires over 45 um are split, and drivers of clock nets over 45 ps at SS on estimated wires are upsized, because routed clock nets read up to 1.7 times their placed estimate against the 80 ps limit.
 
-The two clocks are unrelated. Every crossing is in the top's west region and is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with no hold check.
+At the top the partitions' clock pins are also left off the net. The tree is built for the top's own registers, and each partition is fed from the clock pin's buffer through a trunk of BUFx12f, one every 60 um on the line to its pin in the south channel. Delay buffers are then added to the registers' tree or to a trunk until each pin's arrival plus that partition's own insertion delay equals the mean latency of the top's registers at SS, so that the tree is balanced to the partitions' registers rather than to their pins. The insertion delays are the mean register latencies that the partitions' own sign-off runs report (``block_insertion_ps`` in ``flow/pso_top.cfg.tcl``). Before the tree every stage times with ideal clocks, and clock wires are estimated on M5.
+
+The two clocks are unrelated. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with no hold check. The synchronizers lie in the top's west region. The 33 message data registers, which synthesis names after their top-level net, escape the region's name patterns and were placed up to 210 um east of the die edge, so their crossing paths are longer than the region would make them.
 
 Each partition has four scan chains and the top two of its own, chain 8 on ``clk`` and chain 9 on ``ring_clk``. The chains are stitched after global placement. Each clock's scan flops are split by height into bands of equal count, one chain for each band, and ordered in a serpentine within it. A synchronizer's first stage never ends a chain.
 

@@ -1,7 +1,7 @@
 Aomori-PSO integration notes
 ============================
 
-Aomori-PSO resamples the four column stripes of an 8K frame along the panel orbit and adds the wear of each subpixel into a map in DRAM. It is placed as a strip of about 760 x 169 um between the picture-quality engine and the panel transmitter, with each stripe's input pins above its slice and its output pins below. It runs at 1.0625 GHz (941 ps) and carries four pixels per cycle. Ports and registers are defined in the interface description, and their behaviour in the specification.
+Aomori-PSO resamples the four column stripes of an 8K frame along the panel orbit and adds the wear of each subpixel into a map in DRAM. It is placed as a strip of 822.852 x 171.720 um between the picture-quality engine and the panel transmitter, with each stripe's input pins above its slice and its output pins below. It runs at 1.0625 GHz (941 ps) and carries four pixels per cycle. Ports and registers are defined in the interface description, and their behaviour in the specification.
 
 Ports and budgets
 -----------------
