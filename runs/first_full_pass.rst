@@ -99,3 +99,28 @@ IR drop                  0.78%         0.78%
 =======================  ============  ============
 
 The two pins left over the slew limit miss by 1.3 ps and 0.4 ps at SS only. A repair margin on slew, or an ECO on the routed database, is the next step; neither has run.
+
+Stress signed off with 25 of 27 checks in run 4:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 16 pins over; worst _56469_/A2 0.1911 ns (at most 0.16)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.006134 ns (at least 0), axi_wready to axi_wdata[11]$_SDFFE_PN0P_/D; 11 of 15346 endpoints miss
+
+=======================  ============  ============
+pso_stress               Run 3         Run 4
+=======================  ============  ============
+Setup slack at SS        +8.9 ps       -6.1 ps
+Hold slack               -1.7 ps       +3.2 ps
+Port register spread     40.9 ps       25.5 ps
+Clock skew (signoff)     67.5 ps       51.1 ps
+Worst clock pin, SS      56.9 ps       53.9 ps
+Slew misses              274 pins      16 pins
+Utilization              49.80%        50.00%
+Power at TT              56.7 mW       56.8 mW
+IR drop                  0.84%         1.02%
+=======================  ============  ============
+
+Tie fanout repair added 274 TIELO and 8 TIEHI cells, and hold repair 2,009 buffers after the tree and 60 after global routing. The setup miss is the AXI4 write-ready input, which enables the 128 W data registers within its 540 ps budget. Stress's routed database came from the flow of commit 8fb635b like the slice's.

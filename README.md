@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top after placement](runs/pso_top_place.png)
 
-**Status: not signed off.** The first full pass is under way. Both partitions have been routed to GDS at full size (`H_TAPS` = 6) and run through the whole signoff command. `pso_slice` passes 26 of 27 checks in run 4 (flow of commit 8fb635b) and misses `electrical` by two pins at 1.3 ps; `pso_stress` passed 25 in run 3 (flow of commit 09061c1) and its run 4 is being signed off. The top is being routed on the run-3 partition views. The B0 ECO and the hand-off views are not built yet. Run records are in runs/first_full_pass.rst and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** The first full pass is under way. Both partitions have been routed to GDS at full size (`H_TAPS` = 6) and run through the whole signoff command. `pso_slice` passes 26 of 27 checks in run 4 (flow of commit 8fb635b) and misses `electrical` by two pins at 1.3 ps; `pso_stress` passes 25 of 27 in run 4 (the same flow) and misses `slack` by 6.1 ps of setup on one port path and `electrical` on 16 pins. The top is being routed on the run-3 partition views. The B0 ECO and the hand-off views are not built yet. Run records are in runs/first_full_pass.rst and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the partition outlines: cores of 155.628 x 155.520 um (`pso_slice`) and 154.548 x 151.200 um (`pso_stress`), which signoff holds as goals on the core area. From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at every level.
 
@@ -15,19 +15,19 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +47.8 ps (est.), hold +2.4 ps | signoff, run 4 |
-| Core clock at SS, pso_stress | 941 ps | setup +8.9 ps (est.), hold -1.7 ps at FF (est.) | signoff, run 3 |
+| Core clock at SS, pso_stress | 941 ps | setup -6.1 ps (est.; the axi_wready input into the W data registers), hold +3.2 ps | signoff, run 4 |
 | Core clock at SS, pso_top | 941 ps | placed WNS +4.5 ps (estimated wires, ideal clocks) | runs/first_full_pass.rst |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
 | Cells, pso_slice | about 22,000 | 22,636 after synthesis, 25,057 routed (taps and fill aside) | signoff, run 4 |
-| Cells, pso_stress | about 19,000 | 36,414 after synthesis, 39,234 routed, off the estimate | signoff, run 3 |
+| Cells, pso_stress | about 19,000 | 36,414 after synthesis, 39,970 routed, off the estimate | signoff, run 4 |
 | Cells, pso_top own logic | about 10,000 | 19,250 placed with port buffers, repair and the partition instances | runs/first_full_pass.rst |
-| Utilization | at most 53% slices, 52% stress | 51.66% (run 4) and 49.80% (run 3) routed | own check |
-| SLVT share | at most 28% of cells | 2.00% (run 4) and 3.38% (run 3) routed | own check |
-| Clock slew at every tree pin | at most 80 ps | pso_slice 55.5 ps (run 4), pso_stress 56.9 ps (run 3), worst over every corner and mode | own check |
-| Clock skew and insertion at SS | reported | pso_slice 92.1 ps over 193.4 to 285.5 ps (run 4); pso_stress 67.5 ps over 186.8 to 254.3 ps (run 3) | own check |
-| Port registers' clock spread | 5% of the period (47 ps) | pso_slice 39.7 ps (run 4), pso_stress 40.9 ps (run 3) | signoff clocks |
-| IR drop inside a partition | 2.0% | 0.78% (run 4) and 0.84% (run 3) | signoff ir |
-| Power at the workload, TT | reported | 49.3 mW per slice (run 4), 56.7 mW stress (run 3) | signoff power |
+| Utilization | at most 53% slices, 52% stress | 51.66% and 50.00% routed | own check, run 4 |
+| SLVT share | at most 28% of cells | 2.00% and 3.39% routed | own check, run 4 |
+| Clock slew at every tree pin | at most 80 ps | pso_slice 55.5 ps, pso_stress 53.9 ps, worst over every corner and mode | own check, run 4 |
+| Clock skew and insertion at SS | reported | pso_slice 92.1 ps over 193.4 to 285.5 ps (own check, run 4); pso_stress 51.1 ps at a mean of 226.9 ps (signoff, run 4) | run 4 |
+| Port registers' clock spread | 5% of the period (47 ps) | pso_slice 39.7 ps, pso_stress 25.5 ps | signoff clocks, run 4 |
+| IR drop inside a partition | 2.0% | 0.78% and 1.02% | signoff ir, run 4 |
+| Power at the workload, TT | reported | 49.3 mW per slice, 56.8 mW stress | signoff power, run 4 |
 | DRC, LVS, routing | clean | clean in both partitions | signoff, runs 3 and 4 |
 | Mutants | 85% over all, 70% in control | 90% and 90% (slice), 86.7% and 80% (stress), top 29 of 30 and 17 of 20 | signoff |
 | Coverage | 90% of lines and branches | 100% and 100% (slice), 99.7% and 98.5% (stress) | signoff |
@@ -39,7 +39,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 The open items stand in signoff/pending with their figures. In short:
 
 - `pso_slice` run 4 fails `electrical` on two pins, 1.3 ps and 0.4 ps over the 160 ps slew limit at SS. No ECO stage on the routed database exists yet to mend such last misses.
-- `pso_stress` run 3 fails `electrical` (274 pins behind the level's single tie cell, up to 1.7 ns of slew) and misses hold by 1.7 ps at FF into a wear bank's chip enable. Run 4 carries tie fanout repair and a 15 ps hold margin, as the slice's did, and is being signed off.
+- `pso_stress` run 4 misses setup by 6.1 ps at SS on the `axi_wready` input, which enables the 128 W data registers within its 540 ps budget, and fails `electrical` on 16 pins at up to 191 ps of slew.
 - The top is being routed. Its full sign-off run, flat timing across the hierarchy, the top's clock balance against the partitions' registers and the IR sum have not run yet.
 - The top's functional constraints treat the scan ports as false paths, because the west-edge scan ports reach chains up to 700 um away. The reason is structural, and no proof or testbench assertion covers it yet.
 - The stress partition is 36,414 cells against its estimate of 19,000. Its outline was widened to hold them at 52%.
