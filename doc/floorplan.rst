@@ -94,7 +94,7 @@ The partitions are placed from west to east at y = 12.24 um, with x on multiples
 Area                   Width (um)   Contents
 =====================  ===========  ================================================================================
 west region            28.0         the top's own logic: reset, ring node, write FIFO, message, register file, sequencer, coefficient generator
-partition gaps         2.088        routing only, no rows
+partition gaps         2.124        routing only, no rows
 south channel          11.97        broadcast set, configuration port, wear tap pipelines, scan, the clock trunk and the output port buffers
 north strip            3.15         input port buffers
 east strip             6.012        AXI4 port buffers

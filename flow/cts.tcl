@@ -167,6 +167,7 @@ proc mean_register_latency {} {
 
 proc block_latency {iterm} {
   global block_insertion_ps
+  sta::worst_slack_cmd max
   set inst [$iterm getInst]
   set vertex [lindex [[get_pins -of_objects [get_cells [$inst getName]] -filter "name==clk"] vertices] 0]
   set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk SS]
@@ -319,6 +320,7 @@ report_clock_skew > $out_dir/reports/cts_skew.rpt
 # Repair setup and then hold with margin, since flat timing reads a partition's hold a few ps worse than the partition alone
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+join_regions
 detailed_placement -max_displacement $max_displacement
 global_connect
 check_placement -verbose

@@ -25,22 +25,8 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_timing -setup
 
-# Cells that buffering left inside a region, or at the die edge beside it, join it, since the legalizer keeps every other cell out
+join_regions
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      lassign [$inst getLocation] x y
-      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-      if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
 
 # Connect the new cells' supplies, then legalize
 global_connect

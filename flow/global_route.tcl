@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+join_regions
 detailed_placement -max_displacement $max_displacement
 global_connect
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_repaired.rpt

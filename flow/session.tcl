@@ -60,3 +60,23 @@ proc read_constraints {mode} {
     error "constraints/$level.$mode.sdc: $warning"
   }
 }
+
+# Cells that buffering or repair left inside a region, or at the die edge beside it, join it, since the legalizer
+# keeps every other cell out of the region and searches far for a site for each
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+        if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+}
