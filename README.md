@@ -31,7 +31,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | DRC, LVS, routing | clean | clean in both partitions | signoff, runs 3 and 4 |
 | Mutants | 85% over all, 70% in control | 90% and 90% (slice), 86.7% and 80% (stress), top 29 of 30 and 17 of 20 | signoff |
 | Coverage | 90% of lines and branches | 100% and 100% (slice), 99.7% and 98.5% (stress) | signoff |
-| Top IR drop, flat timing, top clock balance, channels | see the specification | not measured yet: the top is not routed | |
+| Channel widths at the top | at most 12 um | widest 11.970 um (south channel); partition gaps 2.124 um | own check on the placed top |
+| Top IR drop and its sum with the partitions', flat timing, top clock balance | see the specification | not measured yet: the top is not routed | |
 | B0 ECO (hold 10 ps, slew 110 ps) | see the specification | not started | |
 
 ## What is open
