@@ -124,3 +124,26 @@ IR drop                  0.84%         1.02%
 =======================  ============  ============
 
 Tie fanout repair added 274 TIELO and 8 TIEHI cells, and hold repair 2,009 buffers after the tree and 60 after global routing. The setup miss is the AXI4 write-ready input, which enables the 128 W data registers within its 540 ps budget. Stress's routed database came from the flow of commit 8fb635b like the slice's.
+
+The top
+-------
+
+The top was placed with the run-3 partition views at +4.5 ps (SS, estimated wires, ideal clocks), 19,250 cells and 3,603 taps, on a die of 822.852 x 171.720 um. Its clock tree took three attempts.
+
+Attempt 1 let the tree builder balance to the partitions' timing views. It built a macro tree for the five partitions and the clock gates and a register tree behind it, and delayed the registers to the views' insertion delay. The registers came out 413 ps behind the partitions' pins instead of the partitions' own 213 to 228 ps, and the top's gated subtrees (the shadow copies behind one gate with 940 registers, the kernel terms and the table entries) spread them over 240 ps:
+
+::
+
+    cts: setup worst slack -975.5 ps, tns -79774.7 ps; hold worst slack -395.8 ps
+    931.32 source latency orbit_width[4]$_SDFF_PN0_/CLK ^
+   -518.41 target latency u_slice0/clk ^
+
+With `-no_insertion_delay` the builder put the partitions into the same tree as the registers, balanced to their pins, which is the failing case of review finding R5. Attempt 2 therefore left the partitions' clock pins off the net, built the tree for the top's registers alone, and fed each partition from the clock pin's buffer through its own trunk. Delay buffers were then added to each trunk until the pin's arrival plus the partition's insertion delay met the registers' mean latency. The registers' mean latency at SS is 781.4 ps, and the trunks were brought to within 5 ps of it (u_slice0 792.5 ps, u_stress 786.9 ps). Hold repair then stopped at the 30% buffer limit (RSZ-0060) with 7,109 buffers: the top's scan links join registers of subtrees up to 280 ps apart. Attempt 3 raised the limit for the top to 45% and let repair buffers join the west region before legalization; without that, legalizing 7,385 hold buffers inside the region ran for over 30 minutes. After the tree:
+
+::
+
+    [INFO RSZ-0032] Inserted 7385 hold buffers.
+    cts: setup worst slack -173.5 ps, tns -15377.0 ps; hold worst slack -163.4 ps
+    -173.51 shadow_hkernel[346]$_SDFF_PN0_ -> u_coef_gen.hnext_p3[4]$_SDFFE_PN0P_
+
+Repair had reached -66 ps before legalization, which moved the hold buffers. The worst paths run from the shadow copies, behind their 940-register gate, into the coefficient generator on the free tree. The top's tree is the main open item of the first pass: its latency (781 ps) and the spread between gated and free subtrees both come from the tree builder's coarse balancing of gated nets.
