@@ -109,9 +109,9 @@ set hold_buffer_percent 45
 # routing: room left on the lower layers for pin access
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
-# Mean register latency at SS of each hardened block from its own clock pin, from the blocks' run-3 sign-off
-# (clock_latency), and the buffer that delays the top's own register tree to match
-set block_insertion_ps {pso_slice 213 pso_stress 228}
+# Mean register latency at SS of each hardened block from its own clock pin, from the blocks' run-4 sign-off
+# (clock_latency; run 3 gave 213 and 228 ps), and the buffer that delays the trunks to match
+set block_insertion_ps {pso_slice 233 pso_stress 227}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_trunk_buffer BUFx12f_ASAP7_75t_L
 set cts_trunk_step 60
