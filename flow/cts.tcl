@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
 # Build the tree with low-Vt buffers. The builder would size for Liberty's transition limit, far above the clock path's.
 configure_cts_characterization -max_slew $cts_max_slew
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
+  {*}$cts_options
 
 # Drive the wire from the clock pin to the root of the tree by a buffer at the pin, since the port's
 # own driver is weak and the root stands in the middle of its registers
@@ -144,8 +145,11 @@ foreach {iterm old_net} $sram_clocks {
 }
 global_connect
 
-# Split clock wires that are longer than a buffer can drive within the transition target
-repair_clock_nets -max_wire_length $cts_max_wire
+# Split clock wires that are longer than a buffer can drive within the transition target. A level may leave
+# this out, since it adds buffers on some branches only.
+if {$cts_max_wire > 0} {
+  repair_clock_nets -max_wire_length $cts_max_wire
+}
 
 # Read the constraints again, so that port budgets follow the built tree
 set ::clock_tree_built 1

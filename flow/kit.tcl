@@ -63,6 +63,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_
 # must meet at SS, since routed clock nets read up to 1.7 times their placed estimate
 set cts_max_slew 45
 set cts_max_wire 45
+set cts_options {}
 
 # Tie cells, with their output pins
 set kit_tie_low {TIELOx1_ASAP7_75t_R L}

@@ -115,3 +115,8 @@ set block_insertion_ps {pso_slice 233 pso_stress 227}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_trunk_buffer BUFx12f_ASAP7_75t_L
 set cts_trunk_step 60
+
+# Splitting the top's long tree wires moved its registers' latency spread from 183 to 302 ps, so the top keeps
+# the builder's wires, and asks it to balance the levels of its gated subtrees
+set cts_max_wire 0
+set cts_options {-balance_levels}

@@ -147,3 +147,20 @@ With `-no_insertion_delay` the builder put the partitions into the same tree as 
     -173.51 shadow_hkernel[346]$_SDFF_PN0_ -> u_coef_gen.hnext_p3[4]$_SDFFE_PN0P_
 
 Repair had reached -66 ps before legalization, which moved the hold buffers. The worst paths run from the shadow copies, behind their 940-register gate, into the coefficient generator on the free tree. The top's tree is the main open item of the first pass: its latency (781 ps) and the spread between gated and free subtrees both come from the tree builder's coarse balancing of gated nets.
+
+Where the top's clock spread comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage was run again with the latency of the top's registers reported after each step (mean register latency at SS over the 3,952 registers of both clocks' trees, on estimated wires):
+
+===============================  ===================  ============  ===================
+Step                             Attempt 3            Mean          Attempt 4
+===============================  ===================  ============  ===================
+after the tree builder           569.0 to 751.9 ps    637.8 ps      569.0 to 751.9 ps
+after splitting long wires       644.3 to 946.1 ps    764.0 ps      left out
+after the trunks                 661.7 to 963.5 ps    781.4 ps      596.5 to 779.4 ps
+after driver sizing              663.3 to 965.1 ps    783.0 ps      546.4 to 796.4 ps
+after repair and legalizing      689.5 to 973.4 ps    789.2 ps      504.4 to 772.6 ps
+===============================  ===================  ============  ===================
+
+The builder alone spreads the top's registers over 183 ps. Splitting the long wires of the top's tree at 45 um added buffers on some branches only and widened the spread to 302 ps, so attempt 4 leaves the top's wires as the builder made them (`cts_max_wire` 0 for the top). `-balance_levels` changed nothing. Driver sizing and legalization still widen the spread, and the builder's own 183 ps is left. After the tree, attempt 4 misses setup by 75.6 ps (TNS -3.5 ns, against -173.5 ps and -15.4 ns) and hold by 134.8 ps, mostly on scan links between registers of subtrees far apart; hold repair added 375 buffers and stopped there.
