@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top after placement](runs/pso_top_place.png)
 
-**Status: not signed off.** The first full pass is under way. Both partitions have been routed to GDS at full size (`H_TAPS` = 6) and run through the whole signoff command. `pso_slice` passes 26 of 27 checks in run 4 (flow of commit 8fb635b) and misses `electrical` by two pins at 1.3 ps; `pso_stress` passes 25 of 27 in run 4 (the same flow) and misses `slack` by 6.1 ps of setup on one port path and `electrical` on 16 pins. The top has its clock tree on the run-3 partition views and is being routed; after the tree it misses setup by 173.5 ps and hold by 163.4 ps on estimated wires. The B0 ECO and the hand-off views are not built yet. Run records are in runs/first_full_pass.rst and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** The first full pass is under way. Both partitions have been routed to GDS at full size (`H_TAPS` = 6) and run through the whole signoff command. `pso_slice` passes 26 of 27 checks in run 4 (flow of commit 8fb635b) and misses `electrical` by two pins at 1.3 ps; `pso_stress` passes 25 of 27 in run 4 (the same flow) and misses `slack` by 6.1 ps of setup on one port path and `electrical` on 16 pins. The top has its clock tree on the run-3 partition views and is being routed; after the tree it misses setup by 75.6 ps and hold by 134.8 ps on estimated wires. The B0 ECO and the hand-off views are not built yet. Run records are in runs/first_full_pass.rst and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the partition outlines: cores of 155.628 x 155.520 um (`pso_slice`) and 154.548 x 151.200 um (`pso_stress`), which signoff holds as goals on the core area. From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at every level.
 
@@ -16,7 +16,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +47.8 ps (est.), hold +2.4 ps | signoff, run 4 |
 | Core clock at SS, pso_stress | 941 ps | setup -6.1 ps (est.; the axi_wready input into the W data registers), hold +3.2 ps | signoff, run 4 |
-| Core clock at SS, pso_top | 941 ps | placed WNS +4.5 ps (estimated wires, ideal clocks); after the tree -173.5 ps setup, -163.4 ps hold | runs/first_full_pass.rst |
+| Core clock at SS, pso_top | 941 ps | placed WNS +4.5 ps (estimated wires, ideal clocks); after the tree -75.6 ps setup, -134.8 ps hold (attempt 4) | runs/first_full_pass.rst |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
 | Cells, pso_slice | about 22,000 | 22,636 after synthesis, 25,057 routed (taps and fill aside) | signoff, run 4 |
 | Cells, pso_stress | about 19,000 | 36,414 after synthesis, 39,970 routed, off the estimate | signoff, run 4 |
@@ -41,7 +41,7 @@ The open items stand in signoff/pending with their figures. In short:
 
 - `pso_slice` run 4 fails `electrical` on two pins, 1.3 ps and 0.4 ps over the 160 ps slew limit at SS. No ECO stage on the routed database exists yet to mend such last misses.
 - `pso_stress` run 4 misses setup by 6.1 ps at SS on the `axi_wready` input, which enables the 128 W data registers within its 540 ps budget, and fails `electrical` on 16 pins at up to 191 ps of slew.
-- The top's clock tree: the top's registers sit at a mean latency of 781 ps, the partitions' trunks are delayed to match it within 5 ps, and the gated subtrees (the shadow copies behind one gate with 940 registers) are up to 280 ps apart from the free tree. That spread gives the top's setup miss after the tree (-173.5 ps) and the 7,385 hold buffers. The top is being routed; its full sign-off run, flat timing across the hierarchy and the IR sum have not run yet.
+- The top's clock tree: the tree builder alone spreads the top's registers over 183 ps (569 to 752 ps at SS), and driver sizing and legalization widen that to 268 ps. The partitions' trunks are delayed to the registers' mean latency within 5 ps. After the tree the top misses setup by 75.6 ps and hold by 134.8 ps, mostly on scan links between registers of distant subtrees. The top is being routed; its full sign-off run, flat timing across the hierarchy and the IR sum have not run yet.
 - The top's functional constraints treat the scan ports as false paths, because the west-edge scan ports reach chains up to 700 um away. The reason is structural, and no proof or testbench assertion covers it yet.
 - The stress partition is 36,414 cells against its estimate of 19,000. Its outline was widened to hold them at 52%.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
