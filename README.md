@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top after placement](runs/pso_top_place.png)
 
-**Status: not signed off.** The first full pass is under way. Both partitions have been routed to GDS at full size (`H_TAPS` = 6) and run through the whole signoff command. `pso_slice` passes 26 of 27 checks in run 4 (flow of commit 8fb635b) and misses `electrical` by two pins at 1.3 ps; `pso_stress` passes 25 of 27 in run 4 (the same flow) and misses `slack` by 6.1 ps of setup on one port path and `electrical` on 16 pins. The top has its clock tree on the run-3 partition views and is being routed; after the tree it misses setup by 75.6 ps and hold by 134.8 ps on estimated wires. The B0 ECO and the hand-off views are not built yet. Run records are in runs/first_full_pass.rst and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** The first full pass is under way. Both partitions have been routed to GDS at full size (`H_TAPS` = 6) and run through the whole signoff command. `pso_slice` passes 26 of 27 checks in run 4 (flow of commit 8fb635b) and misses `electrical` by two pins at 1.3 ps; `pso_stress` passes 25 of 27 in run 4 (the same flow) and misses `slack` by 6.1 ps of setup on one port path and `electrical` on 16 pins. The top has its clock tree on the run-3 partition views, and its global route had not converged when this pass ended; after the tree it misses setup by 75.6 ps and hold by 134.8 ps on estimated wires. The B0 ECO and the hand-off views are not built yet. Run records are in runs/first_full_pass.rst and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the partition outlines: cores of 155.628 x 155.520 um (`pso_slice`) and 154.548 x 151.200 um (`pso_stress`), which signoff holds as goals on the core area. From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at every level.
 
@@ -41,7 +41,7 @@ The open items stand in signoff/pending with their figures. In short:
 
 - `pso_slice` run 4 fails `electrical` on two pins, 1.3 ps and 0.4 ps over the 160 ps slew limit at SS. No ECO stage on the routed database exists yet to mend such last misses.
 - `pso_stress` run 4 misses setup by 6.1 ps at SS on the `axi_wready` input, which enables the 128 W data registers within its 540 ps budget, and fails `electrical` on 16 pins at up to 191 ps of slew.
-- The top's clock tree: the tree builder alone spreads the top's registers over 183 ps (569 to 752 ps at SS), and driver sizing and legalization widen that to 268 ps. The partitions' trunks are delayed to the registers' mean latency within 5 ps. After the tree the top misses setup by 75.6 ps and hold by 134.8 ps, mostly on scan links between registers of distant subtrees. The top is being routed; its full sign-off run, flat timing across the hierarchy and the IR sum have not run yet.
+- The top's clock tree: the tree builder alone spreads the top's registers over 183 ps (569 to 752 ps at SS), and driver sizing and legalization widen that to 268 ps. The partitions' trunks are delayed to the registers' mean latency within 5 ps. After the tree the top misses setup by 75.6 ps and hold by 134.8 ps, mostly on scan links between registers of distant subtrees. The top's global route had not converged when this pass ended (over 30 extra iterations against overflow, with congestion around the register file's gated clock roots in the west region), so the top has no GDS, no sign-off run, no flat timing across the hierarchy and no IR sum yet.
 - The top's functional constraints treat the scan ports as false paths, because the west-edge scan ports reach chains up to 700 um away. The reason is structural, and no proof or testbench assertion covers it yet.
 - The stress partition is 36,414 cells against its estimate of 19,000. Its outline was widened to hold them at 52%.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
