@@ -166,3 +166,15 @@ after repair and legalizing      689.5 to 973.4 ps    789.2 ps      504.4 to 772
 The builder alone spreads the top's registers over 183 ps. Splitting the long wires of the top's tree at 45 um added buffers on some branches only and widened the spread to 302 ps, so attempt 4 leaves the top's wires as the builder made them (`cts_max_wire` 0 for the top). `-balance_levels` changed nothing. Driver sizing and legalization still widen the spread, and the builder's own 183 ps is left. After the tree, attempt 4 misses setup by 75.6 ps (TNS -3.5 ns, against -173.5 ps and -15.4 ns) and hold by 134.8 ps, mostly on scan links between registers of subtrees far apart; hold repair added 375 buffers and stopped there.
 
 The top's global route did not converge in the time this pass had. Both attempt 3 and attempt 4 were still in the router's extra iterations to remove overflow after 20 and 30 of them, and the router dropped the double-spacing rule on the register file's gated clock roots to relieve congestion (GRT-0273 on `clknet_0_u_regfile.g_hkernel[8].term_clk` and others). Those roots lie in the west region, which holds 1,666 um2 of cells in its 28 um width, against 325 um2 or less in each 28 um of the strip east of it. The congestion map was not written, because the router had not ended, so the cause is not confirmed. Widening the west region, or letting the register file's read path out of the region, is the next thing to try, judged at global route.
+
+Two experiments on the top were run in a separate work tree on the run-4 partition views and not committed, because neither routed:
+
+=====================================  ==================  ==================  ===================
+Top variant                            Placed WNS (SS)     Registers at SS     After the tree
+=====================================  ==================  ==================  ===================
+west region 28 um (attempt 4)          +4.5 ps             mean 665.3 ps       -75.6 ps, hold -134.8 ps
+west region 40 um                      +14.8 ps            mean 611.3 ps       -51.0 ps (TNS -325 ps), hold -54.8 ps
+west region 40 um, no clock NDR        +14.8 ps            mean 611.3 ps       -51.0 ps, hold -54.8 ps
+=====================================  ==================  ==================  ===================
+
+The wider region gives the top's logic room and shortens both its paths and its tree. The global route overflowed in all three. With the builder's double-spacing rule on the clock nets, the router relaxes that rule on one clock root at a time (GRT-0273) and starts its extra iterations again after each, which is why those runs never ended. Without the rule it still ran over 18 extra iterations against overflow. The congestion map, which the router writes only when it ends, is the first thing to get in the next pass, with a run that is allowed to end congested.

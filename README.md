@@ -41,7 +41,7 @@ The open items stand in signoff/pending with their figures. In short:
 
 - `pso_slice` run 4 fails `electrical` on two pins, 1.3 ps and 0.4 ps over the 160 ps slew limit at SS. No ECO stage on the routed database exists yet to mend such last misses.
 - `pso_stress` run 4 misses setup by 6.1 ps at SS on the `axi_wready` input, which enables the 128 W data registers within its 540 ps budget, and fails `electrical` on 16 pins at up to 191 ps of slew.
-- The top's clock tree: the tree builder alone spreads the top's registers over 183 ps (569 to 752 ps at SS), and driver sizing and legalization widen that to 268 ps. The partitions' trunks are delayed to the registers' mean latency within 5 ps. After the tree the top misses setup by 75.6 ps and hold by 134.8 ps, mostly on scan links between registers of distant subtrees. The top's global route had not converged when this pass ended (over 30 extra iterations against overflow, with congestion around the register file's gated clock roots in the west region), so the top has no GDS, no sign-off run, no flat timing across the hierarchy and no IR sum yet.
+- The top's clock tree: the tree builder alone spreads the top's registers over 183 ps (569 to 752 ps at SS), and driver sizing and legalization widen that to 268 ps. The partitions' trunks are delayed to the registers' mean latency within 5 ps. After the tree the top misses setup by 75.6 ps and hold by 134.8 ps, mostly on scan links between registers of distant subtrees. The top's global route had not converged when this pass ended (over 30 extra iterations against overflow, with congestion around the register file's gated clock roots in the west region), so the top has no GDS, no sign-off run, no flat timing across the hierarchy and no IR sum yet. A trial with a 40 um west region (not committed) placed at +14.8 ps and missed by only 51.0 ps after the tree, but its global route overflowed too.
 - The top's functional constraints treat the scan ports as false paths, because the west-edge scan ports reach chains up to 700 um away. The reason is structural, and no proof or testbench assertion covers it yet.
 - The stress partition is 36,414 cells against its estimate of 19,000. Its outline was widened to hold them at 52%.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
