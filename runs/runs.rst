@@ -18,4 +18,10 @@ Full pass, run 1             pso_stress   routing      +0.1 ps (GR)   0         
 Full pass, run 3             pso_slice    sign-off     +46.5 ps       0           -3.8 ps     0         0     4,037       first_full_pass.rst
 Full pass, run 3             pso_stress   sign-off     +8.9 ps        0           -1.7 ps     0         0     6,019       first_full_pass.rst
 Full pass, run 1             pso_top      placement    +4.5 ps        0           +21.6 ps    \-        \-    3,117       first_full_pass.rst
+Full pass, run 4             pso_slice    sign-off     +47.8 ps       0           +2.4 ps     0         0     3,983       first_full_pass.rst
+Full pass, run 4             pso_stress   sign-off     -6.1 ps        -36.9 ps    +3.2 ps     0         0     5,965       first_full_pass.rst
+Top tree, attempt 1          pso_top      clock tree   -975.5 ps      -79.8 ns    -395.8 ps   \-        \-    \-          first_full_pass.rst
+Top tree, attempt 3          pso_top      clock tree   -173.5 ps      -15.4 ns    -163.4 ps   \-        \-    \-          first_full_pass.rst
+Top tree, attempt 4          pso_top      clock tree   -75.6 ps       -3.5 ns     -134.8 ps   \-        \-    \-          first_full_pass.rst
+Top, west region 40 um       pso_top      clock tree   -51.0 ps       -325 ps     -54.8 ps    \-        \-    \-          first_full_pass.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
