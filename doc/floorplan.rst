@@ -147,7 +147,7 @@ Clock         Port                             Period                  Domain
 ``ring_clk``  west edge                        5 ns, 10 ns in shift    ring node and the ring side of the crossings, in the west region
 ============  ===============================  ======================  ==================================================================
 
-The clock tree stage (``flow/cts.tcl``) builds each level's tree with low-Vt buffers from a BUFx12f placed at the clock pin, so that the pin drives only a short wire. The SRAMs' clock pins are left off the net while the tree is built and then get a leaf buffer each, fed from the same net as the nearest leaf buffer of the registers. Clock wires over 45 um are split, and drivers of clock nets over 45 ps at SS on estimated wires are upsized, because routed clock nets read up to 1.7 times their placed estimate against the 80 ps limit.
+The clock tree stage (``flow/cts.tcl``) builds each level's tree with low-Vt buffers from a BUFx12f placed at the clock pin, so that the pin drives only a short wire. The SRAMs' clock pins are left off the net while the tree is built and then get a leaf buffer each, fed from the same net as the nearest leaf buffer of the registers. In the partitions clock wires over 45 um are split (the top keeps the builder's wires, since splitting them widened its latency spread from 183 to 302 ps), and drivers of clock nets over 45 ps at SS on estimated wires are upsized, because routed clock nets read up to 1.7 times their placed estimate against the 80 ps limit.
 
 At the top the partitions' clock pins are also left off the net. The tree is built for the top's own registers, and each partition is fed from the clock pin's buffer through a trunk of BUFx12f, one every 60 um on the line to its pin in the south channel. Delay buffers are then added to the registers' tree or to a trunk until each pin's arrival plus that partition's own insertion delay equals the mean latency of the top's registers at SS, so that the tree is balanced to the partitions' registers rather than to their pins. The insertion delays are the mean register latencies that the partitions' own sign-off runs report (``block_insertion_ps`` in ``flow/pso_top.cfg.tcl``). Before the tree every stage times with ideal clocks, and clock wires are estimated on M5.
 
