@@ -41,7 +41,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: FORCE synth scan floorplan pdn global_place place cts global_route route finish gds abstract blocks ci-flow check-floorplan check-floorplan-bad early clean-level
+.PHONY: FORCE synth scan floorplan pdn global_place place cts global_route route eco finish gds abstract blocks ci-flow check-floorplan check-floorplan-bad early clean-level
 FORCE:
 
 # Synthesis
@@ -88,10 +88,12 @@ $(OUT)/6_place.odb: $(STAMPS)/place.hash
 	@cat $(OUT)/reports/place_summary.txt
 place: $(OUT)/6_place.odb
 
-# Clock tree and repair
-$(STAMPS)/cts.hash: flow/cts.tcl $(SESSION) $(SDC_FUNC) $(OUT)/6_place.odb FORCE
+# Clock tree and repair. A level that splits its registers' tree builds the eastern tree first, in a session of its own.
+CTS_SPLIT := $(shell printf 'source $(CFG)\nputs [info exists cts_split_x]\n' | tclsh)
+$(STAMPS)/cts.hash: flow/cts.tcl flow/cts_split.tcl $(SESSION) $(SDC_FUNC) $(OUT)/6_place.odb FORCE
 	$(stamp)
 $(OUT)/7_cts.odb: $(STAMPS)/cts.hash
+	$(if $(filter 1,$(CTS_SPLIT)),$(call openroad,flow/cts_split.tcl,cts_split))
 	$(call openroad,flow/cts.tcl,cts)
 	@grep "^cts: setup" $(LOGS)/cts.log
 cts: $(OUT)/7_cts.odb
@@ -111,8 +113,17 @@ $(OUT)/9_route.odb: $(STAMPS)/detail_route.hash
 	$(call openroad,flow/detail_route.tcl,detail_route)
 route: $(OUT)/9_route.odb
 
+# ECO on the routed database: the last slew, load, setup and hold misses on extracted wires
+$(STAMPS)/eco.hash: flow/eco.tcl flow/extract.tcl $(SESSION) $(SDC_FUNC) $(OUT)/9_route.odb FORCE
+	$(stamp)
+$(OUT)/9_eco.odb: $(STAMPS)/eco.hash
+	CHECKPOINT=9_route SPEF=$(OUT)/eco_input.spef $(call openroad,flow/extract.tcl,eco_extract)
+	$(call openroad,flow/eco.tcl,eco)
+	@grep "^eco:" $(LOGS)/eco.log
+eco: $(OUT)/9_eco.odb
+
 # Fill, final views and parasitics
-$(STAMPS)/finish.hash: flow/finish.tcl $(SESSION) $(OUT)/9_route.odb FORCE
+$(STAMPS)/finish.hash: flow/finish.tcl $(SESSION) $(OUT)/9_eco.odb FORCE
 	$(stamp)
 $(OUT)/final.odb: $(STAMPS)/finish.hash
 	$(call openroad,flow/finish.tcl,finish)

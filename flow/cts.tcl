@@ -2,7 +2,8 @@
 
 source flow/session.tcl
 read_physical_views
-read_checkpoint 6_place
+# A level that splits its registers' tree starts from the database with the eastern tree built (cts_split.tcl)
+read_checkpoint [expr {[info exists cts_split_x] ? "6_place_split" : "6_place"}]
 read_constraints func
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -34,9 +35,15 @@ foreach inst [$block getInsts] {
 
 # Build the tree with low-Vt buffers. The builder would size for Liberty's transition limit, far above the clock path's.
 configure_cts_characterization -max_slew $cts_max_slew
+# A level whose registers' tree is fed through a trunk of its own (cts_register_trunk) keeps the builder from
+# buffering the long wire to the tree: at the top its chain of small buffers read 90 ps slower after global
+# routing than placed, against 25 ps on the partitions' trunks (run 5)
+if {![info exists cts_register_trunk]} {
+  set cts_register_trunk 0
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
-  {*}$cts_options
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}[expr {$cts_register_trunk ? "" : "-repair_clock_nets"}] {*}$cts_options
 
 # Drive the wire from the clock pin to the root of the tree by a buffer at the pin, since the port's
 # own driver is weak and the root stands in the middle of its registers
@@ -56,6 +63,17 @@ set root_x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [[$r
 set root_y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [[$root_buffer getMaster] getHeight])}]
 $root_buffer setLocation $root_x $root_y
 $root_buffer setPlacementStatus PLACED
+
+# The eastern registers' tree hangs on a buffer of its own at the clock pin
+set split_buffer ""
+if {[info exists cts_split_x]} {
+  set split_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clock_split_buffer]
+  [$split_buffer findITerm A] connect $root_net
+  [$split_buffer findITerm Y] connect [$block findNet clock_split]
+  $split_buffer setLocation $root_x $root_y
+  $split_buffer setPlacementStatus PLACED
+  global_connect
+}
 
 # Hang each SRAM on the nearest leaf of the register tree that its own registers' clock reaches
 proc leaf_nets {root} {
@@ -169,6 +187,29 @@ proc mean_register_latency {} {
   return [expr {$total / $count}]
 }
 
+# Mean latency at SS of the registers on the main tree and of those east of the line, on the eastern tree
+proc group_latencies {} {
+  global cts_split_x block
+  sta::worst_slack_cmd max
+  set line [expr {round($cts_split_x * [$block getDefUnits])}]
+  set sums {0.0 0.0}
+  set counts {0 0}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk SS]} {
+      continue
+    }
+    set group [expr {[[[$inst findITerm CLK] getBBox] xMin] > $line}]
+    lset sums $group [expr {[lindex $sums $group] + [dict get $arrivals clk SS]}]
+    lset counts $group [expr {[lindex $counts $group] + 1}]
+  }
+  return [list [expr {[lindex $sums 0] / max(1, [lindex $counts 0])}] [expr {[lindex $sums 1] / max(1, [lindex $counts 1])}]]
+}
+
 proc block_latency {iterm} {
   global block_insertion_ps
   sta::worst_slack_cmd max
@@ -176,6 +217,25 @@ proc block_latency {iterm} {
   set vertex [lindex [[get_pins -of_objects [get_cells [$inst getName]] -filter "name==clk"] vertices] 0]
   set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk SS]
   return [expr {$arrival + 1e-12 * [dict get $block_insertion_ps [[$inst getMaster] getName]]}]
+}
+
+# Put one more buffer between input pins on one net and that net, beside the first of them
+proc add_delay_group {iterms master name} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set feed [[lindex $iterms 0] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  lassign [pin_centre [lindex $iterms 0]] x y
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}] [expr {min(max($y - 1000, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setPlacementStatus PLACED
 }
 
 # Put one more buffer between an input pin and the net that feeds it
@@ -198,13 +258,43 @@ proc add_delay {iterm master name} {
 if {[llength $hard_blocks]} {
   set register_root [lindex [$root_net getITerms] 0]
   foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $split_buffer} {
       set register_root $iterm
     }
   }
   set trunk_master [[ord::get_db] findMaster $cts_trunk_buffer]
   set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
   lassign [$root_buffer getLocation] root_x root_y
+
+  # The registers' tree gets a trunk along the channel and then up to the tree's first buffer
+  if {$cts_register_trunk} {
+    lassign [pin_centre $register_root] pin_x pin_y
+    set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+    set stages [expr {max(1, int(ceil($length / (1000.0 * $cts_trunk_step))))}]
+    set feed $root_net
+    $register_root disconnect
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $trunk_master clock_trunk_registers_$stage]
+      set net [odb::dbNet_create $block clock_trunk_registers_$stage]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      set along [expr {$length * $stage / double($stages + 1)}]
+      set run [expr {abs($pin_x - $root_x)}]
+      if {$along <= $run} {
+        set x [expr {int($root_x + ($pin_x > $root_x ? 1 : -1) * $along)}]
+        set y $root_y
+      } else {
+        set x $pin_x
+        set y [expr {int($root_y + ($pin_y > $root_y ? 1 : -1) * ($along - $run))}]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $net
+    }
+    $register_root connect $feed
+    puts "cts: registers' tree fed through $stages trunk buffers"
+  }
 
   # Trunk buffers on the straight line from the clock pin's buffer to each block's pin, one every trunk step
   foreach iterm $block_clocks {
@@ -230,7 +320,94 @@ if {[llength $hard_blocks]} {
   global_connect
   estimate_parasitics -placement
 
-  # Delay the registers' tree until no block is later than the registers, then each block that is earlier
+  # Delay each segment of the eastern tree's spine until its leaves meet the latest segment's at SS
+  if {$split_buffer ne ""} {
+    set segments [dict create]
+    foreach inst [$block getInsts] {
+      if {[string match clock_split_leaf_* [$inst getName]]} {
+        dict lappend segments [[[$inst findITerm A] getNet] getName] [$inst findITerm A]
+      }
+    }
+    proc segment_latencies {segments} {
+      sta::worst_slack_cmd max
+      set latencies [dict create]
+      dict for {segment inputs} $segments {
+        set total 0.0
+        foreach iterm $inputs {
+          set vertex [lindex [[get_pins [[$iterm getInst] getName]/A] vertices] 0]
+          set total [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise] clk SS]}]
+        }
+        dict set latencies $segment [expr {$total / [llength $inputs]}]
+      }
+      return $latencies
+    }
+    # The latest segment as built is the target. One delay buffer on each earlier segment gives its step, the rest
+    # of its gap is filled at once, and two more rounds add or leave one buffer each.
+    set latencies [segment_latencies $segments]
+    set target [tcl::mathfunc::max {*}[dict values $latencies]]
+    set steps [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+      set added 0
+      dict for {segment inputs} $segments {
+        set latency [dict get $latencies $segment]
+        set count 0
+        if {$round == 0} {
+          set count [expr {$latency < $target - 12e-12}]
+        } elseif {$latency < $target - 12e-12} {
+          # a segment whose first buffer changed little takes the median step of the others
+          set step [expr {[dict exists $steps $segment] ? [dict get $steps $segment] : $median_step}]
+          set count [expr {max(1, round(($target - $latency) / $step))}]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+          add_delay_group $inputs $delay_master clock_split_delay_${round}_[incr added]
+        }
+      }
+      global_connect
+      estimate_parasitics -placement
+      set previous $latencies
+      set latencies [segment_latencies $segments]
+      if {$round == 0} {
+        dict for {segment latency} $latencies {
+          set step [expr {$latency - [dict get $previous $segment]}]
+          if {$step > 5e-12} {
+            dict set steps $segment $step
+          }
+        }
+        set sorted [lsort -real [dict values $steps]]
+        set median_step [expr {[llength $sorted] ? [lindex $sorted [expr {[llength $sorted] / 2}]] : 24e-12}]
+      }
+      puts [format "cts: spine round $round, $added delay buffers, segments' leaves from %.1f to %.1f ps against %.1f ps" \
+        [expr {1e12 * [tcl::mathfunc::min {*}[dict values $latencies]]}] [expr {1e12 * [tcl::mathfunc::max {*}[dict values $latencies]]}] \
+        [expr {1e12 * $target}]]
+      if {$round > 0 && $added == 0} {
+        break
+      }
+    }
+  }
+
+  # Delay the earlier of the two register trees until their mean latencies at SS meet
+  if {$split_buffer ne ""} {
+    set split_input [$split_buffer findITerm A]
+    set first_sign 0
+    for {set count 0} {$count < 40} {incr count} {
+      lassign [group_latencies] main split
+      puts [format "cts: register trees' mean latency %.1f ps (west of the line) and %.1f ps (east)" [expr {1e12 * $main}] [expr {1e12 * $split}]]
+      set sign [expr {$split < $main ? -1 : 1}]
+      if {abs($split - $main) < 8e-12 || ($first_sign != 0 && $sign != $first_sign)} {
+        break
+      }
+      set first_sign $sign
+      if {$sign < 0} {
+        add_delay $split_input $delay_master clock_delay_split_$count
+      } else {
+        add_delay $register_root $delay_master clock_delay_main_$count
+      }
+      global_connect
+      estimate_parasitics -placement
+    }
+  }
+
+  # Delay the registers' trees until no block is later than the registers, then each block that is earlier
   set count 0
   while {$count < 40} {
     set latency [mean_register_latency]
@@ -243,6 +420,9 @@ if {[llength $hard_blocks]} {
       break
     }
     add_delay $register_root $delay_master clock_delay_registers_$count
+    if {$split_buffer ne ""} {
+      add_delay $split_input $delay_master clock_delay_split_registers_$count
+    }
     global_connect
     estimate_parasitics -placement
     incr count

@@ -3,7 +3,7 @@
 set session_corners {SS}
 source flow/session.tcl
 read_physical_views
-read_checkpoint 9_route
+read_checkpoint 9_eco
 
 # Fill the rows with filler cells only, since decap cells placed after routing can break spacing to wires
 filler_placement $fill_cells

@@ -39,51 +39,59 @@ foreach {name x} $partition_x {
 puts [format "floorplan: south channel %.3f um, north strip %.3f um, east strip %.3f um" \
   [expr {$partition_y - $core_bottom}] [expr {$core_top - $partition_y - $partition_height}] [expr {$core_right - $stress_end}]]
 
-# Region of the top's own logic: its registers and the logic that feeds them, leaving the channel pipelines free
-set region [odb::dbRegion_create $block top_logic]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [um $core_left] [um $core_bottom] [um $west_region] [um $core_top]
-set group [odb::dbGroup_create $region top_logic]
-set members {}
+# A region for registers that match the patterns, with the logic that feeds them up to the next register,
+# clock gate or partition
 proc is_register {master} {
   return [regexp {^(SDF|DFF)} [$master getName]]
 }
-foreach inst [$block getInsts] {
-  if {![is_register [$inst getMaster]]} {
-    continue
-  }
-  foreach pattern $west_region_registers {
-    if {[string match $pattern [$inst getName]]} {
-      dict set members [$inst getName] $inst
-      break
+proc fence_region {name box patterns} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {um $value}]
+  set group [odb::dbGroup_create $region $name]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![is_register [$inst getMaster]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set members [$inst getName] $inst
+        break
+      }
     }
   }
-}
-set front [dict values $members]
-while {[llength $front]} {
-  set next {}
-  foreach inst $front {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach driver [[$iterm getNet] getITerms] {
-        set source [$driver getInst]
-        set master [$source getMaster]
-        if {![$driver isOutputSignal] || [$master isBlock] || [is_register $master] || [string match ICG* [$master getName]] || [dict exists $members [$source getName]]} {
+  set front [dict values $members]
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
           continue
         }
-        dict set members [$source getName] $source
-        lappend next $source
+        foreach driver [[$iterm getNet] getITerms] {
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {![$driver isOutputSignal] || [$master isBlock] || [is_register $master] || [string match ICG* [$master getName]] ||
+              [dict exists $members [$source getName]] || [$source getGroup] ne "NULL"} {
+            continue
+          }
+          dict set members [$source getName] $source
+          lappend next $source
+        }
       }
     }
+    set front $next
   }
-  set front $next
+  dict for {member inst} $members {
+    $group addInst $inst
+  }
+  puts "floorplan: [dict size $members] instances in the region $name"
 }
-dict for {name inst} $members {
-  $group addInst $inst
-}
-puts "floorplan: [dict size $members] instances in the west region"
+
+# Region of the top's own logic: its registers and the logic that feeds them, leaving the channel pipelines free
+fence_region top_logic [list $core_left $core_bottom $west_region $core_top] $west_region_registers
 
 # Location of a partition pin in die coordinates
 proc partition_pin {inst pin} {

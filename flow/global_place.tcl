@@ -116,6 +116,23 @@ foreach {clock chains} $scan_chains {
     set out_x [pin_x [lindex $scan_out_ports $chain]]
     if {abs($out_x - $in_x) > $core_width / 4} {
       set ordered [sweep $band [expr {$out_x > $in_x}]]
+    } elseif {[info exists scan_split_columns] && $scan_split_columns} {
+      # A level whose flops lie in a long band takes the lower half of each column away and the upper half
+      # back, so that the turn falls within the far column and no link crosses the band
+      set away [expr {$in_x < [[$block getCoreArea] xCenter]}]
+      set by_column [dict create]
+      foreach member $band {
+        dict lappend by_column [expr {[lindex $member 0] / $column_width}] $member
+      }
+      set outward {}
+      set inward {}
+      dict for {column column_members} $by_column {
+        set column_members [lsort -integer -index 1 $column_members]
+        set half [expr {([llength $column_members] + 1) / 2}]
+        lappend outward {*}[lrange $column_members 0 [expr {$half - 1}]]
+        lappend inward {*}[lrange $column_members $half end]
+      }
+      set ordered [concat [sweep $outward $away] [sweep $inward [expr {!$away}]]]
     } else {
       set half [expr {[llength $band] / 2}]
       set away [expr {$in_x < [[$block getCoreArea] xCenter]}]

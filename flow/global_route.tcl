@@ -18,9 +18,18 @@ global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports
 # Repair slew, load and timing on the routed estimates, then legalize and route again. The incremental
 # router stopped with GRT-0228 (edge usage 65533) on hold buffers that were not yet legalized.
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -skip_last_gasp
+# Routed wires read longer than their global routes, so slew and load are repaired with a margin (percent)
+repair_design -slew_margin 10 -cap_margin 10
+# A level may keep setup repair from removing buffers, and repair slew and load once more after the hold buffers:
+# at the top, removed buffers left channel wires of 500 um unbuffered (run 5: 1,492 ps of slew at a stress pin)
+if {![info exists route_setup_options]} {
+  set route_setup_options {}
+}
+repair_timing -setup -skip_last_gasp {*}$route_setup_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists route_repair_design_again] && $route_repair_design_again} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 join_regions
 detailed_placement -max_displacement $max_displacement
 global_connect

@@ -56,10 +56,13 @@ set scan_chains {clk {8} ring_clk {9}}
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
 set scan_no_chain_end {*sync*stage1*}
+# The top's flops lie along the whole strip, so each chain turns within its far column (run 5: splitting the
+# flops by height left a link from the channel's east end to the west region, -299.7 ps in func mode)
+set scan_split_columns 1
 
 # floorplan: strips and channels around the partitions, and the units that stay in the west region
 # The configuration port is left out, so that its pipeline stages spread along the channel to stress.
-set west_region 28.0
+set west_region 40.0
 set partition_gap 2.0
 set south_channel 12.0
 set north_strip 3.0
@@ -71,6 +74,8 @@ set macro_halo 1.0
 set min_row_width 1.0
 set west_region_registers {
   u_reset.* u_ring_node.* u_write_fifo.* u_message.* u_regfile.* u_sequencer.* u_coef_gen.*
+  shadow_* ring_out_flit* fifo_entry* message_data* set_hcoef* set_vcoef* set_dx* set_dy* frame_width* frame_height*
+  control* status_word* last_tag* position* generator_start* frame_start* local_valid* core_active*
 }
 
 # floorplan checks
@@ -108,6 +113,8 @@ set hold_buffer_percent 45
 
 # routing: room left on the lower layers for pin access
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_setup_options {-skip_buffer_removal}
+set route_repair_design_again 1
 
 # Mean register latency at SS of each hardened block from its own clock pin, from the blocks' run-4 sign-off
 # (clock_latency; run 3 gave 213 and 228 ps), and the buffer that delays the trunks to match
@@ -120,3 +127,10 @@ set cts_trunk_step 60
 # the builder's wires, and asks it to balance the levels of its gated subtrees
 set cts_max_wire 0
 set cts_options {-balance_levels}
+# The channel's registers get a tree of their own, a spine with leaf clusters, balanced to the west region's at SS
+set cts_split_x [expr {$west_region + 1.0}]
+set cts_register_trunk 0
+set cts_split_step 60.0
+set cts_split_cluster_size 16
+set cts_split_cluster_span 30.0
+set cts_split_leaf_buffer BUFx8_ASAP7_75t_L
