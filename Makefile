@@ -114,12 +114,21 @@ $(OUT)/9_route.odb: $(STAMPS)/detail_route.hash
 route: $(OUT)/9_route.odb
 
 # ECO on the routed database: the last slew, load, setup and hold misses on extracted wires
-$(STAMPS)/eco.hash: flow/eco.tcl flow/extract.tcl $(SESSION) $(SDC_FUNC) $(OUT)/9_route.odb FORCE
+# The detailed route runs in up to three sessions: one that stops on a pin without an access point exits with 3.
+$(STAMPS)/eco.hash: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(SESSION) $(SDC_FUNC) $(OUT)/9_route.odb FORCE
 	$(stamp)
 $(OUT)/9_eco.odb: $(STAMPS)/eco.hash
+	@rm -f $(LOGS)/eco_route_*.log
 	CHECKPOINT=9_route SPEF=$(OUT)/eco_input.spef $(call openroad,flow/extract.tcl,eco_extract)
 	$(call openroad,flow/eco.tcl,eco)
-	@grep "^eco:" $(LOGS)/eco.log
+	@input=9_eco_placed; for attempt in 1 2 3; do \
+	  ECO_INPUT=$$input $(OPENROAD) flow/eco_route.tcl > $(LOGS)/eco_route_$$attempt.log 2>&1; status=$$?; \
+	  grep "^eco_route:" $(LOGS)/eco_route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then tail -n 20 $(LOGS)/eco_route_$$attempt.log; exit 1; fi; \
+	  input=9_eco_retry; \
+	done
+	@grep -h "^eco:" $(LOGS)/eco.log $(LOGS)/eco_route_*.log
 eco: $(OUT)/9_eco.odb
 
 # Fill, final views and parasitics

@@ -268,6 +268,25 @@ if {[llength $hard_blocks]} {
 
   # The registers' tree gets a trunk along the channel and then up to the tree's first buffer
   if {$cts_register_trunk} {
+    # The builder's buffers east of the line only carry its long wire to the tree: the trunk replaces them
+    set line [expr {round($cts_split_x * [$block getDefUnits])}]
+    set chain {}
+    set top $register_root
+    while {[lindex [[$top getInst] getLocation] 0] > $line && [regexp {^BUF} [[[$top getInst] getMaster] getName]]} {
+      set net [[[$top getInst] findITerm Y] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      lappend chain [$top getInst]
+      set top [lindex $loads 0]
+    }
+    foreach inst $chain {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    set register_root $top
     lassign [pin_centre $register_root] pin_x pin_y
     set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
     set stages [expr {max(1, int(ceil($length / (1000.0 * $cts_trunk_step))))}]
@@ -293,7 +312,7 @@ if {[llength $hard_blocks]} {
       set feed $net
     }
     $register_root connect $feed
-    puts "cts: registers' tree fed through $stages trunk buffers"
+    puts "cts: registers' tree fed through $stages trunk buffers in place of [llength $chain] of the builder's"
   }
 
   # Trunk buffers on the straight line from the clock pin's buffer to each block's pin, one every trunk step

@@ -56,6 +56,46 @@ foreach net [$block getNets] {
 
 # Repair without pin swaps, clones or buffer removal, so that every change is a new or resized cell
 global_route -start_incremental
+
+# At a level with hardened blocks, delay each block's clock on extracted wires until its pin arrival plus its
+# own insertion delay meets the registers' mean latency at SS again. The clock tree stage balances them on
+# placed estimates, and at the top the registers' latency read 94 ps longer after global routing (run 5).
+if {[llength $hard_blocks]} {
+  set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies $hard_blocks] clk] {
+    set total [expr {$total + [dict get $corners SS]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $hard_blocks} {
+      continue
+    }
+    set vertex [lindex [[get_pins -of_objects [get_cells [$inst getName]] -filter "name==clk"] vertices] 0]
+    set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk SS] + 1e-12 * [dict get $block_insertion_ps $master]}]
+    # one delay buffer beside the pin adds about 25 ps (the clock tree stage's trunks)
+    set buffers [expr {max(0, round(($mean - $arrival) / 25e-12))}]
+    for {set index 0} {$index < $buffers} {incr index} {
+      set iterm [$inst findITerm clk]
+      set buffer [odb::dbInst_create $block $delay_master eco_clock_delay_[$inst getName]_$index]
+      set net [odb::dbNet_create $block eco_clock_delay_[$inst getName]_$index]
+      $net setSigType CLOCK
+      set feed [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      set box [$iterm getBBox]
+      $buffer setLocation [$box xMin] [expr {max([[$block getCoreArea] yMin], [$box yMin] - 2000)}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "eco: [$inst getName] clock %.1f ps against the registers' %.1f ps, $buffers delay buffers added" \
+      [expr {1e12 * $arrival}] [expr {1e12 * $mean}]]
+  }
+}
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
@@ -159,46 +199,6 @@ foreach name [dict keys $touched] {
 }
 puts "eco: $new_cells cells added, $resized_cells resized, $changed nets changed, $neighbours neighbouring nets, all routed again"
 
-# Route the change: global routes for the touched nets, then the detailed router over the whole block. Where the
-# router still stops on a pin without an access point, that pin's net is routed again from scratch.
+# Global routes for the touched nets; the detailed router runs in sessions of its own (eco_route.tcl)
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt >= 3} {
-    error "eco: detailed route stopped in attempt $attempt: $message"
-  }
-  global_route -start_incremental
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        reroute_net [$iterm getNet]
-      }
-    }
-  }
-  global_route -end_incremental
-  puts "eco: detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without an access point, whose cells' nets are routed again"
-}
-check_antennas -report_file $out_dir/reports/eco_antenna.rpt
-
-write_db $out_dir/9_eco.odb
-
-# Timing on the wires as routed after the change, extracted once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out_dir/eco_output.spef
-foreach corner $session_corners {
-  read_spef -corner $corner $out_dir/eco_output.spef
-}
-set report $out_dir/reports/eco.rpt
-report_checks -path_delay max -group_path_count 5 > $report
-report_checks -path_delay min -group_path_count 5 >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
-puts "eco: after: [eco_figures]"
-file delete $out_dir/eco_input.spef $out_dir/eco_output.spef
+write_db $out_dir/9_eco_placed.odb

@@ -1,0 +1,67 @@
+# Detailed routing of an ECO (eco.tcl), in a session of its own. Where the router stops on a pin without an
+# access point (DRT-1231, on an untouched scan enable pin in pso_slice run 5), the nets of that pin's cell and of
+# the cells beside it lose their wires, the database is written for another session, and the session exits with
+# code 3. A second detailed route in the same session lost the supply shapes (165 shorts and spacing markers).
+
+source flow/session.tcl
+read_physical_views
+read_checkpoint $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_constraints func
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $pins]} {
+    error "eco_route: detailed route stopped: $message"
+  }
+  set bin [expr {2 * [$block getDefUnits]}]
+  set nets [dict create]
+  foreach {line pin} $pins {
+    set box [[$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]] getBBox]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $bin || [$other xMin] > [$box xMax] + $bin ||
+          [$other yMax] < [$box yMin] - $bin || [$other yMin] > [$box yMax] + $bin || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  write_db $out_dir/9_eco_retry.odb
+  puts "eco_route: stopped on [expr {[llength $pins] / 2}] pins without an access point; [dict size $nets] nets around them lose their wires for the next session"
+  exit 3
+}
+check_antennas -report_file $out_dir/reports/eco_antenna.rpt
+write_db $out_dir/9_eco.odb
+
+# Timing on the wires as routed after the change, extracted once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/eco_output.spef
+foreach corner $session_corners {
+  read_spef -corner $corner $out_dir/eco_output.spef
+}
+proc eco_figures {} {
+  return [format "setup worst slack %.1f ps, tns %.1f ps; hold worst slack %.1f ps; %d slew, %d load violations" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+set report $out_dir/reports/eco.rpt
+report_checks -path_delay max -group_path_count 5 > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+puts "eco: after: [eco_figures]"
+file delete -force $out_dir/eco_input.spef $out_dir/eco_output.spef $out_dir/9_eco_retry.odb
