@@ -93,14 +93,14 @@ The partitions are placed from west to east at y = 12.24 um, with x on multiples
 =====================  ===========  ================================================================================
 Area                   Width (um)   Contents
 =====================  ===========  ================================================================================
-west region            28.0         the top's own logic: reset, ring node, write FIFO, message, register file, sequencer, coefficient generator
+west region            40.0         the top's own logic: reset, ring node, write FIFO, message, register file, sequencer, coefficient generator, the configuration port's first stage
 partition gaps         2.124        routing only, no rows
-south channel          11.97        broadcast set, configuration port, wear tap pipelines, scan, the clock trunk and the output port buffers
+south channel          11.97        broadcast set, configuration port, wear tap pipelines, scan, the clock trunks and spine, the output port buffers
 north strip            3.15         input port buffers
 east strip             6.012        AXI4 port buffers
 =====================  ===========  ================================================================================
 
-The west region is an inclusive placement region. Its members are the registers of the listed units (``west_region_registers`` in the settings) and the logic that feeds them, traced back to the next register or port. The broadcast pipeline, the configuration port and the wear tap pipelines are left free, so that the placer spreads their stages along the channel. Cells that port buffering or repair puts inside the region join it before legalization.
+The west region is an inclusive placement region. Its members are the registers that match the settings' patterns (``west_region_registers``) and the logic that feeds them, traced back to the next register or port. The patterns name the units and also the registers that synthesis names after a unit's output nets (the register file's shadow copies ``shadow_*``, the coefficient generator's ``set_*``, the write FIFO's ``fifo_entry``, the message data and others): in the first full pass those escaped the region, 2,395 nets crossed its edge into the channel, and the top's global route overflowed (runs/first_full_pass.rst, run 5). The region was widened from 28 um to 40 um at the same time, which makes the die 834.840 um wide, a ratio of 4.86:1 against the architecture's estimate of about 4.5:1. The configuration port's first stage, which the write FIFO feeds, is in the region too. The broadcast pipeline, the configuration port's later stages and the wear tap pipelines are left free, so that the placer spreads their stages along the channel. Cells that port buffering or repair puts inside the region join it before legalization.
 
 The pixel ports stand straight above and below the slice pins that they feed, the AXI4 ports level with the stress pins across the east strip, and ``clk`` at the middle of the south edge. The ring ports, the resets and the scan ports are on the west edge.
 
@@ -149,11 +149,11 @@ Clock         Port                             Period                  Domain
 
 The clock tree stage (``flow/cts.tcl``) builds each level's tree with low-Vt buffers from a BUFx12f placed at the clock pin, so that the pin drives only a short wire. The SRAMs' clock pins are left off the net while the tree is built and then get a leaf buffer each, fed from the same net as the nearest leaf buffer of the registers. In the partitions clock wires over 45 um are split (the top keeps the builder's wires, since splitting them widened its latency spread from 183 to 302 ps), and drivers of clock nets over 45 ps at SS on estimated wires are upsized, because routed clock nets read up to 1.7 times their placed estimate against the 80 ps limit.
 
-At the top the partitions' clock pins are also left off the net. The tree is built for the top's own registers, and each partition is fed from the clock pin's buffer through a trunk of BUFx12f, one every 60 um on the line to its pin in the south channel. Delay buffers are then added to the registers' tree or to a trunk until each pin's arrival plus that partition's own insertion delay equals the mean latency of the top's registers at SS, so that the tree is balanced to the partitions' registers rather than to their pins. The insertion delays are the mean register latencies that the partitions' own sign-off runs report (``block_insertion_ps`` in ``flow/pso_top.cfg.tcl``). Before the tree every stage times with ideal clocks, and clock wires are estimated on M5.
+At the top the registers in the channel, east of a line 1 um east of the west region, get a tree of their own before the main tree is built (``flow/cts_split.tcl``): a spine of BUFx12f every 60 um from the clock pin each way along the channel, and clusters of at most 16 registers within 30 um on BUFx8 leaves. The tree builder's own tree for them had leaf nets up to 200 um long, and over the whole strip it spread the west region's registers over 213 ps. The tree stage delays each spine segment's leaves to the latest segment, then the spine's root until its registers' mean latency meets the west region's. The partitions' clock pins are also left off the net. The main tree is built for the west region's registers, and each partition is fed from the clock pin's buffer through a trunk of BUFx12f, one every 60 um on the line to its pin in the south channel. Delay buffers are then added to the registers' tree or to a trunk until each pin's arrival plus that partition's own insertion delay equals the mean latency of the top's registers at SS, so that the tree is balanced to the partitions' registers rather than to their pins. The insertion delays are the mean register latencies that the partitions' own sign-off runs report (``block_insertion_ps`` in ``flow/pso_top.cfg.tcl``). Before the tree every stage times with ideal clocks, and clock wires are estimated on M5.
 
-The two clocks are unrelated. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with no hold check. The synchronizers lie in the top's west region. The 33 message data registers, which synthesis names after their top-level net, escape the region's name patterns and were placed up to 210 um east of the die edge, so their crossing paths are longer than the region would make them.
+The two clocks are unrelated. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with no hold check. The synchronizers lie in the top's west region. The 33 message data registers, which synthesis names after their top-level net, are in the region's name patterns since run 5; in the earlier runs they escaped the region and were placed up to 210 um east of the die edge.
 
-Each partition has four scan chains and the top two of its own, chain 8 on ``clk`` and chain 9 on ``ring_clk``. The chains are stitched after global placement. Each clock's scan flops are split by height into bands of equal count, one chain for each band, and ordered in a serpentine within it. A synchronizer's first stage never ends a chain.
+Each partition has four scan chains and the top two of its own, chain 8 on ``clk`` and chain 9 on ``ring_clk``. The chains are stitched after global placement. Each clock's scan flops are split by height into bands of equal count, one chain for each band, and ordered in a serpentine within it. At the top, whose chains run along the whole strip and back to the west edge, each chain takes the lower half of every column out and the upper half back (``scan_split_columns``), so that its turn lies within the far column. A synchronizer's first stage never ends a chain.
 
 Partition port budgets
 ----------------------

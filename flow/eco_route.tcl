@@ -1,7 +1,7 @@
 # Detailed routing of an ECO (eco.tcl), in a session of its own. Where the router stops on a pin without an
-# access point (DRT-1231, on an untouched scan enable pin in pso_slice run 5), the nets of that pin's cell and of
-# the cells beside it lose their wires, the database is written for another session, and the session exits with
-# code 3. A second detailed route in the same session lost the supply shapes (165 shorts and spacing markers).
+# access point (DRT-1231, on an untouched scan enable pin in pso_slice run 5), every signal wire is taken off, the
+# database is written for another session, which routes the block in full, and the session exits with code 3.
+# A second detailed route in the same session lost the supply shapes (165 shorts and spacing markers).
 
 source flow/session.tcl
 read_physical_views
@@ -19,29 +19,17 @@ if {$failed} {
   if {![llength $pins]} {
     error "eco_route: detailed route stopped: $message"
   }
-  set bin [expr {2 * [$block getDefUnits]}]
-  set nets [dict create]
-  foreach {line pin} $pins {
-    set box [[$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]] getBBox]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < [$box xMin] - $bin || [$other xMin] > [$box xMax] + $bin ||
-          [$other yMax] < [$box yMin] - $bin || [$other yMin] > [$box yMax] + $bin || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          dict set nets [$net getName] $net
-        }
-      }
+  # Pins of untouched cells kept failing in turn (pso_slice run 5: a scan enable pin, then a scan input pin in the
+  # next session), so every signal wire is taken off and the next session routes the block in full from its guides
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
     }
   }
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
   write_db $out_dir/9_eco_retry.odb
-  puts "eco_route: stopped on [expr {[llength $pins] / 2}] pins without an access point; [dict size $nets] nets around them lose their wires for the next session"
+  puts "eco_route: stopped on [expr {[llength $pins] / 2}] pins without an access point; all $nets signal wires are taken off for the next session"
   exit 3
 }
 check_antennas -report_file $out_dir/reports/eco_antenna.rpt

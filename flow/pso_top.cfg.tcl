@@ -61,7 +61,8 @@ set scan_no_chain_end {*sync*stage1*}
 set scan_split_columns 1
 
 # floorplan: strips and channels around the partitions, and the units that stay in the west region
-# The configuration port is left out, so that its pipeline stages spread along the channel to stress.
+# The configuration port's first stage, which the write FIFO feeds, stays in the region (run 5: -84.9 ps after
+# global routing without it, -10.4 ps with it); its later stages spread along the channel to stress.
 set west_region 40.0
 set partition_gap 2.0
 set south_channel 12.0
@@ -76,6 +77,7 @@ set west_region_registers {
   u_reset.* u_ring_node.* u_write_fifo.* u_message.* u_regfile.* u_sequencer.* u_coef_gen.*
   shadow_* ring_out_flit* fifo_entry* message_data* set_hcoef* set_vcoef* set_dx* set_dy* frame_width* frame_height*
   control* status_word* last_tag* position* generator_start* frame_start* local_valid* core_active*
+  u_config.cfg_*
 }
 
 # floorplan checks
