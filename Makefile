@@ -215,7 +215,7 @@ signoff-runs:
 	exit $$status
 own-signoff-checks:
 	status=0; \
-	for check in scan-shift scan-shift-bad xcheck xcheck-bad own-checks own-checks-bad; do $(MAKE) $$check || status=1; done; \
+	for check in scan-shift scan-shift-bad scan-ports scan-ports-bad xcheck xcheck-bad own-checks own-checks-bad; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Landing checks, as CI runs them

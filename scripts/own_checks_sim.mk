@@ -5,7 +5,7 @@ SCAN_NETLIST ?= final.v
 SCAN_LEVELS ?= pso_slice pso_stress pso_top
 SCAN_BAD_LEVEL ?= pso_slice
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+.PHONY: scan-shift scan-shift-bad scan-ports scan-ports-bad xcheck xcheck-bad
 
 # Shift a random sequence through every chain of every level
 scan-shift:
@@ -24,6 +24,23 @@ scan-shift-bad:
 	  grep -Eq -- "$$pattern" $$log || { echo "scan-shift-bad: $$damage failed for another reason, see $$log"; exit 1; }; \
 	  echo "scan-shift-bad: $$damage rejected: $$(grep -Em 1 -- "$$pattern" $$log)"; \
 	done < tests/cases/scan_shift_bad/expected.txt
+
+# The scan ports carry no functional path while scan_en is 0, which the top's functional constraints assume
+scan-ports:
+	python3 scripts/scan_ports.py --netlist $(SCAN_NETLIST) $(SCAN_LEVELS)
+
+# The proof must reject each damaged copy that tests/cases/scan_ports_bad makes, for the reason listed
+scan-ports-bad:
+	rm -rf build/scan_ports_bad
+	python3 tests/cases/scan_ports_bad/damage.py --level pso_top --netlist $(SCAN_NETLIST) --out build/scan_ports_bad
+	@while read -r damage pattern; do \
+	  log=build/scan_ports_bad/$$damage/scan_ports.log; \
+	  if python3 scripts/scan_ports.py --root build/scan_ports_bad/$$damage --netlist $(SCAN_NETLIST) pso_top > $$log 2>&1; then \
+	    echo "scan-ports-bad: $$damage passed the proof"; exit 1; \
+	  fi; \
+	  grep -Eq -- "$$pattern" $$log || { echo "scan-ports-bad: $$damage failed for another reason, see $$log"; exit 1; }; \
+	  echo "scan-ports-bad: $$damage rejected: $$(grep -Em 1 -- "$$pattern" $$log)"; \
+	done < tests/cases/scan_ports_bad/expected.txt
 
 # Control outputs known after reset, with the clock gates opened only by the design
 xcheck:
