@@ -1,7 +1,7 @@
 # Detailed routing of an ECO (eco.tcl), in a session of its own. Where the router stops on a pin without an
-# access point (DRT-1231, on an untouched scan enable pin in pso_slice run 5), every signal wire is taken off, the
-# database is written for another session, which routes the block in full, and the session exits with code 3.
-# A second detailed route in the same session lost the supply shapes (165 shorts and spacing markers).
+# access point (DRT-1231), every signal wire is taken off, the database is written for another session, and the
+# session exits with code 3. A second detailed route in the same session lost the supply shapes (165 shorts and
+# spacing markers in pso_slice run 5).
 
 source flow/session.tcl
 read_physical_views
@@ -11,6 +11,20 @@ read_constraints func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
+# The detailed router stopped on pins without an access point in every incremental route of run 5 (the slice
+# twice, the top once), on cells that the ECO had not touched, so the block is routed in full from its guides
+proc take_off_signal_wires {block} {
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  return $nets
+}
+puts "eco_route: [take_off_signal_wires $block] signal wires taken off, the block is routed in full"
+
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
 set log [utl::teeStringEnd]
@@ -19,15 +33,7 @@ if {$failed} {
   if {![llength $pins]} {
     error "eco_route: detailed route stopped: $message"
   }
-  # Pins of untouched cells kept failing in turn (pso_slice run 5: a scan enable pin, then a scan input pin in the
-  # next session), so every signal wire is taken off and the next session routes the block in full from its guides
-  set nets 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
-    }
-  }
+  set nets [take_off_signal_wires $block]
   write_db $out_dir/9_eco_retry.odb
   puts "eco_route: stopped on [expr {[llength $pins] / 2}] pins without an access point; all $nets signal wires are taken off for the next session"
   exit 3

@@ -24,4 +24,9 @@ Top tree, attempt 1          pso_top      clock tree   -975.5 ps      -79.8 ns  
 Top tree, attempt 3          pso_top      clock tree   -173.5 ps      -15.4 ns    -163.4 ps   \-        \-    \-          first_full_pass.rst
 Top tree, attempt 4          pso_top      clock tree   -75.6 ps       -3.5 ns     -134.8 ps   \-        \-    \-          first_full_pass.rst
 Top, west region 40 um       pso_top      clock tree   -51.0 ps       -325 ps     -54.8 ps    \-        \-    \-          first_full_pass.rst
+Top, congestion map          pso_top      routing      \- (GR)        \-          \-          141,623   \-    \-          first_full_pass.rst
+Top, 40 um, fenced outputs   pso_top      routing      -67.6 ps (GR)  -3.6 ns     +0.9 ps     0         \-    \-          first_full_pass.rst
+Top, channel spine           pso_top      routing      -48.1 ps (GR)  -212 ps     +3.0 ps     0         \-    \-          first_full_pass.rst
+Full pass, run 5             pso_stress   sign-off     +8.3 ps        0           +5.1 ps     0         0     5,967       first_full_pass.rst
+Full pass, run 5             pso_top      routing      -10.4 ps (GR)  -25.1 ps    +4.9 ps     0         \-    \-          first_full_pass.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
