@@ -54,9 +54,9 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Every port at 40% of the shift period, ring ports and chain 9 on the ring clock
-set ring_inputs [get_ports {ring_in_valid ring_in_flit[*] ring_rst_n scan_in[9]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_flit[*] scan_in[9]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_flit[*] scan_out[9]}]
-set core_inputs [get_ports -filter {direction == input} {pix_in* axi_* rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_inputs [get_ports -filter {direction == input} {pix_in* axi_* scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_outputs [get_ports -filter {direction == output} {pix_out* axi_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -66,6 +66,12 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# The resets are asserted asynchronously and released through synchronizers in shift mode too, so they have the
+# functional bound and no hold relation. With a port budget on the core clock they had taken the crossings'
+# bound into the ring clock's registers (run 5: -4.15 ns at SS).
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The clocks stay unrelated in shift mode: crossings keep their functional bound and have no hold relation
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

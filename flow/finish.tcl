@@ -10,6 +10,18 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# A net that bears the name of an instance reads as that instance's pin in SPEF ("name:node"), so that sign-off
+# found no parasitics on 211 of the top's clock nets in run 5, whose buffers and nets the clock tree and ECO
+# stages had named alike. Such nets are renamed here, which changes no wire.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from instances of the same name"
+
 # Write the final views before extraction, which drops the router's patches
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
