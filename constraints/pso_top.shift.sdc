@@ -68,9 +68,9 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # The resets are asserted asynchronously and released through synchronizers in shift mode too, so they have the
-# functional bound and no hold relation. With a port budget on the core clock they had taken the crossings'
-# bound into the ring clock's registers (run 5: -4.15 ns at SS).
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# functional bound to the registers and no hold relation. With a port budget on the core clock they had taken the
+# crossings' bound into the ring clock's registers (run 5: -4.15 ns at SS).
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The clocks stay unrelated in shift mode: crossings keep their functional bound and have no hold relation

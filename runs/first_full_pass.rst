@@ -178,3 +178,139 @@ west region 40 um, no clock NDR        +14.8 ps            mean 611.3 ps       -
 =====================================  ==================  ==================  ===================
 
 The wider region gives the top's logic room and shortens both its paths and its tree. The global route overflowed in all three. With the builder's double-spacing rule on the clock nets, the router relaxes that rule on one clock root at a time (GRT-0273) and starts its extra iterations again after each, which is why those runs never ended. Without the rule it still ran over 18 extra iterations against overflow. The congestion map, which the router writes only when it ends, is the first thing to get in the next pass, with a run that is allowed to end congested.
+
+Run 5
+-----
+
+Run 5 is the first pass in one work tree on one flow: both partitions and the top from the flow of commit 3bb2aa7 and its successors (the table of runs names the commit of each figure), with the partitions' global route repairing slew and load at a margin of 10%, and a new ECO stage on the routed database.
+
+The partitions
+~~~~~~~~~~~~~~
+
+Placement, tree and global route repeated run 4's figures to the picosecond (setup +11.4 ps and +0.4 ps after the tree, +9.4 ps and -20.0 ps after global routing), since the flow's only change there was the repair margin. The ECO stage (`extract.tcl`, `eco.tcl`, `eco_route.tcl`) then read the routed database with its extracted wires:
+
+::
+
+    pso_stress  eco: before: setup worst slack -5.9 ps, tns -40.8 ps; hold worst slack 3.2 ps; 16 slew, 0 load violations
+                eco: 2 cells added, 2 resized, 7 nets touched, 5 wires taken off
+                eco: after: setup worst slack 3.9 ps, tns 0.0 ps; hold worst slack 5.1 ps; 0 slew, 0 load violations
+    pso_slice   eco: before: setup worst slack 42.4 ps, tns 0.0 ps; hold worst slack 5.2 ps; 2 slew, 0 load violations
+                eco: 2 cells added, 0 resized, 3 nets changed, 203 neighbouring nets, all routed again
+
+Two faults of the first ECO script showed on the way. Extraction in the ECO's own session left the router's patches out of the wires that it read, and the detailed router then stopped on broken nets (`checkConnectivity break`, a crash); extraction now runs in a session of its own. In the slice the router stopped on a scan enable pin far from both new buffers (`DRT-1231 Pin u_aligner.columns[253]$_DFF_P_/SE does not have access point`). Routing it again in the same session lost the supply shapes and left 165 markers (63 shorts, most of them clock wires against VDD and VSS), so the route now runs in sessions of its own, up to three, and the nets around such a pin lose their wires between them.
+
+Stress's ECO database comes from the script's earlier, single-session form (no neighbouring nets routed again), which routed clean; it was not repeated with the final form. pso_stress run 5 signed off:
+
+::
+
+    SIGNOFF PASS pso_stress: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.008253 hold_slack_ns=0.005096 ... power_mw=56.794
+
+The top: the congestion map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route of attempt 4's tree was run again with the clock rules taken off and allowed to end congested after 10 extra iterations:
+
+::
+
+    Total          2810424        935798           33.30%            39 / 26 / 141623
+
+The overflow lay at x = 25 to 100 um, where the west region meets `u_slice0`, most of it on cells that have no horizontal capacity over the partition. Counting the nets whose pins lie on both sides of a vertical line gave 2,395 at x = 28 um (the region's edge), 2,194 at 32 um and 1,575 at 50 um, against about 500 horizontal tracks in the 12 um channel. East of the region stood 2,368 scan flops, among them the register file's 928 shadow copies (`shadow_table`, `shadow_hkernel`, `shadow_vkernel`), the coefficient generator's outputs (`set_hcoef`, `set_vcoef`) and the write FIFO's entries (`fifo_entry`): synthesis names those registers after the module's output nets, so the fence's patterns (`u_regfile.*` and the like) missed them, and each of them drew a net from the region and one back.
+
+The floorplan now fences those names too, and the west region is 40 um wide (die 834.840 x 171.720 um). The top then routed globally with no overflow, at 17.4% of the layers' resources.
+
+The top: scan links and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the registers fenced, the worst placed path was a scan link in func mode (-299.7 ps, `u_config.return_stage[20]` at stress to `u_write_fifo.u_write_pointer_sync.stage1[0]/SI` in the west region): the top's chains had been split into a lower and an upper half by height, and the lower half ended in the channel's far east. The top's chains now turn within their far column (`scan_split_columns`).
+
+After the tree, paths inside the coefficient generator missed by 103.0 ps: its registers sat at 455 to 668 ps on branches of one tree, because over the whole strip the builder joined some of the west region's clusters to taps far east by long wires. The registers east of the west region (1,368 of them, in the channel) now get a tree of their own. The builder's own tree for them, built in a second session, had leaf nets 180 to 200 um wide with any cluster size or diameter tried (10 and 20 um, 20 and 40 um), and 56 drivers stayed over 45 ps; a second build in one session stops with CTS-0065. So `cts_split.tcl` builds a spine of BUFx12f every 60 um from the clock pin each way along the channel, with clusters of at most 16 registers within 30 um on BUFx8 leaves, and the tree stage delays each segment's leaves to the latest segment and then the spine's root to the west region's mean. On the trial below that left the channel's segments within 30 ps of each other (336.9 to 366.6 ps before the root delay).
+
+Trials on the way, each on a placed top of the run-5 flow, judged after the tree and after global routing (setup at SS and hold at FF on estimated wires):
+
+=================================================  ===========  ======================  ======================  ========
+Top variant                                        Placed WNS   After the tree          After global route      Overflow
+=================================================  ===========  ======================  ======================  ========
+west 28 um, fence by unit name (attempt 4)         +4.5 ps      -75.6 ps / -134.8 ps    did not end             141,623
+west 36 um, output-named registers fenced          -63.4 ps     -101.7 ps / -84.0 ps    stopped                 \-
+west 40 um, output-named registers fenced          -0.1 ps      -103.0 ps / -70.3 ps    -67.6 ps / +0.9 ps      0
+ + channel on the builder's tree of its own        \-           -36.5 ps / -10.2 ps     not run                 \-
+ + channel on the spine                            \-           -51.6 ps / -10.0 ps     -36.6 ps / +7.6 ps      0
+ + broadcast's last stage fenced mid-strip         -2.8 ps      -32.0 ps / -12.0 ps     overflowed, reverted    882
+ + spine segments balanced, no buffer removal      -0.1 ps      -31.9 ps / -14.9 ps     -48.1 ps / +3.0 ps      0
+ + registers' trunk in place of builder's wire     -0.1 ps      -47.4 ps / +4.9 ps      -48.1 ps / -17.9 ps     0
+same flow from synthesis in the main build         -49.3 ps     -34.1 ps / -10.6 ps     -84.9 ps / +3.5 ps      0
+ + configuration port's first stage fenced         +1.6 ps      -30.7 ps / -24.4 ps     -10.4 ps / +4.9 ps      0
+=================================================  ===========  ======================  ======================  ========
+
+Moving the broadcast's last stage to the middle of the strip doubled the broadcast's nets in the channel's west half (the stage's inputs from the west and its outputs to `u_slice0` and `u_slice1`), and the channel overflowed there; it was reverted. Global routing's setup repair had removed buffers from a 500 um channel net (1,492 ps of slew at `u_stress/frame_width[3]`); at the top it now keeps them and repairs slew once more after the hold buffers. A trunk of BUFx12f in place of the builder's chain of small buffers to the west region gained nothing after global routing and is left off (`cts_register_trunk` 0). The placed top in the main build read 49 ps worse than the same flow's trial, on paths from the write FIFO to the configuration port's first stage, which was free to leave the region; fencing it gave -10.4 ps after global routing.
+
+The top: routing, ECO and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The main build then ran the committed flow from synthesis (commit ec96c42 for the stages to the ECO; the finish stage of commit 27189ee). It reproduced the last trial to the picosecond: placed +1.6 ps, -30.7 ps and -24.4 ps after the tree, -10.4 ps and +4.9 ps after global routing, with no overflow. Detailed routing ended with no markers. On the extracted wires the ECO stage found what global routing had not shown:
+
+::
+
+    eco: before: setup worst slack -18.9 ps, tns -18.9 ps; hold worst slack -73.3 ps; 97 slew, 0 load violations
+    eco: u_slice0 clock 423.7 ps against the registers' 459.1 ps, 1 delay buffers added
+    eco: u_stress clock 418.7 ps against the registers' 459.1 ps, 2 delay buffers added
+    eco: 1162 cells added, 6 resized, 1840 nets changed, 6638 neighbouring nets, all routed again
+    eco_route: 12708 signal wires taken off, the block is routed in full
+    eco: after: setup worst slack -16.1 ps, tns -38.2 ps; hold worst slack 4.4 ps; 19 slew, 0 load violations
+
+The hold misses were at FF, between the west region's tree and the channel's spine, which the tree stage had balanced at SS only. The west tree's latency is mostly wire (the builder's chain of BUFx6f to the region and its own delay buffers), which changes little between corners, while the spine's is mostly cells: at FF a pixel input register in the west region was clocked at 366.6 ps and the spine's reference register at 192.5 ps. Hold repair in the ECO took the worst hold from -73.3 ps to +4.4 ps with 759 buffers. A trial with a trunk of BUFx12f to the west tree in place of the builder's chain (`cts_register_trunk`) read worse on extracted wires (-76.6 ps setup, -96.2 ps hold before its ECO), so it is left off.
+
+The first sign-off run of the routed top found no parasitics on 211 clock nets: the clock tree and ECO stages name a buffer and its net alike, and SPEF then reads the net's nodes as the instance's pins (the same names also made the final netlist invalid Verilog for the scan shift simulation). The finish stage now renames such nets (214), which changes no wire, and the top's finish and GDS were rerun with it. The sign-off run on that layout:
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 92 s
+            fail slew/func/SS: 19 pins over; worst _17038_/A2 0.2162 ns (at most 0.16), _17035_/A2 0.2161 ns (at most 0.16)
+            fail slew/func/TT: 8 pins over; worst _17038_/A2 0.1962 ns (at most 0.16), _17035_/A2 0.1962 ns (at most 0.16)
+    FAIL  slack        29 of 36 items passed, 92 s
+            fail setup/func/SS: -0.16374 ns (at least 0), core_reset_copy$_DFF_P_/QN to u_regfile.g_hkernel[8].u_gate.u_icg/ENA; 198 of 9633 endpoints miss, by 11.08 ns in all
+            fail output_setup/shift/SS: -3.2463 ns (at least 0), ring_rst_n to ring_out_valid; 1 of 407 endpoints miss, by 3.246 ns in all
+    FAIL  crossings    8 of 10 items passed, 94 s
+            fail unlisted/func: 476 crossings with no [[crossing]] entry: u_write_fifo.entries[83] (ring_clk) to u_regfile.request_write (clk). Mend the design, or list them (drafts in build/signoff/pso_top/crossings/unlisted.toml)
+                scheme = "?"; from = ["u_write_fifo.entries"]
+    FAIL  gatesim      11 of 22 items passed, 300 s
+            fail final/test=workload: fails from seed3: %Error: pso_stress_queue.sv:104: Assertion failed in pso_tb.dut.u_u_stress.u_merge.u_w_queue: 'assert' failed.
+            fail final/test=orbit: fails from seed3: %Error: pso_stress_queue.sv:104: Assertion failed in pso_tb.dut.u_u_stress.u_merge.u_w_queue: 'assert' failed.
+    FAIL  ir           0 of 2 items passed, 515 s
+            fail drop/VDD: 1.2111 % (at most 1), 8.48 mV at u_slice1 (277.938, 89.844)
+            fail drop/VSS: 1.3189 % (at most 1), 9.23 mV at u_stress (751.302, 86.76)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF FAIL pso_top (not signed off): 24 passed; failed: gatesim, crossings, ir, slack, electrical
+
+
+The misses and their causes:
+
+* `slack`, func: -163.7 ps at SS, 198 endpoints, TNS -11.08 ns. The worst paths run from `core_reset_copy`, the top's own copy of the last core reset stage, to the enables of the register file's clock gates. That register is not in the west region's patterns and was placed in the channel, so its reset fans out over a buffer tree from there, and the gates' clock pins lie early in the west tree (388 ps against the registers' 459 ps). Fencing it into the west region is the next step; it needs a run from the floorplan.
+* `slack`, shift: -3.25 ns from `ring_rst_n` to `ring_out_valid`, and -39.0 ps of hold from `scan_in[8]` to the first flop of chain 8. The first comes from this run's own change to the shift constraints, which bounded the resets to one core period to every endpoint, outputs included; the bound now names the registers only, and a run of the timing check alone on the same layout follows below. The ECO repairs hold in func mode only, so the scan input's hold in shift stayed open.
+* `electrical`: 19 pins at up to 216.2 ps of slew at SS, all on the net from `scan_mode`. Case analysis holds `scan_mode` in both modes, and repair leaves a constant net alone; placement frees the case analysis only on `scan_en`.
+* `ir`: 1.21% on VDD and 1.32% on VSS against the top's 1.0%, over the partitions at mid-height, 85 um from the M7 pins at the die's edges, with M7 straps every 10.8 um.
+* `crossings`: 476 crossings from the write FIFO's entries into the register file (`u_regfile.request_write`) have no entry. The top's entry for the FIFO names the configuration port's first stage as its destinations, and the register file reads the same entries; the signoff file needs an entry for that read, after the review that the qualifier covers it.
+* `gatesim`: the final netlist fails every test from seed 3 with the assertion at `pso_stress_queue.sv:104` in the stress model inside the top's bench; seeds 1 and 2 pass. Not diagnosed yet.
+
+After the shift constraints' reset bound was limited to the registers, the timing check alone (`signoff run --only slack`) on the same layout passed 32 of 36 items: the func setup miss and the shift hold miss at `scan_in[8]` remain, and the reset path to `ring_out_valid` is gone.
+
+The project's own checks on the run-5 layouts (all run by hand in the order that `make signoff` runs them, the scan shift on the final netlists):
+
+==========================  =====================================================================  ======
+Check                       Figure                                                                 Result
+==========================  =====================================================================  ======
+scan shift                  18 partition chains and the top's 10 chains (4,404 to 371 flops)       PASS
+scan port proof             every scan enable from scan_en, scan_in only into SI, at three levels  PASS
+four-state reset (R7)       the top and its five partitions, control outputs known after reset     PASS
+utilization                 51.66% (slice), 50.00% (stress), 86.84% at the top (reported only)     PASS
+SLVT share                  1.99%, 3.39%, 3.35%                                                    PASS
+channels                    widest 11.970 um                                                       PASS
+clock slew                  55.7 ps, 53.9 ps; top 97.9 ps at wire12930/A                           FAIL
+clock tree                  top: u_stress +77.5 ps from the top's mean at SS (47 ps budget)        FAIL
+flat timing                 setup -163.7 ps at SS (func), hold +0.2 ps at FF                       FAIL
+IR sum                      VDD 1.99%, VSS 2.33% (against 3%)                                      PASS
+==========================  =====================================================================  ======
+
+What comes next for the top, each with the report line that calls for it: fence `core_reset_copy` into the west region (the slack and flat-timing misses); free `scan_mode`'s case analysis around design repair as for `scan_en` (the electrical miss); name the clock tree's and ECO's nets apart from their buffers at the source, so that the ECO's re-balance reads real trunk delays (the clock tree miss); denser or wider M7 straps over the partitions (the ir miss); an entry for the FIFO read into the register file (crossings); a look at the stress queue assertion under a register-driven reset (gatesim); and hold repair in shift mode in the ECO.

@@ -29,4 +29,6 @@ Top, 40 um, fenced outputs   pso_top      routing      -67.6 ps (GR)  -3.6 ns   
 Top, channel spine           pso_top      routing      -48.1 ps (GR)  -212 ps     +3.0 ps     0         \-    \-          first_full_pass.rst
 Full pass, run 5             pso_stress   sign-off     +8.3 ps        0           +5.1 ps     0         0     5,967       first_full_pass.rst
 Full pass, run 5             pso_top      routing      -10.4 ps (GR)  -25.1 ps    +4.9 ps     0         \-    \-          first_full_pass.rst
+Full pass, run 5             pso_slice    sign-off     +46.3 ps       0           +3.9 ps     0         0     3,984       first_full_pass.rst
+Full pass, run 5             pso_top      sign-off     -163.7 ps      -11.08 ns   -32.8 ps    0         0     3,189       first_full_pass.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

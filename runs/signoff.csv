@@ -27,3 +27,19 @@ pso_stress,setup_slack_ns,0.008253
 pso_stress,synth_cells,36414
 pso_stress,timed_endpoints,31202
 pso_stress,wire_length_um,216563
+pso_top,bench_cycles,46369
+pso_top,bench_pixels_per_cycle,4
+pso_top,cell_area_um2,3189.14
+pso_top,core_area_um2,142871
+pso_top,die_area_um2,143359
+pso_top,excepted_endpoints,1642
+pso_top,exceptions,30
+pso_top,gpixels_per_s,4.2508
+pso_top,hold_slack_ns,-0.039021
+pso_top,max_delays_ns,0.941
+pso_top,period_ns,0.941
+pso_top,power_mw,260.707
+pso_top,setup_slack_ns,-3.24632
+pso_top,synth_cells,13594
+pso_top,timed_endpoints,20093
+pso_top,wire_length_um,310061
