@@ -291,7 +291,7 @@ The misses and their causes:
 * `slack`, shift: -3.25 ns from `ring_rst_n` to `ring_out_valid`, and -39.0 ps of hold from `scan_in[8]` to the first flop of chain 8. The first comes from this run's own change to the shift constraints, which bounded the resets to one core period to every endpoint, outputs included; the bound now names the registers only, and a run of the timing check alone on the same layout follows below. The ECO repairs hold in func mode only, so the scan input's hold in shift stayed open.
 * `electrical`: 19 pins at up to 216.2 ps of slew at SS, all on the net from `scan_mode`. Case analysis holds `scan_mode` in both modes, and repair leaves a constant net alone; placement frees the case analysis only on `scan_en`.
 * `ir`: 1.21% on VDD and 1.32% on VSS against the top's 1.0%, over the partitions at mid-height, 85 um from the M7 pins at the die's edges, with M7 straps every 10.8 um.
-* `crossings`: 476 crossings from the write FIFO's entries into the register file (`u_regfile.request_write`) have no entry. The top's entry for the FIFO names the configuration port's first stage as its destinations, and the register file reads the same entries; the signoff file needs an entry for that read, after the review that the qualifier covers it.
+* `crossings`: 476 crossings from the write FIFO's entries had no entry. The signoff file's entry for the FIFO named the configuration port's first stage by the net names of an earlier netlist (`cfg_data`, now `u_config.cfg_data`), and left out the register file's request registers, which load the same entries only while `pop_valid` is set (`pso_top_regfile.sv`, the request registers' process). The entry now names both, and a run of the crossings check alone on the same layout passed all its items.
 * `gatesim`: the final netlist fails every test from seed 3 with the assertion at `pso_stress_queue.sv:104` in the stress model inside the top's bench; seeds 1 and 2 pass. Not diagnosed yet.
 
 After the shift constraints' reset bound was limited to the registers, the timing check alone (`signoff run --only slack`) on the same layout passed 32 of 36 items: the func setup miss and the shift hold miss at `scan_in[8]` remain, and the reset path to `ring_out_valid` is gone.
@@ -313,4 +313,4 @@ flat timing                 setup -163.7 ps at SS (func), hold +0.2 ps at FF    
 IR sum                      VDD 1.99%, VSS 2.33% (against 3%)                                      PASS
 ==========================  =====================================================================  ======
 
-What comes next for the top, each with the report line that calls for it: fence `core_reset_copy` into the west region (the slack and flat-timing misses); free `scan_mode`'s case analysis around design repair as for `scan_en` (the electrical miss); name the clock tree's and ECO's nets apart from their buffers at the source, so that the ECO's re-balance reads real trunk delays (the clock tree miss); denser or wider M7 straps over the partitions (the ir miss); an entry for the FIFO read into the register file (crossings); a look at the stress queue assertion under a register-driven reset (gatesim); and hold repair in shift mode in the ECO.
+What comes next for the top, each with the report line that calls for it: fence `core_reset_copy` into the west region (the slack and flat-timing misses); free `scan_mode`'s case analysis around design repair as for `scan_en` (the electrical miss); name the clock tree's and ECO's nets apart from their buffers at the source, so that the ECO's re-balance reads real trunk delays (the clock tree miss); denser or wider M7 straps over the partitions (the ir miss); a look at the stress queue assertion under a register-driven reset (gatesim); and hold repair in shift mode in the ECO.

@@ -72,8 +72,8 @@ reason = "The core active flag is a level that crosses to ring_clk through u_res
 [[crossing]]
 scheme = "qualified"
 from = ["u_write_fifo.entries"]
-to = ["cfg_write", "cfg_addr", "cfg_data"]
-reason = "Each write FIFO entry is written in the same ring_clk cycle as the write pointer that covers it, and the pointer needs two clk edges to cross. The clk side selects the entry by read_count, which advances only while the synchronized write pointer shows a filled entry (pop_valid). cfg_write, cfg_addr and cfg_data load in every cycle, and cfg_valid, registered from pop_valid, marks the cycles in which they hold a request."
+to = ["u_config.cfg_valid", "u_config.cfg_write", "u_config.cfg_addr", "u_config.cfg_data", "u_regfile.request_valid", "u_regfile.request_write", "u_regfile.request_address", "u_regfile.request_data"]
+reason = "Each write FIFO entry is written in the same ring_clk cycle as the write pointer that covers it, and the pointer needs two clk edges to cross. The clk side selects the entry by read_count, which advances only while the synchronized write pointer shows a filled entry (pop_valid). u_config.cfg_write, cfg_addr and cfg_data load in every cycle, and cfg_valid, registered from pop_valid and the entry's target bit, marks the cycles in which they hold a request. The register file's request_write, request_address and request_data load only while pop_valid is set and the entry is a local request, and request_valid is registered from pop_valid and the same bit."
 
 [[crossing]]
 scheme = "qualified"

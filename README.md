@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, run 5](runs/pso_top_routed.png)
 
-**Status: not signed off.** The first full pass is under way; the figures below come from run 5 (flow of commits 3bb2aa7 to 27189ee; runs/first_full_pass.rst names the commit of each stage). `pso_stress` is signed off (SIGNOFF PASS, run 5) and `pso_slice` is signed off too (SIGNOFF PASS, run 5). The top has been routed to GDS for the first time: `pso_top` routes with no overflow and no routing markers, and its sign-off run (both modes) fails slack (-163.7 ps of setup at SS from the top's own core reset copy into the register file's clock gate enables), electrical (19 pins on the held `scan_mode` net), ir (1.32% against the top's 1.0%), crossings (one unlisted crossing group) and gatesim (one random-start seed) (DRC, LVS, routing, clocks, power, equivalence, coverage and mutants pass). The B0 ECO and the hand-off views are not built yet. Run records are in runs/first_full_pass.rst and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** The first full pass is under way; the figures below come from run 5 (flow of commits 3bb2aa7 to 27189ee; runs/first_full_pass.rst names the commit of each stage). `pso_stress` is signed off (SIGNOFF PASS, run 5) and `pso_slice` is signed off too (SIGNOFF PASS, run 5). The top has been routed to GDS for the first time: `pso_top` routes with no overflow and no routing markers, and its sign-off run (both modes) fails slack (-163.7 ps of setup at SS from the top's own core reset copy into the register file's clock gate enables), electrical (19 pins on the held `scan_mode` net), ir (1.32% against the top's 1.0%), crossings (one entry of the signoff file, since mended; the crossings check alone then passes) and gatesim (one random-start seed) (DRC, LVS, routing, clocks, power, equivalence, coverage and mutants pass). The B0 ECO and the hand-off views are not built yet. Run records are in runs/first_full_pass.rst and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the partition outlines: cores of 155.628 x 155.520 um (`pso_slice`) and 154.548 x 151.200 um (`pso_stress`), which signoff holds as goals on the core area. From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at every level.
 
@@ -44,7 +44,7 @@ The open items stand in signoff/pending with their figures. In short:
 - The top's setup: -163.7 ps at SS from `core_reset_copy`, the top's own copy of the last core reset stage, which the west region's name patterns miss, so it sits in the channel and drives the register file's clock gate enables through a long buffer tree; the gates' clock pins lie early in the west tree. In shift mode one hold miss of 39 ps remains at chain 8's first flop, because the ECO repairs hold in func mode only.
 - The top's `scan_mode` net: 19 pins over the slew limit, because case analysis holds it and repair leaves constant nets alone (placement frees only `scan_en`).
 - The top's IR drop (1.21% and 1.32% against 1.0%): the M7 straps, every 10.8 um and fed only from the die's edges, carry the partitions' current 85 um.
-- One group of crossings at the top (the write FIFO's entries into the register file's request) has no entry in the signoff file yet.
+- The recorded top run failed `crossings`, because the signoff file's entry for the write FIFO named the configuration port's first stage by its old net names and left out the register file's request registers, which read the same entries under `pop_valid`. The entry now names both; a run of the crossings check alone on the same layout passes it.
 - gatesim at the top fails from seed 3, at time 0: the stress model's queue assertion is not disabled while the stress reset, which comes from a register of the top, starts at 1.
 - The top's clock: one pin at 97.9 ps (over 80 ps) on the tree builder's buffer chain to the west region, and u_stress clocked 77.5 ps from the top's mean (47 ps budget). The west tree's latency is mostly wire and the channel spine's mostly cells, so a balance at SS leaves FF apart (hold repair in the ECO mended that), and the ECO's re-balance of the partitions read the trunks without parasitics (a naming fault, mended at the finish stage after that run).
 - The stress partition is 36,414 cells against its estimate of 19,000, and the top's own logic 17,690 placed against 10,000.
