@@ -57,7 +57,7 @@ The open items stand in signoff/pending with their figures. In short:
 |---|---|
 | `make ci` | the landing checks (the test command that CI runs) |
 | `make place LEVEL=pso_slice` | synthesis, scan swap, floorplan, power grid and placement of one level (`pso_slice`, `pso_stress`, `pso_top`) |
-| `make gds LEVEL=pso_slice` | the same level on through clock tree, routing, fill and GDS |
+| `make gds LEVEL=pso_slice` | the same level on through clock tree, global and detailed routing, the ECO stage on the routed database (repair on extracted wires, then a full detailed route in sessions of its own), fill and GDS |
 | `make signoff` | every level from its sources to GDS, the signoff command at each level (partitions first), then the project's own checks |
 | `tb/run_bench.sh` | the top-level testbench with Verilator, every run |
 | `python3 model/test_model.py` | the reference model's self-tests |
