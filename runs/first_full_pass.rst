@@ -313,4 +313,6 @@ flat timing                 setup -163.7 ps at SS (func), hold +0.2 ps at FF    
 IR sum                      VDD 1.99%, VSS 2.33% (against 3%)                                      PASS
 ==========================  =====================================================================  ======
 
+Each check's bad input was run again on the run-5 layouts and rejected, except the clock slew check's: its case loaded the first register's clock net with 200 fF, which the routed slice's extracted parasitics override, so the check passed it (`own-checks-bad: clock_slew_bad passed its bad input`). The case now loads the clock port itself, and the check rejects it (`pins over 80 ps in func mode at SS`).
+
 What comes next for the top, each with the report line that calls for it: fence `core_reset_copy` into the west region (the slack and flat-timing misses); free `scan_mode`'s case analysis around design repair as for `scan_en` (the electrical miss); name the clock tree's and ECO's nets apart from their buffers at the source, so that the ECO's re-balance reads real trunk delays (the clock tree miss); denser or wider M7 straps over the partitions (the ir miss); a look at the stress queue assertion under a register-driven reset (gatesim); and hold repair in shift mode in the ECO.

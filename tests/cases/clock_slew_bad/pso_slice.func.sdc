@@ -1,6 +1,8 @@
-# pso_slice func mode with a slow clock buffer
+# pso_slice func mode with a slow clock source
 
 source constraints/pso_slice.func.sdc
 
-# Load the clock net of one register with 200 fF, as a buffer far too weak for its net would see it
-set_load 200 [get_nets -of_objects [lindex [all_registers -clock_pins] 0]]
+# Load the clock port with 200 fF outside, which its driving cell must charge as well, so that the clock's edge
+# is far too slow at the port. A load of 200 fF on the first register's clock net, the earlier form of this case,
+# left the routed run-5 slice under the limit, since that net carries extracted parasitics.
+set_load 200 [get_ports clk]
