@@ -29,6 +29,7 @@ BLOCK_VIEWS := $(foreach block,$(HARD_BLOCKS),build/$(block)/views/$(block).lef 
 COMMON := flow/kit.tcl $(CFG)
 SESSION := $(COMMON) flow/session.tcl $(BLOCK_VIEWS)
 SDC_FUNC := constraints/$(LEVEL).func.sdc
+SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 
 # Run an OpenROAD script into its log, and show the log's end when it fails
 openroad = $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; exit 1; }
@@ -115,12 +116,13 @@ route: $(OUT)/9_route.odb
 
 # ECO on the routed database: the last slew, load, setup and hold misses on extracted wires
 # The detailed route runs in up to three sessions: one that stops on a pin without an access point exits with 3.
-$(STAMPS)/eco.hash: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(SESSION) $(SDC_FUNC) $(OUT)/9_route.odb FORCE
+$(STAMPS)/eco.hash: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(if $(HARD_BLOCKS),flow/eco_blocks.tcl) $(SESSION) $(SDC_FUNC) $(SDC_SHIFT) $(OUT)/9_route.odb FORCE
 	$(stamp)
 $(OUT)/9_eco.odb: $(STAMPS)/eco.hash
 	@rm -f $(LOGS)/eco_route_*.log
 	CHECKPOINT=9_route SPEF=$(OUT)/eco_input.spef $(call openroad,flow/extract.tcl,eco_extract)
 	$(call openroad,flow/eco.tcl,eco)
+	ECO_MODE=shift $(call openroad,flow/eco.tcl,eco_shift)
 	@input=9_eco_placed; for attempt in 1 2 3; do \
 	  ECO_INPUT=$$input $(OPENROAD) flow/eco_route.tcl > $(LOGS)/eco_route_$$attempt.log 2>&1; status=$$?; \
 	  grep "^eco_route:" $(LOGS)/eco_route_$$attempt.log; \
@@ -128,7 +130,7 @@ $(OUT)/9_eco.odb: $(STAMPS)/eco.hash
 	  if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then tail -n 20 $(LOGS)/eco_route_$$attempt.log; exit 1; fi; \
 	  input=9_eco_retry; \
 	done
-	@grep -h "^eco:" $(LOGS)/eco.log $(LOGS)/eco_route_*.log
+	@grep -h "^eco:" $(LOGS)/eco.log $(LOGS)/eco_shift.log $(LOGS)/eco_route_*.log
 eco: $(OUT)/9_eco.odb
 
 # Fill, final views and parasitics

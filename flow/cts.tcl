@@ -223,7 +223,7 @@ proc block_latency {iterm} {
 proc add_delay_group {iterms master name} {
   global block
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set feed [[lindex $iterms 0] getNet]
   foreach iterm $iterms {
@@ -242,7 +242,7 @@ proc add_delay_group {iterms master name} {
 proc add_delay {iterm master name} {
   global block
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set feed [$iterm getNet]
   $iterm disconnect
@@ -294,7 +294,7 @@ if {[llength $hard_blocks]} {
     $register_root disconnect
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set buffer [odb::dbInst_create $block $trunk_master clock_trunk_registers_$stage]
-      set net [odb::dbNet_create $block clock_trunk_registers_$stage]
+      set net [odb::dbNet_create $block clock_trunk_registers_${stage}_net]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $net
@@ -323,7 +323,7 @@ if {[llength $hard_blocks]} {
     set feed $root_net
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set buffer [odb::dbInst_create $block $trunk_master clock_trunk_${name}_$stage]
-      set net [odb::dbNet_create $block clock_trunk_${name}_$stage]
+      set net [odb::dbNet_create $block clock_trunk_${name}_${stage}_net]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $net

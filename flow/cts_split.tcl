@@ -71,7 +71,7 @@ proc add_buffer {master name input x y} {
   global block
   set core [$block getCoreArea]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

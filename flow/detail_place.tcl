@@ -13,13 +13,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 repair_tie_fanout -separation 1 [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]
 repair_tie_fanout -separation 1 [lindex $kit_tie_high 0]/[lindex $kit_tie_high 1]
 
-# Buffer the ports, then repair slew, load and fanout. Case analysis holds the scan enable, and
-# both commands skip a constant net, so it is freed here to get its buffer tree to the scan flops.
-unset_case_analysis [get_ports $scan_enable_port]
+# Buffer the ports, then repair slew, load and fanout. Case analysis holds the scan enable and mode, and
+# both commands skip a constant net, so they are freed here to get their buffer trees.
+unset_case_analysis [get_ports $scan_case_ports]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports $scan_case_ports]
 
 # Repair setup on the estimated wires, so that placed timing reflects sizing and buffering, not only the netlist
 estimate_parasitics -placement

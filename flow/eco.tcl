@@ -1,10 +1,13 @@
 # ECO on the routed database: repair slew, load, setup and hold on extracted wires, then route only what changed
 
+# The ECO runs once in each mode, func first. Only func repairs slew, load and setup and balances the blocks'
+# clocks; shift repairs hold, since the scan ports' paths are false in func (run 5: -39.0 ps from scan_in[8]).
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 source flow/session.tcl
 read_physical_views
-read_checkpoint 9_route
+read_checkpoint [expr {$eco_mode eq "func" ? "9_route" : "9_eco_placed"}]
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $eco_mode
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -30,7 +33,7 @@ proc eco_figures {} {
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-puts "eco: before: [eco_figures]"
+puts "eco: $eco_mode before: [eco_figures]"
 
 # What each cell and net is before the repair, to find what it moved, resized or reconnected
 proc net_signature {net} {
@@ -57,47 +60,71 @@ foreach net [$block getNets] {
 # Repair without pin swaps, clones or buffer removal, so that every change is a new or resized cell
 global_route -start_incremental
 
-# At a level with hardened blocks, delay each block's clock on extracted wires until its pin arrival plus its
-# own insertion delay meets the registers' mean latency at SS again. The clock tree stage balances them on
-# placed estimates, and at the top the registers' latency read 94 ps longer after global routing (run 5).
-if {[llength $hard_blocks]} {
-  set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
-  set total 0.0
-  set count 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies $hard_blocks] clk] {
-    set total [expr {$total + [dict get $corners SS]}]
-    incr count
-  }
-  set mean [expr {$total / $count}]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $hard_blocks} {
-      continue
+# Upsize the driver of every clock net whose pins miss the slew target at SS on extracted wires, in its own Vt.
+# The tree stage sizes on placed estimates, and run 5 left a 134 um wire from an SLVT BUFx6f that the clock
+# tree builder had put on the top's tree at 97.9 ps.
+if {![info exists eco_clock_slew]} {
+  set eco_clock_slew 70
+}
+set clock_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+if {$eco_mode eq "func"} {
+  set slow_scene [sta::find_scene SS]
+  for {set round 1} {$round <= 4} {incr round} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+      if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew 0.0
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set slew [expr {max($slew, [string trim [$vertex slew_scenes_string $edge [list $slow_scene] max 0 3]])}]
+        }
+      }
+      if {$slew > $eco_clock_slew} {
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+          set cell [get_cells -of_objects $driver]
+          dict set drivers [get_full_name $cell] $cell
+        }
+      }
     }
-    set vertex [lindex [[get_pins -of_objects [get_cells [$inst getName]] -filter "name==clk"] vertices] 0]
-    set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk SS] + 1e-12 * [dict get $block_insertion_ps $master]}]
-    # one delay buffer beside the pin adds about 25 ps (the clock tree stage's trunks)
-    set buffers [expr {max(0, round(($mean - $arrival) / 25e-12))}]
-    for {set index 0} {$index < $buffers} {incr index} {
-      set iterm [$inst findITerm clk]
-      set buffer [odb::dbInst_create $block $delay_master eco_clock_delay_[$inst getName]_$index]
-      set net [odb::dbNet_create $block eco_clock_delay_[$inst getName]_$index]
-      $net setSigType CLOCK
-      set feed [$iterm getNet]
-      $iterm disconnect
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-      set box [$iterm getBBox]
-      $buffer setLocation [$box xMin] [expr {max([[$block getCoreArea] yMin], [$box yMin] - 2000)}]
-      $buffer setPlacementStatus PLACED
+    set resized 0
+    foreach cell [dict values $drivers] {
+      if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [get_property $cell ref_name] -> size vt]} {
+        continue
+      }
+      foreach ladder $clock_ladders {
+        set index [lsearch -exact $ladder $size]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+          replace_cell $cell [lindex $ladder [expr {$index + 1}]]$vt
+          incr resized
+        }
+      }
     }
-    puts [format "eco: [$inst getName] clock %.1f ps against the registers' %.1f ps, $buffers delay buffers added" \
-      [expr {1e12 * $arrival}] [expr {1e12 * $mean}]]
+    puts "eco: clock sizing round $round, [dict size $drivers] clock drivers miss $eco_clock_slew ps at SS, $resized upsized"
+    if {$resized == 0} {
+      break
+    }
   }
 }
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Balance the hardened blocks' clocks again on extracted wires
+if {$eco_mode eq "func" && [llength $hard_blocks]} {
+  source flow/eco_blocks.tcl
+}
+
+# Free the scan ports that case analysis holds while slew and load are repaired, since repair skips a constant
+# net (run 5: 19 pins up to 216.2 ps on scan_mode at the top)
+if {$eco_mode eq "func"} {
+  set held_ports [get_ports $scan_case_ports]
+  unset_case_analysis $held_ports
+  repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 $held_ports
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -max_buffer_percent 5
 join_regions
@@ -197,7 +224,7 @@ proc reroute_net {net} {
 foreach name [dict keys $touched] {
   reroute_net [$block findNet $name]
 }
-puts "eco: $new_cells cells added, $resized_cells resized, $changed nets changed, $neighbours neighbouring nets, all routed again"
+puts "eco: $eco_mode $new_cells cells added, $resized_cells resized, $changed nets changed, $neighbours neighbouring nets, all routed again"
 
 # Global routes for the touched nets; the detailed router runs in sessions of its own (eco_route.tcl)
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt

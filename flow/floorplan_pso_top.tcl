@@ -90,8 +90,12 @@ proc fence_region {name box patterns} {
   puts "floorplan: [dict size $members] instances in the region $name"
 }
 
-# Region of the top's own logic: its registers and the logic that feeds them, leaving the channel pipelines free
-fence_region top_logic [list $core_left $core_bottom $west_region $core_top] $west_region_registers
+# Region of the top's own logic: its units' registers and the logic that feeds them, leaving the channel pipelines free
+set patterns [concat [lmap unit $west_region_units {string cat $unit .*}] $west_region_registers]
+fence_region top_logic [list $core_left $core_bottom $west_region $core_top] $patterns
+
+# Region in the east strip for the flag that gates the AXI4 valids beside their ports
+fence_region axi_valid [list [expr {$stress_end + $macro_halo}] $core_bottom $core_right $core_top] $east_strip_registers
 
 # Location of a partition pin in die coordinates
 proc partition_pin {inst pin} {
@@ -101,13 +105,26 @@ proc partition_pin {inst pin} {
   return [list [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 1000.0}] [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 1000.0}]]
 }
 
-# Partition pin that a port's net reaches
+# Partition pin that a port's net reaches, directly or through the gate that drives the port
+# (the AXI4 valids pass an AND gate with the reset flag)
 proc partition_pin_of {port} {
   global block
   set net [[$block findBTerm $port] getNet]
+  set nets [list $net]
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [list [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
     }
   }
   error "floorplan: port $port reaches no partition pin"

@@ -24,14 +24,16 @@ set synth_period_ps 941
 
 # scan: chains by clock, stitched after global placement
 set scan_enable_port scan_en
+# scan ports that the func constraints hold by case analysis, freed while slew and load are repaired
+set scan_case_ports {scan_en}
 set scan_chains {clk {0 1 2 3}}
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set scan_no_chain_end {*sync*stage1*}
 
 # floorplan: the outline is fixed at RTL freeze
-set core_sites 2862
-set core_rows 560
+set core_sites 2603
+set core_rows 592
 set bottom_margin_rows 1
 set top_margin_rows 1
 set side_margin_sites 2
@@ -67,6 +69,10 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 15
 set hold_buffer_percent 30
+
+# ECO margins: B0 raises hold uncertainty by 5 ps, and hold inside a block reads 4 to 6 ps worse in flat timing
+set eco_hold_margin 12
+set eco_setup_margin 12
 
 # routing: room left on the lower layers for pin access
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

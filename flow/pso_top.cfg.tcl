@@ -49,9 +49,13 @@ set synth_vts {RVT LVT SLVT}
 set synth_period_ps 941
 # the copies of the last core reset stage, one beside each partition
 set keep_registers *reset_copy*
+# registers keep the instance path of their RTL unit, so that the floorplan finds them by unit
+set keep_unit_names 1
 
 # scan: the partitions' chains are joined in the RTL, the top's own flops make one chain per clock
 set scan_enable_port scan_en
+# scan ports that the func constraints hold by case analysis, freed while slew and load are repaired
+set scan_case_ports {scan_en scan_mode}
 set scan_chains {clk {8} ring_clk {9}}
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
@@ -61,6 +65,8 @@ set scan_no_chain_end {*sync*stage1*}
 set scan_split_columns 1
 
 # floorplan: strips and channels around the partitions, and the units that stay in the west region
+# The region takes whole RTL units, since lists of register names missed registers that synthesis names after a
+# parent's net (run 5: core_reset_copy, placed in the channel, left -163.7 ps into the register file's clock gates).
 # The configuration port's first stage, which the write FIFO feeds, stays in the region (run 5: -84.9 ps after
 # global routing without it, -10.4 ps with it); its later stages spread along the channel to stress.
 set west_region 40.0
@@ -73,12 +79,10 @@ set top_margin_rows 1
 set side_margin_sites 2
 set macro_halo 1.0
 set min_row_width 1.0
-set west_region_registers {
-  u_reset.* u_ring_node.* u_write_fifo.* u_message.* u_regfile.* u_sequencer.* u_coef_gen.*
-  shadow_* ring_out_flit* fifo_entry* message_data* set_hcoef* set_vcoef* set_dx* set_dy* frame_width* frame_height*
-  control* status_word* last_tag* position* generator_start* frame_start* local_valid* core_active*
-  u_config.cfg_*
-}
+set west_region_units {u_reset u_ring_node u_write_fifo u_message u_regfile u_sequencer u_coef_gen}
+set west_region_registers {core_reset_copy* u_config.cfg_*}
+# the flag that holds the AXI4 valids low during reset stands beside their ports
+set east_strip_registers {u_axi_valid_sync.*}
 
 # floorplan checks
 set pin_sides {
@@ -94,8 +98,10 @@ set macro_layout row
 set channel_edges {south north east}
 
 # power grid
+# M7 straps at 5.4 um: the drop map of run 5 put the worst drop (1.21%, 1.32%) at the partitions' joins to the
+# straps, and half the pitch, which doubles the joins over each partition, read 0.73% on VDD on the same layout
 set strap_pitch 5.4
-set top_strap_pitch 10.8
+set top_strap_pitch 5.4
 set supply_pin_layer M7
 
 # placement

@@ -44,6 +44,26 @@ foreach block $hard_blocks {
   }
 }
 
+# Tag each register with the RTL unit that it comes from, since the flat netlist names a register after its
+# output net, which is often the parent's net (run 5: the register file's shadow copies named shadow_*).
+# Selection patterns read brackets as character classes, so names are matched with ? in their place.
+if {[info exists keep_unit_names] && $keep_unit_names} {
+  yosys proc
+  set registers [tee -q -s result.string select -list t:\$dff t:\$sdff t:\$adff t:\$dffe t:\$sdffe t:\$sdffce t:\$adffe t:\$aldff t:\$dffsr]
+  set units {}
+  foreach line [split $registers "\n"] {
+    set cell [lindex [split [string trim $line] /] 1]
+    if {![regexp {^\$driver\$(.+)\.[^.]+$} $cell -> path]} {
+      continue
+    }
+    if {![dict exists $units $path]} {
+      dict set units $path [dict size $units]
+    }
+    setattr -set unit_id [dict get $units $path] $top_module/[string map {[ ? ] ?} $cell]
+  }
+  puts "synth: registers tagged in [dict size $units] units"
+}
+
 # Strip assertions and prints
 chformal -remove
 delete t:\$print
@@ -55,6 +75,35 @@ opt -purge
 # Name every flop after its register before mapping
 splitnets
 yosys rename -wire t:\$_*DFF*
+
+# Prefix each tagged flop with its unit's instance path, where its name lacks it
+if {[info exists keep_unit_names] && $keep_unit_names} {
+  set renamed 0
+  yosys cd $top_module
+  dict for {path id} $units {
+    foreach line [split [tee -q -s result.string select -list a:unit_id=$id t:\$_*DFF* %i] "\n"] {
+      set cell [string trim $line]
+      set cell [string range $cell [expr {[string first / $cell] + 1}] end]
+      if {$cell eq "" || [string first "$path." $cell] == 0} {
+        continue
+      }
+      # A name from a parent unit's net loses that parent's prefix first
+      set local $cell
+      set parts [split $path .]
+      for {set depth [expr {[llength $parts] - 1}]} {$depth > 0} {incr depth -1} {
+        set parent [join [lrange $parts 0 [expr {$depth - 1}]] .]
+        if {[string first "$parent." $cell] == 0} {
+          set local [string range $cell [string length "$parent."] end]
+          break
+        }
+      }
+      yosys rename $cell "$path.$local"
+      incr renamed
+    }
+  }
+  yosys cd ..
+  puts "synth: $renamed flops renamed after their units"
+}
 
 # Map flops to DFFHQNx1, which has a scan twin
 set dont_use_args {}

@@ -44,3 +44,8 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeram_256x128 = 3.0
+
+# outline at 53% utilization: 12,503 um2 of cells, taps and macros (first full pass, routed) over a core of 23,591 um2, with the die's row and site margins
+[[goal]]
+figure = "die_area_um2"
+max = 23750

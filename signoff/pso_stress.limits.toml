@@ -44,3 +44,8 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeram_256x64 = 2.0
+
+# outline at 52% utilization: 11,684 um2 of cells, taps and macros (first full pass, routed) over a core of 22,469 um2, with the die's row and site margins
+[[goal]]
+figure = "die_area_um2"
+max = 22620

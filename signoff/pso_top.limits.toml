@@ -96,3 +96,8 @@ min = 3.999
 figure = "gpixels_per_s"
 value = "bench_pixels_per_cycle / period_ns"
 min = 4.25
+
+# a 4.5:1 strip of about 791 x 176 um: the partitions at the outlines above and one height, the west region, partition gaps, the 12 um south channel and the north and east strips
+[[goal]]
+figure = "die_area_um2"
+max = 139200
