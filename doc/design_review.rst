@@ -1,7 +1,7 @@
 Aomori-PSO design review
 ========================
 
-Each row is a case that failed on the plan as first written, with its severity, the fix now carried by the specification and the interface description (or the reason for none), and the testbench run or flow run that covers it. Rows S1 to S5 come from a second review of the plan, and runs marked not built yet come with the first full pass.
+Each row is a case that failed on the plan as first written, with its severity, the fix now carried by the specification and the interface description (or the reason for none), and the testbench run or flow run that covers it. Rows S1 to S5 come from a second review of the plan, and runs marked not built yet come with the first full pass. Rows F1 to F5 come from the review of the outline at RTL freeze, which read the changed plan against the first full pass, and are covered by run 6.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Each row is a case that failed on the plan as first written, with its severity, 
    * - R6
      - serious
      - A core reset alone during a merge leaves the NoC port with about 100 read beats, pending write responses and half a write burst. After the reset the bursts are out of step, stale read data is added to the wrong blocks, and the read-after-write ordering either hangs or lets a read pass. A read answered with SLVERR was added and written back, which replaced the accumulated wear.
-     - `rst_n` is the reset of the AXI4 interface and also resets the NoC port, so both sides abandon their outstanding transactions. The master's valid outputs are 0 from the second `clk` edge after `rst_n` falls. A response other than OKAY loses its blocks, which are written with strobes 0, counted in LOST_COUNT and flagged in STRESS_STATUS.
+     - `rst_n` is the reset of the AXI4 interface and also resets the NoC port, so both sides abandon their outstanding transactions. The master's valid outputs are 0 for the whole time that `rst_n` is low (see F5). A response other than OKAY loses its blocks, which are written with strobes 0, counted in LOST_COUNT and flagged in STRESS_STATUS.
      - `+test=reset_core` (core reset during a merge with the AXI4 slave model reset too, then a clean frame). `+test=errors` (SLVERR on R and on B).
    * - R7
      - serious
@@ -97,3 +97,28 @@ Each row is a case that failed on the plan as first written, with its severity, 
      - The first frame after reset could use a set computed from unprogrammed registers, because a commit before that frame waited for its start. A `sof` in the first cycles after reset could also meet a set that was still being computed.
      - The set resets to the identity set that the generator computes from the reset kernel. A commit before the first frame is applied at once and reruns the generator. A frame start while the generator is busy launches the last finished set.
      - `+test=orbit` (first frame after reset, commit before the first frame). `+test=reset_core` (a `sof` in the first cycle that accepts pixels).
+   * - F1
+     - serious
+     - The first full pass gave a die of 834.8 x 171.7 um, a ratio of 4.86:1 where the specification asks for a 4.5:1 strip, and routed the partitions at 51.66% (slice) and 50.00% (stress) against targets of 53% and 52%. The die was about 3% larger than its cost allows.
+     - The outlines are derived from the routed areas at the target utilization, with both partitions 159.84 um tall, and the locked limits carry them as die area goals: 23,750 um2 for `pso_slice`, 22,620 um2 for `pso_stress` and 139,200 um2 for `pso_top` (about 790 x 176 um, 4.5:1).
+     - The sign-off `die_area_um2` goal at every level, run 6. The own utilization check (within one point of the target, `tests/cases/utilization_bad`) and ratio check (4.45:1 to 4.55:1 at the top, `tests/cases/ratio_bad`) on run 6's final layouts.
+   * - F2
+     - serious
+     - The west region was filled from a list of name patterns. It missed the message data, the register file's shadow copies and later `core_reset_copy`, which was placed in the channel and gave -163.7 ps of setup into the clock gate enables of the register file.
+     - Region members are chosen by the RTL unit that they belong to (`west_region_units`), with a short list of single registers beside them. The floorplan check holds every register of those units inside the region `top_logic`, and the AXI4 valid gate's registers in the east strip.
+     - pso_top placement in run 6 and the floorplan check's `west region` and `east strip` items (`make check-floorplan LEVEL=pso_top`), which reject a damaged copy with one unit register moved into the channel. Sign-off slack at the top, run 6.
+   * - F3
+     - serious
+     - The plan made the top's M7 straps its supply pins as a change, but they already were, and the first full pass still read 1.21% and 1.32% against the top's 1.0% share. The narrower partitions draw about 5% (slice) and 10% (stress) more current through each strap that crosses them, so the drop would grow to about 1.31% and 1.48%.
+     - The drop map of the top locates the drop (M7 straps, M7 to M6 vias or the joins to the partitions' pins), and the grid is reinforced there, for example with M7 straps at half the pitch over the partitions. The top keeps its 1.0% share.
+     - Sign-off `ir` at the top and the own IR sum of partition and top drops, run 6.
+   * - F4
+     - serious
+     - With the die goal at 53% and a utilization check that failed above 53.0%, the slice had about 22 um2 of room and stress 17 um2, while runs on one outline moved by 38 to 47 um2. B0 adds hold buffers on the frozen floorplan and would fail at once.
+     - The utilization check judges the routed A0 layout within one point of its target (52% to 54% in the slices, 51% to 53% in stress). B0's utilization is reported and not judged.
+     - The own utilization check on run 6's A0 layouts, and with `REVISION=b0` on the B0 layouts. It fails on `tests/cases/utilization_bad`, one copy over the band and one under it.
+   * - F5
+     - minor
+     - AXI4 requires a master's valid outputs to be low during reset, but the partitions see a registered reset one or two `clk` edges after `rst_n` falls, so `axi_awvalid`, `axi_wvalid` and `axi_arvalid` could be 1 for those edges, or from a random power-up state.
+     - The top gates the three valids beside their port buffers with a flag that `rst_n` clears asynchronously and that is released through a synchronizer, both in the east strip. A gate-level run from a random start shows the rule only from the first `clk` edge, because the random values are deposited after the reset event at time zero.
+     - The bench assertions `valid_low_in_reset_posedge` and `valid_low_in_reset_negedge`, which every test carries, and `tests/cases/axi_reset_bad`, whose ungated copy they reject. `+test=reset_core` (core reset in mid-traffic with a read request waiting), and sign-off's gate-level runs of the top from random start values, run 6.

@@ -43,7 +43,7 @@ Reset         Minimum low time              First access after the rising edge
 `ring_rst_n`  25 ns (5 `ring_clk` periods)  a flit on the 4th `ring_clk` edge
 ============  ============================  ======================================================================================================================================
 
-While the core is in reset, input pixels are ignored, the AXI4 master holds its valid outputs at 0 (from the second `clk` edge after `rst_n` falls), and the ring node returns requests to core-held registers unchanged. A core reset returns the core-held registers to their reset values, so you must program them again afterwards. While the ring is in reset, the node drops the flits that it holds and sends nothing. A ring reset also loses any write that the FIFO has accepted but not yet executed.
+While the core is in reset, input pixels are ignored, the AXI4 master holds its valid outputs at 0 (for the whole time that `rst_n` is low, and then until the core has left reset), and the ring node returns requests to core-held registers unchanged. The valids are gated at the ports by a flag that `rst_n` clears asynchronously, so they fall with `rst_n` itself and need no `clk` edge. In a gate-level simulation of your chip from random register values, the rule holds from the first `clk` edge, because the random values are deposited after the time-zero reset event. A core reset returns the core-held registers to their reset values, so you must program them again afterwards. While the ring is in reset, the node drops the flits that it holds and sends nothing. A ring reset also loses any write that the FIFO has accepted but not yet executed.
 
 Connect `rst_n` also to the AXI4 reset of the NoC port that the master is attached to. AXI4 requires one reset for both ends of an interface, and a core reset must abandon the outstanding transactions on both sides at once. The merge starts clean at the next frame.
 

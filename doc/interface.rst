@@ -75,7 +75,7 @@ Port                Width  Direction  Meaning
 `axi_rready`        1      out
 ==================  =====  =========  ==================================
 
-The AXI4 interface shares `rst_n` with the NoC port. Every valid output of the master is 0 from the second `clk` edge after `rst_n` falls until the core leaves reset.
+The AXI4 interface shares `rst_n` with the NoC port. Every valid output of the master (`axi_awvalid`, `axi_wvalid` and `axi_arvalid`) is 0 for the whole time that `rst_n` is low, as AXI4 requires of a master, and stays 0 until the core leaves reset. The stress partition receives its reset through registers one or two `clk` edges after `rst_n` falls, so the top gates each valid beside its port with a flag. The flag comes from the reset synchronizer `u_axi_valid_sync`, which `rst_n` clears asynchronously and which releases it after two `clk` edges. Like the other reset synchronizers, it is bypassed while `scan_mode` is 1. A gate-level simulation that starts from random register values shows the rule only from the first `clk` edge, because the random values are deposited after the time-zero reset event.
 
 Register ring
 ~~~~~~~~~~~~~

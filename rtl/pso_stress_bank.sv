@@ -150,8 +150,17 @@ module pso_stress_bank (
     end
   end
 
+  // note that a reset has reached the partition, since its registered reset starts from a random value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that the merge reads only free cycles
-  assert property (@(posedge clk) disable iff (!rst_n) !(merge_read[0] && busy[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(merge_read[1] && busy[1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(merge_read[0] && busy[0]));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(merge_read[1] && busy[1]));
 
 endmodule

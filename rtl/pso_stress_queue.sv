@@ -100,7 +100,16 @@ module pso_stress_queue #(
     end
   end
 
+  // note that a reset has reached the partition, since its registered reset starts from a random value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that no push meets a full queue
-  assert property (@(posedge clk) disable iff (!rst_n) !(to_spare && spare_count == COUNT_W'(SPARE) && !from_spare));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(to_spare && spare_count == COUNT_W'(SPARE) && !from_spare));
 
 endmodule

@@ -157,6 +157,10 @@ module pso_top
   logic                          status_read_error;
   logic                          status_write_error;
   logic [1:0]                    status_map_busy;
+  logic                          stress_awvalid;
+  logic                          stress_wvalid;
+  logic                          stress_arvalid;
+  logic                          axi_valid_enable;
 
   // resets and core active flag
   pso_top_reset u_reset (
@@ -531,12 +535,12 @@ module pso_top
     .axi_awcache        (axi_awcache),
     .axi_awprot         (axi_awprot),
     .axi_awqos          (axi_awqos),
-    .axi_awvalid        (axi_awvalid),
+    .axi_awvalid        (stress_awvalid),
     .axi_awready        (axi_awready),
     .axi_wdata          (axi_wdata),
     .axi_wstrb          (axi_wstrb),
     .axi_wlast          (axi_wlast),
-    .axi_wvalid         (axi_wvalid),
+    .axi_wvalid         (stress_wvalid),
     .axi_wready         (axi_wready),
     .axi_bid            (axi_bid),
     .axi_bresp          (axi_bresp),
@@ -551,7 +555,7 @@ module pso_top
     .axi_arcache        (axi_arcache),
     .axi_arprot         (axi_arprot),
     .axi_arqos          (axi_arqos),
-    .axi_arvalid        (axi_arvalid),
+    .axi_arvalid        (stress_arvalid),
     .axi_arready        (axi_arready),
     .axi_rid            (axi_rid),
     .axi_rdata          (axi_rdata),
@@ -563,6 +567,20 @@ module pso_top
     .scan_in            (scan_in[7:4]),
     .scan_out           (scan_out[7:4])
   );
+
+  // AXI4 valids low during reset
+  pso_reset_sync u_axi_valid_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (axi_valid_enable)
+  );
+
+  // The stress partition sees its registered reset one or two edges after rst_n falls,
+  // so the flag, which clears with rst_n itself, holds the valids low in those edges.
+  assign axi_awvalid = stress_awvalid & axi_valid_enable;
+  assign axi_wvalid = stress_wvalid & axi_valid_enable;
+  assign axi_arvalid = stress_arvalid & axi_valid_enable;
 
   // the flow stitches the top's own chains 8 and 9
   assign scan_out[9:8] = 2'b00;

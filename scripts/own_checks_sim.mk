@@ -5,7 +5,7 @@ SCAN_NETLIST ?= final.v
 SCAN_LEVELS ?= pso_slice pso_stress pso_top
 SCAN_BAD_LEVEL ?= pso_slice
 
-.PHONY: scan-shift scan-shift-bad scan-ports scan-ports-bad xcheck xcheck-bad
+.PHONY: scan-shift scan-shift-bad scan-ports scan-ports-bad xcheck xcheck-bad axi-reset-bad
 
 # Shift a random sequence through every chain of every level
 scan-shift:
@@ -63,3 +63,7 @@ xcheck-bad:
 	    echo "xcheck-bad: $$mutation failed for another reason, see $$copy/xcheck.log"; exit 1; }; \
 	  echo "xcheck-bad: $$mutation rejected: $$(grep -Em 1 "^xcheck: $$level(\[[0-9]\])? $$output +FAIL" $$copy/xcheck.log)"; \
 	done < tests/cases/xcheck_bad/expected.txt
+
+# The bench must reject a top whose AXI4 valids are not gated during reset
+axi-reset-bad:
+	tests/cases/axi_reset_bad/run.sh

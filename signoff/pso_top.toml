@@ -46,7 +46,7 @@ reason = "scan flops are swapped in after synthesis and stitched after placement
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "The core reset is asserted asynchronously and released through the two-flop reset synchronizer u_reset.u_core_reset_sync in the clk domain. Combined with ring_rst_n into the link reset, it also reaches u_reset.u_link_core_reset_sync (clk) and u_reset.u_link_ring_reset_sync (ring_clk). With scan_mode at 0 no other register sees the raw pin."
+reason = "The core reset is asserted asynchronously and released through the two-flop reset synchronizer u_reset.u_core_reset_sync in the clk domain. Combined with ring_rst_n into the link reset, it also reaches u_reset.u_link_core_reset_sync (clk) and u_reset.u_link_ring_reset_sync (ring_clk). It also clears u_axi_valid_sync, the two-flop reset synchronizer in the clk domain whose output gates the AXI4 valid outputs. With scan_mode at 0 no other register sees the raw pin."
 
 [[crossing]]
 scheme = "reset"

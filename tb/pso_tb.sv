@@ -1486,7 +1486,17 @@ module pso_tb;
     u_ring.wait_edges(3);
     u_video.abort_request = 1'b1;
     refusals = u_ring.refusals;
+
+    // Stall AR so that the reset falls on a waiting read request. The valid outputs must
+    // drop with rst_n itself, ahead of the registered reset of the stress partition.
+    u_axi.ar_ready_percent = 0;
+    for (int wait_count = 0; wait_count < 1000 && axi_arvalid !== 1'b1; wait_count++)
+      @(posedge clk);
+    if (axi_arvalid !== 1'b1) fail("no read request waiting at the reset");
+    $display("  arvalid %0d awvalid %0d wvalid %0d as rst_n falls", axi_arvalid, axi_awvalid,
+             axi_wvalid);
     core_reset(10.0, first_edge);
+    u_axi.ar_ready_percent = 100;
     wait_clk(10);
     u_ring.wait_edges(12);
     traffic_run = 1'b0;

@@ -203,6 +203,21 @@ module pso_tb_axi (
   always @(negedge rst_n) fall_seen = 1'b1;
   always @(posedge rst_n) rise_seen = 1'b1;
 
+  // No valid may be 1 while rst_n is low. A gate-level run deposits its random values after
+  // the time-zero reset event, so the rule is armed by the first clk edge and then checked on
+  // both edges.
+  logic reset_rule_armed = 1'b0;
+
+  always @(posedge clk) reset_rule_armed <= 1'b1;
+
+  valid_low_in_reset_posedge: assert property (@(posedge clk) disable iff (!reset_rule_armed)
+    rst_n || !(arvalid || awvalid || wvalid))
+    else $error("AXI4 valid during reset: arvalid %0d awvalid %0d wvalid %0d", arvalid, awvalid, wvalid);
+
+  valid_low_in_reset_negedge: assert property (@(negedge clk) disable iff (!reset_rule_armed)
+    rst_n || !(arvalid || awvalid || wvalid))
+    else $error("AXI4 valid during reset: arvalid %0d awvalid %0d wvalid %0d", arvalid, awvalid, wvalid);
+
   task automatic clear_state();
     read_queue.delete();
     flight.delete();
