@@ -1,7 +1,7 @@
 Aomori-PSO floorplan and clock plan
 ===================================
 
-Aomori-PSO is laid out as a strip of 822.852 x 171.720 um. The four slices and the stress partition are hardened blocks that stand side by side from west to east, in the order of the pixel stripes. The top's own logic sits in a region at the west end, beside the register ring ports, and every long east-west connection runs in one channel along the south edge. This page explains how the outline, the macros, the pins, the power grid and the clocks are derived, and how you build and check them.
+Aomori-PSO is laid out as a strip of 789.750 x 176.040 um, a ratio of 4.486:1. The four slices and the stress partition are hardened blocks that stand side by side from west to east, in the order of the pixel stripes. The top's own logic sits in a region at the west end, beside the register ring ports, and every long east-west connection runs in one channel along the south edge. This page explains how the outline, the macros, the pins, the power grid and the clocks are derived, and how you build and check them.
 
 Building the floorplan
 ----------------------
@@ -20,6 +20,8 @@ Command                                      Result
 ``make abstract LEVEL=pso_slice``            ``views/``: the block's LEF abstract and one Liberty view per corner
 ``make check-floorplan LEVEL=...``           the floorplan and scan check of the placed database
 ``make check-floorplan-bad``                 shows that the check rejects the damaged floorplan of ``tests/cases/floorplan_bad``
+``make own-utilization-LEVEL``               utilization of the final layout against its target (``REVISION=b0`` reads B0)
+``make own-ratio-LEVEL``                     the die's width over its height, judged at the top
 ``make ci-flow``                             pso_slice through global placement, with the landing checks
 ``make early LEVEL=...``                     signoff's early checks on the placed database, or on the netlist
 ===========================================  ============================================================================
@@ -31,30 +33,31 @@ The landing check fails when a constraint names an object that does not exist, w
 Outline
 -------
 
-Every outline is a whole number of sites (0.054 um) and rows (0.27 um). The die adds one row at the bottom and at the top and two sites at each side, so that the outer rails and their vias stay inside the die and no rail touches the edge.
+Every outline is a whole number of sites (0.054 um) and rows (0.27 um). The die adds one row at the bottom and at the top and two sites at each side, so that the outer rails and their vias stay inside the die and no rail touches the edge. The outlines were fixed at RTL freeze. The die area goals below and the top's ratio of 4.45:1 to 4.55:1 are the specification's (Aomori-PSO architecture, Outline at RTL freeze), and the locked limits carry the goals.
 
-==============  ==================  ==================  ==================================  ===================
-Level           Core (um)           Die (um)            Macros                              Utilization target
-==============  ==================  ==================  ==================================  ===================
-``pso_slice``   155.628 x 155.520   155.844 x 156.060   6 x ``fakeram_256x128``             53%
-``pso_stress``  154.548 x 151.200   154.764 x 151.740   8 x ``fakeram_256x64``              52%
-``pso_top``     822.636 x 171.180   822.852 x 171.720   4 x ``pso_slice``, ``pso_stress``   none
-==============  ==================  ==================  ==================================  ===================
+==============  ===============  ==================  ==================  ===========  ===========  ==================================  ==========
+Level           Core (sites      Core (um)           Die (um)            Die (um2)    Goal (um2)   Macros                              Target
+                x rows)
+==============  ===============  ==================  ==================  ===========  ===========  ==================================  ==========
+``pso_slice``   2,738 x 592      147.852 x 159.840   148.068 x 160.380   23,747       23,750       6 x ``fakeram_256x128``             53%
+``pso_stress``  2,603 x 592      140.562 x 159.840   140.778 x 160.380   22,578       22,620       8 x ``fakeram_256x64``              52%
+``pso_top``     14,621 x 650     789.534 x 175.500   789.750 x 176.040   139,028      139,200      4 x ``pso_slice``, ``pso_stress``   none
+==============  ===============  ==================  ==================  ===========  ===========  ==================================  ==========
 
-The core heights, 576 rows in the slices and 560 in stress, are multiples of 2.16 um, the common multiple of the row height and the M4 track pitch (0.048 um). A macro that is flush with the north or the south core edge then lands on the M4 track grid after a shift of at most one track, and its pins, which lie on M4, stay on track. The slices first had 560 rows too. With ``H_TAPS`` at 6 they placed at 54.1%, over their target, so they were made 576 rows tall and placed at 52.6%. The slice width holds three macro pairs of 45.44 um (two macros of 16.72 um and a 12 um pin channel) and two gaps. The stress width holds two pairs (90.88 um) and an east strip of 63.7 um.
+Both partitions are 592 rows (159.84 um) tall. The height is a multiple of 2.16 um, the common multiple of the row height and the M4 track pitch (0.048 um), so a macro that is flush with the north or the south core edge lands on the M4 track grid after a shift of at most one track, and its M4 pins stay on track.
 
-The widths were set for the first full pass from the placed cell area plus 15% for the clock tree and the hold buffers: the slices from 149.904 to 155.628 um and stress from 111.888 to 154.548 um, since stress synthesizes to about 36,400 cells against its estimate of 19,000. The first full pass placed them at 50.8% and 48.4% and routed the slice at 51.3%. These outlines are the ones fixed at RTL freeze.
+The widths come from the first full pass (run 5), which routed the slice with 12,503 um2 of cells, taps and macros and stress with 11,684 um2, at 51.66% and 50.00% of the larger cores of that run. The slice is the widest core whose die stays within its goal. Its 2,738 sites hold 12,503 um2 at 52.9%, which leaves room for the few tens of um2 by which runs on one outline differ. The width holds three macro pairs of 45.44 um (two macros of 16.72 um and a 12 um pin channel) and two gaps of 5.766 um. Stress has 2,603 sites, where 11,684 um2 is 52.0%. It holds two pairs across the west 90.88 um and an east strip of 49.68 um. The top's outline follows from the partitions' dies and the strips around them (see Top below).
 
-Utilization is the area of the standard cells, taps included and fill left out, plus the macro area, over the core area. The outline is a first estimate and is fixed at RTL freeze. The check fails when the placed design is over its target. Because the clock tree, hold buffers and repair still add cells after placement, a placed utilization some points below the target is expected.
+Utilization is the area of the standard cells, taps included and fill left out, plus the macro area, over the core area. ``make own-utilization-LEVEL`` judges the final A0 layout within one point of the target in ``flow/LEVEL.cfg.tcl`` (52% to 54% in the slices, 51% to 53% in stress) and fails under or over that band. B0 adds hold buffers on the frozen floorplan, so its layout (``REVISION=b0``, read from ``build/LEVEL_b0``) is reported and not judged. The top has no target and is reported only. ``make own-ratio-LEVEL`` reports each die's width over its height and fails at the top outside 4.45:1 to 4.55:1. Both checks fail on the damaged copies of ``tests/cases/utilization_bad`` (one over the band, one under it) and ``tests/cases/ratio_bad``. The floorplan check of the placed database holds the placed utilization under the target only, because the clock tree, hold buffers and repair still add cells after placement.
 
 Slice
 -----
 
 The six line store macros stand flush with the north core edge in three face-to-face pairs, one pair for each stored line. In each pair the left macro (even words) is mirrored (MY) and the right macro (odd words) is not (R0), so that both pin edges face a 12 um pin channel between them. The channels hold the SRAM address and data registers and the hold buffers that the SRAM pins need. The macros of one pair are found by name in the order of ``u_line_store.g_pair[P].g_bank[B]``.
 
-The two gaps between the pairs (9.654 um) face only the back edges of the macros, which have no pins. They are covered by hard placement blockages, and their rows are removed. Rows are cut 1 um away from every macro edge, and every row segment, the pin channels included, has a tap at each end.
+The two gaps between the pairs (5.766 um) face only the back edges of the macros, which have no pins. They are covered by hard placement blockages, and their rows are removed. Rows are cut 1 um away from every macro edge, and every row segment, the pin channels included, has a tap at each end.
 
-The filters, the aligner and the output registers fill the logic band of 71.5 um below the macros.
+The filters, the aligner and the output registers fill the logic band of about 75.8 um below the macros.
 
 =============================================================================  ======  =============================================
 Pins                                                                           Edge    Place
@@ -72,7 +75,7 @@ North and south pins are on M3, and east and west pins on M4. The power grid use
 Stress
 ------
 
-The eight wear banks form four face-to-face pairs, one pair for each lane, across the west 90.88 um. Lanes 0 and 1 are flush with the south core edge and lanes 2 and 3 with the north core edge, lane 0 and lane 2 to the west. Lane k owns banks 2k (left, MY) and 2k + 1 (right, R0), found by name in the order of ``g_lane[K].u_bank.g_bank[B]``. The lanes, the block sums, the merge engine and the AXI4 registers are left to the timing-driven placer, in the band of 67.2 um between the macro rows and in the east strip.
+The eight wear banks form four face-to-face pairs, one pair for each lane, across the west 90.88 um. Lanes 0 and 1 are flush with the south core edge and lanes 2 and 3 with the north core edge, lane 0 and lane 2 to the west. Lane k owns banks 2k (left, MY) and 2k + 1 (right, R0), found by name in the order of ``g_lane[K].u_bank.g_bank[B]``. The lanes, the block sums, the merge engine and the AXI4 registers are left to the timing-driven placer, in the band of about 75.8 um between the macro rows and in the east strip of 49.68 um.
 
 ==============================================================================  ======  ==================================================
 Pins                                                                            Edge    Place
@@ -83,12 +86,12 @@ set, configuration port, status, ``rst_n``, scan                                
 ``axi_*``                                                                       east    AW, W, B, AR and R channels from the south
 ==============================================================================  ======  ==================================================
 
-The middle of the stress partition's south edge lies under a bank, so the clock pin is placed at the middle of the east pin channel's mouth, 12.3 um east of the middle.
+The middle of the stress partition's south edge lies under a bank, so the clock pin is placed at the middle of the east pin channel's mouth, about 2.1 um west of the middle.
 
 Top
 ---
 
-The partitions are placed from west to east at y = 12.24 um, with x on multiples of 0.144 um and y on multiples of 0.048 um, so that their M3, M4 and M5 pins lie on the top's tracks. This gives the following strips and channels.
+The partitions are placed from west to east with x on multiples of 0.144 um and y on multiples of 0.048 um, so that their M3, M4 and M5 pins lie on the top's tracks. ``flow/floorplan_pso_top.tcl`` derives the outline from the settings and the partitions' dies. The first slice stands at x = 42.048 um, the west region's 40 um plus the 2 um gap rounded up to the grid, and each next partition one die and 2 um further east, rounded up again (192.240, 342.432, 492.624 and 642.816 um for stress). Stress ends at 783.594 um. The 6 um east strip is rounded up to whole sites, which gives 14,621 core sites and a die 789.750 um wide. The partitions stand at y = 12.240 um, the 12 um channel above the margin row rounded down to the grid. Their 160.380 um and the 3 um north strip above them are rounded up to whole rows, which gives 650 rows and a die 176.040 um tall. The die is 139,028 um2, a ratio of 4.486:1.
 
 =====================  ===========  ================================================================================
 Area                   Width (um)   Contents
@@ -97,10 +100,12 @@ west region            40.0         the top's own logic: reset, ring node, write
 partition gaps         2.124        routing only, no rows
 south channel          11.97        broadcast set, configuration port, wear tap pipelines, scan, the clock trunks and spine, the output port buffers
 north strip            3.15         input port buffers
-east strip             6.012        AXI4 port buffers
+east strip             6.048        AXI4 port buffers, the flag that holds the AXI4 valids low in reset and its synchronizer
 =====================  ===========  ================================================================================
 
-The west region is an inclusive placement region. Its members are the registers that match the settings' patterns (``west_region_registers``) and the logic that feeds them, traced back to the next register or port. The patterns name the units and also the registers that synthesis names after a unit's output nets (the register file's shadow copies ``shadow_*``, the coefficient generator's ``set_*``, the write FIFO's ``fifo_entry``, the message data and others): in the first full pass those escaped the region, 2,395 nets crossed its edge into the channel, and the top's global route overflowed (runs/first_full_pass.rst, run 5). The region was widened from 28 um to 40 um at the same time, which makes the die 834.840 um wide, a ratio of 4.86:1 against the architecture's estimate of about 4.5:1. The configuration port's first stage, which the write FIFO feeds, is in the region too. The broadcast pipeline, the configuration port's later stages and the wear tap pipelines are left free, so that the placer spreads their stages along the channel. Cells that port buffering or repair puts inside the region join it before legalization.
+The west region (``top_logic``) is an inclusive placement region. Its members are the registers of the top's own units, chosen by RTL instance (``west_region_units``: ``u_reset``, ``u_ring_node``, ``u_write_fifo``, ``u_message``, ``u_regfile``, ``u_sequencer`` and ``u_coef_gen``), the single registers in ``west_region_registers`` (``core_reset_copy`` and the configuration port's first stage ``u_config.cfg_*``), and the logic that feeds them, traced back to the next register, clock gate or partition. In the first full pass (run 5) the region was filled from name patterns, which missed the registers that synthesis names after a unit's output nets and then ``core_reset_copy``, placed in the channel with -163.7 ps of setup into the register file's clock gate enables. The broadcast pipeline, the configuration port's later stages and the wear tap pipelines are left free, so that the placer spreads their stages along the channel. A second region (``axi_valid``) east of stress holds the registers of ``east_strip_registers`` (``u_axi_valid_sync.*``). Cells that port buffering or repair puts inside a region join it before legalization.
+
+The floorplan check holds both regions to the settings. Its ``west region`` item fails when a register of a listed unit or pattern lies outside ``top_logic``, or when a unit or pattern names no register, and its ``east strip`` item fails when a listed register lies west of the east edge of stress. Both items fail, naming the missing settings, where ``flow/pso_top.cfg.tcl`` lacks them, and both are skipped at the partitions.
 
 The pixel ports stand straight above and below the slice pins that they feed, the AXI4 ports level with the stress pins across the east strip, and ``clk`` at the middle of the south edge. The ring ports, the resets and the scan ports are on the west edge.
 
@@ -151,7 +156,7 @@ The clock tree stage (``flow/cts.tcl``) builds each level's tree with low-Vt buf
 
 At the top the registers in the channel, east of a line 1 um east of the west region, get a tree of their own before the main tree is built (``flow/cts_split.tcl``): a spine of BUFx12f every 60 um from the clock pin each way along the channel, and clusters of at most 16 registers within 30 um on BUFx8 leaves. The tree builder's own tree for them had leaf nets up to 200 um long, and over the whole strip it spread the west region's registers over 213 ps. The tree stage delays each spine segment's leaves to the latest segment, then the spine's root until its registers' mean latency meets the west region's. The partitions' clock pins are also left off the net. The main tree is built for the west region's registers, and each partition is fed from the clock pin's buffer through a trunk of BUFx12f, one every 60 um on the line to its pin in the south channel. Delay buffers are then added to the registers' tree or to a trunk until each pin's arrival plus that partition's own insertion delay equals the mean latency of the top's registers at SS, so that the tree is balanced to the partitions' registers rather than to their pins. The insertion delays are the mean register latencies that the partitions' own sign-off runs report (``block_insertion_ps`` in ``flow/pso_top.cfg.tcl``). Before the tree every stage times with ideal clocks, and clock wires are estimated on M5.
 
-The two clocks are unrelated. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with no hold check. The synchronizers lie in the top's west region. The 33 message data registers, which synthesis names after their top-level net, are in the region's name patterns since run 5; in the earlier runs they escaped the region and were placed up to 210 um east of the die edge.
+The two clocks are unrelated. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with no hold check, as the timing exceptions page lists. The synchronizers lie in the top's west region with the units that they belong to.
 
 Each partition has four scan chains and the top two of its own, chain 8 on ``clk`` and chain 9 on ``ring_clk``. The chains are stitched after global placement. Each clock's scan flops are split by height into bands of equal count, one chain for each band, and ordered in a serpentine within it. At the top, whose chains run along the whole strip and back to the west edge, each chain takes the lower half of every column out and the upper half back (``scan_split_columns``), so that its turn lies within the far column. A synchronizer's first stage never ends a chain.
 

@@ -260,6 +260,104 @@ foreach channel $channels {
 }
 result [expr {[llength $wide] == 0}] channels [format "%d channels, widest %.3f um, %d over 12 um%s" [llength $channels] $widest [llength $wide] [examples $wide]]
 
+# West region and east strip: the top's unit registers inside the region top_logic, the AXI4 valid gate's
+# registers east of the easternmost partition. Names are compared without the escapes and the cell type
+# suffix that synthesis adds, so core_reset_copy$_DFF_P_ is core_reset_copy.
+proc register_name {inst} {
+  return [regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] {}]
+}
+proc place_of {inst} {
+  set box [$inst getBBox]
+  return [format "%s at %.3f %.3f" [register_name $inst] [um [$box xMin]] [um [$box yMin]]]
+}
+set missing {}
+foreach name {west_region_units west_region_registers east_strip_registers} {
+  if {![info exists $name]} {
+    lappend missing $name
+  }
+}
+if {[llength $hard_blocks] == 0} {
+  puts "check_floorplan: note west region and east strip apply only at a level with hard blocks"
+} elseif {[llength $missing]} {
+  result 0 "west region" "flow/$level.cfg.tcl does not set [join $missing {, }]"
+  result 0 "east strip" "flow/$level.cfg.tcl does not set [join $missing {, }]"
+} else {
+  set region [$block findRegion top_logic]
+  set areas [expr {$region eq "NULL" ? {} : [$region getBoundaries]}]
+  set east_edge 0
+  foreach inst $macros {
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+  }
+
+  # Sort the registers into the region's and the strip's
+  set selectors {}
+  foreach unit $west_region_units {
+    lappend selectors $unit.*
+  }
+  lappend selectors {*}$west_region_registers
+  set matched {}
+  set members 0
+  set outside {}
+  set east_members 0
+  set misplaced {}
+  foreach inst $cells {
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [register_name $inst]
+    set box [$inst getBBox]
+    foreach selector $selectors {
+      if {[string match $selector $name]} {
+        dict incr matched $selector
+        incr members
+        set inside 0
+        foreach area $areas {
+          if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          lappend outside [place_of $inst]
+        }
+        break
+      }
+    }
+    foreach pattern $east_strip_registers {
+      if {[string match $pattern $name]} {
+        dict incr matched $pattern
+        incr east_members
+        if {[$box xMin] < $east_edge} {
+          lappend misplaced [place_of $inst]
+        }
+        break
+      }
+    }
+  }
+
+  # A unit or pattern without registers names nothing in the netlist
+  set unmatched {}
+  foreach selector $selectors {
+    if {![dict exists $matched $selector]} {
+      lappend unmatched $selector
+    }
+  }
+  set east_unmatched {}
+  foreach pattern $east_strip_registers {
+    if {![dict exists $matched $pattern]} {
+      lappend east_unmatched $pattern
+    }
+  }
+  if {$region eq "NULL"} {
+    result 0 "west region" "$database has no region top_logic"
+  } else {
+    result [expr {[llength $outside] == 0 && [llength $unmatched] == 0}] "west region" \
+      "$members registers of [llength $west_region_units] units and [llength $west_region_registers] patterns, [llength $outside] outside top_logic[examples $outside], [llength $unmatched] without registers[examples $unmatched]"
+  }
+  result [expr {[llength $misplaced] == 0 && [llength $east_unmatched] == 0}] "east strip" \
+    [format "%d registers, %d west of the partitions' east edge at %.3f um%s, %d patterns without registers%s" \
+      $east_members [llength $misplaced] [um $east_edge] [examples $misplaced] [llength $east_unmatched] [examples $east_unmatched]]
+}
+
 # Scan chains: follow each chain from its input port through the flops, repair buffers and partitions to its output port
 proc chain_next {net} {
   set queue [list $net]

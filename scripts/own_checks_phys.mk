@@ -11,6 +11,8 @@ CHECK_BAD ?= build/own_checks_bad
 CHECK_LEVELS := pso_slice pso_stress pso_top
 CHECK_LOGS := $(CHECK_FIGURES)/logs
 CHECK_ENV = STAGE=$(CHECK_STAGE) BUILD_DIR=$(CHECK_BUILD) FIGURE_DIR=$(CHECK_FIGURES)
+# Revision whose layout the utilization check reads: a0 from build/LEVEL, b0 from build/LEVEL_b0
+REVISION ?= a0
 
 # Run one check into its log and show its own lines: check name, level, command
 define run_check
@@ -20,7 +22,7 @@ define run_check
 endef
 
 # Targets for each check and level
-PHYS_CHECKS := $(foreach level,$(CHECK_LEVELS),own-utilization-$(level) own-slvt-$(level)) \
+PHYS_CHECKS := $(foreach level,$(CHECK_LEVELS),own-utilization-$(level) own-ratio-$(level) own-slvt-$(level)) \
   own-channels-pso_top \
   $(foreach level,$(CHECK_LEVELS),own-clock-slew-$(level)) \
   $(foreach level,$(CHECK_LEVELS),own-clock-tree-$(level)) \
@@ -28,7 +30,10 @@ PHYS_CHECKS := $(foreach level,$(CHECK_LEVELS),own-utilization-$(level) own-slvt
 .PHONY: own-checks own-checks-bad own-placed-spef $(PHYS_CHECKS)
 
 $(foreach level,$(CHECK_LEVELS),own-utilization-$(level)): own-utilization-%:
-	$(call run_check,utilization,$*,LEVEL=$* $(CHECK_ENV) openroad -no_init -exit scripts/utilization.tcl)
+	$(call run_check,utilization,$*,LEVEL=$* REVISION=$(REVISION) $(CHECK_ENV) openroad -no_init -exit scripts/utilization.tcl)
+
+$(foreach level,$(CHECK_LEVELS),own-ratio-$(level)): own-ratio-%:
+	$(call run_check,ratio,$*,LEVEL=$* $(CHECK_ENV) openroad -no_init -exit scripts/ratio.tcl)
 
 $(foreach level,$(CHECK_LEVELS),own-slvt-$(level)): own-slvt-%:
 	$(call run_check,slvt,$*,LEVEL=$* $(CHECK_ENV) openroad -no_init -exit scripts/slvt.tcl)
@@ -84,13 +89,22 @@ define expect_failure
 	done < tests/cases/$(1)/expected.txt
 endef
 
-BAD_CASES := utilization_bad channels_bad slvt_bad clock_slew_bad clock_tree_bad flat_timing_bad ir_sum_bad
+BAD_CASES := utilization_bad ratio_bad channels_bad slvt_bad clock_slew_bad clock_tree_bad flat_timing_bad ir_sum_bad
 .PHONY: $(addprefix own-,$(BAD_CASES))
 
+# One copy of the slice over its band and one under it, each of which must fail
+UTILIZATION_BAD = LEVEL=pso_slice $(BAD_ENV) BUILD_DIR=$(CHECK_BAD)/utilization_$(1) openroad -no_init -exit scripts/utilization.tcl
 own-utilization_bad:
 	@mkdir -p $(BAD_LOGS)
-	LEVEL=pso_slice $(DAMAGE_ENV) openroad -no_init -exit tests/cases/utilization_bad/damage.tcl > $(BAD_LOGS)/utilization_damage.log 2>&1
-	$(call expect_failure,utilization_bad,LEVEL=pso_slice $(BAD_ENV) BUILD_DIR=$(CHECK_BAD)/build openroad -no_init -exit scripts/utilization.tcl)
+	for side in over under; do \
+	  LEVEL=pso_slice SIDE=$$side $(DAMAGE_ENV) BAD_DIR=$(CHECK_BAD)/utilization_$$side openroad -no_init -exit tests/cases/utilization_bad/damage.tcl > $(BAD_LOGS)/utilization_damage_$$side.log 2>&1 || exit 1; \
+	done
+	$(call expect_failure,utilization_bad,( $(call UTILIZATION_BAD,over) && exit 0; $(call UTILIZATION_BAD,under) && exit 0; exit 1 ))
+
+own-ratio_bad:
+	@mkdir -p $(BAD_LOGS)
+	LEVEL=pso_top $(DAMAGE_ENV) openroad -no_init -exit tests/cases/ratio_bad/damage.tcl > $(BAD_LOGS)/ratio_damage.log 2>&1
+	$(call expect_failure,ratio_bad,LEVEL=pso_top $(BAD_ENV) BUILD_DIR=$(CHECK_BAD)/build openroad -no_init -exit scripts/ratio.tcl)
 
 own-channels_bad:
 	@mkdir -p $(BAD_LOGS)

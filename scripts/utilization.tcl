@@ -1,10 +1,16 @@
 # Utilization of a level
 
+# A revision other than A0 is read from its own build folder, for example build/pso_slice_b0
 set check utilization
+set base_level $::env(LEVEL)
+set revision [string tolower [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "a0"}]]
+if {$revision ne "a0"} {
+  set ::env(LEVEL) ${base_level}_$revision
+}
 source scripts/check_common.tcl
 
-# The specification's limits, with the top reported only
-set limits {pso_slice 53.0 pso_stress 52.0}
+# Band around the settings' target, in points
+set band 1.0
 
 # Fill and decap are the kit's CORE SPACER cells
 proc is_spacer {master} {
@@ -12,9 +18,21 @@ proc is_spacer {master} {
 }
 
 run_check {
+  # Read the level's target from its settings
+  set settings [interp create]
+  $settings eval [list source [require_file flow/$base_level.cfg.tcl]]
+  set target ""
+  if {[$settings eval {info exists target_utilization}]} {
+    set target [$settings eval {set target_utilization}]
+  } elseif {[$settings eval {llength $hard_blocks}] == 0} {
+    error "flow/$base_level.cfg.tcl sets no target_utilization"
+  }
+  interp delete $settings
+
   set database [require_file $build_dir/$level/$stage.odb]
   read_db $database
   set block [ord::get_db_block]
+  set square [expr {double([$block getDefUnits]) ** 2}]
 
   # Sum the cell, tap and macro areas
   set cell_area 0.0
@@ -25,7 +43,7 @@ run_check {
   set macros 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * double([$master getHeight]) / 1e6}]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $square}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
       incr macros
@@ -40,15 +58,16 @@ run_check {
     }
   }
   set core [$block getCoreArea]
-  set core_area [expr {[$core dx] * double([$core dy]) / 1e6}]
+  set core_area [expr {[$core dx] * double([$core dy]) / $square}]
   if {$core_area <= 0} {
     error "$database has no core area"
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
+  note "revision [string toupper $revision], $database"
   note [format "standard cells %.3f um2 in %d cells, %d of them taps; %d fill and decap cells left out" $cell_area $cells $taps $spacers]
   note [format "macros %.3f um2 in %d instances" $macro_area $macros]
-  note [format "core %.3f um2 (%.3f x %.3f um)" $core_area [expr {[$core dx] / 1000.0}] [expr {[$core dy] / 1000.0}]]
+  note [format "core %.3f um2 (%.3f x %.3f um)" $core_area [expr {[$core dx] / sqrt($square)}] [expr {[$core dy] / sqrt($square)}]]
   figure cell_area_um2 [format %.3f $cell_area]
   figure cells $cells
   figure taps $taps
@@ -57,15 +76,23 @@ run_check {
   figure core_area_um2 [format %.3f $core_area]
   figure utilization_pct [format %.2f $utilization]
 
-  # Judge against the level's limit
-  if {[dict exists $limits $level]} {
-    set limit [dict get $limits $level]
-    note [format "%.2f%% of the core in use, against the specification's %.1f%%" $utilization $limit]
-    figure limit_pct $limit
-    if {$utilization > $limit} {
-      fail [format "utilization %.2f%% is over %.1f%%" $utilization $limit]
-    }
+  # Judge the routed A0 layout against its band. B0 adds hold buffers on the frozen floorplan, so its figure is
+  # reported only, as is any earlier stage, which lacks the clock tree and the hold buffers.
+  if {$target eq ""} {
+    note [format "%.2f%% of the core in use, reported only, since %s has no target" $utilization $base_level]
+  } elseif {$revision ne "a0" || $stage ne "final"} {
+    note [format "%.2f%% of the core in use against a target of %.1f%%, reported only for revision %s at stage %s" \
+      $utilization $target [string toupper $revision] $stage]
+    figure target_pct $target
   } else {
-    note [format "%.2f%% of the core in use, reported only at this level" $utilization]
+    set low [expr {$target - $band}]
+    set high [expr {$target + $band}]
+    note [format "%.2f%% of the core in use, band %.1f%% to %.1f%% around the target of %.1f%%" $utilization $low $high $target]
+    figure target_pct $target
+    if {$utilization > $high} {
+      fail [format "utilization %.2f%% is over %.1f%%, the target of %.1f%% plus %.1f point" $utilization $high $target $band]
+    } elseif {$utilization < $low} {
+      fail [format "utilization %.2f%% is under %.1f%%, the target of %.1f%% less %.1f point" $utilization $low $target $band]
+    }
   }
 }

@@ -50,4 +50,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move one register of a west region unit into the south channel, 20 um east of the region, at the top only
+set region [$block findRegion top_logic]
+if {$region ne "NULL"} {
+  source flow/$level.cfg.tcl
+  set units [expr {[info exists west_region_units] ? $west_region_units : {}}]
+  set moved ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach unit $units {
+      if {[string match $unit.* [$inst getName]]} {
+        set moved $inst
+        break
+      }
+    }
+    if {$moved ne ""} {
+      break
+    }
+  }
+  if {$moved eq ""} {
+    puts "damage: no register of a west region unit to move"
+  } else {
+    set area [lindex [$region getBoundaries] 0]
+    $moved setLocation [expr {[$area xMax] + 20 * [$block getDefUnits]}] [[$block getCoreArea] yMin]
+    puts "damage: [$moved getName] moved out of the west region"
+  }
+}
+
 write_db build/$level/floorplan_bad.odb
