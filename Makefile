@@ -100,9 +100,11 @@ $(OUT)/7_cts.odb: $(STAMPS)/cts.hash
 cts: $(OUT)/7_cts.odb
 
 # Global routing and repair
-$(STAMPS)/global_route.hash: flow/global_route.tcl $(SESSION) $(SDC_FUNC) $(OUT)/7_cts.odb FORCE
+# A level with hardened blocks balances their clocks on global routes first, in a session of its own.
+$(STAMPS)/global_route.hash: flow/global_route.tcl $(if $(HARD_BLOCKS),flow/route_balance.tcl flow/eco_blocks.tcl) $(SESSION) $(SDC_FUNC) $(OUT)/7_cts.odb FORCE
 	$(stamp)
 $(OUT)/8_global_route.odb: $(STAMPS)/global_route.hash
+	$(if $(HARD_BLOCKS),$(call openroad,flow/route_balance.tcl,route_balance))
 	$(call openroad,flow/global_route.tcl,global_route)
 	@grep "^global_route: setup" $(LOGS)/global_route.log
 global_route: $(OUT)/8_global_route.odb
@@ -181,7 +183,7 @@ check-floorplan-bad: $(OUT)/6_place.odb
 	@while read -r item; do \
 	  grep -q "FAIL $$item" $(LOGS)/check_floorplan_bad.log || { echo "check-floorplan-bad: $$item was not rejected"; exit 1; }; \
 	  echo "check-floorplan-bad: $$item rejected"; \
-	done < tests/cases/floorplan_bad/expected.txt
+	done < <(cat tests/cases/floorplan_bad/expected.txt $(wildcard tests/cases/floorplan_bad/expected_$(LEVEL).txt))
 
 # Landing checks: pso_slice through global placement
 ci-flow:
@@ -217,7 +219,7 @@ signoff-runs:
 	exit $$status
 own-signoff-checks:
 	status=0; \
-	for check in scan-shift scan-shift-bad scan-ports scan-ports-bad xcheck xcheck-bad own-checks own-checks-bad; do $(MAKE) $$check || status=1; done; \
+	for check in scan-shift scan-shift-bad scan-ports scan-ports-bad xcheck xcheck-bad axi-reset-bad own-checks own-checks-bad; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Landing checks, as CI runs them

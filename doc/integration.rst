@@ -1,7 +1,7 @@
 Aomori-PSO integration notes
 ============================
 
-Aomori-PSO resamples the four column stripes of an 8K frame along the panel orbit and adds the wear of each subpixel into a map in DRAM. It is placed as a strip of 822.852 x 171.720 um between the picture-quality engine and the panel transmitter, with each stripe's input pins above its slice and its output pins below. It runs at 1.0625 GHz (941 ps) and carries four pixels per cycle. Ports and registers are defined in the interface description, and their behaviour in the specification.
+Aomori-PSO resamples the four column stripes of an 8K frame along the panel orbit and adds the wear of each subpixel into a map in DRAM. It is placed as a strip of 789.750 x 176.040 um (4.49:1, die origin at its south-west corner, orientation R0) between the picture-quality engine and the panel transmitter, with each stripe's input pins above its slice and its output pins below. It runs at 1.0625 GHz (941 ps) and carries four pixels per cycle. Ports and registers are defined in the interface description, and their behaviour in the specification.
 
 Ports and budgets
 -----------------
@@ -125,7 +125,9 @@ Chain   Registers
 Power
 -----
 
-Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. `pso_top` adds M7 straps over the whole die and joins the partitions' M6 pins, and its supply pins are on M7. The static IR limit is 3% per rail, divided into 2.0% inside each partition and 1.0% in `pso_top`. The analysis of `pso_top` draws each partition's power, taken from the partition's sign-off run, at its supply pins. The SRAM powers below are assumed, so an IR figure that rests on them is an estimate.
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. `pso_top` adds M7 straps over the whole die and joins the partitions' M6 pins, and its supply pins are on M7. The static IR limit is 3% per rail, divided into 2.0% inside each partition and 1.0% in `pso_top`.
+
+The supply pins of `pso_top` are its M7 straps over their whole length. They run north to south across the die, 0.544 um wide, with each VDD strap 1.088 um (centre to centre) from its VSS strap and each net on a 5.4 um pitch. The chip's grid must feed every strap along its whole length from M8, because the sign-off analysis applies the source over every strap and the top's 1.0% share rests on that feed. Each partition's current enters through the joins of these straps to its M6 pins. The first full pass, with straps on a 10.8 um pitch, read 1.21% and 1.32% at those joins, so the pitch was halved. The analysis of `pso_top` draws each partition's power, taken from the partition's sign-off run, at its supply pins. The SRAM powers below are assumed, so an IR figure that rests on them is an estimate.
 
 =================  =====  =====  =====
 Macro              Power  Count  Total

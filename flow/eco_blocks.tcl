@@ -1,8 +1,11 @@
 # Clock balance of the hardened blocks in the ECO
 
-# At a level with hardened blocks, delay each block's clock on extracted wires until its pin arrival plus its
-# own insertion delay meets the registers' mean latency at SS again. The clock tree stage balances them on
-# placed estimates, and at the top the registers' latency read 94 ps longer after global routing (run 5).
+# Delay each block's clock until its pin arrival plus its own insertion delay meets the registers' mean latency
+# at SS again, on global routes and again on extracted wires. The clock tree stage balances them on placed
+# estimates, and at the top the registers' latency read 94 ps longer after global routing (run 5).
+if {![info exists clock_delay_prefix]} {
+  set clock_delay_prefix eco_clock_delay
+}
 set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
 set total 0.0
 set count 0
@@ -22,8 +25,8 @@ foreach inst [$block getInsts] {
   set buffers [expr {max(0, round(($mean - $arrival) / 25e-12))}]
   for {set index 0} {$index < $buffers} {incr index} {
     set iterm [$inst findITerm clk]
-    set buffer [odb::dbInst_create $block $delay_master eco_clock_delay_[$inst getName]_$index]
-    set net [odb::dbNet_create $block eco_clock_delay_[$inst getName]_${index}_net]
+    set buffer [odb::dbInst_create $block $delay_master ${clock_delay_prefix}_[$inst getName]_$index]
+    set net [odb::dbNet_create $block ${clock_delay_prefix}_[$inst getName]_${index}_net]
     $net setSigType CLOCK
     set feed [$iterm getNet]
     $iterm disconnect
@@ -34,6 +37,6 @@ foreach inst [$block getInsts] {
     $buffer setLocation [$box xMin] [expr {max([[$block getCoreArea] yMin], [$box yMin] - 2000)}]
     $buffer setPlacementStatus PLACED
   }
-  puts [format "eco: [$inst getName] clock %.1f ps against the registers' %.1f ps, $buffers delay buffers added" \
+  puts [format "$clock_delay_prefix: [$inst getName] clock %.1f ps against the registers' %.1f ps, $buffers delay buffers added" \
     [expr {1e12 * $arrival}] [expr {1e12 * $mean}]]
 }

@@ -97,6 +97,19 @@ fence_region top_logic [list $core_left $core_bottom $west_region $core_top] $pa
 # Region in the east strip for the flag that gates the AXI4 valids beside their ports
 fence_region axi_valid [list [expr {$stress_end + $macro_halo}] $core_bottom $core_right $core_top] $east_strip_registers
 
+# Region in the channel below stress's configuration pins for the configuration port's stages next to stress
+set stress_x [dict get $partition_x $stress]
+set pin_xs {}
+foreach mterm [$stress_master getMTerms] {
+  if {[string match cfg_* [$mterm getName]]} {
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    lappend pin_xs [expr {$stress_x + ([$box xMin] + [$box xMax]) / 2000.0}]
+  }
+}
+set port_left [expr {max($stress_x, [tcl::mathfunc::min {*}$pin_xs] - 5.0)}]
+set port_right [expr {min($stress_end, [tcl::mathfunc::max {*}$pin_xs] + 5.0)}]
+fence_region stress_port [list $port_left $core_bottom $port_right [expr {$partition_y - $macro_halo}]] $stress_port_registers
+
 # Location of a partition pin in die coordinates
 proc partition_pin {inst pin} {
   set mterm [[$inst getMaster] findMTerm $pin]

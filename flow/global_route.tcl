@@ -2,7 +2,8 @@
 
 source flow/session.tcl
 read_physical_views
-read_checkpoint 7_cts
+# A level with hardened blocks starts from the database whose block clocks were balanced on global routes
+read_checkpoint [expr {[llength $hard_blocks] ? "7_cts_balanced" : "7_cts"}]
 set ::clock_tree_built 1
 read_constraints func
 source $kit_dir/setRC.tcl
@@ -18,6 +19,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports
 # Repair slew, load and timing on the routed estimates, then legalize and route again. The incremental
 # router stopped with GRT-0228 (edge usage 65533) on hold buffers that were not yet legalized.
 estimate_parasitics -global_routing
+
 # Routed wires read longer than their global routes, so slew and load are repaired with a margin (percent)
 repair_design -slew_margin 10 -cap_margin 10
 # A level may keep setup repair from removing buffers, and repair slew and load once more after the hold buffers:

@@ -47,8 +47,9 @@ set macro_masters {fakeram_256x128 fakeram_256x64}
 set hard_blocks {pso_slice pso_stress}
 set synth_vts {RVT LVT SLVT}
 set synth_period_ps 941
-# the copies of the last core reset stage, one beside each partition
-set keep_registers *reset_copy*
+# the copies of the last core reset stage, one beside each partition, and the reset synchronizers, since synthesis
+# merged the AXI4 valid flag's synchronizer with the core reset's (run 6 trial: the core reset came from the east strip)
+set keep_registers {*reset_copy* *_reset_sync.* u_axi_valid_sync.*}
 # registers keep the instance path of their RTL unit, so that the floorplan finds them by unit
 set keep_unit_names 1
 
@@ -83,6 +84,12 @@ set west_region_units {u_reset u_ring_node u_write_fifo u_message u_regfile u_se
 set west_region_registers {core_reset_copy* u_config.cfg_*}
 # the flag that holds the AXI4 valids low during reset stands beside their ports
 set east_strip_registers {u_axi_valid_sync.*}
+# The configuration port's last stage and the first stage of its read data stand in the channel at stress's
+# configuration pins, since stress spends over 230 ps inside from those pins (run 6 trial: -39.7 ps at the
+# clock tree stage and -21.6 ps after global routing with the placer's choice)
+set stress_port_registers {
+  u_config.stress_cfg_* {u_config.return_stage\[?\]*} {u_config.return_stage\[[12]?\]*} {u_config.return_stage\[3[01]\]*}
+}
 
 # floorplan checks
 set pin_sides {

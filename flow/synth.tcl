@@ -31,9 +31,11 @@ hierarchy -check -top $top_module
 # Keep the registers that the level's settings name, which synthesis would otherwise merge with their equals
 if {[info exists keep_registers]} {
   yosys proc
-  set kept [list w:$keep_registers %ci1:+\$dff,\$sdff,\$adff\[Q\] t:\$dff t:\$sdff %u t:\$adff %u %i]
-  select -assert-min 1 {*}$kept
-  setattr -set keep 1 {*}$kept
+  foreach pattern $keep_registers {
+    set kept [list w:$pattern %ci1:+\$dff,\$sdff,\$adff,\$aldff\[Q\] t:\$dff t:\$sdff %u t:\$adff %u t:\$aldff %u %i]
+    select -assert-min 1 {*}$kept
+    setattr -set keep 1 {*}$kept
+  }
 }
 
 # slang hands each black box instance the block's generate variables as parameters, which no netlist reader takes
