@@ -111,6 +111,94 @@ if {$eco_mode eq "func"} {
   }
 }
 
+# Pull each register on a port path that is clocked more than eco_port_skew after the registers' mean at SS one
+# level up its tree, from a leaf buffer's output to its input, since sign-off holds port registers within 5% of
+# the period of the mean (run 6: ten of the slice's input registers at the north edge at +50.9 ps)
+if {![info exists eco_port_skew]} {
+  set eco_port_skew 38
+}
+if {$eco_mode eq "func"} {
+  set arrivals [dict create]
+  set total 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+    dict set arrivals [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [dict get $corners SS]
+    set total [expr {$total + [dict get $corners SS]}]
+  }
+  set mean [expr {$total / max(1, [dict size $arrivals])}]
+  set data_inputs {}
+  set data_outputs {}
+  foreach port [get_ports *] {
+    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_)} [get_full_name $port]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend data_inputs $port
+    } else {
+      lappend data_outputs $port
+    }
+  }
+  # registers that a data port reaches, or that reach one, through logic
+  set port_registers [dict create]
+  set front {}
+  foreach port $data_inputs {
+    lappend front forward [[$block findBTerm [get_full_name $port]] getNet]
+  }
+  foreach port $data_outputs {
+    lappend front backward [[$block findBTerm [get_full_name $port]] getNet]
+  }
+  set seen [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach {direction net} $front {
+      if {$net eq "NULL" || [dict exists $seen $direction,[$net getName]]} {
+        continue
+      }
+      dict set seen $direction,[$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [expr {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]}]} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+          dict set port_registers [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]} {
+            lappend next $direction [$other getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set pulled 0
+  set late 0
+  foreach name [dict keys $port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $arrivals $name] || [dict get $arrivals $name] <= $mean + 1e-12 * $eco_port_skew} {
+      continue
+    }
+    incr late
+    set iterm [$inst findITerm CLK]
+    set leaf [$iterm getNet]
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        $iterm disconnect
+        $iterm connect [[[$driver getInst] findITerm A] getNet]
+        incr pulled
+        break
+      }
+    }
+  }
+  puts [format "eco: registers' mean latency %.1f ps at SS, %d port registers, %d later than %s ps after it, %d pulled up one level" \
+    [expr {1e12 * $mean}] [dict size $port_registers] $late $eco_port_skew $pulled]
+}
+
 # Balance the hardened blocks' clocks again on extracted wires
 if {$eco_mode eq "func" && [llength $hard_blocks]} {
   source flow/eco_blocks.tcl
