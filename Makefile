@@ -202,16 +202,21 @@ early:
 clean-level:
 	rm -rf $(OUT)
 
-# Sign-off: every level to GDS, the signoff command at each level, partitions first, then the project's own checks
+# Sign-off: every level to GDS, B0 by ECO on each routed A0 database, the signoff command at each level and revision,
+# partitions first, then the project's own checks
 SIGNOFF_ARGS ?= --record -j 8
 .PHONY: signoff signoff-runs own-signoff-checks
 signoff:
 	for level in $(LEVELS); do $(MAKE) gds LEVEL=$$level || exit 1; done
 	$(MAKE) abstract LEVEL=pso_slice
 	$(MAKE) abstract LEVEL=pso_stress
+	$(MAKE) b0
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) b0-signoff || status=1; \
 	$(MAKE) own-signoff-checks || status=1; \
+	$(MAKE) b0-checks || status=1; \
+	$(MAKE) b0-checks-bad || status=1; \
 	exit $$status
 signoff-runs:
 	status=0; \
@@ -222,6 +227,18 @@ own-signoff-checks:
 	for check in scan-shift scan-shift-bad scan-ports scan-ports-bad xcheck xcheck-bad axi-reset-bad own-checks own-checks-bad; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
+# Hand-off views of every level in both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner
+# and SDC for each mode, with the B0 ECO scripts, in build/<level>/handoff/a0 and b0
+.PHONY: handoff
+handoff:
+	for level in $(LEVELS); do $(MAKE) abstract LEVEL=$$level || exit 1; done
+	$(MAKE) b0
+	$(MAKE) b0-views LEVEL=pso_top
+	for level in $(LEVELS); do \
+	  scripts/handoff.sh $$level a0 build/$$level || exit 1; \
+	  scripts/handoff.sh $$level b0 build/$${level}_b0 || exit 1; \
+	done
+
 # Landing checks, as CI runs them
 .PHONY: ci
 ci:
@@ -230,3 +247,4 @@ ci:
 include model/murphi/Makefile.inc
 include scripts/own_checks_sim.mk
 include scripts/own_checks_phys.mk
+include scripts/b0.mk

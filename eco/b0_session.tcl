@@ -1,0 +1,94 @@
+# B0 session setup
+
+set level $::env(LEVEL)
+source flow/kit.tcl
+source flow/$level.cfg.tcl
+set_thread_count 4
+
+# Folders: the A0 database that B0 starts from, and the B0 output of this level and of its blocks
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set b0_prefix [env_or B0_PREFIX ""]
+set start_dir [env_or B0_START build/$level]
+set out_dir build/$b0_prefix${level}_b0
+file mkdir $out_dir/reports
+
+# Margins of each level. Hold inside a block reads 4 to 6 ps worse in flat timing than alone, and the ECO's
+# extraction differs a little from sign-off's, so hold is repaired 8 ps past the 10 ps uncertainty.
+# Slew is repaired with 10% margin (99 ps), because repair sees its new nets on estimated wires only.
+set b0_settings {
+  pso_slice  {hold_margin 8 setup_margin 8 slew_margin 10 hold_buffer_percent 5}
+  pso_stress {hold_margin 8 setup_margin 8 slew_margin 10 hold_buffer_percent 5}
+  pso_top    {hold_margin 8 setup_margin 5 slew_margin 10 hold_buffer_percent 5}
+}
+dict with b0_settings $level {}
+
+# Keep every cell out of SLVT, so that the share stays where A0 left it under the 28% cap
+set b0_dont_use [concat $kit_dont_use {*_ASAP7_75t_SL}]
+
+# Read the physical views; the blocks' views come from their own B0 databases
+proc read_physical_views {} {
+  global kit_tech_lef synth_vts macro_masters hard_blocks b0_prefix
+  read_lef $kit_tech_lef
+  foreach lef [kit_cell_lefs $synth_vts] {
+    read_lef $lef
+  }
+  foreach macro $macro_masters {
+    read_lef [kit_macro_lef $macro]
+  }
+  foreach block $hard_blocks {
+    read_lef build/$b0_prefix${block}_b0/views/$block.lef
+  }
+}
+
+# The kit's Liberty has timing groups on output pins, which are harmless
+suppress_message STA 1212
+
+# Read the timing views of the session's corners
+if {![info exists session_corners]} {
+  set session_corners {SS FF}
+}
+define_corners {*}$session_corners
+foreach corner $session_corners {
+  foreach lib [kit_cell_libs $corner $synth_vts] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner [kit_macro_lib $macro]
+  }
+  foreach block $hard_blocks {
+    read_liberty -corner $corner build/$b0_prefix${block}_b0/views/${block}_$corner.lib
+  }
+}
+
+# Read a mode's B0 constraints, and fail where a name matches nothing
+proc read_b0_constraints {mode} {
+  global level
+  set ::clock_tree_built 1
+  utl::teeStringBegin
+  read_sdc constraints/b0/$level.$mode.sdc
+  set log [utl::teeStringEnd]
+  if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $log warning]} {
+    error "constraints/b0/$level.$mode.sdc: $warning"
+  }
+}
+
+# Worst slack of one corner, in ps
+proc corner_slack {corner side} {
+  set paths [find_timing_paths -path_delay $side -scenes [sta::find_scene $corner] -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return "none"
+  }
+  return [format %.1f [expr {1e12 * [[lindex $paths 0] slack]}]]
+}
+
+proc b0_figures {} {
+  global session_corners
+  set text {}
+  foreach corner $session_corners {
+    lappend text "$corner setup [corner_slack $corner max] ps, hold [corner_slack $corner min] ps"
+  }
+  lappend text "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
+  return [join $text "; "]
+}

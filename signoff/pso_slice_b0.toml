@@ -1,0 +1,83 @@
+include = "signoff/pso_slice.limits.toml"
+design = "designs/pso_slice.json"
+
+[files]
+synth = "build/pso_slice/final.v"
+odb = "build/pso_slice_b0/final.odb"
+gds = "build/pso_slice_b0/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/b0/pso_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/b0/pso_slice.shift.sdc"]
+
+# B0 is an ECO on the routed A0 layout. Function, clock tree, pins and floorplan stay as A0 has them, and only
+# sizes, Vt and added buffers may differ.
+[frozen]
+start = "build/pso_slice/final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "B0 tightens hold uncertainty and data transition only, so the ECO may resize, swap Vt within the SLVT cap and add buffers, and must leave the function, clock tree, pins and outline of A0 unchanged"
+
+# B0 hold uncertainty in every mode. The data transition limit of 110 ps is set in the B0 constraints, which
+# the electrical check reads, since the locked limits already give max_slew_ns.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "shift"]
+uncertainty_ns = [0.010, 0.028]
+
+# Outline fixed at RTL freeze, a core of 155.628 x 155.520 um
+[[goal]]
+figure = "core_area_um2"
+max = 24204
+
+# the kit's model ORs writes into the word; this one replaces it
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# the bench of the top simulates the other partition too
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flops are swapped in after synthesis and stitched after placement, and the A0 netlist that B0 is proved against holds them"
+
+# Port budgets of the slice, derived from the top's structure (the floorplan
+# description, Partition port budgets). They are the project's, not locked.
+[[timing.port]]
+name = ["pix_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["pix_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rst_n", "slice_index*", "orbit_*", "frame_width*", "frame_height*", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["frame_error", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

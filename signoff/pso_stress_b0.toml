@@ -1,0 +1,101 @@
+include = "signoff/pso_stress.limits.toml"
+design = "designs/pso_stress.json"
+
+[files]
+synth = "build/pso_stress/final.v"
+odb = "build/pso_stress_b0/final.odb"
+gds = "build/pso_stress_b0/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/b0/pso_stress.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/b0/pso_stress.shift.sdc"]
+
+# B0 is an ECO on the routed A0 layout. Function, clock tree, pins and floorplan stay as A0 has them, and only
+# sizes, Vt and added buffers may differ.
+[frozen]
+start = "build/pso_stress/final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "B0 tightens hold uncertainty and data transition only, so the ECO may resize, swap Vt within the SLVT cap and add buffers, and must leave the function, clock tree, pins and outline of A0 unchanged"
+
+# B0 hold uncertainty in every mode. The data transition limit of 110 ps is set in the B0 constraints, which
+# the electrical check reads, since the locked limits already give max_slew_ns.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "shift"]
+uncertainty_ns = [0.010, 0.028]
+
+# Outline fixed at RTL freeze, a core of 154.548 x 151.200 um
+[[goal]]
+figure = "core_area_um2"
+max = 23368
+
+# the kit's model ORs writes into the word; this one replaces it
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# the bench of the top simulates the other partition too
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flops are swapped in after synthesis and stitched after placement, and the A0 netlist that B0 is proved against holds them"
+
+# Port budgets of stress, derived from the top's structure (the floorplan
+# description, Partition port budgets). They are the project's, not locked.
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = ["lane*", "rst_n", "orbit_load", "frame_*", "wear_*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_data*", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["cfg_rdata*", "status_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Unread inputs and constant outputs
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid", "axi_rlast"]
+reason = "The merge issues every transaction with ID 0 and counts the beats of each read burst itself, so the response IDs and RLAST are ignored, as the interface description's AXI4 master table states."
+
+[[allow]]
+what = "unread_input"
+names = ["frame_height[0]", "frame_height[1]"]
+reason = "Stress counts whole block rows of four rows, and the height must be a multiple of 4, so only frame_height[12:2] is read."
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_arid", "axi_awsize", "axi_arsize", "axi_awburst", "axi_arburst", "axi_awlock", "axi_arlock", "axi_awcache", "axi_arcache", "axi_awprot", "axi_arprot", "axi_awqos", "axi_arqos"]
+reason = "The interface description fixes these AXI4 fields for every transaction (ID 0, 16-byte beats, INCR bursts, cache 4'b0011, no lock, protection or QoS)."
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "Bursts are at most 16 beats, so the upper four length bits are 0, and burst addresses are 16-byte aligned, so the lower four address bits are 0."
