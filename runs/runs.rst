@@ -31,4 +31,12 @@ Full pass, run 5             pso_stress   sign-off     +8.3 ps        0         
 Full pass, run 5             pso_top      routing      -10.4 ps (GR)  -25.1 ps    +4.9 ps     0         \-    \-          first_full_pass.rst
 Full pass, run 5             pso_slice    sign-off     +46.3 ps       0           +3.9 ps     0         0     3,984       first_full_pass.rst
 Full pass, run 5             pso_top      sign-off     -163.7 ps      -11.08 ns   -32.8 ps    0         0     3,189       first_full_pass.rst
+Run 6, top trial 1           pso_top      placement    -750.1 ps      -2.24 ns    +15.3 ps    \-        \-    2,928       closure.rst
+Run 6, top trial 2           pso_top      clock tree   -39.7 ps       -148.5 ps   -10.2 ps    \-        \-    \-          closure.rst
+Run 6, top trial 3           pso_top      clock tree   -8.6 ps        -13.7 ps    -8.2 ps     \-        \-    \-          closure.rst
+Run 6, top trial 3           pso_top      routing      -48.5 ps (GR)  -348.9 ps   +7.0 ps     0         \-    \-          closure.rst
+Run 6, top trial 3, balance  pso_top      routing      -27.2 ps (GR)  -243.4 ps   +7.0 ps     0         \-    \-          closure.rst
+Run 6, first sign-off        pso_slice    sign-off     +30.3 ps       0           +11.2 ps    0         0     3,982       closure.rst
+Run 6                        pso_slice    sign-off     +29.1 ps       0           +3.2 ps     0         0     3,984       closure.rst
+Run 6                        pso_stress   sign-off     +8.7 ps        0           +10.6 ps    0         0     5,977       closure.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

@@ -4,52 +4,47 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, run 5](runs/pso_top_routed.png)
 
-**Status: not signed off.** The first full pass is under way; the figures below come from run 5 (flow of commits 3bb2aa7 to 27189ee; runs/first_full_pass.rst names the commit of each stage). `pso_stress` is signed off (SIGNOFF PASS, run 5) and `pso_slice` is signed off too (SIGNOFF PASS, run 5). The top has been routed to GDS for the first time: `pso_top` routes with no overflow and no routing markers, and its sign-off run (both modes) fails slack (-163.7 ps of setup at SS from the top's own core reset copy into the register file's clock gate enables), electrical (19 pins on the held `scan_mode` net), ir (1.32% against the top's 1.0%), crossings (one entry of the signoff file, since mended; the crossings check alone then passes) and gatesim (one random-start seed) (DRC, LVS, routing, clocks, power, equivalence, coverage and mutants pass). The B0 ECO and the hand-off views are not built yet. Run records are in runs/first_full_pass.rst and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** The closure pass (run 6, runs/closure.rst) rebuilt every level on the outlines fixed at RTL freeze. `pso_stress` is signed off (SIGNOFF PASS, run 6, commit 386f1b8 to d52f1a7). `pso_slice` passes every sign-off check but `clocks` (three SRAM write-enable registers clocked up to 59.9 ps after the registers' mean, against 47.05 ps). The top's run 6 on the new outline was still building when this was written, so the top figures below are still run 5's, on the old outline of 834.840 x 171.720 um. B0 is built by ECO for the slice (run 6) and under way for stress; the top's B0 and the release are not done. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
 
-RTL freeze is declared at commit a999144, and with it the partition outlines: cores of 155.628 x 155.520 um (`pso_slice`) and 154.548 x 151.200 um (`pso_stress`), which signoff holds as goals on the core area. From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at every level.
+RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
 ## Targets and results
 
-Figures marked (est.) rest on the SRAMs' typical-only timing views, which signoff derates by 10%. "Run 5" figures come from the flow of commits 3bb2aa7 to 27189ee (runs/first_full_pass.rst says which stage of which level ran on which commit).
+Figures marked (est.) rest on the SRAMs' typical-only timing views, which signoff derates by 10%. Run 6 partition figures come from commit d52f1a7 (the slice's ECO) and 386f1b8 to d52f1a7 (stress); run 5 figures from commits 3bb2aa7 to 27189ee.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pso_slice | 941 ps | setup +46.3 ps (est.), hold +3.9 ps; SIGNOFF PASS | signoff, run 5 |
-| Core clock at SS, pso_stress | 941 ps | setup +8.3 ps (est.), hold +5.1 ps; SIGNOFF PASS | signoff, run 5 |
-| Core clock at SS, pso_top | 941 ps | setup -163.7 ps (198 endpoints, TNS -11.08 ns); flat hold across the hierarchy +0.2 ps at FF | signoff and own flat timing, run 5 |
+| Core clock at SS, pso_slice | 941 ps | setup +29.1 ps (est.), hold +3.2 ps | signoff, run 6 |
+| Core clock at SS, pso_stress | 941 ps | setup +8.7 ps (est.), hold +10.6 ps; SIGNOFF PASS | signoff, run 6 |
+| Core clock at SS, pso_top | 941 ps | run 5: setup -163.7 ps (198 endpoints); run 6 not finished | signoff, run 5 |
+| Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice +59.9 ps on 3 of 381 registers at SS, over; pso_stress within | signoff, run 6 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
-| Cells, pso_slice | about 22,000 | 22,636 after synthesis | signoff, run 5 |
-| Cells, pso_stress | about 19,000 | 36,414 after synthesis, off the estimate | signoff, run 5 |
-| Cells, pso_top own logic | about 10,000 | 17,690 placed with port buffers, repair and the five partition instances, off the estimate | placement, run 5 |
-| Utilization | at most 53% slices, 52% stress | 51.66% and 50.00% routed | own check, run 5 |
-| SLVT share | at most 28% of cells | 1.99% (slice), 3.39% (stress), 3.35% (top) | own check, run 5 |
-| Clock slew at every tree pin | at most 80 ps | pso_slice 55.7 ps, pso_stress 53.9 ps; pso_top 97.9 ps on one pin (wire12930/A), over | own check, run 5 |
-| Clock skew and insertion at SS | reported | pso_slice 92.3 ps over 193.4 to 285.7 ps; pso_stress 61.2 ps over 201.8 to 263.1 ps; pso_top 69.6 ps over 465.8 to 535.3 ps (3,952 registers), partitions within 47 ps of the top's mean except u_stress at +77.5 ps | own check, run 5 |
-| IR drop inside a partition | 2.0% | 0.78% and 1.02% | signoff ir, run 5 |
-| IR drop at the top | 1.0% | 1.21% VDD, 1.32% VSS, over | signoff ir, run 5 |
-| IR sum, partition and top | 3% per rail | VDD 1.21% + 0.78% = 1.99%, VSS 1.32% + 1.02% = 2.33% (top and stress, the larger partition) | own check, run 5 |
-| Power at the workload, TT | reported | 49.3 mW per slice, 56.8 mW stress (est.) | signoff power, run 5 |
-| DRC, LVS, routing | clean | clean in both partitions; top: DRC, LVS and routing clean | signoff, run 5 |
-| Mutants | 85% over all, 70% in control | 90% and 90% (slice), 86.7% and 80% (stress), top 29 of 30 and 17 of 20 | signoff |
-| Coverage | 90% of lines and branches | 100% and 100% (slice), 99.7% and 98.5% (stress) | signoff |
-| Channel widths at the top | at most 12 um | widest 11.970 um (south channel); partition gaps 2.124 um | own check, run 5 |
-| Scan | every chain shifts; scan ports carry no functional path | 18 partition chains and 10 top chains shift on the final netlists; the scan port proof passes at all three levels | own checks, run 5 |
-| Die outline | a strip of about 4.5:1 | 834.840 x 171.720 um, 4.86:1 (the west region is 40 um and stress 154.5 um wide) | floorplan, run 5 |
-| B0 ECO (hold 10 ps, slew 110 ps) | see the specification | not started | |
+| Die area | 23,750 / 22,620 / 139,200 um2 | 23,747 (slice) and 22,578 (stress) um2; top 139,028 um2 as floorplanned | signoff goals, run 6 |
+| Utilization, A0 | 53% slices, 52% stress, within one point | 52.90% and 52.04% | own check, run 6 |
+| Die ratio of the top | 4.45:1 to 4.55:1 | 4.486:1 as floorplanned (789.750 x 176.040 um) | floorplan, run 6 |
+| Cells, pso_slice | about 22,000 | 22,636 after synthesis | signoff, run 6 |
+| Cells, pso_stress | about 19,000 | 36,480 after synthesis, off the estimate | signoff, run 6 |
+| Cells, pso_top own logic | about 10,000 | 17,016 placed with port buffers, repair and the five partition instances, off the estimate | placement, run 6 |
+| SLVT share | at most 28% of cells | 1.97% (slice), 3.47% (stress) | own check, run 6 |
+| Clock slew at every tree pin | at most 80 ps | pso_slice 84.4 ps (SS) to 86.7 ps (FF) on 4 to 5 pins, over; pso_stress 66.9 ps | own check, run 6 |
+| Clock skew and insertion at SS | reported | pso_slice 96.3 ps over 197.4 to 293.7 ps; pso_stress 59.2 ps over 208.6 to 267.8 ps | own check, run 6 |
+| IR drop inside a partition | 2.0% | slice 0.64% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 6 |
+| IR drop at the top | 1.0% | run 5 1.21% and 1.32%; M7 straps at 5.4 um read 0.73% and 0.66% on a trial layout; run 6 not finished | signoff ir, run 5; own analysis |
+| Power at the workload, TT | reported | 49.3 mW per slice, 56.7 mW stress (est.) | signoff power, run 6 |
+| DRC, LVS, routing | clean | clean in both partitions | signoff, run 6 |
+| Mutants | 85% over all, 70% in control | passing at every level | signoff, run 6 |
+| Scan | every chain shifts; scan ports carry no functional path | every chain of both partitions shifts; the scan port proof passes | own checks, run 6 |
+| B0 ECO, pso_slice (hold 10 ps, slew 110 ps) | see the specification | hold +4.1 ps at FF, 0 pins over 110 ps, setup +6.0 ps at SS (our extraction) | B0 ECO, run 6 |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's setup: -163.7 ps at SS from `core_reset_copy`, the top's own copy of the last core reset stage, which the west region's name patterns miss, so it sits in the channel and drives the register file's clock gate enables through a long buffer tree; the gates' clock pins lie early in the west tree. In shift mode one hold miss of 39 ps remains at chain 8's first flop, because the ECO repairs hold in func mode only.
-- The top's `scan_mode` net: 19 pins over the slew limit, because case analysis holds it and repair leaves constant nets alone (placement frees only `scan_en`).
-- The top's IR drop (1.21% and 1.32% against 1.0%): the M7 straps, every 10.8 um and fed only from the die's edges, carry the partitions' current 85 um.
-- The recorded top run failed `crossings`, because the signoff file's entry for the write FIFO named the configuration port's first stage by its old net names and left out the register file's request registers, which read the same entries under `pop_valid`. The entry now names both; a run of the crossings check alone on the same layout passes it.
-- gatesim at the top fails from seed 3, at time 0: the stress model's queue assertion is not disabled while the stress reset, which comes from a register of the top, starts at 1.
-- The top's clock: one pin at 97.9 ps (over 80 ps) on the tree builder's buffer chain to the west region, and u_stress clocked 77.5 ps from the top's mean (47 ps budget). The west tree's latency is mostly wire and the channel spine's mostly cells, so a balance at SS leaves FF apart (hold repair in the ECO mended that), and the ECO's re-balance of the partitions read the trunks without parasitics (a naming fault, mended at the finish stage after that run).
-- The stress partition is 36,414 cells against its estimate of 19,000, and the top's own logic 17,690 placed against 10,000.
+- The top's run 6 on the new outline, its sign-off, the own checks that read it (flat timing, clock slew and balance, IR sum, scan shift of the top's chains, channels) and its B0.
+- pso_slice: three SRAM write-enable registers at up to +59.9 ps from the registers' mean (47.05 ps allowed). The ECO pulls late registers on data-port paths up one level of the tree, which mended the ten input registers that the first run-6 sign-off found at +50.9 ps, but it does not count the SRAMs' pins as ports.
+- pso_slice: four to five clock tree pins at 82.7 to 86.7 ps, all at the inputs of the eight BUFx12f that the BUFx24 root of the aligner's gated tree drives. The ECO's clock sizing stops at BUFx24, so that root must be split.
+- The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 17,016 placed against 10,000.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
-- pso_stress's ECO database came from the ECO script's earlier single-session form; its run with the final form of the script has not been made. The top's stages up to the ECO ran against the slice's run-3 timing views (same LEF), and its sign-off read the slice's run-5 views.
 
 ## Using the repository
 
@@ -58,7 +53,9 @@ The open items stand in signoff/pending with their figures. In short:
 | `make ci` | the landing checks (the test command that CI runs) |
 | `make place LEVEL=pso_slice` | synthesis, scan swap, floorplan, power grid and placement of one level (`pso_slice`, `pso_stress`, `pso_top`) |
 | `make gds LEVEL=pso_slice` | the same level on through clock tree, global and detailed routing, the ECO stage on the routed database (repair on extracted wires, then a full detailed route in sessions of its own), fill and GDS |
-| `make signoff` | every level from its sources to GDS, the signoff command at each level (partitions first), then the project's own checks |
+| `make signoff` | every level from its sources to GDS, B0 by ECO on each routed A0 database, the signoff command at each level and revision (partitions first), then the project's own checks |
+| `make b0-eco b0-gds LEVEL=pso_slice` | the B0 ECO of one level on its routed A0 database, into build/pso_slice_b0 (`make b0` does every level) |
+| `make handoff` | the hand-off views of every level in A0 and B0, into build/LEVEL/handoff |
 | `tb/run_bench.sh` | the top-level testbench with Verilator, every run |
 | `python3 model/test_model.py` | the reference model's self-tests |
 | `python3 model/make_cases.py` | regenerates the model vectors in tests/cases/model |
@@ -79,4 +76,5 @@ The project needs these installed tools: the `signoff` command (the project's si
 | doc/design_review.rst | review findings with their fixes and covering tests |
 | doc/protocol_models.rst | the rumur models and what they found |
 | doc/integration.rst | notes for chip integration |
+| doc/exceptions.rst | the top's timing exceptions and the endpoints that each covers |
 | runs/ | run records and the table of runs |
