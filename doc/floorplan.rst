@@ -156,6 +156,8 @@ The clock tree stage (``flow/cts.tcl``) builds each level's tree with low-Vt buf
 
 At the top the registers in the channel, east of a line 1 um east of the west region, get a tree of their own before the main tree is built (``flow/cts_split.tcl``): a spine of BUFx12f every 60 um from the clock pin each way along the channel, and clusters of at most 16 registers within 30 um on BUFx8 leaves. The tree builder's own tree for them had leaf nets up to 200 um long, and over the whole strip it spread the west region's registers over 213 ps. The tree stage delays each spine segment's leaves to the latest segment, then the spine's root until its registers' mean latency meets the west region's. The partitions' clock pins are also left off the net. The main tree is built for the west region's registers, and each partition is fed from the clock pin's buffer through a trunk of BUFx12f, one every 60 um on the line to its pin in the south channel. Delay buffers are then added to the registers' tree or to a trunk until each pin's arrival plus that partition's own insertion delay equals the mean latency of the top's registers at SS, so that the tree is balanced to the partitions' registers rather than to their pins. The insertion delays are the mean register latencies that the partitions' own sign-off runs report (``block_insertion_ps`` in ``flow/pso_top.cfg.tcl``). Before the tree every stage times with ideal clocks, and clock wires are estimated on M5.
 
+Those estimates read the west region's tree short, because its latency is mostly wire, while the spine's and the trunks' is mostly cells. On the global routes of run 6's trial the west tree read 515 ps at SS and the spine 457 to 483 ps, where the clock tree stage had them within 2.6 ps. A session before the global routing stage (``flow/route_balance.tcl``) therefore routes once, delays the earlier of the two register trees by whole delay buffers until their means meet, and then adds delay buffers on each partition's trunk until its registers meet the top's mean again. The ECO repeats the partitions' step on extracted wires. Clock nets get names of their own where they are made (``<buffer>_net``), since a net named like an instance reads as that instance's pin in SPEF and loses its parasitics.
+
 The two clocks are unrelated. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with no hold check, as the timing exceptions page lists. The synchronizers lie in the top's west region with the units that they belong to.
 
 Each partition has four scan chains and the top two of its own, chain 8 on ``clk`` and chain 9 on ``ring_clk``. The chains are stitched after global placement. Each clock's scan flops are split by height into bands of equal count, one chain for each band, and ordered in a serpentine within it. At the top, whose chains run along the whole strip and back to the west edge, each chain takes the lower half of every column out and the upper half back (``scan_split_columns``), so that its turn lies within the far column. A synchronizer's first stage never ends a chain.

@@ -141,7 +141,7 @@ The logic power comes from the activity of the sustained workload and has not be
 Hand-off views
 --------------
 
-You receive each level (`pso_slice`, `pso_stress` and `pso_top`) in two revisions. A0 is the routed design at the base limits. B0 is an ECO on the routed A0 database of each level, with the hold uncertainty raised to 10 ps and the data-net transition cut to 110 ps, and it keeps the function, clock tree, macros, pins, grid and floorplan of A0. No view is committed to the repository. `make handoff LEVEL=<level>` builds them from a clean checkout into build/<level>/handoff/a0/ and build/<level>/handoff/b0/.
+You receive each level (`pso_slice`, `pso_stress` and `pso_top`) in two revisions. A0 is the routed design at the base limits. B0 is an ECO on the routed A0 database of each level, with the hold uncertainty raised to 10 ps and the data-net transition cut to 110 ps, and it keeps the function, clock tree, macros, pins, grid and floorplan of A0. No view is committed to the repository. `make handoff` builds them for every level from a clean checkout into build/<level>/handoff/a0/ and build/<level>/handoff/b0/.
 
 ============  =======================================================  =========================================================
 View          Files                                                    Contents
@@ -155,4 +155,8 @@ Constraints   `<level>.func.sdc`, `<level>.shift.sdc`                  the const
 ECO script    the ECO script and its patches                           b0/ only, as applied to the A0 database
 ============  =======================================================  =========================================================
 
-None of these views exists yet. They need routing, which comes with the first full pass, and the B0 views need the routed A0 databases. Until then the flow stops at placement. The LEF abstracts and Liberty models of `pso_slice` and `pso_stress` that it writes from the placed databases serve only the placement of `pso_top`, and they are not hand-off views. The committed constraints (constraints/<level>.func.sdc and constraints/<level>.shift.sdc) are the source of the A0 constraint views.
+`make handoff` builds each level to GDS, writes its abstract and one timing view per corner in a tool run of its own, applies the B0 ECO, and then copies both revisions' views with the names above. The kit has one set of extraction rules for every corner, so the three SPEF files of a revision hold the same extraction. Each constraint file sources the signoff command's own SDC procedures (`at_mean_arrival`, which sets a port budget against the mean latency of the registers) from the installation of that command, so you need it installed to read the constraints as they stand. A B0 constraint file carries its A0 file's contents followed by the B0 changes (hold uncertainty 10 ps, data transition 110 ps, clock transition 80 ps).
+
+B0 keeps A0's function, clock tree, macros, pins, power grid and floorplan. It adds and resizes cells only, so the two revisions' abstracts have the same outline, pins and obstructions, and a chip database can take B0's views in place of A0's without any change of placement or routing outside the block. The timing views differ by the added hold buffers and slew repair.
+
+The timing views of both partitions, and the figures that rest on them at the top, use the SRAMs' typical-only Liberty views, which sign-off derates by 10%, so they are estimates.
