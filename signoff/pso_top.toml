@@ -66,8 +66,8 @@ reason = "The core-to-ring message uses a toggle handshake. The request toggle c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_active"]
-reason = "The core active flag is a level that crosses to ring_clk through u_reset.u_core_active_sync. The netlist names the register after its output net."
+from = ["u_reset.core_active"]
+reason = "The core active flag is a level that crosses to ring_clk through u_reset.u_core_active_sync."
 
 [[crossing]]
 scheme = "qualified"
@@ -77,9 +77,9 @@ reason = "Each write FIFO entry is written in the same ring_clk cycle as the wri
 
 [[crossing]]
 scheme = "qualified"
-from = ["message_data"]
+from = ["u_message.message_data"]
 to = ["u_ring_node.mirror", "u_ring_node.held_data", "u_ring_node.hold_count", "u_ring_node.fetch_state"]
-reason = "The 33 message bits are held in u_message.message_q (named after its output net message_data) from the request toggle until the acknowledge returns. The ring node reads them only while message_arrived, which is formed from the output of u_message.u_request_sync, is asserted."
+reason = "The 33 message bits are held in u_message.message_data from the request toggle until the acknowledge returns. The ring node reads them only while message_arrived, which is formed from the output of u_message.u_request_sync, is asserted."
 
 [[crossing]]
 scheme = "other"

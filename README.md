@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, run 5](runs/pso_top_routed.png)
 
-**Status: not signed off.** The closure pass (run 6, runs/closure.rst) rebuilt every level on the outlines fixed at RTL freeze. `pso_stress` is signed off (SIGNOFF PASS, run 6, commit 386f1b8 to d52f1a7). `pso_slice` passes every sign-off check but `clocks` (three SRAM write-enable registers clocked up to 59.9 ps after the registers' mean, against 47.05 ps). The top's run 6 on the new outline was still building when this was written, so the top figures below are still run 5's, on the old outline of 834.840 x 171.720 um. B0 is built by ECO for the slice (run 6) and under way for stress; the top's B0 and the release are not done. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** The closure pass (run 6, runs/closure.rst) rebuilt every level on the outlines fixed at RTL freeze. `pso_stress` is signed off (SIGNOFF PASS, run 6, commit 386f1b8 to d52f1a7). `pso_slice` passes every sign-off check but `clocks` (three SRAM write-enable registers clocked up to 59.9 ps after the registers' mean, against 47.05 ps). The top's run 6 is routed to GDS on the new outline (789.750 x 176.040 um, 4.486:1); its sign-off run was still going when this was written, and the project's own checks on it pass clock slew (70.6 ps), clock balance (every partition within 40.8 ps of the top's mean), ratio and channels, and fail flat timing (setup -38.9 ps at SS from the broadcast's last stage into stress, hold -14.5 ps at FF from AXI4 inputs into stress). B0 is built by ECO for the slice (run 6) and under way for stress; the top's B0 and the release are not done. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
