@@ -103,6 +103,93 @@ next run, and the slice stays in signoff/pending. The slice's own clock slew che
 that the BUFx24 root of the aligner's gated tree (``u_aligner.predict_clk``) drives: 84.4 ps at SS and 86.7 ps at
 FF. The ECO's clock sizing stops at BUFx24, so that root has to be split in two.
 
+The top
+-------
+
+The top's run 6 started from commit bb2cb5b with both partitions' run-6 views. It placed with setup at 0.0 ps
+(ideal clocks), and every register of the west region's seven units lay in ``top_logic`` (the floorplan check's new
+item passed on the trial layout, 3,003 registers). The routing-stage balance added two delay buffers to the spine
+and one or two to each trunk:
+
+.. code-block:: text
+
+   route_balance: register trees' mean latency 518.9 ps (west) and 475.5 ps (east), 2 delay buffers
+   route_clock_delay: u_slice2 clock 474.2 ps against the registers' 520.1 ps, 2 delay buffers added
+
+On extracted wires, though, the ECO read the top's registers at 479.5 ps and every block's registers 32 to 55 ps
+later, which its balance cannot mend, since it only delays blocks that are early:
+
+.. code-block:: text
+
+   eco_clock_delay: u_slice0 clock 534.8 ps against the registers' 479.5 ps, 0 delay buffers added
+   eco: after: setup worst slack -7.8 ps, tns -20.8 ps; hold worst slack 3.9 ps; 7 slew, 0 load violations
+
+==============================  ===================  ===================
+Figure                          run 5 (old outline)  run 6
+==============================  ===================  ===================
+die                             834.840 x 171.720    789.750 x 176.040
+setup at SS (sign-off)          -163.7 ps            -6.6 ps, 4 endpoints
+hold at FF (sign-off)           \-                   -14.9 ps, 5 endpoints
+slew (sign-off electrical)      19 pins, 216.2 ps    7 pins, 168.8 ps
+IR drop VDD / VSS               1.21% / 1.32%        0.71% / 0.58%
+gate-level runs                 seed 3 fails         pass
+clock slew (own, worst)         97.9 ps              70.6 ps
+partitions from the top's mean  +77.5 ps             +40.8 ps
+flat setup / hold               -163.7 / +0.2 ps     -38.9 / -14.5 ps
+nets renamed at finish          211                  0
+==============================  ===================  ===================
+
+The remaining setup paths run from ``u_broadcast``'s last stage, one register that feeds all five partitions along
+the strip, into stress's block-sum settings. The hold paths run from the AXI4 inputs (``axi_bvalid``,
+``axi_rdata``, ``axi_wready``) into stress, whose registers sit 34.2 ps after the top's mean at FF. The slew pins are
+the register file's clock gate test enables on ``scan_en`` (up to 168.8 ps) and one wear tap input (162.8 ps); the
+ECO repairs them before its full route, and they read slower after it. The crossings check failed on two entries
+that still named ``core_active`` and ``message_data`` after their nets. The netlist now names them
+``u_reset.core_active`` and ``u_message.message_data``. With the entries mended, a run of crossings, gatesim and
+ir alone on the same layout passes all three. The full run's ``gatesim`` and ``ir`` items had failed only because
+signoff/pending still listed them, with nothing failing under the rows.
+
+The project's own checks on the top: clock slew, clock balance, ratio (4.486:1), channels (widest 11.970 um),
+SLVT (1.91%), the IR sum (VDD 1.62%, VSS 1.23%), scan shift through all ten chains, the scan port proof and the
+four-state reset check pass; flat timing fails as the table shows.
+
+Next for the top, each from a report line: give each partition a copy of the broadcast's last stage beside its pins,
+as the reset already has; let the ECO's balance delay the top's own trees when the blocks read late; and move the
+AXI4 inputs' hold into the partition's budget or repair it on the flat netlist. Flat hold inside stress reads 18 ps
+worse than the top's ECO read it through stress's timing view.
+
+B0
+--
+
+B0 raises hold uncertainty to 10 ps and cuts the data-net transition limit to 110 ps, by an ECO on each level's
+routed A0 database (``eco/``). On run 6's slice it read, on our extraction before and after:
+
+.. code-block:: text
+
+   b0: func before: SS setup 29.1 ps, hold 19.9 ps; FF setup 187.0 ps, hold -1.8 ps; 370 slew and 0 load violations
+   b0: func after ECO, extracted: SS setup 6.0 ps, hold 18.3 ps; FF setup 186.9 ps, hold 4.1 ps; 0 slew and 0 load violations
+
+=====================================  ==================  ==================
+Figure (pso_slice)                     A0 under B0 limits  B0
+=====================================  ==================  ==================
+hold at FF, func (10 ps uncertainty)   -1.8 ps             +4.1 ps (sign-off)
+pins over 110 ps                       370                 0
+setup at SS                            +29.1 ps            +6.0 ps (sign-off)
+cells added / resized / moved          \-                  443 / 58 / 25 (0.09%)
+hold-buffer area                       \-                  102.1 um2, 2.48%
+SLVT share                             1.97%               1.92%
+supply grid                            \-                  unchanged
+=====================================  ==================  ==================
+
+The first route session stopped on a pin without an access point (DRT-1231), and the second, with the nets around
+it taken off, routed clean. The B0 slice's sign-off passed 28 checks, among them ``frozen`` (ports, logic, clock
+tree, pins, pin order and outline unchanged from A0) and equivalence with the A0 netlist, and failed ``clocks`` on the
+port skew that it keeps from A0. The own clock slew check fails on the same gated root as A0 (87.7 ps at SS).
+
+Stress's B0 ECO stopped on DRT-1231 in its first two route sessions and was in its third, which routes every data
+net, when the session ended; it has no sign-off run. The top's B0 needs stress's B0 views and was not started, so
+neither the B0 hand-off views of those two levels nor release 1.0 exist.
+
 Gate-level run from a random start
 ----------------------------------
 

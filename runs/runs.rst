@@ -39,4 +39,5 @@ Run 6, top trial 3, balance  pso_top      routing      -27.2 ps (GR)  -243.4 ps 
 Run 6, first sign-off        pso_slice    sign-off     +30.3 ps       0           +11.2 ps    0         0     3,982       closure.rst
 Run 6                        pso_slice    sign-off     +29.1 ps       0           +3.2 ps     0         0     3,984       closure.rst
 Run 6                        pso_stress   sign-off     +8.7 ps        0           +10.6 ps    0         0     5,977       closure.rst
+Run 6                        pso_top      sign-off     -6.6 ps        -13.0 ps    -14.9 ps    0         0     3,045       closure.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

@@ -13,6 +13,20 @@ pso_slice,setup_slack_ns,0.029104
 pso_slice,synth_cells,22636
 pso_slice,timed_endpoints,19284
 pso_slice,wire_length_um,137832
+pso_slice_b0,bench_cycles,46369
+pso_slice_b0,bench_pixels_per_cycle,4
+pso_slice_b0,cell_area_um2,4021.43
+pso_slice_b0,core_area_um2,23632.7
+pso_slice_b0,die_area_um2,23747.1
+pso_slice_b0,excepted_endpoints,0
+pso_slice_b0,exceptions,2
+pso_slice_b0,hold_slack_ns,0.004061
+pso_slice_b0,period_ns,0.941
+pso_slice_b0,power_mw,49.3906
+pso_slice_b0,setup_slack_ns,0.005953
+pso_slice_b0,synth_cells,25075
+pso_slice_b0,timed_endpoints,19284
+pso_slice_b0,wire_length_um,138086
 pso_stress,bench_cycles,46369
 pso_stress,bench_pixels_per_cycle,4
 pso_stress,cell_area_um2,5976.66
@@ -29,17 +43,17 @@ pso_stress,timed_endpoints,31202
 pso_stress,wire_length_um,218050
 pso_top,bench_cycles,46369
 pso_top,bench_pixels_per_cycle,4
-pso_top,cell_area_um2,3189.14
-pso_top,core_area_um2,142871
-pso_top,die_area_um2,143359
-pso_top,excepted_endpoints,1642
+pso_top,cell_area_um2,3045.47
+pso_top,core_area_um2,138563
+pso_top,die_area_um2,139028
+pso_top,excepted_endpoints,1650
 pso_top,exceptions,30
 pso_top,gpixels_per_s,4.2508
-pso_top,hold_slack_ns,-0.039021
+pso_top,hold_slack_ns,-0.014888
 pso_top,max_delays_ns,0.941
 pso_top,period_ns,0.941
-pso_top,power_mw,260.707
-pso_top,setup_slack_ns,-3.24632
-pso_top,synth_cells,13594
-pso_top,timed_endpoints,20093
-pso_top,wire_length_um,310061
+pso_top,power_mw,260.493
+pso_top,setup_slack_ns,-0.006599
+pso_top,synth_cells,13540
+pso_top,timed_endpoints,20100
+pso_top,wire_length_um,302219
