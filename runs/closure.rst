@@ -186,9 +186,20 @@ it taken off, routed clean. The B0 slice's sign-off passed 28 checks, among them
 tree, pins, pin order and outline unchanged from A0) and equivalence with the A0 netlist, and failed ``clocks`` on the
 port skew that it keeps from A0. The own clock slew check fails on the same gated root as A0 (87.7 ps at SS).
 
-Stress's B0 ECO stopped on DRT-1231 in its first two route sessions and was in its third, which routes every data
-net, when the session ended; it has no sign-off run. The top's B0 needs stress's B0 views and was not started, so
-neither the B0 hand-off views of those two levels nor release 1.0 exist.
+Stress's B0 ECO stopped on DRT-1231 in its first two route sessions, and the third routed every data net again from
+its guides. Repair had taken setup from -48.3 ps after the slew repair back to +9.8 ps on the A0 routes; the full
+route lost it:
+
+.. code-block:: text
+
+   b0: func after slew repair: SS setup -34.8 ps, hold 28.1 ps; FF setup 159.4 ps, hold 6.8 ps; 2 slew and 0 load violations
+   b0: func after ECO, extracted: SS setup -28.9 ps, hold 20.4 ps; FF setup 135.4 ps, hold 3.7 ps; 1 slew and 0 load violations
+
+Its sign-off passed 27 checks and failed slack (setup -23.8 ps at SS on 41 endpoints from ``rst_n`` into the wear
+tables, hold -1.0 ps at FF on 3) and electrical (one pin at 118.5 ps). A second round of repair on the routed B0
+database, which the script does not have, is the next step. The top's B0 ECO repaired func and shift (1,846 cells
+added, 239 resized) and was still routing when the session ended, so neither its sign-off, the B0 hand-off views of
+the top, nor release 1.0 exist.
 
 Gate-level run from a random start
 ----------------------------------

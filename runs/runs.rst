@@ -40,4 +40,6 @@ Run 6, first sign-off        pso_slice    sign-off     +30.3 ps       0         
 Run 6                        pso_slice    sign-off     +29.1 ps       0           +3.2 ps     0         0     3,984       closure.rst
 Run 6                        pso_stress   sign-off     +8.7 ps        0           +10.6 ps    0         0     5,977       closure.rst
 Run 6                        pso_top      sign-off     -6.6 ps        -13.0 ps    -14.9 ps    0         0     3,045       closure.rst
+Run 6, B0                    pso_slice    sign-off     +6.0 ps        0           +4.1 ps     0         0     4,021       closure.rst
+Run 6, B0                    pso_stress   sign-off     -23.8 ps       -571.7 ps   -1.0 ps     0         0     6,015       closure.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, run 6](runs/pso_top_routed.png)
 
-**Status: not signed off.** The closure pass (run 6, runs/closure.rst) rebuilt every level on the outlines fixed at RTL freeze. `pso_stress` is signed off (SIGNOFF PASS). `pso_slice` passes every sign-off check but `clocks` (three SRAM write-enable registers clocked 59.9 ps after the registers' mean, against 47.05 ps). `pso_top` is routed to GDS on its new outline, 789.750 x 176.040 um (4.486:1), and passes 23 sign-off checks (DRC, LVS, routing, IR, clocks, power, equivalence, coverage, mutants among them); slack (setup -6.6 ps on 4 endpoints, hold -14.9 ps on 5) and electrical (7 pins up to 168.8 ps) stay open, and crossings, which failed on two entries with old register names, passes since they were mended. B0 of `pso_slice` is built and passes sign-off but for the port skew that it keeps from A0; the stress B0 was still routing and the top's B0 was not started when the session ended, so release 1.0 is not made. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** The closure pass (run 6, runs/closure.rst) rebuilt every level on the outlines fixed at RTL freeze. `pso_stress` is signed off (SIGNOFF PASS). `pso_slice` passes every sign-off check but `clocks` (three SRAM write-enable registers clocked 59.9 ps after the registers' mean, against 47.05 ps). `pso_top` is routed to GDS on its new outline, 789.750 x 176.040 um (4.486:1), and passes 23 sign-off checks (DRC, LVS, routing, IR, clocks, power, equivalence, coverage, mutants among them); slack (setup -6.6 ps on 4 endpoints, hold -14.9 ps on 5) and electrical (7 pins up to 168.8 ps) stay open, and crossings, which failed on two entries with old register names, passes since they were mended. B0 of `pso_slice` is built and passes sign-off but for the port skew that it keeps from A0; stress's B0 misses setup by 23.8 ps after its third, full route session, and the top's B0 was still routing when the session ended, so release 1.0 is not made. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -38,7 +38,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the final netlists, and the scan port proof passes at every level | own checks, run 6 |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 6 |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | 28 checks pass (frozen, equivalence with A0, slack, electrical among them); clocks fails on the A0 port skew that B0 keeps | signoff, run 6 |
-| B0, pso_stress and pso_top | sign-off of the B0 configuration | not run: stress's B0 ECO was still routing, the top's not started | |
+| B0, pso_stress | sign-off of the B0 configuration | 27 checks pass; setup -23.8 ps at SS (41 endpoints), hold -1.0 ps at FF, one pin at 118.5 ps, over | signoff, run 6 |
+| B0, pso_top | sign-off of the B0 configuration | not run: the ECO was still routing when the session ended | |
 
 ## What is open
 
@@ -48,7 +49,7 @@ The open items stand in signoff/pending with their figures. In short:
 - The top's slew: 7 pins up to 168.8 ps, on `scan_en` at the register file's clock gates and one wear tap input, which the ECO repairs before its full route and which read slower after it.
 - pso_slice: three SRAM write-enable registers at up to +59.9 ps from the registers' mean. The ECO pulls late registers on data-port paths up one level of the tree, which mended the ten input registers that the first run-6 sign-off found at +50.9 ps, but it does not count the SRAMs' pins as ports.
 - pso_slice: four to five clock tree pins at 82.7 to 86.7 ps, at the inputs of the eight BUFx12f that the BUFx24 root of the aligner's gated tree drives. The ECO's clock sizing stops at BUFx24, so that root must be split.
-- B0 of stress and of the top, their sign-off and own checks, the hand-off views of B0 at those levels, and release 1.0.
+- B0 of stress (setup -23.8 ps, hold -1.0 ps, one pin at 118.5 ps after the third route session, which routes every data net) and of the top (not routed), the B0 own checks at those levels, their hand-off views, and release 1.0.
 - Mutants pass at the top, but its run left five survivors (in the slice's flush and vertical filter, the top's reset pipeline and coefficient generator, and stress's block sum), which need better tests.
 - The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
