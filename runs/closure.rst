@@ -52,7 +52,9 @@ Partitions
 The first run of pso_stress's detailed route was ended by the kernel's out-of-memory killer
 (``Killed process 17225 (openroad.bin) ... anon-rss:15437660kB``) while two B0 development routes ran beside it.
 The stress partition was then rebuilt from synthesis, because the stress assertions' change (below) altered its
-netlist.
+netlist. Its ECO route was killed the same way once more (``Killed process 5998 ... anon-rss:15698516kB``), with the
+slice's ECO route and another B0 route beside it, and ran again alone from the ECO's placed database. No more than
+two detailed routes of 12 to 16 GB should run side by side on this machine.
 
 pso_slice's sign-off failed only ``clocks``:
 
@@ -198,7 +200,7 @@ route lost it:
 Its sign-off passed 27 checks and failed slack (setup -23.8 ps at SS on 41 endpoints from ``rst_n`` into the wear
 tables, hold -1.0 ps at FF on 3) and electrical (one pin at 118.5 ps). A second round of repair on the routed B0
 database, which the script does not have, is the next step. The top's B0 ECO repaired func and shift (1,846 cells
-added, 239 resized) and was still routing when the session ended, so neither its sign-off, the B0 hand-off views of
+added, 239 resized) and was still routing when this was written, so neither its sign-off, the B0 hand-off views of
 the top, nor release 1.0 exist.
 
 Gate-level run from a random start

@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, run 6](runs/pso_top_routed.png)
 
-**Status: not signed off.** The closure pass (run 6, runs/closure.rst) rebuilt every level on the outlines fixed at RTL freeze. `pso_stress` is signed off (SIGNOFF PASS). `pso_slice` passes every sign-off check but `clocks` (three SRAM write-enable registers clocked 59.9 ps after the registers' mean, against 47.05 ps). `pso_top` is routed to GDS on its new outline, 789.750 x 176.040 um (4.486:1), and passes 23 sign-off checks (DRC, LVS, routing, IR, clocks, power, equivalence, coverage, mutants among them); slack (setup -6.6 ps on 4 endpoints, hold -14.9 ps on 5) and electrical (7 pins up to 168.8 ps) stay open, and crossings, which failed on two entries with old register names, passes since they were mended. B0 of `pso_slice` is built and passes sign-off but for the port skew that it keeps from A0; stress's B0 misses setup by 23.8 ps after its third, full route session, and the top's B0 was still routing when the session ended, so release 1.0 is not made. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** The closure pass (run 6, runs/closure.rst) rebuilt every level on the outlines fixed at RTL freeze. `pso_stress` is signed off (SIGNOFF PASS). `pso_slice` passes every sign-off check but `clocks` (three SRAM write-enable registers clocked 59.9 ps after the registers' mean, against 47.05 ps). `pso_top` is routed to GDS on its new outline, 789.750 x 176.040 um (4.486:1), and passes 23 sign-off checks (DRC, LVS, routing, IR, clocks, power, equivalence, coverage, mutants among them); slack (setup -6.6 ps on 4 endpoints, hold -14.9 ps on 5) and electrical (7 pins up to 168.8 ps) stay open, and crossings, which failed on two entries with old register names, passes since they were mended. B0 of `pso_slice` is built and passes sign-off but for the port skew that it keeps from A0; stress's B0 misses setup by 23.8 ps after its third, full route session, and the top's B0 was still routing when this was written, so release 1.0 is not made. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -39,7 +39,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 6 |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | 28 checks pass (frozen, equivalence with A0, slack, electrical among them); clocks fails on the A0 port skew that B0 keeps | signoff, run 6 |
 | B0, pso_stress | sign-off of the B0 configuration | 27 checks pass; setup -23.8 ps at SS (41 endpoints), hold -1.0 ps at FF, one pin at 118.5 ps, over | signoff, run 6 |
-| B0, pso_top | sign-off of the B0 configuration | not run: the ECO was still routing when the session ended | |
+| B0, pso_top | sign-off of the B0 configuration | not run: the ECO was still routing when this was written | |
 
 ## What is open
 
