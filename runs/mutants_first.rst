@@ -31,3 +31,31 @@ Partitions
 ----------
 
 With the bench of the top running at each partition's instance, `pso_slice` and `pso_stress` each passed bench, mutants and coverage (PARTIAL verdicts, since only these checks ran). The first attempt failed to build the bench because each partition's configuration named only its own SRAM, while the bench simulates both kinds. Each partition configuration now names both SRAM models.
+
+Survivors of run 6
+------------------
+
+The sign-off runs of run 6 passed the mutant check at every level but left 17 survivors (5 at the top, 5 in the slice, 7 in stress). Each was read against the RTL and the specification, and rebuilt by hand in a scratch copy of the RTL, which was run both on the bench's own start and on the sign-off runs' start with every unknown register bit at 1 (`+verilator+rand+reset+1`). Under the second start the bench as it stood passed the stress block-sum mutant (`pixel_valid` stuck at 0 as the condition of `sum_eol`), which the all-zero start already caught.
+
+The bench now catches 8 of them:
+
+=====================================================================  ============  ==================================================================
+Mutant                                                                 Test          Check that fails
+=====================================================================  ============  ==================================================================
+``u_reset.core_pipe[2]`` stuck at 1 (top)                              reset_blank   a line whose sof falls inside the core reset pipeline is ignored
+``pixel_valid`` stuck at 0 for ``sum_eol`` (top, stress)               blanking      wear of a frame cut in output row 7, by the specification's rule
+``active_tag[2]`` stuck at 0 (stress)                                  orbit         ``STRESS_STATUS[15:8]`` holds the tag of the last merged frame
+``active_after[3]`` stuck at 0 in the data bursts (stress)             merge         a 588-pixel frame whose map A crosses a 4 KB page
+``segment_end[lane]`` stuck at 1 in the read bursts (stress)           merge         no read burst earlier than 17 edges after its blocks' last pixel
+``lane[0]`` stuck at 1 in the response bursts (stress)                 errors        lane 0's write response in block row 1 alone is slowed
+``lane[0]`` inverted in ``lane + step`` (stress)                       merge         the 588-pixel frame above
+``push`` stuck at 0 for the AW queue's spare entry (stress)            errors        the AXI4 model holds each write request for 12 cycles
+=====================================================================  ============  ==================================================================
+
+The 17-edge bound is measured on this design (the shortest gap in every test on the real RTL), not taken from the specification, so it must change with the depth of the wear tap or stress pipelines.
+
+The other nine change nothing at the ports under any input and configuration that the specification allows. Each was shown so by reading the RTL and by a probe run of the bench on the mutant, not by a proof: the three top survivors of the first run above (two of which were drawn again in the slice), the capture register of pair 0, bank 1 (always refilled by a read before use), the reset value of ``set_height`` (replaced in cycle 6 of the first frame, read only at row 0's end of line), the flush term ``!input_line`` (flush lines have row H - 1 >= 7 while the first output row is at most 3), the edge gate's enable stuck at 1 (``predicted`` samples the edge pixel only after a load), and the block-sum ``last_row`` update (a false finish needs one lane cut after 1 to 3 pixels of row 3 while the four lanes run in lockstep).
+
+While writing the cut-frame wear reference, the RTL was read to drop a block row that is cut after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added and drops only the group of fewer than four pixels. The bench's cut stays clear of that case, and it has not been simulated, so it stands as an open weakness.
+
+The 11 bench runs pass on the RTL, with 3% more simulated cycles than before (293,428 against 284,834).

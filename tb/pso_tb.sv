@@ -607,6 +607,7 @@ module pso_tb;
     lost_mark.delete();
     u_axi.read_log_address.delete();
     u_axi.read_log_length.delete();
+    u_axi.read_log_edge.delete();
   endtask
 
   // check that each block row reads its lanes in round-robin order and each lane segment in order
@@ -705,6 +706,85 @@ module pso_tb;
              groups);
   endfunction
 
+  // A block's row 3 reaches its bank through the wear tap, the lane input, the block sum and
+  // the bank write-back, and the merge checks a burst a cycle ahead. So a read burst that
+  // waits for its blocks is handshaken no earlier than 17 edges after their last pixel leaves.
+  localparam int ISSUE_DELAY = 17;
+
+  function automatic longint distance(input longint a, input longint b);
+    return (a > b) ? a - b : b - a;
+  endfunction
+
+  // check the AR handshake of each read burst against the output of the blocks that it covers
+  function automatic void check_burst_timing(input int first, input int last);
+    int checked;
+    int errors_seen;
+    longint shortest;
+    checked = 0;
+    errors_seen = 0;
+    shortest = -1;
+    for (int index = 0; index < u_axi.read_log_address.size(); index++) begin
+      logic [31:0] address;
+      longint issued;
+      longint left;
+      longint nearest;
+      int found;
+      logic unjudged;
+      address = u_axi.read_log_address[index];
+      issued = u_axi.read_log_edge[index];
+      found = -1;
+      nearest = 0;
+      unjudged = 1'b0;
+
+      // find the frame whose blocks left nearest the handshake
+      for (int f = first; f <= last; f++) begin
+        int width;
+        int height;
+        int segment;
+        int offset;
+        int block_row;
+        int lane;
+        int end_beat;
+        int last_block;
+        longint row_edge;
+        if (!u_video.frames[f].wear_enable) continue;
+        width = u_video.frames[f].width;
+        height = u_video.frames[f].height;
+        segment = 16 * ((width + 7) / 8);
+        if (address < u_video.frames[f].base ||
+            address >= u_video.frames[f].base + (height / 4) * 4 * segment) continue;
+
+        // a cut block row is finished by the next frame's start, not by its pixels
+        if (u_video.frames[f].cut) unjudged = 1'b1;
+        offset = int'(address - u_video.frames[f].base);
+        block_row = offset / (4 * segment);
+        lane = (offset % (4 * segment)) / segment;
+        end_beat = (offset % segment) / 16 + u_axi.read_log_length[index] + 1;
+        last_block = (2 * end_beat > width / 4) ? width / 4 - 1 : 2 * end_beat - 1;
+        if (4 * block_row + 3 >= u_video.ROWS) continue;
+        row_edge = u_video.out_row_edge[f][lane][4 * block_row + 3];
+        if (row_edge < 0) continue;
+        left = row_edge + 4 * last_block + 3;
+        if (found < 0 || distance(issued, left) < distance(issued, nearest)) begin
+          found = f;
+          nearest = left;
+        end
+      end
+      if (found < 0 || unjudged) continue;
+
+      checked++;
+      if (shortest < 0 || issued - nearest < shortest) shortest = issued - nearest;
+      if (issued - nearest < ISSUE_DELAY && errors_seen < 4) begin
+        errors_seen++;
+        fail($sformatf("read burst at %08h of frame %0d handshaken %0d edges after the last pixel of its blocks left, expected at least %0d",
+                       address, found, issued - nearest, ISSUE_DELAY));
+      end
+    end
+    if (checked > 0)
+      $display("  %0d read bursts checked for their issue time, the earliest %0d edges after its last pixel",
+               checked, shortest);
+  endfunction
+
   function automatic longint lost_key(input int f, input int unsigned entry);
     return (longint'(f) << 32) | longint'(entry);
   endfunction
@@ -734,7 +814,10 @@ module pso_tb;
     forever begin
       while (!wear_request) @(posedge clk);
       compare_wear(wear_first, wear_last, wear_loose, wear_low, wear_high, wear_lost);
-      if (wear_low == 32'h0) check_burst_order(wear_first, wear_last);
+      if (wear_low == 32'h0) begin
+        check_burst_order(wear_first, wear_last);
+        check_burst_timing(wear_first, wear_last);
+      end
       wear_request = 1'b0;
     end
   end
@@ -794,6 +877,17 @@ module pso_tb;
                                      input string where);
     reg_check(STRESS_STATUS, {27'h0, 2'b00, flags}, 32'h1F, {where, " STRESS_STATUS"});
     reg_check(LOST_COUNT, lost_count, 32'hFFFFFFFF, {where, " LOST_COUNT"});
+  endtask
+
+  // STRESS_STATUS[15:8] names the last frame whose merge completed
+  task automatic check_merge_tag(input int first, input int last, input string where);
+    int merged;
+    merged = -1;
+    for (int f = first; f <= last; f++)
+      if (u_video.frames[f].wear_enable && !u_video.frames[f].cut) merged = f;
+    if (merged < 0) return;
+    reg_check(STRESS_STATUS, {16'h0, 8'(u_video.frames[merged].tag), 8'h0}, 32'h0000FF00,
+              $sformatf("%s STRESS_STATUS merge tag of frame %0d", where, merged));
   endtask
 
   // background ring traffic
@@ -1016,6 +1110,7 @@ module pso_tb;
     wait_merge_idle(200);
     check_wear(f[1], f[14], -1, 32'h0, 32'hFFFF_FFFF, lost);
     check_stress_status(3'b000, 0, "orbit");
+    check_merge_tag(f[1], f[14], "orbit");
 
     phase("commit before the first frame after reset");
     core_reset(40.0, first_edge);
@@ -1042,6 +1137,11 @@ module pso_tb;
     int f [8];
     int early;
     int outside [2];
+    int cut;
+    int restart;
+    int rows_left;
+    int columns_left;
+    longint delay;
     int lost;
     logic [31:0] data;
 
@@ -1114,6 +1214,35 @@ module pso_tb;
     u_video.frames[outside[1]].trail = 1;
     wait_output(outside[1]);
     reg_check(STATUS, 32'h0, 32'h0000000F, "STATUS after lines outside a frame");
+
+    phase("early frame in row 3 of the last block row, with wear");
+    wear_begin();
+    reg_write(CONTROL, 32'h1);
+    wait_clk(60);
+    cut = frame(vblank_min(32), 0, WEAR_HBLANK, 1);
+    restart = frame(0, 0, 0, 0);
+    wait_started(cut);
+
+    // Disable wear for the next frame, so that only the cut itself can finish row 7's block row.
+    reg_write(CONTROL, 32'h0);
+
+    // Output row 7 leaves during flush line 1 + dy. Take its delay in the line from the last
+    // whole frame, and start the next frame when half of the row has left.
+    delay = u_video.out_row_edge[outside[1]][0][7] - u_video.frames[outside[1]].eol_edge - 4 -
+            (1 + u_video.frames[outside[1]].dy) * 40;
+    u_video.frames[restart].gap = 4 + (1 + u_video.frames[cut].dy) * 40 + int'(delay) + 16;
+    wait_output(restart);
+    rows_left = u_video.left_count[cut][0] / 32;
+    columns_left = u_video.left_count[cut][0] % 32;
+    $display("  frame %0d cut after %0d rows and %0d pixels, row 7 %0d cycles into its line", cut,
+             rows_left, columns_left, delay);
+    if (rows_left != 7 || columns_left < 4)
+      fail($sformatf("frame %0d cut after %0d rows and %0d pixels, not in a whole group of row 7",
+                     cut, rows_left, columns_left));
+    wait_merge_idle(200);
+    check_wear(cut, cut, -1, 32'h0, 32'hFFFF_FFFF, lost);
+    check_stress_status(3'b000, 0, "after a block row cut in row 3");
+    reg_write(STATUS_CLEAR, 32'hF);
   endtask
 
   task automatic test_merge();
@@ -1122,6 +1251,7 @@ module pso_tb;
     int f0;
     int f1;
     int f2;
+    int f3;
     int lost;
 
     phase("configure full width");
@@ -1178,6 +1308,30 @@ module pso_tb;
     check_wear(f2, f2, f2, 32'h0, 32'hFFFF_FFFF, lost);
     $display("  %0d blocks lost under stalls", lost);
     check_stress_status((lost > 0) ? 3'b001 : 3'b000, lost, "under stalls");
+
+    // At W = 588 a lane segment is 74 beats and a block has no partner in the last beat. With
+    // map A 177 beats into a 4 KB page, lane 1 of block row 0 and lanes 0 and 3 of block row 1
+    // take one burst more than the other lanes, so the last turns skip finished lanes.
+    phase("map base inside a 4 KB page, uneven lane segments");
+    reg_write(STRESS_CLEAR, 32'hF);
+    set_geometry(588, 8);
+    program_maps(32'h0020_0B10, 32'h0040_0000);
+    reg_write(CONTROL, 32'h1);
+
+    // restore a slave without stalls
+    u_axi.read_latency = 60;
+    u_axi.ar_ready_percent = 100;
+    u_axi.aw_ready_percent = 100;
+    u_axi.w_ready_percent = 100;
+    u_axi.r_gap_percent = 0;
+    u_axi.b_delay_spread = 0;
+    wait_clk(60);
+    wear_begin();
+    f3 = frame(0, 0, 0, 1);
+    wait_output(f3);
+    wait_merge_idle(400);
+    check_wear(f3, f3, -1, 32'h0, 32'hFFFF_FFFF, lost);
+    check_stress_status(3'b000, 0, "inside a page");
   endtask
 
   task automatic test_errors();
@@ -1260,9 +1414,14 @@ module pso_tb;
     end
     wear_begin();
     wait_clk(60);
+
+    // Hold every write request for 12 cycles, so that the next burst's request waits behind it
+    // in the master.
+    u_axi.aw_wait = 12;
     f1 = frame(vblank_min(64), 0, WEAR_HBLANK, 0);
     wait_output(f1);
     wait_merge_idle(200);
+    u_axi.aw_wait = 0;
     check_wear(f1, f1, -1, 32'h0, 32'hFFFF_FFFF, lost);
     for (int b = 0; b < 4; b++)
       $display("  entry %0d: %016h", b, u_axi.entry(base_a + 8 * b));
@@ -1272,8 +1431,10 @@ module pso_tb;
 
     phase("map swap at a frame start, busy and idle");
     program_pwl(0);
+    // Delay the response of lane 0's burst in block row 1 only. The responses of lanes 1 to 3
+    // queue behind it and then return on consecutive cycles.
     u_axi.slow_low = base_a + 4 * segment;
-    u_axi.slow_high = base_a + 8 * segment;
+    u_axi.slow_high = base_a + 5 * segment;
     u_axi.slow_response = 800;
     u_axi.watch_low[0] = base_a;
     u_axi.watch_high[0] = base_a + 32'h1000;
@@ -1797,6 +1958,10 @@ module pso_tb;
     phase("core reset of minimum length in vertical blanking");
     $display("  %0d bursts open at the reset", u_axi.outstanding());
     core_reset(10.0, first_edge);
+
+    // The 5th edge after the rise is still inside the reset pipeline, so a sof on it must
+    // reach neither the sequencer nor a partition.
+    u_video.stray_edge = first_edge + 4;
     u_ring.wait_edges(12);
     wear_begin();
 

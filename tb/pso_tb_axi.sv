@@ -56,6 +56,7 @@ module pso_tb_axi (
   int r_gap_percent = 0;
   int b_delay = 2;
   int b_delay_spread = 0;
+  int aw_wait = 0;
   logic [31:0] slow_low = '0;
   logic [31:0] slow_high = '0;
   int slow_latency = 0;
@@ -119,6 +120,8 @@ module pso_tb_axi (
   // read bursts in the order of their AR handshakes
   logic [31:0] read_log_address [$];
   int          read_log_length [$];
+  longint      read_log_edge [$];
+  int          aw_age = 0;
 
   // random readies and delays
   logic [63:0] random_state = 64'h2545F4914F6CDD1D;
@@ -228,6 +231,7 @@ module pso_tb_axi (
     write_is_error.delete();
     write_beat = 0;
     read_beat = 0;
+    aw_age = 0;
     for (int index = 0; index < 2; index++) watch_flight[index] = 0;
     awready <= 1'b0;
     wready <= 1'b0;
@@ -289,6 +293,7 @@ module pso_tb_axi (
         flight.push_back(burst);
         read_log_address.push_back(araddr);
         read_log_length.push_back(int'(arlen));
+        read_log_edge.push_back(edge_count);
         write_expect.push_back(burst);
         count_watch(araddr, int'(arlen), 1);
         read_bursts++;
@@ -366,7 +371,14 @@ module pso_tb_axi (
         if (write_queue.size() + response_queue.size() > 32)
           fail($sformatf("%0d write bursts outstanding", write_queue.size() + response_queue.size()));
       end
-      awready <= chance(aw_ready_percent);
+      // With aw_wait set, every write request waits that many cycles for its handshake, so
+      // that the next one queues behind it in the master.
+      if (aw_wait > 0) begin
+        aw_age = (awvalid === 1'b1 && !(awvalid && awready)) ? aw_age + 1 : 0;
+        awready <= aw_age >= aw_wait;
+      end else begin
+        awready <= chance(aw_ready_percent);
+      end
 
       // write data, applied as it arrives unless the burst gets an error
       if (wvalid && wready) begin

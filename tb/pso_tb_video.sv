@@ -67,6 +67,7 @@ module pso_tb_video (
     logic        started;
     logic        input_done;
     logic        cut;
+    logic        early_cut;
     longint      cut_edge;
     longint      earliest;
     int          lead;
@@ -77,6 +78,8 @@ module pso_tb_video (
   int          hcoef [FRAMES][6];
   int          vcoef [FRAMES][4];
   longint      line_edge [FRAMES][ROWS];
+  longint      out_row_edge [FRAMES][4][ROWS];
+  int          left_count [FRAMES][4];
   logic [15:0] frame_pwl [FRAMES][48];
   logic [3:0]  frame_done [FRAMES];
   int          frame_count = 0;
@@ -298,6 +301,7 @@ module pso_tb_video (
       if (!frames[f - 1].input_done || frames[f - 1].rows < frames[f - 1].height ||
           sample_edge - frames[f - 1].eol_edge < vblank_min(frames[f - 1].width)) begin
         frames[f - 1].cut = 1'b1;
+        frames[f - 1].early_cut = 1'b1;
         frames[f - 1].cut_edge = sample_edge;
       end
     end
@@ -349,6 +353,10 @@ module pso_tb_video (
     frames[f].style = style;
     frames[f].cut_edge = -1;
     for (int row = 0; row < ROWS; row++) line_edge[f][row] = -1;
+    for (int k = 0; k < 4; k++) begin
+      left_count[f][k] = 0;
+      for (int row = 0; row < ROWS; row++) out_row_edge[f][k][row] = -1;
+    end
     frame_done[f] = '0;
     frame_count = f + 1;
     return f;
@@ -398,6 +406,7 @@ module pso_tb_video (
   localparam int SOURCE_WAIT = 1;
   localparam int SOURCE_LINE = 2;
   localparam int SOURCE_BLANK = 3;
+  localparam int SOURCE_STRAY = 4;
 
   int     source_state = SOURCE_IDLE;
   int     source_frame = 0;
@@ -406,6 +415,7 @@ module pso_tb_video (
   int     source_width = 0;
   int     source_blank = 0;
   longint source_target = 0;
+  longint stray_edge = -1;
 
   // Lines before the sof (negative rows) and after row H - 1 lie outside the frame and carry
   // their own pixels.
@@ -422,8 +432,18 @@ module pso_tb_video (
     logic in_frame;
     sample = now_edge() + 1;
 
+    // send a lone line with a sof on the edge asked for, outside every frame
+    if (source_state == SOURCE_IDLE && stray_edge >= 0 && sample >= stray_edge) begin
+      if (sample > stray_edge) fail($sformatf("stray line %0d edges late", sample - stray_edge));
+      source_width = int'(geometry[10:0]);
+      source_column = 0;
+      source_state = SOURCE_STRAY;
+      driving = 1'b1;
+    end
+
     // pick the next queued frame
-    if (source_state == SOURCE_IDLE && frames_driven < frame_count && !abort_request) begin
+    if (source_state == SOURCE_IDLE && stray_edge < 0 && frames_driven < frame_count &&
+        !abort_request) begin
       f = frames_driven;
       source_frame = f;
       source_width = int'(geometry[10:0]);
@@ -478,6 +498,19 @@ module pso_tb_video (
           source_blank = frames[f].hblank;
           source_state = SOURCE_BLANK;
         end
+      end
+    end else if (source_state == SOURCE_STRAY) begin
+      for (int k = 0; k < 4; k++)
+        data[k] = u_ref.picture(16'hA5A5, 0, 8191, k * source_width + source_column - 4);
+      in_valid <= '1;
+      in_data <= data;
+      in_sof <= (source_column == 0) ? 4'hF : 4'h0;
+      in_eol <= (source_column == source_width + 7) ? 4'hF : 4'h0;
+      source_column++;
+      if (source_column == source_width + 8) begin
+        stray_edge = -1;
+        driving = 1'b0;
+        source_state = SOURCE_IDLE;
       end
     end else begin
       if (source_state == SOURCE_BLANK) source_blank--;
@@ -639,7 +672,9 @@ module pso_tb_video (
                          f, out_row[k], out_col[k]));
       end
 
+      left_count[f][k]++;
       if (out_col[k] == 0) begin
+        if (out_row[k] < ROWS) out_row_edge[f][k][out_row[k]] = edge_now;
         row_known[k] = compute_row(f, k, out_row[k]);
         for (int c = 0; c < width; c++) expected_row[k][c] = computed[c];
         if (!row_known[k])
@@ -726,19 +761,28 @@ module pso_tb_video (
     int width;
     int height;
     int segment;
+    int rows_left;
+    int columns_left;
     logic [31:0] address;
     wear_sum.delete();
-    if (!frames[f].wear_enable || frames[f].cut) return;
+    if (!frames[f].wear_enable || (frames[f].cut && !frames[f].early_cut)) return;
     width = frames[f].width;
     height = frames[f].height;
     segment = 16 * ((width + 7) / 8);
     for (int k = 0; k < 4; k++) begin
+      rows_left = frames[f].cut ? left_count[f][k] / width : height;
+      columns_left = frames[f].cut ? left_count[f][k] % width : 0;
       for (int block_row = 0; block_row < height / 4; block_row++) begin
+        // A block row that an early frame cut in its rows 0 to 2 is dropped. One cut in its
+        // row 3 keeps its first three rows and the whole groups of row 3 that left.
+        if (4 * block_row + 3 > rows_left || (4 * block_row + 3 == rows_left && columns_left == 0))
+          continue;
         for (int b = 0; b < width / 4; b++)
           for (int index = 0; index < 3; index++) block_sums[b][index] = 0;
         for (int o = 4 * block_row; o < 4 * block_row + 4; o++) begin
           void'(compute_row(f, k, o));
           for (int c = 0; c < width; c++) begin
+            if (o == rows_left && c >= 4 * (columns_left / 4)) break;
             for (int index = 0; index < 3; index++) begin
               block_sums[c / 4][index] += u_ref.wear_increment(
                 frame_pwl[f][16 * index + (u_ref.colour(computed[c][29:0], index) >> 6)],
