@@ -42,7 +42,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: FORCE synth scan floorplan pdn global_place place cts global_route route eco finish gds abstract blocks ci-flow check-floorplan check-floorplan-bad early clean-level
+.PHONY: FORCE synth scan floorplan pdn global_place place cts global_route route eco eco-touch finish gds abstract blocks ci-flow check-floorplan check-floorplan-bad early clean-level
 FORCE:
 
 # Synthesis
@@ -118,7 +118,10 @@ route: $(OUT)/9_route.odb
 
 # ECO on the routed database: the last slew, load, setup and hold misses on extracted wires
 # The detailed route runs in up to three sessions: one that stops on a pin without an access point exits with 3.
-$(STAMPS)/eco.hash: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(if $(HARD_BLOCKS),flow/eco_blocks.tcl) $(SESSION) $(SDC_FUNC) $(SDC_SHIFT) $(OUT)/9_route.odb FORCE
+# A touch-up then repairs what that route left on its own extraction, and routes only the nets that it changed.
+ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_touch.tcl flow/eco_touch_route.tcl eco/b0_nets.tcl flow/extract.tcl \
+  $(if $(HARD_BLOCKS),flow/eco_blocks.tcl flow/eco_launch.tcl flow/eco_slew.tcl)
+$(STAMPS)/eco.hash: $(ECO_SCRIPTS) $(SESSION) $(SDC_FUNC) $(SDC_SHIFT) $(OUT)/9_route.odb FORCE
 	$(stamp)
 $(OUT)/9_eco.odb: $(STAMPS)/eco.hash
 	@rm -f $(LOGS)/eco_route_*.log
@@ -133,6 +136,20 @@ $(OUT)/9_eco.odb: $(STAMPS)/eco.hash
 	  input=9_eco_retry; \
 	done
 	@grep -h "^eco:" $(LOGS)/eco.log $(LOGS)/eco_shift.log $(LOGS)/eco_route_*.log
+	@$(MAKE) --no-print-directory eco-touch
+eco-touch:
+	@rm -f $(OUT)/touch_changed $(LOGS)/touch_route_*.log
+	CHECKPOINT=9_eco SPEF=$(OUT)/touch_input.spef $(call openroad,flow/extract.tcl,touch_extract)
+	$(call openroad,flow/eco_touch.tcl,touch)
+	TOUCH_MODE=shift $(call openroad,flow/eco_touch.tcl,touch_shift)
+	@grep -h "^eco_touch:" $(LOGS)/touch.log $(LOGS)/touch_shift.log
+	@if [ -f $(OUT)/touch_changed ]; then for attempt in 1 2 3 4; do \
+	  TOUCH_ATTEMPT=$$attempt $(OPENROAD) flow/eco_touch_route.tcl > $(LOGS)/touch_route_$$attempt.log 2>&1; status=$$?; \
+	  grep "^eco_touch_route:" $(LOGS)/touch_route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 20 $(LOGS)/touch_route_$$attempt.log; exit 1; fi; \
+	done; fi
+	@rm -f $(OUT)/touch_input.spef $(OUT)/9_touch.odb $(OUT)/touch_changed
 eco: $(OUT)/9_eco.odb
 
 # Fill, final views and parasitics
@@ -203,21 +220,51 @@ clean-level:
 	rm -rf $(OUT)
 
 # Sign-off: every level to GDS, B0 by ECO on each routed A0 database, the signoff command at each level and revision,
-# partitions first, then the project's own checks
+# then the project's own checks. The steps run in four phases, side by side within a phase, each flow at four threads,
+# with at most two detailed routes at once, since two partition routes and a top route together outgrow the memory:
+#   1. both partitions' A0 flows
+#   2. the top's A0 flow; beside it the partitions' B0 ECOs, one after the other; beside both the partitions' A0
+#      sign-off at six jobs
+#   3. the top's B0 ECO; beside it the top's A0 and the partitions' B0 sign-off, and the project's own A0 checks
+#   4. the top's B0 sign-off and the own B0 checks
+# A failed build stops the run; a failed check does not, and the run fails at its end (build/signoff_status lists them).
 SIGNOFF_ARGS ?= --record -j 8
-.PHONY: signoff signoff-runs own-signoff-checks
+SIGNOFF_SIDE_ARGS ?= --record -j 6
+SIGNOFF_STATUS := build/signoff_status
+.PHONY: signoff signoff-runs own-signoff-checks a0-pso_slice a0-pso_stress a0-pso_top b0-partitions b0-pso_top-build \
+  signoff-phase2-checks signoff-phase3-checks signoff-phase4-checks
 signoff:
-	for level in $(LEVELS); do $(MAKE) gds LEVEL=$$level || exit 1; done
-	$(MAKE) abstract LEVEL=pso_slice
-	$(MAKE) abstract LEVEL=pso_stress
-	$(MAKE) b0
-	status=0; \
-	$(MAKE) signoff-runs || status=1; \
-	$(MAKE) b0-signoff || status=1; \
-	$(MAKE) own-signoff-checks || status=1; \
-	$(MAKE) b0-checks || status=1; \
-	$(MAKE) b0-checks-bad || status=1; \
-	exit $$status
+	@mkdir -p build; rm -f $(SIGNOFF_STATUS); touch $(SIGNOFF_STATUS)
+	$(MAKE) -j2 a0-pso_slice a0-pso_stress
+	$(MAKE) -j3 a0-pso_top b0-partitions signoff-phase2-checks
+	$(MAKE) -j2 b0-pso_top-build signoff-phase3-checks
+	$(MAKE) signoff-phase4-checks
+	@cat $(SIGNOFF_STATUS)
+	@! grep -q " FAIL$$" $(SIGNOFF_STATUS)
+a0-pso_slice a0-pso_stress:
+	$(MAKE) gds abstract LEVEL=$(@:a0-%=%)
+a0-pso_top:
+	$(MAKE) -o blocks gds LEVEL=pso_top
+b0-partitions:
+	for block in $(BLOCKS); do $(MAKE) b0-views b0-gds LEVEL=$$block || exit 1; done
+b0-pso_top-build:
+	$(MAKE) b0-eco b0-gds LEVEL=pso_top
+
+# One step of the run: its name, then the command, whose status goes to the status list
+signoff_step = if $(2); then echo "$(1) PASS" >> $(SIGNOFF_STATUS); else echo "$(1) FAIL" >> $(SIGNOFF_STATUS); fi
+signoff-phase2-checks:
+	@for config in pso_slice pso_stress; do \
+	  $(call signoff_step,signoff:$$config,signoff run signoff/$$config.toml $(SIGNOFF_SIDE_ARGS)); \
+	done
+signoff-phase3-checks:
+	@for config in pso_top pso_slice_b0 pso_stress_b0; do \
+	  $(call signoff_step,signoff:$$config,signoff run signoff/$$config.toml $(SIGNOFF_ARGS)); \
+	done
+	@$(call signoff_step,own-signoff-checks,$(MAKE) own-signoff-checks)
+signoff-phase4-checks:
+	@$(call signoff_step,signoff:pso_top_b0,signoff run signoff/pso_top_b0.toml $(SIGNOFF_ARGS))
+	@$(call signoff_step,b0-checks,$(MAKE) b0-checks)
+	@$(call signoff_step,b0-checks-bad,$(MAKE) b0-checks-bad)
 signoff-runs:
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \

@@ -12,7 +12,6 @@ if {$b0_mode eq "func"} {
   read_db $out_dir/b0_func.odb
 }
 set_dont_use $b0_dont_use
-read_b0_constraints $b0_mode
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -26,6 +25,9 @@ set block [ord::get_db_block]
 foreach corner $session_corners {
   read_spef -corner $corner $start_dir/final.spef
 }
+# The constraints come after the wires, as in sign-off's sessions, so that the port budgets count from the
+# register that sign-off chooses (before the wires it was 18.8 ps late at FF at the top in run 6)
+read_b0_constraints $b0_mode
 puts "b0: $b0_mode before: [b0_figures]"
 
 # Free the rows, since the fill of A0 leaves no site for a new or wider cell

@@ -6,8 +6,10 @@
 # around that pin, writes b0_retry.odb and exits with 3. On the run-5 layouts attempt 1 stopped so in its
 # second iteration at both partitions (about 20 and 37 minutes), and attempt 2 routed clean (19 and 34 minutes).
 # The last attempt routes every data net from its guides. The clock nets keep their A0 wires throughout.
+# In run 6 stress stopped so in attempts 1 and 2, and the full route of attempt 3 took 38 ps of setup from it,
+# so there are four attempts on the nets around the stopping pins before the last.
 set attempt $::env(B0_ATTEMPT)
-set last_attempt 3
+set last_attempt 5
 source eco/b0_session.tcl
 source eco/b0_nets.tcl
 read_physical_views

@@ -17,9 +17,11 @@ file mkdir $out_dir/reports
 # Margins of each level. Hold inside a block reads 4 to 6 ps worse in flat timing than alone, and the ECO's
 # extraction differs a little from sign-off's, so hold is repaired 8 ps past the 10 ps uncertainty.
 # Slew is repaired with 10% margin (99 ps), because repair sees its new nets on estimated wires only.
+# Stress's setup margin covers what its routes lost in run 6: +9.8 ps after repair, -28.9 ps once routed, on the
+# buffer tree that slew repair had built for rst_n into u_pwl's table registers.
 set b0_settings {
   pso_slice  {hold_margin 8 setup_margin 8 slew_margin 10 hold_buffer_percent 5}
-  pso_stress {hold_margin 8 setup_margin 8 slew_margin 10 hold_buffer_percent 5}
+  pso_stress {hold_margin 8 setup_margin 40 slew_margin 10 hold_buffer_percent 5}
   pso_top    {hold_margin 8 setup_margin 5 slew_margin 10 hold_buffer_percent 5}
 }
 dict with b0_settings $level {}

@@ -4,10 +4,11 @@ set b0_mode $::env(B0_MODE)
 source eco/b0_session.tcl
 read_physical_views
 read_db $out_dir/final.odb
-read_b0_constraints $b0_mode
 foreach corner $session_corners {
   read_spef -corner $corner $out_dir/final.spef
 }
+# after the wires, as in sign-off, so that the port budgets count from the same register
+read_b0_constraints $b0_mode
 puts "b0: $b0_mode after ECO, extracted: [b0_figures]"
 
 # Keep the worst paths and every slew violation

@@ -7,7 +7,6 @@ source flow/session.tcl
 read_physical_views
 read_checkpoint [expr {$eco_mode eq "func" ? "9_route" : "9_eco_placed"}]
 set ::clock_tree_built 1
-read_constraints $eco_mode
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -28,6 +27,11 @@ if {![info exists eco_setup_margin]} {
 foreach corner $session_corners {
   read_spef -corner $corner $out_dir/eco_input.spef
 }
+
+# The constraints come after the wires, as in sign-off's sessions: the port budgets count from the register
+# nearest the mean clock arrival, and chosen before the wires were read that register was 18.8 ps late at FF in
+# the top's run 6 (its ECO read +3.9 ps of hold on axi_bvalid into stress, sign-off -14.9 ps)
+read_constraints $eco_mode
 proc eco_figures {} {
   return [format "setup worst slack %.1f ps, tns %.1f ps; hold worst slack %.1f ps; %d slew, %d load violations" \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
@@ -60,6 +64,80 @@ foreach net [$block getNets] {
 # Repair without pin swaps, clones or buffer removal, so that every change is a new or resized cell
 global_route -start_incremental
 
+# Pull each register on a port path that is clocked more than eco_port_skew after the registers' mean at SS one
+# level up its tree, from a leaf buffer's output to its input, since sign-off holds port registers within 5% of
+# the period of the mean (run 6: ten of the slice's input registers at the north edge at +50.9 ps). The port
+# registers are found as sign-off finds them, by the timed paths from every input that is no clock source, the
+# reset too, and to every output (run 6: three SRAM write-enable registers, which rst_n reaches, at +59.9 ps).
+# It runs ahead of the clock sizing, which then sees the pulled registers' load on the upper nets.
+if {![info exists eco_port_skew]} {
+  set eco_port_skew 38
+}
+if {$eco_mode eq "func"} {
+  set arrivals [dict create]
+  set total 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+    dict set arrivals [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [dict get $corners SS]
+    set total [expr {$total + [dict get $corners SS]}]
+  }
+  set mean [expr {$total / max(1, [dict size $arrivals])}]
+
+  # capture registers of the inputs' paths, and launch registers of the outputs' paths
+  set port_registers [dict create]
+  set inputs {}
+  set top_pins [[sta::top_instance] pin_iterator]
+  while {[$top_pins has_next]} {
+    set pin [$top_pins next]
+    if {[sta::pin_direction $pin] in {input bidirect} && ![sta::is_clock_src $pin]} {
+      lappend inputs $pin
+    }
+  }
+  $top_pins finish
+  foreach end [sta::find_timing_paths -path_delay max -from $inputs -group_path_count 10000000] {
+    if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+      set pin [[$end target_clk_path] pin]
+      dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+  set outputs {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000] {
+    if {[$end is_output_delay] && ![sta::is_clock [$end pin]]} {
+      lappend outputs [$end pin]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+      if {![$pin is_top_level_port]} {
+        dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+      }
+    }
+  }
+  set pulled 0
+  set late 0
+  foreach name [dict keys $port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $arrivals $name] || [dict get $arrivals $name] <= $mean + 1e-12 * $eco_port_skew} {
+      continue
+    }
+    incr late
+    set iterm [$inst findITerm CLK]
+    set leaf [$iterm getNet]
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        $iterm disconnect
+        $iterm connect [[[$driver getInst] findITerm A] getNet]
+        incr pulled
+        break
+      }
+    }
+  }
+  puts [format "eco: registers' mean latency %.1f ps at SS, %d port registers, %d later than %s ps after it, %d pulled up one level" \
+    [expr {1e12 * $mean}] [dict size $port_registers] $late $eco_port_skew $pulled]
+}
+
 # Upsize the driver of every clock net whose pins miss the slew target at SS on extracted wires, in its own Vt.
 # The tree stage sizes on placed estimates, and run 5 left a 134 um wire from an SLVT BUFx6f that the clock
 # tree builder had put on the top's tree at 97.9 ps.
@@ -69,6 +147,75 @@ if {![info exists eco_clock_slew]} {
 set clock_ladders {
   {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+# A buffer at the top of its ladder that still misses drives too much wire: it is split in two, each half of its
+# loads (cut across their wider spread) on its own copy at the loads' centre, and the driver ahead of it, which
+# now drives two inputs, is upsized one step. Run 6 left the slice's gated predict clock at 84.4 to 86.7 ps at
+# the inputs of the sixteen BUFx12f that one BUFx24 drives over 32 by 35 um.
+set split_drivers [dict create]
+set eco_moved_cells [dict create]
+proc split_clock_driver {inst} {
+  global clock_ladders eco_moved_cells
+  set block [ord::get_db_block]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {[llength [$out_net getBTerms]]} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  if {[llength $sinks] < 4} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set groups [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  set copy_net [odb::dbNet_create $block [$out_net getName]_split]
+  $copy_net setSigType CLOCK
+  if {[$out_net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$out_net getNonDefaultRule]
+  }
+  [$copy findITerm A] connect $in_net
+  [$copy findITerm Y] connect $copy_net
+  foreach sink [lindex $groups 1] {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach cell [list $inst $copy] group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group] - $width / 2}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] - $height / 2}]
+    $cell setLocation $x $y
+    $cell setOrient R0
+    $cell setPlacementStatus PLACED
+  }
+  dict set eco_moved_cells [$inst getName] 1
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> size vt]} {
+        foreach ladder $clock_ladders {
+          set index [lsearch -exact $ladder $size]
+          if {$index >= 0 && $index + 1 < [llength $ladder]} {
+            replace_cell [get_cells [$driver getName]] [lindex $ladder [expr {$index + 1}]]$vt
+          }
+        }
+      }
+    }
+  }
+  puts "eco: split [$inst getName] into two halves of [llength [lindex $groups 0]] and [llength [lindex $groups 1]] loads, and upsized its driver"
+  return 1
 }
 if {$eco_mode eq "func"} {
   set slow_scene [sta::find_scene SS]
@@ -101,102 +248,20 @@ if {$eco_mode eq "func"} {
         if {$index >= 0 && $index + 1 < [llength $ladder]} {
           replace_cell $cell [lindex $ladder [expr {$index + 1}]]$vt
           incr resized
-        }
-      }
-    }
-    puts "eco: clock sizing round $round, [dict size $drivers] clock drivers miss $eco_clock_slew ps at SS, $resized upsized"
-    if {$resized == 0} {
-      break
-    }
-  }
-}
-
-# Pull each register on a port path that is clocked more than eco_port_skew after the registers' mean at SS one
-# level up its tree, from a leaf buffer's output to its input, since sign-off holds port registers within 5% of
-# the period of the mean (run 6: ten of the slice's input registers at the north edge at +50.9 ps)
-if {![info exists eco_port_skew]} {
-  set eco_port_skew 38
-}
-if {$eco_mode eq "func"} {
-  set arrivals [dict create]
-  set total 0.0
-  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
-    dict set arrivals [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [dict get $corners SS]
-    set total [expr {$total + [dict get $corners SS]}]
-  }
-  set mean [expr {$total / max(1, [dict size $arrivals])}]
-  set data_inputs {}
-  set data_outputs {}
-  foreach port [get_ports *] {
-    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_)} [get_full_name $port]]} {
-      continue
-    }
-    if {[get_property $port direction] eq "input"} {
-      lappend data_inputs $port
-    } else {
-      lappend data_outputs $port
-    }
-  }
-  # registers that a data port reaches, or that reach one, through logic
-  set port_registers [dict create]
-  set front {}
-  foreach port $data_inputs {
-    lappend front forward [[$block findBTerm [get_full_name $port]] getNet]
-  }
-  foreach port $data_outputs {
-    lappend front backward [[$block findBTerm [get_full_name $port]] getNet]
-  }
-  set seen [dict create]
-  while {[llength $front]} {
-    set next {}
-    foreach {direction net} $front {
-      if {$net eq "NULL" || [dict exists $seen $direction,[$net getName]]} {
-        continue
-      }
-      dict set seen $direction,[$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [expr {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]}]} {
-          continue
-        }
-        if {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
-          dict set port_registers [$inst getName] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {[expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]} {
-            lappend next $direction [$other getNet]
+        } elseif {$index >= 0 && $index + 1 == [llength $ladder] && [lindex $ladder 0] eq "BUFx2"} {
+          set name [get_full_name $cell]
+          if {![dict exists $split_drivers $name] && [split_clock_driver [$block findInst $name]]} {
+            dict set split_drivers $name 1
+            incr resized
           }
         }
       }
     }
-    set front $next
-  }
-  set pulled 0
-  set late 0
-  foreach name [dict keys $port_registers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-      continue
-    }
-    if {![dict exists $arrivals $name] || [dict get $arrivals $name] <= $mean + 1e-12 * $eco_port_skew} {
-      continue
-    }
-    incr late
-    set iterm [$inst findITerm CLK]
-    set leaf [$iterm getNet]
-    foreach driver [$leaf getITerms] {
-      if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        $iterm disconnect
-        $iterm connect [[[$driver getInst] findITerm A] getNet]
-        incr pulled
-        break
-      }
+    puts "eco: clock sizing round $round, [dict size $drivers] clock drivers miss $eco_clock_slew ps at SS, $resized upsized or split"
+    if {$resized == 0} {
+      break
     }
   }
-  puts [format "eco: registers' mean latency %.1f ps at SS, %d port registers, %d later than %s ps after it, %d pulled up one level" \
-    [expr {1e12 * $mean}] [dict size $port_registers] $late $eco_port_skew $pulled]
 }
 
 # Balance the hardened blocks' clocks again on extracted wires
@@ -210,8 +275,19 @@ if {$eco_mode eq "func"} {
   set held_ports [get_ports $scan_case_ports]
   unset_case_analysis $held_ports
   repair_design -slew_margin 5 -cap_margin 5
+  if {[info exists eco_slew_upsize_margin]} {
+    source flow/eco_slew.tcl
+  }
   set_case_analysis 0 $held_ports
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+
+# At a level with hardened blocks, a register that launches a path still short of the setup margin after repair
+# is pulled one level up its tree when its own inputs can spare the leaf buffer's delay; the hold repair below
+# mends the paths that this makes short (run 6: u_broadcast's last stage, one register in the west region, reaches
+# stress at the far end of the strip through ten buffers, -7.8 ps after repair and -6.6 ps at sign-off)
+if {$eco_mode eq "func" && [llength $hard_blocks]} {
+  source flow/eco_launch.tcl
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -max_buffer_percent 5
@@ -228,7 +304,7 @@ foreach inst [$block getInsts] {
     incr new_cells
   } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
     incr resized_cells
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_moved_cells $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -7,7 +7,6 @@ source flow/session.tcl
 read_physical_views
 read_checkpoint $::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_constraints func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -48,6 +47,8 @@ write_spef $out_dir/eco_output.spef
 foreach corner $session_corners {
   read_spef -corner $corner $out_dir/eco_output.spef
 }
+# after the wires, as in sign-off, so that the port budgets count from the same register
+read_constraints func
 proc eco_figures {} {
   return [format "setup worst slack %.1f ps, tns %.1f ps; hold worst slack %.1f ps; %d slew, %d load violations" \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \

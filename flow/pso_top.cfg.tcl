@@ -131,6 +131,16 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_options {-skip_buffer_removal}
 set route_repair_design_again 1
 
+# ECO on the routed top. Run 6 read hold +3.9 ps in the ECO and -14.9 ps at sign-off on AXI inputs into stress
+# (its port budgets then counted from a register chosen before the wires were read), left 7 pins over the 160 ps
+# slew limit after the full route (168.8 ps on scan_en), and left u_broadcast's paths into stress at -7.8 ps;
+# flat timing read those 32 ps worse than stress's timing view
+set eco_hold_margin 10
+set eco_setup_margin 20
+set eco_launch_margin 40
+set eco_max_transition 160
+set eco_slew_upsize_margin 15
+
 # Mean register latency at SS of each hardened block from its own clock pin, from the blocks' run-4 sign-off
 # (clock_latency; run 3 gave 213 and 228 ps), and the buffer that delays the trunks to match
 set block_insertion_ps {pso_slice 233 pso_stress 227}

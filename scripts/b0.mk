@@ -27,7 +27,7 @@ $(B0_OUT)/b0_routed.odb: eco/b0_repair.tcl eco/b0_route.tcl $(B0_SESSION) $(B0_S
 	$(call b0_run,B0_MODE=func,eco/b0_repair.tcl,b0_func)
 	$(call b0_run,B0_MODE=shift,eco/b0_repair.tcl,b0_shift)
 	@grep -h "^b0:" $(B0_LOGS)/b0_func.log $(B0_LOGS)/b0_shift.log
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4 5; do \
 	  $(B0_ENV) B0_ATTEMPT=$$attempt $(B0_OPENROAD) eco/b0_route.tcl > $(B0_LOGS)/b0_route_$$attempt.log 2>&1; status=$$?; \
 	  grep "^b0_route:" $(B0_LOGS)/b0_route_$$attempt.log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
