@@ -43,6 +43,68 @@ proc next_size {name} {
   return ""
 }
 
+# A driver at its largest size that still misses drives too much wire. A buffer with four loads or more is split
+# in two, each copy at the centre of half its loads; any other driver gets a repeater halfway to its loads'
+# centre. Trial on run 7's top: a BUFx24 with 41 loads and an AO21x2 with one load 55 um away stayed over 160 ps.
+set slew_split [dict create]
+proc split_slow_net {inst} {
+  set block [ord::get_db_block]
+  set out_net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set out_net [$iterm getNet]
+    }
+  }
+  if {$out_net eq "NULL" || [llength [$out_net getBTerms]] || [$out_net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set master [$inst getMaster]
+  set buffer [regexp {^BUF} [$master getName]]
+  if {$buffer && [llength $sinks] >= 4} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set moved [lrange $sinks $half end]
+    set copy [odb::dbInst_create $block $master [$inst getName]_split]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  } else {
+    set moved $sinks
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] [$inst getName]_repeater]
+    [$copy findITerm A] connect $out_net
+  }
+  if {![llength $moved]} {
+    return 0
+  }
+  set copy_net [odb::dbNet_create $block [$out_net getName]_split]
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $moved {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 0}]] / [llength $moved]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / [llength $moved]}]
+  if {!$buffer || [llength $sinks] < 4} {
+    lassign [$inst getLocation] dx dy
+    set x [expr {($x + $dx) / 2}]
+    set y [expr {($y + $dy) / 2}]
+  }
+  $copy setLocation $x $y
+  $copy setOrient R0
+  $copy setPlacementStatus PLACED
+  puts "eco: slew split of [$inst getName]: [llength $moved] of [llength $sinks] loads on [$copy getName]"
+  return 1
+}
+
 # Upsize the drivers of the pins over the target, for up to three rounds
 for {set round 1} {$round <= 3} {incr round} {
   utl::redirectStringBegin
@@ -62,16 +124,21 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   set upsized 0
+  set split 0
   foreach name [dict keys $drivers] {
     set cell [get_cells $name]
     set bigger [next_size [get_property $cell ref_name]]
     if {$bigger ne ""} {
       replace_cell $cell $bigger
       incr upsized
+    } elseif {![dict exists $slew_split $name] && [split_slow_net [sta::sta_to_db_inst $cell]]} {
+      dict set slew_split $name 1
+      incr split
     }
   }
-  puts [format "eco: slew round %d, drivers of %d nets over %.0f ps, %d upsized" $round [dict size $drivers] $slew_target $upsized]
-  if {$upsized == 0} {
+  puts [format "eco: slew round %d, drivers of %d nets over %.0f ps, %d upsized, %d split" $round [dict size $drivers] \
+    $slew_target $upsized $split]
+  if {$upsized + $split == 0} {
     break
   }
 }
