@@ -1,18 +1,18 @@
 name,figure,value
 pso_slice,bench_cycles,46369
 pso_slice,bench_pixels_per_cycle,4
-pso_slice,cell_area_um2,3984.29
+pso_slice,cell_area_um2,3986.13
 pso_slice,core_area_um2,23632.7
 pso_slice,die_area_um2,23747.1
 pso_slice,excepted_endpoints,0
 pso_slice,exceptions,2
-pso_slice,hold_slack_ns,0.003189
+pso_slice,hold_slack_ns,0.003147
 pso_slice,period_ns,0.941
-pso_slice,power_mw,49.3152
-pso_slice,setup_slack_ns,0.029104
+pso_slice,power_mw,49.3171
+pso_slice,setup_slack_ns,0.029702
 pso_slice,synth_cells,22636
 pso_slice,timed_endpoints,19284
-pso_slice,wire_length_um,137832
+pso_slice,wire_length_um,137844
 pso_slice_b0,bench_cycles,46369
 pso_slice_b0,bench_pixels_per_cycle,4
 pso_slice_b0,cell_area_um2,4021.43
