@@ -227,3 +227,47 @@ random state (a push with seven of seven spare entries in use) fired it. The str
 bank assertions now also wait until a reset has reached the partition (``reset_seen``), and every check of the
 bench stays. A copy of the run-5 netlists with this change passed all 44 runs of the final netlist (11 tests from
 seeds 1 to 3 and from all ones).
+
+Run 7
+=====
+
+Run 7 takes each of run 6's open items at its cause, in the ECO on the routed database, and adds a touch-up after
+the ECO's route. The partitions started again at the ECO stage from their run-6 routed databases, and the top from
+synthesis on the partitions' new views. Trials of the top's ECO ran in a copy of the flow on run 6's routed top.
+
+Partitions
+----------
+
+Sign-off chooses its port registers by timing paths: the capture registers of every path from an input that is no
+clock source, the reset included, and the launch registers of every path to an output. The ECO's own search had
+started only at the data ports and missed the SRAM write-enable registers, which ``rst_n`` reaches through their
+synchronous reset. A first attempt counted the SRAMs' pins as ports instead; it found 1,078 registers and pulled 82
+of them, among them the write-data registers, and the route left the SRAM inputs short of hold:
+
+.. code-block:: text
+
+   eco: registers' mean latency 216.1 ps at SS, 1078 port registers, 82 later than 38 ps after it, 82 pulled up one level
+   eco: after: setup worst slack 31.2 ps, tns 0.0 ps; hold worst slack -18.6 ps; 0 slew, 0 load violations
+
+The ECO now finds the port registers as sign-off does (391 in the slice, 21 of them pulled). It also splits a
+clock buffer that sits at the top of its size ladder and still misses the slew target: the BUFx24 root of the
+aligner's gated tree drove sixteen BUFx12f over 32 by 35 um, and now two copies drive eight each from the centre of
+their loads, with the clock gate ahead of them one size up.
+
+The ECO's route left one SRAM address pin at -0.14 ps of hold at FF (sign-off, ``--only slack,clocks,electrical``).
+A touch-up stage (``flow/eco_touch.tcl``) now reads the routed ECO's own extraction, repairs slew, setup and hold
+that the route left, with the clock nets held, and routes only the nets that it changed:
+
+.. code-block:: text
+
+   eco_touch: func before: setup 29.6 ps, hold -0.1 ps
+   eco_touch: func 4 cells added, 0 resized, 8 nets to route again
+   eco_touch_route: attempt 1 routed
+
+On stress the touch-up found nothing to mend, and the database stayed as the ECO left it.
+
+The ECO sessions now read the constraints after the wires, as sign-off does. Before, the port budgets counted from
+the register nearest the mean clock arrival as the timer saw it without wires, which at the top's FF corner was
+18.8 ps from the mean with wires (``g_wear_tap[3].u_wear_tap.lane_data[19]`` at 301.6 ps, where sign-off chose
+``u_config.return_stage[57]`` at 282.7 ps). That is why the top's ECO read +3.9 ps of hold on ``axi_bvalid`` into
+stress where sign-off read -14.9 ps.
