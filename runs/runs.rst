@@ -42,4 +42,11 @@ Run 6                        pso_stress   sign-off     +8.7 ps        0         
 Run 6                        pso_top      sign-off     -6.6 ps        -13.0 ps    -14.9 ps    0         0     3,045       closure.rst
 Run 6, B0                    pso_slice    sign-off     +6.0 ps        0           +4.1 ps     0         0     4,021       closure.rst
 Run 6, B0                    pso_stress   sign-off     -23.8 ps       -571.7 ps   -1.0 ps     0         0     6,015       closure.rst
+Run 7, first slice ECO       pso_slice    ECO          +31.2 ps       0           -18.6 ps    0         \-    \-          closure.rst
+Run 7, slice ECO             pso_slice    ECO          +29.6 ps       0           -0.1 ps     0         \-    \-          closure.rst
+Run 7                        pso_slice    sign-off     +29.7 ps       0           +3.1 ps     0         0     3,986       closure.rst
+Run 7                        pso_stress   sign-off     +7.4 ps        0           +11.7 ps    0         0     5,977       closure.rst
+Run 7, top trial 1           pso_top      ECO          -1269.0 ps     -4.98 ns    +6.2 ps     0         \-    \-          closure.rst
+Run 7, top trial 2           pso_top      ECO          +1.9 ps        0           +6.2 ps     0         \-    \-          closure.rst
+Run 7, top ECO               pso_top      ECO          -13.7 ps       -25.2 ps    +7.8 ps     0         \-    \-          closure.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

@@ -15,18 +15,18 @@ pso_slice,timed_endpoints,19284
 pso_slice,wire_length_um,137844
 pso_slice_b0,bench_cycles,46369
 pso_slice_b0,bench_pixels_per_cycle,4
-pso_slice_b0,cell_area_um2,4021.43
+pso_slice_b0,cell_area_um2,4023.74
 pso_slice_b0,core_area_um2,23632.7
 pso_slice_b0,die_area_um2,23747.1
 pso_slice_b0,excepted_endpoints,0
 pso_slice_b0,exceptions,2
-pso_slice_b0,hold_slack_ns,0.004061
+pso_slice_b0,hold_slack_ns,0.008091
 pso_slice_b0,period_ns,0.941
-pso_slice_b0,power_mw,49.3906
-pso_slice_b0,setup_slack_ns,0.005953
-pso_slice_b0,synth_cells,25075
+pso_slice_b0,power_mw,49.395
+pso_slice_b0,setup_slack_ns,0.002676
+pso_slice_b0,synth_cells,25095
 pso_slice_b0,timed_endpoints,19284
-pso_slice_b0,wire_length_um,138086
+pso_slice_b0,wire_length_um,138117
 pso_stress,bench_cycles,46369
 pso_stress,bench_pixels_per_cycle,4
 pso_stress,cell_area_um2,5977.1
