@@ -14,9 +14,28 @@ proc kit_cell_libs {corner vts} {
     lappend files $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     lappend files $kit_lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
     lappend files $kit_lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    lappend files $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files [kit_timed_seq_lib $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
   }
   return $files
+}
+
+# The clock gates' arcs carry a condition, "(ENA) + (!ENA * SE)", under which OpenSTA passes no clock edge where
+# case analysis holds ENA or SE at 1, so the registers behind every gate went untimed in shift mode, as sign-off
+# does not leave them (top run 7: scan_in[8] into the register file's shadow chain, no path here, -23.2 ps of hold
+# at sign-off). A copy of the sequential library without that condition is written under build/kit.
+proc kit_timed_seq_lib {stock} {
+  set copy build/kit/[file tail $stock]
+  if {![file exists $copy] || [file mtime $copy] < [file mtime $stock]} {
+    file mkdir build/kit
+    set in [open $stock]
+    set text [read $in]
+    close $in
+    set out [open $copy.new w]
+    puts -nonewline $out [string map [list {when : "(ENA) + (!ENA * SE)";} {}] $text]
+    close $out
+    file rename -force $copy.new $copy
+  }
+  return $copy
 }
 
 proc kit_seq_lib {corner vt} {
