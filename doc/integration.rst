@@ -155,7 +155,7 @@ Constraints   `<level>.func.sdc`, `<level>.shift.sdc`                  the const
 ECO script    the ECO script and its patches                           b0/ only, as applied to the A0 database
 ============  =======================================================  =========================================================
 
-`make handoff` builds each level to GDS, writes its abstract and one timing view per corner in a tool run of its own, applies the B0 ECO, and then copies both revisions' views with the names above. The kit has one set of extraction rules for every corner, so the three SPEF files of a revision hold the same extraction. Each constraint file sources the signoff command's own SDC procedures (`at_mean_arrival`, which sets a port budget against the mean latency of the registers) from the installation of that command, so you need it installed to read the constraints as they stand. Read the parasitics before the constraints: the port budgets count from the register nearest the mean clock arrival at the moment the constraints are read, and without wires that register was 18.8 ps from the mean at FF at the top in run 6, which hid a hold miss of 14.9 ps on the AXI4 inputs. A B0 constraint file carries its A0 file's contents followed by the B0 changes (hold uncertainty 10 ps, data transition 110 ps, clock transition 80 ps).
+`make handoff` builds each level to GDS, writes its abstract and one timing view per corner in a tool run of its own, applies the B0 ECO, and then copies both revisions' views with the names above. The kit has one set of extraction rules for every corner, so the three SPEF files of a revision hold the same extraction. Each constraint file sources the signoff command's own SDC procedures (`at_mean_arrival`, which sets a port budget against the mean latency of the registers) from the installation of that command, so you need it installed to read the constraints as they stand. Read the parasitics before the constraints: the port budgets count from the register nearest the mean clock arrival at the moment the constraints are read, and without wires that register was 18.8 ps from the mean at FF at the top in run 6, which hid a hold miss of 14.9 ps on the AXI4 inputs. Read the kit's sequential libraries without the clock gates' arc condition `(ENA) + (!ENA * SE)` (`flow/kit.tcl` writes such a copy): with it, OpenSTA passes no clock edge through a gate whose SE is held at 1, so in shift mode every register behind a clock gate goes untimed and the reference register moves. A B0 constraint file carries its A0 file's contents followed by the B0 changes (hold uncertainty 10 ps, data transition 110 ps, clock transition 80 ps).
 
 B0 keeps A0's function, clock tree, macros, pins, power grid and floorplan. It adds and resizes cells only, so the two revisions' abstracts have the same outline, pins and obstructions, and a chip database can take B0's views in place of A0's without any change of placement or routing outside the block. The timing views differ by the added hold buffers and slew repair.
 

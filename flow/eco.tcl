@@ -217,9 +217,10 @@ proc split_clock_driver {inst} {
   puts "eco: split [$inst getName] into two halves of [llength [lindex $groups 0]] and [llength [lindex $groups 1]] loads, and upsized its driver"
   return 1
 }
+# Eight rounds: run 7's top still had two drivers short after four, and left wire13179/A at 92.8 ps
 if {$eco_mode eq "func"} {
   set slow_scene [sta::find_scene SS]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 8} {incr round} {
     set drivers {}
     foreach pin [get_pins -hierarchical *] {
       if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {

@@ -271,3 +271,81 @@ the register nearest the mean clock arrival as the timer saw it without wires, w
 18.8 ps from the mean with wires (``g_wear_tap[3].u_wear_tap.lane_data[19]`` at 301.6 ps, where sign-off chose
 ``u_config.return_stage[57]`` at 282.7 ps). That is why the top's ECO read +3.9 ps of hold on ``axi_bvalid`` into
 stress where sign-off read -14.9 ps.
+
+The top
+-------
+
+Two trials ran the top's new ECO on run 6's routed top in a copy of the flow. The first repaired slew with a 15%
+margin, and the route left setup at -1269.0 ps: repair had put buffers over the partitions, which legalization moved
+into the channels, so that one net grew to 95 fF and 786 ps. The ECO now repairs slew with the usual 5% margin and
+then upsizes the drivers of pins within 15% of the limit in place, and a driver at its largest size gets its net
+split (a buffer) or a repeater (any other cell). The second trial ended at setup +1.9 ps and hold +6.2 ps, with 15
+pins over 160 ps after the full route; its touch-up cleared 7 of them, and the rest sat behind a BUFx24 with 41 loads
+and an AO21x2 with one load 55 um away, which led to the split.
+
+The top's run 7 started from synthesis on the partitions' run-7 views. The ECO pulled 16 of ``u_broadcast``'s
+last-stage registers up one level of their tree, since their paths into the partitions were short of the 40 ps
+that the ECO now keeps on paths into a block (flat timing had read them 32 ps worse than stress's timing view):
+
+.. code-block:: text
+
+   eco: launch register u_broadcast.orbit_height[2]$_SDFF_PN0_ short by 19.9 ps pulled up from clock_split_leaf_23, its inputs have 510.1 ps
+   eco: 19 registers launch paths short of 20 ps (40 ps into blocks), 16 pulled up one level
+   eco: after: setup worst slack -13.7 ps, tns -25.2 ps; hold worst slack 7.8 ps; 0 slew, 0 load violations
+   eco_touch: func before: setup -13.7 ps, hold 7.8 ps
+   eco_touch: func 0 cells added, 3 resized, 6 nets to route again
+
+Sign-off of that layout passed 28 checks (electrical, clocks, IR, crossings, gate-level runs and DRC among them) and
+failed slack on one path in shift mode:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.023199 ns (at least 0), scan_in[8] to u_regfile.shadow_hkernel[115]$_SDFF_PN0_/SI; 1 of 9631 endpoints miss, by 0.0232 ns in all
+
+The flow's timer found no path there at all. The kit's clock gates carry the arc condition ``(ENA) + (!ENA * SE)``,
+under which OpenSTA passes no clock edge where case analysis holds SE at 1, so in shift mode every register behind a
+clock gate went untimed in the flow, and the mean clock arrival, with it the port budgets' reference register,
+moved too. Sign-off reads the library without that condition. The flow now reads a copy without it (``build/kit``,
+written by ``flow/kit.tcl``), and the same path then read -23.2 ps against sign-off's own reference register. A
+second touch-up mended it:
+
+.. code-block:: text
+
+   eco_touch: shift before: setup 91.4 ps, hold -24.4 ps
+   eco_touch: shift 2 cells added, 0 resized, 4 nets to route again
+
+The partitions' run-7 layouts were built before this change, with their shift-mode hold read without the gated
+registers, and both pass sign-off's shift mode as they stand.
+
+Sign-off of the second touch-up's layout passed all 29 checks at the top (SIGNOFF PASS):
+
+.. code-block:: text
+
+   SIGNOFF PASS pso_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... setup_slack_ns=0.003286 hold_slack_ns=0.002227 timed_endpoints=20100 exceptions=30 excepted_endpoints=1650
+
+Results
+-------
+
+========================================  ==================  ==================  ==================
+Figure (sign-off unless marked)           pso_slice           pso_stress          pso_top
+========================================  ==================  ==================  ==================
+verdict                                   SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+setup at SS                               +29.7 ps            +7.4 ps             +3.3 ps
+hold, worst mode and corner               +3.1 ps             +11.7 ps            +2.2 ps
+port skew at SS (47.05 ps)                27.9 ps             21.4 ps             within
+clock slew (own, worst pin)               65.4 ps             66.9 ps             92.8 ps, over
+IR drop VDD / VSS                         0.63% / 0.49%       0.91% / 0.65%       0.71% / 0.58%
+flat setup / hold (own)                   \-                  \-                  -32.0 / -4.3 ps
+========================================  ==================  ==================  ==================
+
+B0 of the slice, on run 7's A0 slice, passed sign-off (29 checks), with setup +2.7 ps at SS, hold +8.1 ps at FF
+under the 10 ps uncertainty and no data pin over 110 ps. It added 447 cells and resized 45, moved 24 placed cells
+(0.08%), and its hold buffers hold 2.51% of the cell area; the own B0 checks (moved cells, hold buffers, SLVT,
+supply grid, clock slew at 65.4 ps) pass. Stress's B0 route stopped on pins without an access point in its first
+two sessions and was once stopped by the machine's memory limit (15.8 GB, with three other routes running); it was
+in its third session when this was written, and the top's B0 waits for its views.
+
+Not run on these layouts: the B0 sign-off of stress and the top, their own B0 checks and flat B0 timing, and the
+hand-off views. The partitions' layouts predate the library copy without the clock gates' condition, and none of
+the three has the ECO's eight clock sizing rounds.

@@ -49,4 +49,7 @@ Run 7                        pso_stress   sign-off     +7.4 ps        0         
 Run 7, top trial 1           pso_top      ECO          -1269.0 ps     -4.98 ns    +6.2 ps     0         \-    \-          closure.rst
 Run 7, top trial 2           pso_top      ECO          +1.9 ps        0           +6.2 ps     0         \-    \-          closure.rst
 Run 7, top ECO               pso_top      ECO          -13.7 ps       -25.2 ps    +7.8 ps     0         \-    \-          closure.rst
+Run 7, B0                    pso_slice    sign-off     +2.7 ps        0           +8.1 ps     0         0     4,024       closure.rst
+Run 7, first sign-off        pso_top      sign-off     +3.3 ps        0           -23.2 ps    0         0     3,066       closure.rst
+Run 7                        pso_top      sign-off     +3.3 ps        0           +2.2 ps     0         0     3,066       closure.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

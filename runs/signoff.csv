@@ -57,17 +57,17 @@ pso_stress_b0,timed_endpoints,31202
 pso_stress_b0,wire_length_um,217763
 pso_top,bench_cycles,46369
 pso_top,bench_pixels_per_cycle,4
-pso_top,cell_area_um2,3045.47
+pso_top,cell_area_um2,3065.53
 pso_top,core_area_um2,138563
 pso_top,die_area_um2,139028
 pso_top,excepted_endpoints,1650
 pso_top,exceptions,30
 pso_top,gpixels_per_s,4.2508
-pso_top,hold_slack_ns,-0.014888
+pso_top,hold_slack_ns,0.002227
 pso_top,max_delays_ns,0.941
 pso_top,period_ns,0.941
-pso_top,power_mw,260.493
-pso_top,setup_slack_ns,-0.006599
+pso_top,power_mw,260.527
+pso_top,setup_slack_ns,0.003286
 pso_top,synth_cells,13540
 pso_top,timed_endpoints,20100
-pso_top,wire_length_um,302219
+pso_top,wire_length_um,302299

@@ -2,55 +2,54 @@
 
 Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV SoC. It moves every frame along a slow orbit by a fraction of a pixel, so that panel wear is spread, and it adds the wear of every subpixel into a map in DRAM. Four column stripes of 1,920 pixels enter in parallel, one pixel per cycle each, so the block carries four pixels per cycle, 4.25 Gpixel/s at 1.0625 GHz. It is built in ASAP7 as four resampler slices (`pso_slice`, six 256x128 SRAMs each), one stress partition (`pso_stress`, eight 256x64 SRAMs and a 128-bit AXI4 master) and a top (`pso_top`: orbit sequencer, coefficient generation, register ring node, crossings and the channel pipelines).
 
-![pso_top routed, run 6](runs/pso_top_routed.png)
+![pso_top routed, run 7](runs/pso_top_routed.png)
 
-**Status: not signed off.** The closure pass (run 6, runs/closure.rst) rebuilt every level on the outlines fixed at RTL freeze. `pso_stress` is signed off (SIGNOFF PASS). `pso_slice` passes every sign-off check but `clocks` (three SRAM write-enable registers clocked 59.9 ps after the registers' mean, against 47.05 ps). `pso_top` is routed to GDS on its new outline, 789.750 x 176.040 um (4.486:1), and passes 23 sign-off checks (DRC, LVS, routing, IR, clocks, power, equivalence, coverage, mutants among them); slack (setup -6.6 ps on 4 endpoints, hold -14.9 ps on 5) and electrical (7 pins up to 168.8 ps) stay open, and crossings, which failed on two entries with old register names, passes since they were mended. B0 of `pso_slice` is built and passes sign-off but for the port skew that it keeps from A0; stress's B0 misses setup by 23.8 ps after its third, full route session, and the top's B0 was still routing when this was written, so release 1.0 is not made. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** Run 7 (runs/closure.rst) took run 6's open items to their causes in the ECO on the routed database and added a touch-up after the ECO's route. `pso_slice` and `pso_stress` are signed off (SIGNOFF PASS), and so is B0 of `pso_slice`. The top's A0 is signed off (SIGNOFF PASS, 29 checks): run 7's two touch-ups left it at setup +3.3 ps and hold +7.5 ps in func mode, +5.2 ps of hold in shift mode (flow extraction), with no pin over the slew limit. The project's own clock slew check fails on one pin of the top's tree (92.8 ps at SS, wire13179/A), since the ECO's clock sizing stopped after four rounds. B0 of `pso_stress` and of the top are still being built when this is written: stress's B0 route stopped twice on pins without an access point (DRT-1231) and was in its third session, and the top's B0 waits for stress's B0 views. The project's flat timing across the hierarchy still fails (setup -34.6 ps at SS, hold -4.3 ps at FF), because the partitions' timing views are scalar and do not follow the slow input transitions of the top's long wires, and because the flat check counts the port budgets from the mean of every register in the hierarchy. Release 1.0 is not made: it needs one clean `make signoff` run, which the next session starts first. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
 ## Targets and results
 
-Figures marked (est.) rest on the SRAMs' typical-only timing views, which signoff derates by 10%. Run 6 figures come from the flow of commit 386f1b8 for the partitions' stages up to routing, d52f1a7 for their ECO, and bb2cb5b for the top; run 5 figures from commits 3bb2aa7 to 27189ee.
+Figures marked (est.) rest on the SRAMs' typical-only timing views, which signoff derates by 10%. Run 7 figures come from the partitions' run-6 routed databases (flow of commit 386f1b8) with the ECO and touch-up of commit c61dba1, and from the top's flow of commit 67ff84d, with its second touch-up at c82b7db. B0 figures come from the B0 scripts of commit c61dba1 on those databases.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pso_slice | 941 ps | setup +29.1 ps (est.), hold +3.2 ps | signoff, run 6 |
-| Core clock at SS, pso_stress | 941 ps | setup +8.7 ps (est.), hold +10.6 ps; SIGNOFF PASS | signoff, run 6 |
-| Core clock at SS, pso_top | 941 ps | setup -6.6 ps on 4 endpoints (run 5: -163.7 ps on 198), hold -14.9 ps at FF on 5 endpoints, over | signoff, run 6 |
-| Flat timing across the hierarchy | met at SS and FF in both modes | setup -38.9 ps at SS, hold -14.5 ps (func) and -11.8 ps (shift) at FF, over | own check, run 6 |
-| Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice +59.9 ps on 3 of 381 registers at SS, over; pso_stress and pso_top within | signoff, run 6 |
+| Core clock at SS, pso_slice | 941 ps | setup +29.7 ps (est.), hold +3.1 ps; SIGNOFF PASS | signoff, run 7 |
+| Core clock at SS, pso_stress | 941 ps | setup +7.4 ps (est.), hold +11.7 ps; SIGNOFF PASS | signoff, run 7 |
+| Core clock at SS, pso_top | 941 ps | setup +3.3 ps (est.), hold +2.2 ps, over both modes and every corner; SIGNOFF PASS (run 6: setup -6.6 ps, hold -14.9 ps) | signoff, run 7 |
+| Flat timing across the hierarchy | met at SS and FF in both modes | setup -32.0 ps at SS (func), hold -4.3 ps at FF (func), shift mode met, over | own check, run 7 |
+| Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
-| Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, run 6 |
-| Utilization, A0 | 53% slices, 52% stress, within one point | 52.90% and 52.04% | own check, run 6 |
-| Die ratio of the top | 4.45:1 to 4.55:1 | 4.486:1 (789.750 x 176.040 um) | own check, run 6 |
-| Cells, pso_slice | about 22,000 | 22,636 after synthesis | signoff, run 6 |
-| Cells, pso_stress | about 19,000 | 36,480 after synthesis, off the estimate | signoff, run 6 |
-| Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,016 placed with port buffers and repair, off the estimate | signoff and placement, run 6 |
-| SLVT share | at most 28% of cells | 1.97% (slice), 3.47% (stress), 1.91% (top) | own check, run 6 |
-| Clock slew at every tree pin | at most 80 ps | pso_slice 84.4 ps (SS) to 86.7 ps (FF) on 4 to 5 pins, over; pso_stress 66.9 ps; pso_top 70.6 ps | own check, run 6 |
-| Clock skew and insertion at SS | reported | pso_slice 96.3 ps over 197.4 to 293.7 ps; pso_stress 59.2 ps over 208.6 to 267.8 ps; every partition's registers within 40.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 6 |
-| IR drop inside a partition | 2.0% | slice 0.64% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 6 |
-| IR drop at the top | 1.0% | 0.71% VDD, 0.58% VSS (run 5: 1.21% and 1.32%) | signoff ir, run 6 |
-| IR sum, partition and top | 3% per rail | VDD 0.71% + 0.91% = 1.62%, VSS 0.58% + 0.65% = 1.23% (top and stress, the larger partition) | signoff ir, run 6 |
-| Power at the workload, TT | reported | 49.3 mW per slice, 56.7 mW stress (est.) | signoff power, run 6 |
-| DRC, LVS, routing | clean | clean at every level | signoff, run 6 |
-| Mutants | 85% over all, 70% in control | passing at every level | signoff, run 6 |
-| Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the final netlists, and the scan port proof passes at every level | own checks, run 6 |
-| Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 6 |
-| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | 28 checks pass (frozen, equivalence with A0, slack, electrical among them); clocks fails on the A0 port skew that B0 keeps | signoff, run 6 |
-| B0, pso_stress | sign-off of the B0 configuration | 27 checks pass; setup -23.8 ps at SS (41 endpoints), hold -1.0 ps at FF, one pin at 118.5 ps, over | signoff, run 6 |
-| B0, pso_top | sign-off of the B0 configuration | not run: the ECO was still routing when this was written | |
+| Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, run 7 |
+| Utilization, A0 | 53% slices, 52% stress, within one point | 52.91% and 52.04% | own check, run 7 |
+| Die ratio of the top | 4.45:1 to 4.55:1 | 4.486:1 (789.750 x 176.040 um) | own check, run 7 |
+| Cells, pso_slice | about 22,000 | 22,636 after synthesis | signoff, run 7 |
+| Cells, pso_stress | about 19,000 | 36,480 after synthesis, off the estimate | signoff, run 7 |
+| Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
+| SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
+| Clock slew at every tree pin | at most 80 ps | pso_slice 65.4 ps (run 6: 86.7 ps), pso_stress 66.9 ps, pso_top 92.8 ps at one pin (wire13179/A, over; run 6: 70.6 ps) | own check, run 7 |
+| Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 196.9 to 296.6 ps; pso_stress 58.7 ps over 209.0 to 267.7 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 7 |
+| IR drop inside a partition | 2.0% | slice 0.63% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 7 |
+| IR drop at the top | 1.0% | 0.71% VDD, 0.58% VSS | signoff ir, run 7 |
+| IR sum, partition and top | 3% per rail | 0.71% VDD, 0.58% VSS_SUM | own check, run 7 |
+| Power at the workload, TT | reported | 49.3 mW per slice, 56.7 mW stress (est.) | signoff power, run 7 |
+| DRC, LVS, routing | clean | clean at every level | signoff, run 7 |
+| Mutants | 85% over all, 70% in control | pso_slice 90% and 90%, pso_stress 100% and 95%, pso_top passing, with three survivors judged equivalent (runs/mutants_first.rst) | signoff, run 7 |
+| Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the run-7 netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, run 7 |
+| Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
+| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
+| B0, pso_stress | sign-off of the B0 configuration | not yet signed off in run 7: its B0 route was in its third session when this was written (run 6: setup -23.8 ps, hold -1.0 ps, one pin at 118.5 ps) | signoff, run 7 |
+| B0, pso_top | sign-off of the B0 configuration | not run: it waits for stress's B0 views | signoff, run 7 |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's setup (-6.6 ps on 4 endpoints) runs from the broadcast's last stage, one register that feeds all five partitions along the strip, into stress. Its hold (-14.9 ps at FF on 5 endpoints) runs from AXI4 inputs into stress, whose registers sit 34.2 ps after the top's mean at FF. The ECO's balance only delays blocks that read early, and on extracted wires every block read 32 to 55 ps late after the balance on global routes. Flat timing shows the same paths (setup -38.9 ps, hold -14.5 ps).
-- The top's slew: 7 pins up to 168.8 ps, on `scan_en` at the register file's clock gates and one wear tap input, which the ECO repairs before its full route and which read slower after it.
-- pso_slice: three SRAM write-enable registers at up to +59.9 ps from the registers' mean. The ECO pulls late registers on data-port paths up one level of the tree, which mended the ten input registers that the first run-6 sign-off found at +50.9 ps, but it does not count the SRAMs' pins as ports.
-- pso_slice: four to five clock tree pins at 82.7 to 86.7 ps, at the inputs of the eight BUFx12f that the BUFx24 root of the aligner's gated tree drives. The ECO's clock sizing stops at BUFx24, so that root must be split.
-- B0 of stress (setup -23.8 ps, hold -1.0 ps, one pin at 118.5 ps after the third route session, which routes every data net) and of the top (not routed), the B0 own checks at those levels, their hand-off views, and release 1.0.
-- Mutants pass at the top, but its run left five survivors (in the slice's flush and vertical filter, the top's reset pipeline and coefficient generator, and stress's block sum), which need better tests.
+- B0 of stress and of the top: stress's B0 ECO (setup margin now 40 ps, five route sessions before a full route) was routing in its third session when this was written, after two stops on pins without an access point and one stop by the machine's memory limit, and the top's B0 waits for its views. Their sign-off, their own B0 checks, and the hand-off views of B0 at those levels are not made yet (run 6: stress setup -23.8 ps).
+- Flat timing across the hierarchy fails: setup -32.0 ps at SS into stress (AXI4 write data behind `axi_wready`, and `u_broadcast`'s last stage into the block-sum settings), hold -4.3 ps at FF into stress's AW queue. Sign-off passes these paths on the partitions' timing views. The views are scalar, written at one input transition, while the top's long wires deliver 50 to 80 ps at stress's pins, and the flat check counts the port budgets from the mean of every register in the hierarchy, where sign-off counts from the top's own registers. Run 5, run 6 and run 7 (the launch-register pull) each narrowed it; views with transition tables, or a flat ECO, are the next attempt.
+- The top's clock slew: one pin over 80 ps (92.8 ps at wire13179/A), because the ECO's clock sizing stopped after four rounds with drivers still short. The ECO now runs eight rounds, which takes effect in the next run.
+- Release 1.0: it needs one `make signoff` from a clean checkout, which rebuilds every level and both revisions in four phases (about six hours). Run 7's layouts were built in stages: the partitions from run 6's routed databases, the top from synthesis, and the later flow changes (the clock gates' library condition, eight clock sizing rounds) are not in them.
+- The RTL drops a stress block row that an early frame cuts after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added. This was found by reading the RTL while writing a bench check, and has not been simulated.
 - The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
 
@@ -60,8 +59,8 @@ The open items stand in signoff/pending with their figures. In short:
 |---|---|
 | `make ci` | the landing checks (the test command that CI runs) |
 | `make place LEVEL=pso_slice` | synthesis, scan swap, floorplan, power grid and placement of one level (`pso_slice`, `pso_stress`, `pso_top`) |
-| `make gds LEVEL=pso_slice` | the same level on through clock tree, global and detailed routing, the ECO stage on the routed database (repair on extracted wires, then a full detailed route in sessions of its own), fill and GDS |
-| `make signoff` | every level from its sources to GDS, B0 by ECO on each routed A0 database, the signoff command at each level and revision (partitions first), then the project's own checks |
+| `make gds LEVEL=pso_slice` | the same level on through clock tree, global and detailed routing, the ECO stage on the routed database (repair on extracted wires, then a full detailed route in sessions of its own, then a touch-up that repairs what that route left and routes only the changed nets), fill and GDS |
+| `make signoff` | every level from its sources to GDS, B0 by ECO on each routed A0 database, the signoff command at each level and revision, then the project's own checks, in four phases whose steps run side by side (partitions first; build/signoff_status lists each check's result) |
 | `make b0-eco b0-gds LEVEL=pso_slice` | the B0 ECO of one level on its routed A0 database, into build/pso_slice_b0 (`make b0` does every level) |
 | `make handoff` | the hand-off views of every level in A0 and B0, into build/LEVEL/handoff |
 | `tb/run_bench.sh` | the top-level testbench with Verilator, every run |
