@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, run 7](runs/pso_top_routed.png)
 
-**Status: not signed off.** Run 7 (runs/closure.rst) took run 6's open items to their causes in the ECO on the routed database and added a touch-up after the ECO's route. `pso_slice` and `pso_stress` are signed off (SIGNOFF PASS), and so is B0 of `pso_slice`. The top's A0 is signed off (SIGNOFF PASS, 29 checks): run 7's two touch-ups left it at setup +3.3 ps and hold +7.5 ps in func mode, +5.2 ps of hold in shift mode (flow extraction), with no pin over the slew limit. The project's own clock slew check fails on one pin of the top's tree (92.8 ps at SS, wire13179/A), since the ECO's clock sizing stopped after four rounds. B0 of `pso_stress` and of the top are still being built when this is written: stress's B0 route stopped twice on pins without an access point (DRT-1231) and was in its third session, and the top's B0 waits for stress's B0 views. The project's flat timing across the hierarchy still fails (setup -34.6 ps at SS, hold -4.3 ps at FF), because the partitions' timing views are scalar and do not follow the slow input transitions of the top's long wires, and because the flat check counts the port budgets from the mean of every register in the hierarchy. Release 1.0 is not made: it needs one clean `make signoff` run, which the next session starts first. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** Run 7 (runs/closure.rst) took run 6's open items to their causes in the ECO on the routed database and added a touch-up after the ECO's route. `pso_slice` and `pso_stress` are signed off (SIGNOFF PASS), and so is B0 of `pso_slice`. The top's A0 is signed off (SIGNOFF PASS, 29 checks): run 7's two touch-ups left it at setup +3.3 ps and hold +7.5 ps in func mode, +5.2 ps of hold in shift mode (flow extraction), with no pin over the slew limit. The project's own clock slew check fails on one pin of the top's tree (92.8 ps at SS, wire13179/A), since the ECO's clock sizing stopped after four rounds. B0 of `pso_stress` and of the top are still being built when this is written: stress's B0 route stopped twice on pins without an access point (DRT-1231) and was in its third session, and the top's B0 waits for stress's B0 views. The project's flat timing across the hierarchy still fails (setup -32.0 ps at SS, hold -4.3 ps at FF), because the partitions' timing views are scalar and do not follow the slow input transitions of the top's long wires, and because the flat check counts the port budgets from the mean of every register in the hierarchy. Release 1.0 is not made: it needs one clean `make signoff` run. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
