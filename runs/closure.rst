@@ -342,10 +342,26 @@ flat setup / hold (own)                   \-                  \-                
 B0 of the slice, on run 7's A0 slice, passed sign-off (29 checks), with setup +2.7 ps at SS, hold +8.1 ps at FF
 under the 10 ps uncertainty and no data pin over 110 ps. It added 447 cells and resized 45, moved 24 placed cells
 (0.08%), and its hold buffers hold 2.51% of the cell area; the own B0 checks (moved cells, hold buffers, SLVT,
-supply grid, clock slew at 65.4 ps) pass. Stress's B0 route stopped on pins without an access point in its first
-two sessions and was once stopped by the machine's memory limit (15.8 GB, with three other routes running); it was
-in its third session when this was written, and the top's B0 waits for its views.
+supply grid, clock slew at 65.4 ps) pass.
 
-Not run on these layouts: the B0 sign-off of stress and the top, their own B0 checks and flat B0 timing, and the
-hand-off views. The partitions' layouts predate the library copy without the clock gates' condition, and none of
+Stress's B0 ECO repaired setup to +12.1 ps on A0's wires against its new 40 ps margin, and lost it in routing. The
+first route was stopped by the machine's memory limit (15.8 GB, with three other routes running); run again, it
+stopped twice on pins without an access point (DRT-1231) and routed in its third session, with only the nets around
+the stopping pins taken off each time:
+
+.. code-block:: text
+
+   b0: func after repair, with A0 parasitics on unchanged nets: SS setup 12.1 ps, hold 33.9 ps; FF setup 173.5 ps, hold 8.1 ps; 2 slew and 0 load violations
+   b0: func after ECO, extracted: SS setup -15.5 ps, hold 18.4 ps; FF setup 147.2 ps, hold -0.5 ps; 0 slew and 0 load violations
+
+Its sign-off passed 28 checks and left slack open (SIGNOFF OPEN): setup -15.6 ps at SS on 20 endpoints, from
+``rst_n`` into the wear tables (``u_pwl.table_entries``) as in run 6, and hold -0.5 ps at FF on two. Electrical now
+passes (run 6: one pin at 118.5 ps). It added 469 cells, resized 117 and moved 13 (0.03%), with hold buffers at
+2.42% of the cell area; its own B0 checks for moved cells, hold buffers, SLVT and the supply grid pass. The reset's
+buffer tree into the tables is rebuilt by every slew repair and read slower once routed, so a touch-up on the routed
+B0 database, as A0 has, is the next step.
+
+The top's B0 ECO started on run 7's top with both partitions' B0 views, and was routing when this was written.
+
+Not run on these layouts: the B0 sign-off of the top, its own B0 checks and flat B0 timing, and the hand-off views. The partitions' layouts predate the library copy without the clock gates' condition, and none of
 the three has the ECO's eight clock sizing rounds.
