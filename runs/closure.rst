@@ -361,7 +361,14 @@ passes (run 6: one pin at 118.5 ps). It added 469 cells, resized 117 and moved 1
 buffer tree into the tables is rebuilt by every slew repair and read slower once routed, so a touch-up on the routed
 B0 database, as A0 has, is the next step.
 
-The top's B0 ECO started on run 7's top with both partitions' B0 views, and was routing when this was written.
+The top's B0 ECO started on run 7's top with both partitions' B0 views. Repair left setup at -7.5 ps at SS and 29
+pins over 110 ps on A0's wires (1,659 cells added, 166 resized); its first route session stopped on a pin without
+an access point after 45 minutes, and the second was running when this was written:
+
+.. code-block:: text
+
+   b0: func after repair, with A0 parasitics on unchanged nets: SS setup -7.5 ps, hold 30.7 ps; FF setup 165.6 ps, hold 4.5 ps; 29 slew and 0 load violations
+   b0_route: attempt 1 stopped on 1 pins without an access point; 92 nets around them taken off for the next attempt
 
 Not run on these layouts: the B0 sign-off of the top, its own B0 checks and flat B0 timing, and the hand-off views. The partitions' layouts predate the library copy without the clock gates' condition, and none of
 the three has the ECO's eight clock sizing rounds.
