@@ -30,10 +30,12 @@ proc kit_timed_seq_lib {stock} {
     set in [open $stock]
     set text [read $in]
     close $in
-    set out [open $copy.new w]
+    # Flows that start side by side write the same copy: each writes its own file and renames it into place
+    set part $copy.new.[pid]
+    set out [open $part w]
     puts -nonewline $out [string map [list {when : "(ENA) + (!ENA * SE)";} {}] $text]
     close $out
-    file rename -force $copy.new $copy
+    file rename -force $part $copy
   }
   return $copy
 }
