@@ -4,7 +4,8 @@
 set session_corners {SS}
 source eco/b0_session.tcl
 read_physical_views
-read_db $out_dir/final.odb
+set stage [env_or B0_EXTRACT final]
+read_db $out_dir/$stage.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
+write_spef $out_dir/$stage.spef

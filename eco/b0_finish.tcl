@@ -3,7 +3,7 @@
 set session_corners {SS}
 source eco/b0_session.tcl
 read_physical_views
-read_db $out_dir/b0_routed.odb
+read_db $out_dir/b0_touched.odb
 
 # Fill the rows again with filler cells only, as A0 does
 filler_placement $fill_cells

@@ -34,8 +34,25 @@ $(B0_OUT)/b0_routed.odb: eco/b0_repair.tcl eco/b0_route.tcl $(B0_SESSION) $(B0_S
 	  if [ $$status -ne 3 ]; then tail -n 20 $(B0_LOGS)/b0_route_$$attempt.log; exit 1; fi; \
 	done
 
+# Touch-up on the routed database's own extraction: repair in func, then in shift, and route the changed nets
+# in up to five sessions, each of which exits with 3 where it stops on a pin without an access point
+$(B0_OUT)/b0_touched.odb: $(B0_OUT)/b0_routed.odb eco/b0_extract.tcl eco/b0_touch.tcl eco/b0_touch_route.tcl
+	@rm -f $(B0_OUT)/b0_touch_changed $(B0_LOGS)/b0_touch_route_*.log
+	$(call b0_run,B0_EXTRACT=b0_routed,eco/b0_extract.tcl,b0_touch_extract)
+	$(call b0_run,B0_MODE=func,eco/b0_touch.tcl,b0_touch_func)
+	$(call b0_run,B0_MODE=shift,eco/b0_touch.tcl,b0_touch_shift)
+	@grep -h "^b0_touch:" $(B0_LOGS)/b0_touch_func.log $(B0_LOGS)/b0_touch_shift.log
+	@if [ ! -f $(B0_OUT)/b0_touch_changed ]; then cp $(B0_OUT)/b0_touch.odb $@; exit 0; fi; \
+	for attempt in 1 2 3 4 5; do \
+	  $(B0_ENV) B0_ATTEMPT=$$attempt $(B0_OPENROAD) eco/b0_touch_route.tcl > $(B0_LOGS)/b0_touch_route_$$attempt.log 2>&1; status=$$?; \
+	  grep "^b0_touch_route:" $(B0_LOGS)/b0_touch_route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -n 20 $(B0_LOGS)/b0_touch_route_$$attempt.log; exit 1; fi; \
+	done; \
+	echo "b0_touch_route: five attempts stopped on pins without an access point"; exit 1
+
 # Fill and final views, then parasitics in a session of their own, then the figures after the ECO
-$(B0_OUT)/final.odb: $(B0_OUT)/b0_routed.odb eco/b0_finish.tcl
+$(B0_OUT)/final.odb: $(B0_OUT)/b0_touched.odb eco/b0_finish.tcl
 	$(call b0_run,,eco/b0_finish.tcl,b0_finish)
 $(B0_OUT)/final.spef: $(B0_OUT)/final.odb eco/b0_extract.tcl eco/b0_timing.tcl
 	$(call b0_run,,eco/b0_extract.tcl,b0_extract)

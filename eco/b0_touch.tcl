@@ -1,0 +1,97 @@
+# B0 touch-up on the extracted routes
+
+# Repair sees its new nets on estimated wires only, and the routes of those nets then take setup and hold from
+# paths that it left at its margin (pso_stress run 7: +12.1 ps of setup before the route, -15.5 ps once
+# extracted, on the buffer tree that slew repair built for rst_n into u_pwl's table registers). This session
+# repairs what the route left on the routed B0 database's own extraction, func first, and the changed nets are
+# routed again by b0_touch_route.tcl. The database passes on as it is where nothing misses.
+set b0_mode $::env(B0_MODE)
+source eco/b0_session.tcl
+source eco/b0_nets.tcl
+read_physical_views
+read_db $out_dir/[expr {$b0_mode eq "func" ? "b0_routed.odb" : "b0_touch.odb"}]
+set_dont_use $b0_dont_use
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Time on the routed B0 wires, with the constraints after them as in sign-off
+foreach corner $session_corners {
+  read_spef -corner $corner $out_dir/b0_routed.spef
+}
+read_b0_constraints $b0_mode
+puts "b0_touch: $b0_mode before: [b0_figures]"
+
+# Pass the database on where nothing misses
+set touch_setup_margin 5
+set touch_hold_margin 5
+set setup_short [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_short [expr {1e12 * [sta::worst_slack_cmd min] < $touch_hold_margin}]
+set slew_short [expr {$b0_mode eq "func" && [sta::max_slew_violation_count] > 0}]
+if {!$setup_short && !$hold_short && !$slew_short} {
+  if {$b0_mode eq "func"} {
+    file copy -force $out_dir/b0_routed.odb $out_dir/b0_touch.odb
+  }
+  puts "b0_touch: $b0_mode nothing to mend"
+  exit 0
+}
+
+# Repair with the clock nets held, and without pin swaps, clones or buffer removal
+remove_fillers
+set snapshot [take_snapshot $block]
+set clock_nets [freeze_clock_nets]
+global_route -start_incremental
+if {$slew_short} {
+  set held_ports [get_ports $scan_case_ports]
+  unset_case_analysis $held_ports
+  repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 $held_ports
+  puts "b0_touch: $b0_mode after slew repair: [b0_figures]"
+}
+if {$setup_short} {
+  repair_timing -setup -setup_margin $touch_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $touch_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -max_buffer_percent 1
+puts "b0_touch: $b0_mode after repair, with the routed parasitics on unchanged nets: [b0_figures]"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/reports/b0_touch_$b0_mode.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $out_dir/reports/b0_touch_$b0_mode.rpt
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+lassign $snapshot cells_before
+join_regions_new $block $cells_before
+global_connect
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off the changed nets only
+set changed [changed_nets $block $snapshot]
+foreach name $changed {
+  take_off_wire [$block findNet $name]
+}
+global_route -end_incremental
+unset_dont_touch [get_nets $clock_nets]
+write_db $out_dir/b0_touch.odb
+close [open $out_dir/b0_touch_changed w]
+puts "b0_touch: $b0_mode $added cells added, $resized resized, [llength $changed] nets to route again"
