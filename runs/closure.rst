@@ -372,3 +372,76 @@ an access point after 45 minutes, and the second was running when this was writt
 
 Not run on these layouts: the B0 sign-off of the top, its own B0 checks and flat B0 timing, and the hand-off views. The partitions' layouts predate the library copy without the clock gates' condition, and none of
 the three has the ECO's eight clock sizing rounds.
+
+B0 touch-up
+-----------
+
+Stress's B0 lost setup and hold in routing because repair saw its new nets on estimated wires only. A touch-up now
+follows the B0 route, as it follows A0's: it extracts the routed B0 database, repairs in func and then in shift on
+those wires with the clock nets held (setup margin 5 ps, hold margin 5 ps), legalizes only the new and resized cells
+and routes only the changed nets (eco/b0_touch.tcl, eco/b0_touch_route.tcl). It was run on run 7's routed B0 of
+stress (commit 8881033):
+
+.. code-block:: text
+
+   b0_touch: func before: SS setup -15.5 ps, hold 18.4 ps; FF setup 147.2 ps, hold -0.5 ps; 0 slew and 0 load violations
+   b0_touch: func after repair, with the routed parasitics on unchanged nets: SS setup 9.0 ps, hold 32.7 ps; FF setup 150.8 ps, hold 7.7 ps; 0 slew and 0 load violations
+   b0_touch: func 3 cells added, 5 resized, 19 nets to route again
+   b0_touch: shift nothing to mend
+   b0_touch_route: attempt 1 routed
+   b0: func after ECO, extracted: SS setup 7.4 ps, hold 32.9 ps; FF setup 149.5 ps, hold 7.7 ps; 0 slew and 0 load violations
+
+The route of 19 nets took 30 minutes and 15.9 GB, since the router prepares pin access for the whole block. Sign-off
+of the result passed (SIGNOFF PASS, 29 checks), with setup +7.6 ps at SS and hold +8.1 ps, and so did the own B0
+checks:
+
+=====================================  ==================  ==================
+Figure (pso_stress B0)                 before the touch-up after the touch-up
+=====================================  ==================  ==================
+sign-off verdict                       SIGNOFF OPEN        SIGNOFF PASS
+setup at SS                            -15.6 ps            +7.6 ps
+hold, worst mode and corner            -0.5 ps             +8.1 ps
+cells added / resized                  469 / 117           472 / 118
+cells moved (3% allowed)               13 (0.03%)          13 (0.03%)
+hold buffers (10% allowed)             2.42%               2.42%
+SLVT share                             3.47%               3.45%
+clock slew, worst pin                  not run             66.9 ps
+=====================================  ==================  ==================
+
+The top's B0 ECO was started again on run 7's top with these views. Its repair matched run 7's (setup -7.4 ps and
+29 pins over 110 ps on A0's wires, 1,659 cells added), and its route was ended by the kernel's out-of-memory killer
+beside the release run's two partition routes, so the top's B0 is still not signed off.
+
+Flat timing and the partitions' views
+-------------------------------------
+
+Flat timing of run 7 reads setup -32.0 ps at SS from ``axi_wready`` into stress's write data, where the top's
+sign-off, on the partitions' timing views, passes. The flat path's parts were compared with the view's arcs. A
+session on stress's routed layout wrote its SS view twice, with the constraints' 5% derates and with them set to
+1.0, and the two files were the same byte for byte, so OpenSTA's model writer leaves the derates out. The same
+session timed ``axi_wready`` into ``axi_wdata[89]`` with stress's own budget at +17.0 ps derated and +52.4 ps plain.
+
+Each input's setup and hold arc was then recomputed from the derated paths of that session (the data path from the
+pin, less the capture clock's latency, plus the register's check) by runs/trials/view_derate.tcl, which took 89 s:
+
+=====================================  ==========  ==========
+Arcs of stress's SS view               setup       hold
+=====================================  ==========  ==========
+arcs recomputed                        708         708
+mean increase over the written view    17.6 ps     17.3 ps
+``axi_wready`` (fall), written view    94.5 ps     128.8 ps
+``axi_wready`` (fall), derated         118.6 ps    144.6 ps
+=====================================  ==========  ==========
+
+The largest increases are 82.2 ps on ``scan_en``'s shift-path arcs and 32.8 ps on ``cfg_addr``. Against the flat
+path, the derated arc for ``axi_wready`` (118.6 ps) agrees with the flat figure of 116.8 ps, within the input slew
+that the view leaves out. The register's clock in flat timing arrives at 504.0 ps at SS and the flat reference at
+505.5 ps (the mean of all 29,079 registers, the top's own 3,954 at 496.1 ps), so the reference accounts for little.
+
+The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps. ``axi_wready`` runs 66 ps at the
+top, 47 ps of it in two hold buffers that FF hold needs, and 293 ps inside stress, and flat hold at FF fails by
+-4.3 ps on ``axi_awready``. Views with derated arcs would move this miss from flat timing into the top's sign-off,
+and the top cannot mend it alone. Stress's AXI4 input budgets (its SDC gives 540 ps late and 0 ps early) must be
+set from flat timing, so that stress shortens its long paths from these pins and pads its short ones, and the
+views must carry derated arcs. Both need a rebuild of stress and of the top, which the release run of this session
+had already started without, so flat timing stays open in it.

@@ -53,4 +53,5 @@ Run 7, B0                    pso_slice    sign-off     +2.7 ps        0         
 Run 7, first sign-off        pso_top      sign-off     +3.3 ps        0           -23.2 ps    0         0     3,066       closure.rst
 Run 7                        pso_top      sign-off     +3.3 ps        0           +2.2 ps     0         0     3,066       closure.rst
 Run 7, B0                    pso_stress   sign-off     -15.6 ps       -212.4 ps   -0.5 ps     0         0     6,018       closure.rst
+Run 7, B0 touch-up           pso_stress   sign-off     +7.6 ps        0           +8.1 ps     0         0     6,019       closure.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

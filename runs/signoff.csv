@@ -43,18 +43,18 @@ pso_stress,timed_endpoints,31202
 pso_stress,wire_length_um,218014
 pso_stress_b0,bench_cycles,46369
 pso_stress_b0,bench_pixels_per_cycle,4
-pso_stress_b0,cell_area_um2,6018.26
+pso_stress_b0,cell_area_um2,6018.62
 pso_stress_b0,core_area_um2,22467.4
 pso_stress_b0,die_area_um2,22578
 pso_stress_b0,excepted_endpoints,0
 pso_stress_b0,exceptions,2
-pso_stress_b0,hold_slack_ns,-0.000509
+pso_stress_b0,hold_slack_ns,0.00805
 pso_stress_b0,period_ns,0.941
-pso_stress_b0,power_mw,56.7428
-pso_stress_b0,setup_slack_ns,-0.015643
+pso_stress_b0,power_mw,56.743
+pso_stress_b0,setup_slack_ns,0.007637
 pso_stress_b0,synth_cells,40071
 pso_stress_b0,timed_endpoints,31202
-pso_stress_b0,wire_length_um,218356
+pso_stress_b0,wire_length_um,218358
 pso_top,bench_cycles,46369
 pso_top,bench_pixels_per_cycle,4
 pso_top,cell_area_um2,3065.53

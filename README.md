@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, run 7](runs/pso_top_routed.png)
 
-**Status: not signed off.** Run 7 (runs/closure.rst) took run 6's open items to their causes in the ECO on the routed database and added a touch-up after the ECO's route. `pso_slice` and `pso_stress` are signed off (SIGNOFF PASS), and so is B0 of `pso_slice`. The top's A0 is signed off (SIGNOFF PASS, 29 checks): run 7's two touch-ups left it at setup +3.3 ps and hold +7.5 ps in func mode, +5.2 ps of hold in shift mode (flow extraction), with no pin over the slew limit. The project's own clock slew check fails on one pin of the top's tree (92.8 ps at SS, wire13179/A), since the ECO's clock sizing stopped after four rounds. B0 of `pso_stress` passes 28 sign-off checks and leaves slack open (setup -15.6 ps at SS from `rst_n` into the wear tables, hold -0.5 ps at FF), and the top's B0 ECO was routing when this was written. The project's flat timing across the hierarchy still fails (setup -32.0 ps at SS, hold -4.3 ps at FF), because the partitions' timing views are scalar and do not follow the slow input transitions of the top's long wires, and because the flat check counts the port budgets from the mean of every register in the hierarchy. Release 1.0 is not made: it needs one clean `make signoff` run. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
+**Status: not signed off.** Run 7 (runs/closure.rst) took run 6's open items to their causes in the ECO on the routed database and added a touch-up after the ECO's route. `pso_slice` and `pso_stress` are signed off (SIGNOFF PASS), and so is B0 of `pso_slice`. The top's A0 is signed off (SIGNOFF PASS, 29 checks): run 7's two touch-ups left it at setup +3.3 ps and hold +7.5 ps in func mode, +5.2 ps of hold in shift mode (flow extraction), with no pin over the slew limit. The project's own clock slew check fails on one pin of the top's tree (92.8 ps at SS, wire13179/A), since the ECO's clock sizing stopped after four rounds. B0 of `pso_stress` is signed off (SIGNOFF PASS) since a touch-up on its routed B0 database (commit 8881033), and the top's B0 is not signed off yet. The project's flat timing across the hierarchy still fails (setup -32.0 ps at SS, hold -4.3 ps at FF), because the partitions' timing views carry no on-chip variation and the AXI4 inputs into stress leave no window at the top's budget. Release 1.0 is not made: the clean `make signoff` run of commit a68a985 was started in this session, and its results are not in this README yet. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -38,15 +38,15 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the run-7 netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, run 7 |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
-| B0, pso_stress | sign-off of the B0 configuration | 28 checks pass, slack open (SIGNOFF OPEN): setup -15.6 ps at SS on 20 endpoints (rst_n into the wear tables), hold -0.5 ps at FF on 2; no pin over 110 ps; 469 cells added, 117 resized, 13 moved (0.03%), hold buffers 2.42% | signoff and own B0 checks, run 7 |
+| B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS after the B0 touch-up: setup +7.6 ps, hold +8.1 ps, no pin over 110 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps | signoff and own B0 checks, run 7 with the touch-up of commit 8881033 |
 | B0, pso_top | sign-off of the B0 configuration | not run: the ECO was routing when this was written | |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- B0 of stress: setup -15.6 ps at SS on 20 endpoints from `rst_n` into the wear tables and hold -0.5 ps at FF on 2 (run 6: -23.8 ps and -1.0 ps). Repair reached +12.1 ps on A0's wires and the incremental routes lost it, so a touch-up on the routed B0 database is the next step. The top's B0 ECO was routing when this was written; its sign-off, its own B0 checks and the hand-off views of B0 are not made yet.
-- Flat timing across the hierarchy fails: setup -32.0 ps at SS into stress (AXI4 write data behind `axi_wready`, and `u_broadcast`'s last stage into the block-sum settings), hold -4.3 ps at FF into stress's AW queue. Sign-off passes these paths on the partitions' timing views. The views are scalar, written at one input transition, while the top's long wires deliver 50 to 80 ps at stress's pins, and the flat check counts the port budgets from the mean of every register in the hierarchy, where sign-off counts from the top's own registers. Run 5, run 6 and run 7 (the launch-register pull) each narrowed it; views with transition tables, or a flat ECO, are the next attempt.
+- B0 of the top: run 7's top B0 ECO repaired on A0's wires, and its route was ended once by a pin without an access point and once by the machine's memory limit, so its sign-off, its own B0 checks and the hand-off views of B0 are not made yet. B0 of stress is signed off since its touch-up.
+- Flat timing across the hierarchy fails: setup -32.0 ps at SS into stress (AXI4 write data behind `axi_wready`, and `u_broadcast`'s last stage into the block-sum settings), hold -4.3 ps at FF into stress's AW queue. Sign-off passes these paths on the partitions' timing views, which carry no on-chip variation: OpenSTA's model writer leaves out the 5% derates, and stress's input arcs fall short of the derated paths by 17.6 ps (setup) and 17.3 ps (hold) on average at SS (runs/closure.rst, Flat timing and the partitions' views). The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps, so the fix is in stress's AXI4 input budgets, taken from flat timing, together with derated views. Both rebuild stress and the top. Runs 5, 6 and 7 each narrowed the miss.
 - The top's clock slew: one pin over 80 ps (92.8 ps at wire13179/A), because the ECO's clock sizing stopped after four rounds with drivers still short. The ECO now runs eight rounds, which takes effect in the next run.
 - Release 1.0: it needs one `make signoff` from a clean checkout, which rebuilds every level and both revisions in four phases (about six hours). Run 7's layouts were built in stages: the partitions from run 6's routed databases, the top from synthesis, and the later flow changes (the clock gates' library condition, eight clock sizing rounds) are not in them.
 - The RTL drops a stress block row that an early frame cuts after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added. This was found by reading the RTL while writing a bench check, and has not been simulated.
