@@ -46,6 +46,16 @@ global_route -start_incremental
 if {$b0_mode eq "func"} {
   set held_ports [get_ports $scan_case_ports]
   unset_case_analysis $held_ports
+
+  # Upsize drivers first at the top, where repair_design put its repeaters over the partitions and the legalizer
+  # moved them into the south channel: run 7's B0 routed seven such nets north round a partition, up to 106.9 fF
+  # (847 ps on one NOR2), against 27 fF for the largest A0 net
+  if {[info exists eco_slew_upsize_margin]} {
+    set eco_max_transition 110
+    set eco_slew_upsize_margin $slew_margin
+    source flow/eco_slew.tcl
+    puts "b0: $b0_mode after driver upsizing: [b0_figures]"
+  }
   repair_design -slew_margin $slew_margin -cap_margin 5
   set_case_analysis 0 $held_ports
   puts "b0: $b0_mode after slew repair: [b0_figures]"
@@ -99,6 +109,28 @@ foreach name $changed {
 }
 puts "b0: $b0_mode $added cells added, $resized resized, [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/reports/b0_congestion_$b0_mode.rpt
+
+# Report changed nets whose guides reach far beyond their pins, since the router follows the guides
+set detours {}
+foreach name $changed {
+  set net [$block findNet $name]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins {*}[[$iterm getInst] getLocation]
+  }
+  set guides [lmap guide [$net getGuides] {$guide getBox}]
+  if {[llength $pins] < 4 || ![llength $guides]} {
+    continue
+  }
+  set pin_span [expr {[tcl::mathfunc::max {*}[lmap {x y} $pins {set x}]] - [tcl::mathfunc::min {*}[lmap {x y} $pins {set x}]] + [tcl::mathfunc::max {*}[lmap {x y} $pins {set y}]] - [tcl::mathfunc::min {*}[lmap {x y} $pins {set y}]]}]
+  set guide_span [expr {[tcl::mathfunc::max {*}[lmap box $guides {$box xMax}]] - [tcl::mathfunc::min {*}[lmap box $guides {$box xMin}]] + [tcl::mathfunc::max {*}[lmap box $guides {$box yMax}]] - [tcl::mathfunc::min {*}[lmap box $guides {$box yMin}]]}]
+  set excess [expr {($guide_span - $pin_span) / double([$block getDefUnits])}]
+  if {$excess > 50} {
+    lappend detours [list $name [format %.0f $excess]]
+  }
+}
+set detours [lsort -integer -decreasing -index 1 $detours]
+puts "b0: $b0_mode [llength $detours] changed nets with guides over 50 um beyond their pins [lrange $detours 0 4]"
 
 unset_dont_touch [get_nets $clock_nets]
 write_db $out_dir/b0_$b0_mode.odb
