@@ -409,8 +409,42 @@ clock slew, worst pin                  not run             66.9 ps
 =====================================  ==================  ==================
 
 The top's B0 ECO was started again on run 7's top with these views. Its repair matched run 7's (setup -7.4 ps and
-29 pins over 110 ps on A0's wires, 1,659 cells added), and its route was ended by the kernel's out-of-memory killer
-beside the release run's two partition routes, so the top's B0 is still not signed off.
+29 pins over 110 ps on A0's wires, 1,659 cells added, 165 resized). Its first route was ended by the kernel's
+out-of-memory killer beside the release run's two partition routes, and run again it stopped once on a pin without
+an access point (``u_broadcast.set[257]$_SDFF_PN0_/D``, as in run 7) and routed in its second session. The
+touch-up's extraction then read setup at -821.9 ps at SS:
+
+.. code-block:: text
+
+   b0_touch: func before: SS setup -821.9 ps, hold 24.8 ps; FF setup -225.6 ps, hold 6.4 ps; 111 slew and 2 load violations
+   847.72 1703.34 v _17046_/Y (NOR2x2_ASAP7_75t_L)
+
+Seven nets that repair_design had made carried 70.9 to 106.9 fF, against 27.5 fF for the largest net of A0. Each
+ran from a repeater in the south channel to a load in the west region. Their global-route guides spanned
+x 37.6 to 190.4 um and y 4.6 to 173.3 um, so the router had taken them east to the channel beside the first
+slice, north round it and back west, for pins 28 um apart in each direction. repair_design places its repeaters
+on the nets' Steiner trees, over the partitions, and the legalizer moves them into the nearest rows. The A0 ECO met
+the same effect in a run-6 trial and upsizes drivers first for that reason (flow/eco_slew.tcl). The touch-up
+repaired the result with 141 added and 784 resized cells, and that trial was ended.
+
+The top's B0 repair now upsizes each driver over 99 ps one step in its own family and Vt, up to three rounds, before
+repair_design (commit c73f377), and reports every changed net whose guides reach more than 50 um beyond its pins.
+On run 7's top, at global route:
+
+=====================================  ==================  ==================
+Figure (pso_top B0 repair, func)       repeaters first     drivers first
+=====================================  ==================  ==================
+cells added                            1,659               539
+cells resized                          165                 861
+placed cells moved (3% allowed)        29 (0.13%)          231 (1.02%)
+nets routed again                      3,117               2,507
+pins over 110 ps on A0's wires         29                  10
+setup at SS on A0's wires              -7.4 ps             -7.4 ps
+hold at FF on A0's wires               +6.1 ps             +6.1 ps
+changed nets, guides > 50 um beyond    not measured        11 (largest 68 um)
+=====================================  ==================  ==================
+
+Its route stopped on the same pin in its first session after 47 minutes and was run again.
 
 Flat timing and the partitions' views
 -------------------------------------
@@ -438,10 +472,14 @@ path, the derated arc for ``axi_wready`` (118.6 ps) agrees with the flat figure 
 that the view leaves out. The register's clock in flat timing arrives at 504.0 ps at SS and the flat reference at
 505.5 ps (the mean of all 29,079 registers, the top's own 3,954 at 496.1 ps), so the reference accounts for little.
 
-The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps. ``axi_wready`` runs 66 ps at the
-top, 47 ps of it in two hold buffers that FF hold needs, and 293 ps inside stress, and flat hold at FF fails by
--4.3 ps on ``axi_awready``. Views with derated arcs would move this miss from flat timing into the top's sign-off,
+The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps. Stress's registers arrive 14.1 ps
+after the flat mean at SS (519.6 against 505.5 ps) and 19.0 ps after it at FF (337.9 against 318.9 ps), while
+stress's own constraints count its input budgets from its own mean, so at FF every AXI4 input reaches stress up to
+19 ps earlier than stress's hold analysis allowed for, and the top pads it. ``axi_wready`` runs 66 ps at the top,
+47 ps of it in two hold buffers, and 293 ps inside stress. Flat hold at FF still fails by -4.3 ps on
+``axi_awready`` and by up to -2.2 ps on ``axi_rdata`` into the read capture registers, since the top padded them
+against hold arcs without derates. Views with derated arcs would move this miss from flat timing into the top's sign-off,
 and the top cannot mend it alone. Stress's AXI4 input budgets (its SDC gives 540 ps late and 0 ps early) must be
-set from flat timing, so that stress shortens its long paths from these pins and pads its short ones, and the
-views must carry derated arcs. Both need a rebuild of stress and of the top, which the release run of this session
+set from flat timing, with the early budget below zero by stress's offset at FF, so that stress pads its own short
+paths from these pins and the top needs no hold buffers on them, and the views must carry derated arcs. Both need a rebuild of stress and of the top, which the release run of this session
 had already started without, so flat timing stays open in it.

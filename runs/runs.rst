@@ -54,4 +54,8 @@ Run 7, first sign-off        pso_top      sign-off     +3.3 ps        0         
 Run 7                        pso_top      sign-off     +3.3 ps        0           +2.2 ps     0         0     3,066       closure.rst
 Run 7, B0                    pso_stress   sign-off     -15.6 ps       -212.4 ps   -0.5 ps     0         0     6,018       closure.rst
 Run 7, B0 touch-up           pso_stress   sign-off     +7.6 ps        0           +8.1 ps     0         0     6,019       closure.rst
+Run 7, top B0 trial          pso_top      ECO          -821.9 ps      \-          +6.4 ps     0         \-    \-          closure.rst
+Release run                  pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     3,986       release.rst
+Release run                  pso_stress   sign-off     +7.4 ps        0           +11.7 ps    0         0     5,977       release.rst
+Release run                  pso_top      ECO          -22.1 ps       -35.3 ps    +3.7 ps     0         \-    \-          release.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

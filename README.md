@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, run 7](runs/pso_top_routed.png)
 
-**Status: not signed off.** Run 7 (runs/closure.rst) took run 6's open items to their causes in the ECO on the routed database and added a touch-up after the ECO's route. `pso_slice` and `pso_stress` are signed off (SIGNOFF PASS), and so is B0 of `pso_slice`. The top's A0 is signed off (SIGNOFF PASS, 29 checks): run 7's two touch-ups left it at setup +3.3 ps and hold +7.5 ps in func mode, +5.2 ps of hold in shift mode (flow extraction), with no pin over the slew limit. The project's own clock slew check fails on one pin of the top's tree (92.8 ps at SS, wire13179/A), since the ECO's clock sizing stopped after four rounds. B0 of `pso_stress` is signed off (SIGNOFF PASS) since a touch-up on its routed B0 database (commit 8881033), and the top's B0 is not signed off yet. The project's flat timing across the hierarchy still fails (setup -32.0 ps at SS, hold -4.3 ps at FF), because the partitions' timing views carry no on-chip variation and the AXI4 inputs into stress leave no window at the top's budget. Release 1.0 is not made: the clean `make signoff` run of commit a68a985 was started in this session, and its results are not in this README yet. Run records are in runs/closure.rst and runs/first_full_pass.rst, and sign-off figures in runs/signoff.csv.
+**Status: not signed off, release 1.0 not made.** A clean `make signoff` of commit a68a985 (runs/release.rst) is the release run, and its first phase signed off both partitions again (SIGNOFF PASS, setup +31.1 ps and +7.4 ps) with the same figures as run 7. Its later phases (the top, every B0 and the project's own checks) were still running when this was written, so the other figures below come from run 7 (runs/closure.rst). In run 7, `pso_slice`, `pso_stress` and the top's A0 passed sign-off, and so did B0 of `pso_slice`, and B0 of `pso_stress` passed after a touch-up on its routed B0 database (commit 8881033). The top's B0 is not signed off: its repair put repeaters over the partitions that were routed round a slice, and the repair now upsizes drivers first (commit c73f377), which a trial on run 7's top was routing when this was written. The project's own clock slew check fails on one pin of run 7's top (92.8 ps at SS), and the release run's top has the ECO's eight clock sizing rounds that address it. The project's flat timing across the hierarchy fails (setup -32.0 ps at SS, hold -4.3 ps at FF), because the partitions' timing views carry no on-chip variation and the AXI4 inputs into stress leave no window at the top's budget. Sign-off figures are in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -14,8 +14,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pso_slice | 941 ps | setup +29.7 ps (est.), hold +3.1 ps; SIGNOFF PASS | signoff, run 7 |
-| Core clock at SS, pso_stress | 941 ps | setup +7.4 ps (est.), hold +11.7 ps; SIGNOFF PASS | signoff, run 7 |
+| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS (run 7: +29.7 ps, +3.1 ps) | signoff, release run (a68a985) |
+| Core clock at SS, pso_stress | 941 ps | setup +7.4 ps (est.), hold +11.7 ps; SIGNOFF PASS, as in run 7 | signoff, release run (a68a985) |
 | Core clock at SS, pso_top | 941 ps | setup +3.3 ps (est.), hold +2.2 ps, over both modes and every corner; SIGNOFF PASS (run 6: setup -6.6 ps, hold -14.9 ps) | signoff, run 7 |
 | Flat timing across the hierarchy | met at SS and FF in both modes | setup -32.0 ps at SS (func), hold -4.3 ps at FF (func), shift mode met, over | own check, run 7 |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
@@ -39,16 +39,16 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
 | B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS after the B0 touch-up: setup +7.6 ps, hold +8.1 ps, no pin over 110 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps | signoff and own B0 checks, run 7 with the touch-up of commit 8881033 |
-| B0, pso_top | sign-off of the B0 configuration | not run: the ECO was routing when this was written | |
+| B0, pso_top | sign-off of the B0 configuration | not signed off: run 7's B0 routed seven repeater nets round a slice (up to 106.9 fF, setup -821.9 ps at SS after the route); the repair that upsizes drivers first was routing when this was written | run 7 trial, commit c73f377 |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- B0 of the top: run 7's top B0 ECO repaired on A0's wires, and its route was ended once by a pin without an access point and once by the machine's memory limit, so its sign-off, its own B0 checks and the hand-off views of B0 are not made yet. B0 of stress is signed off since its touch-up.
+- B0 of the top: run 7's B0 repair put repeaters over the partitions, which the legalizer moved into the south channel and the router took round a slice (seven nets of 71 to 107 fF, setup -821.9 ps at SS after the route). The repair now upsizes drivers first (commit c73f377: 539 cells added in place of 1,659, no changed net's guides more than 68 um beyond its pins); its sign-off, its own B0 checks and the hand-off views of B0 are not made yet. B0 of stress is signed off since its touch-up.
 - Flat timing across the hierarchy fails: setup -32.0 ps at SS into stress (AXI4 write data behind `axi_wready`, and `u_broadcast`'s last stage into the block-sum settings), hold -4.3 ps at FF into stress's AW queue. Sign-off passes these paths on the partitions' timing views, which carry no on-chip variation: OpenSTA's model writer leaves out the 5% derates, and stress's input arcs fall short of the derated paths by 17.6 ps (setup) and 17.3 ps (hold) on average at SS (runs/closure.rst, Flat timing and the partitions' views). The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps, so the fix is in stress's AXI4 input budgets, taken from flat timing, together with derated views. Both rebuild stress and the top. Runs 5, 6 and 7 each narrowed the miss.
-- The top's clock slew: one pin over 80 ps (92.8 ps at wire13179/A), because the ECO's clock sizing stopped after four rounds with drivers still short. The ECO now runs eight rounds, which takes effect in the next run.
-- Release 1.0: it needs one `make signoff` from a clean checkout, which rebuilds every level and both revisions in four phases (about six hours). Run 7's layouts were built in stages: the partitions from run 6's routed databases, the top from synthesis, and the later flow changes (the clock gates' library condition, eight clock sizing rounds) are not in them.
+- The top's clock slew: one pin of run 7's top over 80 ps (92.8 ps at wire13179/A), because the ECO's clock sizing stopped after four rounds. The ECO now runs eight rounds, and the release run's top ECO ended its sizing after five rounds with no driver short of its target; the own check has not been run on it yet.
+- Release 1.0: the release run (runs/release.rst) has signed off both partitions' A0. A full `make signoff` takes longer than one working session here (about nine hours), since the top starts only once both partitions are built and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top.
 - The RTL drops a stress block row that an early frame cuts after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added. This was found by reading the RTL while writing a bench check, and has not been simulated.
 - The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
