@@ -444,7 +444,23 @@ hold at FF on A0's wires               +6.1 ps             +6.1 ps
 changed nets, guides > 50 um beyond    not measured        11 (largest 68 um)
 =====================================  ==================  ==================
 
-Its route stopped on the same pin in its first session after 47 minutes and was run again.
+Its route stopped on the same pin in its first session after 47 minutes and routed in its second. On the routed
+extraction the detours were gone, and setup and slew were still open:
+
+.. code-block:: text
+
+   b0_touch: func before: SS setup -56.7 ps, hold 23.2 ps; FF setup 157.4 ps, hold 4.7 ps; 94 slew and 0 load violations
+   b0_touch: func after repair, with the routed parasitics on unchanged nets: SS setup -45.8 ps, hold 23.2 ps; FF setup 163.3 ps, hold 5.2 ps; 4 slew and 0 load violations
+   b0_touch: func 107 cells added, 42 resized, 253 nets to route again
+
+The worst path runs from stress's ``status_write_error`` output across the die to the register file's
+``status_word[7]``, 1,087 ps from stress's clock pin, through the A0 placement buffers and four buffers that B0 put
+at the head of the net (85.6 ps together): three repeaters of repair_design and ``u_stress_repeater``. The driver
+is the partition's pin, which cannot be upsized, so the driver upsizing split the net instead, and its split places
+the repeater halfway between the driving instance's origin and the loads, which for a partition is its lower-left
+corner and not its pin. The next step is to place such a repeater at the driving pin and to size the head of a
+partition's output net as one buffer. The touch-up's route stopped on a pin without an access point in its first
+session and was running again when this was written.
 
 Flat timing and the partitions' views
 -------------------------------------

@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, run 7](runs/pso_top_routed.png)
 
-**Status: not signed off, release 1.0 not made.** A clean `make signoff` of commit a68a985 (runs/release.rst) is the release run, and its first phase signed off both partitions again (SIGNOFF PASS, setup +31.1 ps and +7.4 ps) with the same figures as run 7. Its later phases (the top, every B0 and the project's own checks) were still running when this was written, so the other figures below come from run 7 (runs/closure.rst). In run 7, `pso_slice`, `pso_stress` and the top's A0 passed sign-off, and so did B0 of `pso_slice`, and B0 of `pso_stress` passed after a touch-up on its routed B0 database (commit 8881033). The top's B0 is not signed off: its repair put repeaters over the partitions that were routed round a slice, and the repair now upsizes drivers first (commit c73f377), which a trial on run 7's top was routing when this was written. The project's own clock slew check fails on one pin of run 7's top (92.8 ps at SS), and the release run's top has the ECO's eight clock sizing rounds that address it. The project's flat timing across the hierarchy fails (setup -32.0 ps at SS, hold -4.3 ps at FF), because the partitions' timing views carry no on-chip variation and the AXI4 inputs into stress leave no window at the top's budget. Sign-off figures are in runs/signoff.csv.
+**Status: not signed off, release 1.0 not made.** A clean `make signoff` of commit a68a985 (runs/release.rst) is the release run, and its first phase signed off both partitions again (SIGNOFF PASS, setup +31.1 ps and +7.4 ps) with the same figures as run 7. Its later phases (the top, every B0 and the project's own checks) were still running when this was written, so the other figures below come from run 7 (runs/closure.rst). In run 7, `pso_slice`, `pso_stress` and the top's A0 passed sign-off, and so did B0 of `pso_slice`, and B0 of `pso_stress` passed after a touch-up on its routed B0 database (commit 8881033). The top's B0 is not signed off: its repair put repeaters over the partitions that were routed round a slice, and with the repair that now upsizes drivers first (commit c73f377) a trial on run 7's top still read setup -45.8 ps at SS after its touch-up's repair, on stress's status outputs into the register file. The project's own clock slew check fails on one pin of run 7's top (92.8 ps at SS), and the release run's top has the ECO's eight clock sizing rounds that address it. The project's flat timing across the hierarchy fails (setup -32.0 ps at SS, hold -4.3 ps at FF), because the partitions' timing views carry no on-chip variation and the AXI4 inputs into stress leave no window at the top's budget. Sign-off figures are in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -39,13 +39,13 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
 | B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS after the B0 touch-up: setup +7.6 ps, hold +8.1 ps, no pin over 110 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps | signoff and own B0 checks, run 7 with the touch-up of commit 8881033 |
-| B0, pso_top | sign-off of the B0 configuration | not signed off: run 7's B0 routed seven repeater nets round a slice (up to 106.9 fF, setup -821.9 ps at SS after the route); the repair that upsizes drivers first was routing when this was written | run 7 trial, commit c73f377 |
+| B0, pso_top | sign-off of the B0 configuration | not signed off: run 7's B0 routed seven repeater nets round a slice (up to 106.9 fF, setup -821.9 ps at SS after the route); with the repair that upsizes drivers first, setup -56.7 ps at SS after the route and -45.8 ps after the touch-up's repair, on stress's status outputs into the register file | run 7 trials, commit c73f377 |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- B0 of the top: run 7's B0 repair put repeaters over the partitions, which the legalizer moved into the south channel and the router took round a slice (seven nets of 71 to 107 fF, setup -821.9 ps at SS after the route). The repair now upsizes drivers first (commit c73f377: 539 cells added in place of 1,659, no changed net's guides more than 68 um beyond its pins); its sign-off, its own B0 checks and the hand-off views of B0 are not made yet. B0 of stress is signed off since its touch-up.
+- B0 of the top: run 7's B0 repair put repeaters over the partitions, which the legalizer moved into the south channel and the router took round a slice (seven nets of 71 to 107 fF, setup -821.9 ps at SS after the route). The repair now upsizes drivers first (commit c73f377: 539 cells added in place of 1,659, no changed net's guides more than 68 um beyond its pins), and on run 7's top that route read setup -56.7 ps at SS with 94 pins over 110 ps, of which the touch-up left -45.8 ps on stress's status outputs into the register file. Its sign-off, its own B0 checks and the hand-off views of B0 are not made yet. B0 of stress is signed off since its touch-up.
 - Flat timing across the hierarchy fails: setup -32.0 ps at SS into stress (AXI4 write data behind `axi_wready`, and `u_broadcast`'s last stage into the block-sum settings), hold -4.3 ps at FF into stress's AW queue. Sign-off passes these paths on the partitions' timing views, which carry no on-chip variation: OpenSTA's model writer leaves out the 5% derates, and stress's input arcs fall short of the derated paths by 17.6 ps (setup) and 17.3 ps (hold) on average at SS (runs/closure.rst, Flat timing and the partitions' views). The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps, so the fix is in stress's AXI4 input budgets, taken from flat timing, together with derated views. Both rebuild stress and the top. Runs 5, 6 and 7 each narrowed the miss.
 - The top's clock slew: one pin of run 7's top over 80 ps (92.8 ps at wire13179/A), because the ECO's clock sizing stopped after four rounds. The ECO now runs eight rounds, and the release run's top ECO ended its sizing after five rounds with no driver short of its target; the own check has not been run on it yet.
 - Release 1.0: the release run (runs/release.rst) has signed off both partitions' A0. A full `make signoff` takes longer than one working session here (about nine hours), since the top starts only once both partitions are built and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top.
