@@ -30,8 +30,10 @@ partitions' B0, then runs the project's own checks. Phase 4 signs off the top's 
 Phase              Time                         Steps
 =================  ===========================  ==============================================================
 1                  18:28 to 20:35               pso_slice to GDS at 19:59, pso_stress to GDS at 20:35
-2                  from 20:36                   top synthesis to detailed route at 21:34; pso_slice B0 to GDS
-                                                at 21:26; sign-off of pso_slice (20:50) and pso_stress (21:08)
+2                  20:36 to 00:08               top to GDS at 23:46; pso_slice B0 to GDS at 21:26, pso_stress B0
+                                                to GDS at 00:08; sign-off of pso_slice (20:50)
+                                                and pso_stress (21:08)
+3                  from 00:08                   top's B0, sign-off of the top and both partitions' B0
 =================  ===========================  ==============================================================
 
 Results
@@ -55,16 +57,32 @@ The lock check reads N/A in this run, since the clone has no locked limits besid
 
 The top's ECO left setup at -22.1 ps after its full route, and its touch-up repaired it to +4.1 ps on the routed
 extraction with 12 resized cells. The touch-up's route of 24 nets stopped on a pin without an access point
-(``u_regfile.shadow_hkernel[15]$_SDFF_PN0_/D``) after 40 minutes, and its second session was running when this
-was written. Stress's B0 route stopped so twice, as in run 7, and its third session was running.
+(``u_regfile.shadow_hkernel[15]$_SDFF_PN0_/D``) after 40 minutes and routed in its second session, and the top
+reached GDS at 23:46. Stress's B0 route stopped so twice, as in run 7, and routed in its third session.
 
 .. code-block:: text
 
    eco: after: setup worst slack -22.1 ps, tns -35.3 ps; hold worst slack 3.7 ps; 2 slew, 0 load violations
    eco_touch: func after repair, with the routed parasitics on unchanged nets: setup 4.1 ps, hold 3.7 ps
    eco_touch_route: attempt 1 stopped on 1 pins without an access point; 283 nets around them taken off
+   eco_touch_route: attempt 2 routed
 
-Not finished when this was written: the top's A0 and its sign-off, the B0 of stress and of the top, every B0
-sign-off, and the project's own checks. A full `make signoff` takes longer than one working session on this
-machine: the top starts only once both partitions are built, and each stop of the router on a pin without an access
-point costs a route session of 40 to 47 minutes at the top.
+The top's sign-off was started on that layout as soon as it was written, into a folder of its own, while the run
+went on. Every check that had finished passed except slack, which one endpoint misses by 0.08 ps:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 282 s
+           fail setup/func/SS: -7.8e-05 ns (at least 0), axi_awready to u_stress/axi_awready; 1 of 9635 endpoints miss, by 7.8e-05 ns in all
+
+The path is the AXI4 window into stress that flat timing fails on. ``axi_awready`` arrives 500 ps after the top's
+reference register (518.6 ps at SS), passes two hold buffers and the port buffer (69.5 ps), and meets stress's setup
+arc of 100.6 ps at stress's clock pin (1,217.8 ps). The flow's own extraction after the touch-up reads +3.7 ps on
+the top, so the touch-up had nothing to mend. A trial in a scratch copy ran the touch-up again with setup mended
+under 6 ps to 8 ps: it resized two cells and left the flow's figure at +3.7 ps, so that change was not kept. The
+top's A0 is not signed off in this run; the fix is the same as for flat timing (stress's AXI4 input budgets).
+
+Not finished when this was written: the top's B0 (phase 3), every B0 sign-off, and the project's own checks. A
+full `make signoff` takes longer than one working session on this machine: the top starts only once both
+partitions are built, and each stop of the router on a pin without an access point costs a route session of 40 to
+47 minutes at the top.
