@@ -39,6 +39,8 @@ Phase              Time                         Steps
 Results
 -------
 
+The routed layout pictures in runs/ (pso_slice_routed.png, pso_stress_routed.png, pso_top_routed.png) are this run's.
+
 Both partitions' A0 repeat run 7 within a few tenths of a picosecond, since the flow of these stages is unchanged
 and runs at a fixed thread count:
 

@@ -2,7 +2,7 @@
 
 Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV SoC. It moves every frame along a slow orbit by a fraction of a pixel, so that panel wear is spread, and it adds the wear of every subpixel into a map in DRAM. Four column stripes of 1,920 pixels enter in parallel, one pixel per cycle each, so the block carries four pixels per cycle, 4.25 Gpixel/s at 1.0625 GHz. It is built in ASAP7 as four resampler slices (`pso_slice`, six 256x128 SRAMs each), one stress partition (`pso_stress`, eight 256x64 SRAMs and a 128-bit AXI4 master) and a top (`pso_top`: orbit sequencer, coefficient generation, register ring node, crossings and the channel pipelines).
 
-![pso_top routed, run 7](runs/pso_top_routed.png)
+![pso_top routed, release run](runs/pso_top_routed.png)
 
 **Status: not signed off, release 1.0 not made.** A clean `make signoff` of commit a68a985 (runs/release.rst) is the release run, and its first phase signed off both partitions again (SIGNOFF PASS, setup +31.1 ps and +7.4 ps) with the same figures as run 7. The top's A0 of that run misses sign-off by 0.08 ps of setup on one endpoint (`axi_awready` into stress), where run 7's top passed at +3.3 ps, and passes every other check that had finished. Its later phases (every B0 and the project's own checks) were still running when this was written, so the other figures below come from run 7 (runs/closure.rst). In run 7, `pso_slice`, `pso_stress` and the top's A0 passed sign-off, and so did B0 of `pso_slice`, and B0 of `pso_stress` passed after a touch-up on its routed B0 database (commit 8881033). The top's B0 is not signed off: its repair put repeaters over the partitions that were routed round a slice, and with the repair that now upsizes drivers first (commit c73f377) a trial on run 7's top still read setup -45.8 ps at SS after its touch-up's repair, on stress's status outputs into the register file. The project's own clock slew check fails on one pin of run 7's top (92.8 ps at SS), and the release run's top has the ECO's eight clock sizing rounds that address it. The project's flat timing across the hierarchy fails (setup -32.0 ps at SS, hold -4.3 ps at FF), because the partitions' timing views carry no on-chip variation and the AXI4 inputs into stress leave no window at the top's budget. Sign-off figures are in runs/signoff.csv.
 
