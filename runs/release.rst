@@ -70,7 +70,8 @@ reached GDS at 23:46. Stress's B0 route stopped so twice, as in run 7, and route
    eco_touch_route: attempt 2 routed
 
 The top's sign-off was started on that layout as soon as it was written, into a folder of its own, while the run
-went on. Every check that had finished passed except slack, which one endpoint misses by 0.08 ps:
+went on. It passed 28 checks, DRC, LVS and IR among them, and failed slack, which one endpoint misses by 0.08 ps
+(hold +7.1 ps, 260.5 mW at the workload):
 
 .. code-block:: text
 

@@ -58,5 +58,5 @@ Run 7, top B0 trial          pso_top      ECO          -821.9 ps      \-        
 Release run                  pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     3,986       release.rst
 Release run                  pso_stress   sign-off     +7.4 ps        0           +11.7 ps    0         0     5,977       release.rst
 Release run                  pso_top      ECO          -22.1 ps       -35.3 ps    +3.7 ps     0         \-    \-          release.rst
-Release run                  pso_top      sign-off     -0.08 ps       -0.08 ps    +7.1 ps     0         \-    \-          release.rst
+Release run                  pso_top      sign-off     -0.08 ps       -0.08 ps    +7.1 ps     0         0     3,074       release.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
