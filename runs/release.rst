@@ -85,7 +85,22 @@ the top, so the touch-up had nothing to mend. A trial in a scratch copy ran the 
 under 6 ps to 8 ps: it resized two cells and left the flow's figure at +3.7 ps, so that change was not kept. The
 top's A0 is not signed off in this run; the fix is the same as for flat timing (stress's AXI4 input budgets).
 
-Not finished when this was written: the top's B0 (phase 3), every B0 sign-off, and the project's own checks. A
+Two of the project's own checks were run on the release layouts outside make, into a folder of their own, while
+phase 3 went on. The top's clock slew passes at every corner and mode (worst 68.2 ps at ``wire13187/A`` at SS,
+where run 7 had 92.8 ps at one pin), since the ECO's clock sizing now ends after five rounds with no driver short.
+Flat timing across the hierarchy fails setup and meets hold:
+
+.. code-block:: text
+
+   flat_timing: func SS setup: worst slack -43.8 ps, total negative slack -4108.3 ps
+   flat_timing:      -43.8 ps  axi_awready -> u_stress/axi_awaddr[17]$_SDFFE_PN0P_/D
+   flat_timing: func FF hold: worst slack 1.1 ps, total negative slack 0.0 ps
+   flat_timing: shift SS setup: worst slack 15.4 ps, total negative slack 0.0 ps
+
+Against run 7 (-32.0 ps and -4.3 ps), the top padded its AXI4 inputs more for hold, and setup into stress paid for
+it, which is the window described in closure.rst (Flat timing and the partitions' views).
+
+Not finished when this was written: the top's B0 (phase 3), every B0 sign-off, and the rest of the project's own checks. A
 full `make signoff` takes longer than one working session on this machine: the top starts only once both
 partitions are built, and each stop of the router on a pin without an access point costs a route session of 40 to
 47 minutes at the top.

@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, release run](runs/pso_top_routed.png)
 
-**Status: not signed off, release 1.0 not made.** A clean `make signoff` of commit a68a985 (runs/release.rst) is the release run, and its first phase signed off both partitions again (SIGNOFF PASS, setup +31.1 ps and +7.4 ps) with the same figures as run 7. The top's A0 of that run misses sign-off by 0.08 ps of setup on one endpoint (`axi_awready` into stress), where run 7's top passed at +3.3 ps, and passes the other 28 checks. Its later phases (every B0 and the project's own checks) were still running when this was written, so the other figures below come from run 7 (runs/closure.rst). In run 7, `pso_slice`, `pso_stress` and the top's A0 passed sign-off, and so did B0 of `pso_slice`, and B0 of `pso_stress` passed after a touch-up on its routed B0 database (commit 8881033). The top's B0 is not signed off: its repair put repeaters over the partitions that were routed round a slice, and with the repair that now upsizes drivers first (commit c73f377) a trial on run 7's top still read setup -45.8 ps at SS after its touch-up's repair, on stress's status outputs into the register file. The project's own clock slew check fails on one pin of run 7's top (92.8 ps at SS), and the release run's top has the ECO's eight clock sizing rounds that address it. The project's flat timing across the hierarchy fails (setup -32.0 ps at SS, hold -4.3 ps at FF), because the partitions' timing views carry no on-chip variation and the AXI4 inputs into stress leave no window at the top's budget. Sign-off figures are in runs/signoff.csv.
+**Status: not signed off, release 1.0 not made.** A clean `make signoff` of commit a68a985 (runs/release.rst) is the release run, and its first phase signed off both partitions again (SIGNOFF PASS, setup +31.1 ps and +7.4 ps) with the same figures as run 7. The top's A0 of that run misses sign-off by 0.08 ps of setup on one endpoint (`axi_awready` into stress), where run 7's top passed at +3.3 ps, and passes the other 28 checks. Its later phases (every B0 and the project's own checks) were still running when this was written, so the other figures below come from run 7 (runs/closure.rst). In run 7, `pso_slice`, `pso_stress` and the top's A0 passed sign-off, and so did B0 of `pso_slice`, and B0 of `pso_stress` passed after a touch-up on its routed B0 database (commit 8881033). The top's B0 is not signed off: its repair put repeaters over the partitions that were routed round a slice, and with the repair that now upsizes drivers first (commit c73f377) a trial on run 7's top still read setup -45.8 ps at SS after its touch-up's repair, on stress's status outputs into the register file. The project's own clock slew check passes on the release run's top (68.2 ps at SS, run 7: 92.8 ps at one pin). The project's flat timing across the hierarchy fails on the release run's layouts (setup -43.8 ps at SS, hold met at +1.1 ps; run 7: -32.0 ps and -4.3 ps), because the partitions' timing views carry no on-chip variation and the AXI4 inputs into stress leave no window at the top's budget. Sign-off figures are in runs/signoff.csv.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -17,7 +17,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS (run 7: +29.7 ps, +3.1 ps) | signoff, release run (a68a985) |
 | Core clock at SS, pso_stress | 941 ps | setup +7.4 ps (est.), hold +11.7 ps; SIGNOFF PASS, as in run 7 | signoff, release run (a68a985) |
 | Core clock at SS, pso_top | 941 ps | release run: setup -0.08 ps (est.) on one endpoint, `axi_awready` into stress, hold +7.1 ps; slack fails, not signed off. Run 7: setup +3.3 ps, hold +2.2 ps, SIGNOFF PASS | signoff, release run (a68a985) and run 7 |
-| Flat timing across the hierarchy | met at SS and FF in both modes | setup -32.0 ps at SS (func), hold -4.3 ps at FF (func), shift mode met, over | own check, run 7 |
+| Flat timing across the hierarchy | met at SS and FF in both modes | release run: setup -43.8 ps at SS (func, `axi_awready` into stress's AW address), hold +1.1 ps at FF, shift mode met; run 7: -32.0 ps and -4.3 ps | own check, release run and run 7 |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
 | Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, run 7 |
@@ -27,7 +27,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Cells, pso_stress | about 19,000 | 36,480 after synthesis, off the estimate | signoff, run 7 |
 | Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
 | SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
-| Clock slew at every tree pin | at most 80 ps | pso_slice 65.4 ps (run 6: 86.7 ps), pso_stress 66.9 ps, pso_top 92.8 ps at one pin (wire13179/A, over; run 6: 70.6 ps) | own check, run 7 |
+| Clock slew at every tree pin | at most 80 ps | pso_slice 65.4 ps and pso_stress 66.9 ps (run 7); pso_top 68.2 ps at wire13187/A (release run, eight sizing rounds; run 7: 92.8 ps at one pin, over) | own check, release run and run 7 |
 | Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 196.9 to 296.6 ps; pso_stress 58.7 ps over 209.0 to 267.7 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 7 |
 | IR drop inside a partition | 2.0% | slice 0.63% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 7 |
 | IR drop at the top | 1.0% | 0.71% VDD, 0.58% VSS | signoff ir, run 7 |
@@ -47,8 +47,8 @@ The open items stand in signoff/pending with their figures. In short:
 
 - B0 of the top: run 7's B0 repair put repeaters over the partitions, which the legalizer moved into the south channel and the router took round a slice (seven nets of 71 to 107 fF, setup -821.9 ps at SS after the route). The repair now upsizes drivers first (commit c73f377: 539 cells added in place of 1,659, no changed net's guides more than 68 um beyond its pins), and on run 7's top that route read setup -56.7 ps at SS with 94 pins over 110 ps, of which the touch-up left -45.8 ps on stress's status outputs into the register file. Its sign-off, its own B0 checks and the hand-off views of B0 are not made yet. B0 of stress is signed off since its touch-up.
 - The top's A0 in the release run misses setup by 0.08 ps on `axi_awready` into stress: two hold buffers and the port buffer (69.5 ps) and stress's setup arc (100.6 ps) fill the AXI4 window at the top's 500 ps budget, the same window that flat timing fails on, and the flow's extraction reads +3.7 ps there, so the touch-up had nothing to mend.
-- Flat timing across the hierarchy fails: setup -32.0 ps at SS into stress (AXI4 write data behind `axi_wready`, and `u_broadcast`'s last stage into the block-sum settings), hold -4.3 ps at FF into stress's AW queue. Sign-off passes these paths on the partitions' timing views, which carry no on-chip variation: OpenSTA's model writer leaves out the 5% derates, and stress's input arcs fall short of the derated paths by 17.6 ps (setup) and 17.3 ps (hold) on average at SS (runs/closure.rst, Flat timing and the partitions' views). The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps, so the fix is in stress's AXI4 input budgets, taken from flat timing, together with derated views. Both rebuild stress and the top. Runs 5, 6 and 7 each narrowed the miss.
-- The top's clock slew: one pin of run 7's top over 80 ps (92.8 ps at wire13179/A), because the ECO's clock sizing stopped after four rounds. The ECO now runs eight rounds, and the release run's top ECO ended its sizing after five rounds with no driver short of its target; the own check has not been run on it yet.
+- Flat timing across the hierarchy fails: in the release run setup -43.8 ps at SS from `axi_awready` into stress's AW address registers, with hold met (+1.1 ps at FF); in run 7 setup -32.0 ps at SS into stress (AXI4 write data behind `axi_wready`, and `u_broadcast`'s last stage into the block-sum settings) and hold -4.3 ps at FF into stress's AW queue. Sign-off passes these paths on the partitions' timing views, which carry no on-chip variation: OpenSTA's model writer leaves out the 5% derates, and stress's input arcs fall short of the derated paths by 17.6 ps (setup) and 17.3 ps (hold) on average at SS (runs/closure.rst, Flat timing and the partitions' views). The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps, so the fix is in stress's AXI4 input budgets, taken from flat timing, together with derated views. Both rebuild stress and the top. Runs 5, 6 and 7 each narrowed the miss.
+- The top's clock slew is met in the release run (68.2 ps at SS, eight clock sizing rounds in the ECO), where run 7's top had one pin at 92.8 ps.
 - Release 1.0: the release run (runs/release.rst) has signed off both partitions' A0. A full `make signoff` takes longer than one working session here (about nine hours), since the top starts only once both partitions are built and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top.
 - The RTL drops a stress block row that an early frame cuts after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added. This was found by reading the RTL while writing a bench check, and has not been simulated.
 - The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
