@@ -98,7 +98,7 @@ Flat timing across the hierarchy fails setup and meets hold:
    flat_timing: shift SS setup: worst slack 15.4 ps, total negative slack 0.0 ps
 
 Against run 7 (-32.0 ps and -4.3 ps), the top padded its AXI4 inputs more for hold, and setup into stress paid for
-it, which is the window described in closure.rst (Flat timing and the partitions' views).
+it, which is the window described in Closure runs (Flat timing and the partitions' views).
 
 Not finished when this was written: the top's B0 (phase 3), every B0 sign-off, and the rest of the project's own checks. A
 full `make signoff` takes longer than one working session on this machine: the top starts only once both
