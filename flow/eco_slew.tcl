@@ -47,8 +47,25 @@ proc next_size {name} {
 # in two, each copy at the centre of half its loads; any other driver gets a repeater halfway to its loads'
 # centre. Trial on run 7's top: a BUFx24 with 41 loads and an AO21x2 with one load 55 um away stayed over 160 ps.
 set slew_split [dict create]
+
+# A name that no instance (or net) of the block has yet, since B0 runs this again on a database that the A0 ECO
+# already split (release run: dbInst_create returned NULL for a second copy of one name)
+proc free_name {block name {kind inst}} {
+  set find [expr {$kind eq "inst" ? "findInst" : "findNet"}]
+  set candidate $name
+  for {set index 1} {[$block $find $candidate] ne "NULL"} {incr index} {
+    set candidate ${name}_$index
+  }
+  return $candidate
+}
+
 proc split_slow_net {inst} {
   set block [ord::get_db_block]
+
+  # Leave a partition's output nets to repair_design, since a partition has many outputs and its origin is no pin
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
   set out_net "NULL"
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -74,17 +91,17 @@ proc split_slow_net {inst} {
     set sinks [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sinks] / 2}]
     set moved [lrange $sinks $half end]
-    set copy [odb::dbInst_create $block $master [$inst getName]_split]
+    set copy [odb::dbInst_create $block $master [free_name $block [$inst getName]_split]]
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
   } else {
     set moved $sinks
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] [$inst getName]_repeater]
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] [free_name $block [$inst getName]_repeater]]
     [$copy findITerm A] connect $out_net
   }
   if {![llength $moved]} {
     return 0
   }
-  set copy_net [odb::dbNet_create $block [$out_net getName]_split]
+  set copy_net [odb::dbNet_create $block [free_name $block [$out_net getName]_split net]]
   [$copy findITerm Y] connect $copy_net
   foreach sink $moved {
     set iterm [lindex $sink 2]
