@@ -33,7 +33,8 @@ Phase              Time                         Steps
 2                  20:36 to 00:08               top to GDS at 23:46; pso_slice B0 to GDS at 21:26, pso_stress B0
                                                 to GDS at 00:08; sign-off of pso_slice (20:50)
                                                 and pso_stress (21:08)
-3                  from 00:08                   top's B0, sign-off of the top and both partitions' B0
+3                  from 00:08                   top's B0 (stopped in its repair), sign-off of the top (00:37) and of
+                                                pso_slice B0 (00:48), then pso_stress B0 and the own checks
 =================  ===========================  ==============================================================
 
 Results
@@ -100,7 +101,34 @@ Flat timing across the hierarchy fails setup and meets hold:
 Against run 7 (-32.0 ps and -4.3 ps), the top padded its AXI4 inputs more for hold, and setup into stress paid for
 it, which is the window described in Closure runs (Flat timing and the partitions' views).
 
-Not finished when this was written: the top's B0 (phase 3), every B0 sign-off, and the rest of the project's own checks. A
+B0 of the slice passed sign-off in phase 3 (SIGNOFF PASS, 28 checks), with setup +4.1 ps at SS and hold +7.1 ps
+under the 10 ps uncertainty.
+
+The top's B0 stopped in its first repair session, in the driver upsizing that c73f377 put ahead of repair_design:
+
+.. code-block:: text
+
+   b0: func before: SS setup 1.4 ps, hold 29.1 ps; FF setup 177.2 ps, hold -2.4 ps; 2126 slew and 0 load violations
+   Error: b0_repair.tcl, 62 invalid command name "NULL"
+
+Run again in a scratch session with the error's trace kept, it stopped at ``$copy findITerm A`` in the split of a
+driver at its largest size: dbInst_create returned NULL, because the A0 ECO had already split that driver and an
+instance of that name existed. On run 7's top no such name had met. Each copy now gets a free name, and a
+partition's output nets are left to repair_design, since the split took the last of a partition's many output
+nets and placed its repeater from the partition's origin (commit cd6cab3). With that change the repair completes
+on the release run's top, where phase 3 had stopped:
+
+.. code-block:: text
+
+   eco: slew round 1, drivers of 925 nets over 99 ps, 836 upsized, 88 split
+   b0: func after repair, with A0 parasitics on unchanged nets: SS setup -17.6 ps, hold 29.2 ps; FF setup 177.2 ps, hold -1.6 ps; 11 slew and 0 load violations
+   b0: func 574 cells added, 856 resized, 2552 nets to route again
+   b0: func 6 changed nets with guides over 50 um beyond their pins {net9542 73} {net9546 69} {net9569 66} {net9573 66} {net10348 63}
+
+The top's B0 was not routed in this session. Since the top's A0 ECO reads the driver upsizing script too, the next
+`make` rebuilds the top's ECO stage.
+
+Not finished when this was written: the top's B0, every B0 sign-off, and the rest of the project's own checks. A
 full `make signoff` takes longer than one working session on this machine: the top starts only once both
 partitions are built, and each stop of the router on a pin without an access point costs a route session of 40 to
 47 minutes at the top.
