@@ -34,7 +34,8 @@ Phase              Time                         Steps
                                                 to GDS at 00:08; sign-off of pso_slice (20:50)
                                                 and pso_stress (21:08)
 3                  from 00:08                   top's B0 (stopped in its repair), sign-off of the top (00:37) and of
-                                                pso_slice B0 (00:48), then pso_stress B0 and the own checks
+                                                pso_slice B0 (00:48) and pso_stress B0 (01:05), then the own
+                                                checks
 =================  ===========================  ==============================================================
 
 Results
@@ -101,8 +102,9 @@ Flat timing across the hierarchy fails setup and meets hold:
 Against run 7 (-32.0 ps and -4.3 ps), the top padded its AXI4 inputs more for hold, and setup into stress paid for
 it, which is the window described in Closure runs (Flat timing and the partitions' views).
 
-B0 of the slice passed sign-off in phase 3 (SIGNOFF PASS, 28 checks), with setup +4.1 ps at SS and hold +7.1 ps
-under the 10 ps uncertainty.
+B0 of both partitions passed sign-off in phase 3 (SIGNOFF PASS, 28 checks each): the slice with setup +4.1 ps at SS
+and hold +7.1 ps under the 10 ps uncertainty, stress with +7.6 ps and +8.1 ps after its touch-up, the same figures
+as the touch-up's trial on run 7. runs/signoff.csv holds the figures that this run recorded.
 
 The top's B0 stopped in its first repair session, in the driver upsizing that c73f377 put ahead of repair_design:
 

@@ -61,5 +61,6 @@ Release run                  pso_top      ECO          -22.1 ps       -35.3 ps  
 Release run                  pso_top      sign-off     -0.08 ps       -0.08 ps    +7.1 ps     0         0     3,074       release.rst
 Release run, flat timing     pso_top      own check    -43.8 ps       -4.11 ns    +1.1 ps     \-        \-    \-          release.rst
 Release run, B0              pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     4,024       release.rst
+Release run, B0              pso_stress   sign-off     +7.6 ps        0           +8.1 ps     0         0     6,019       release.rst
 Release run, B0 trial        pso_top      ECO          -17.6 ps       \-          -1.6 ps     \-        \-    \-          release.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
