@@ -34,7 +34,7 @@ Phase              Time                         Steps
                                                 to GDS at 00:08; sign-off of pso_slice (20:50)
                                                 and pso_stress (21:08)
 3                  from 00:08                   top's B0 (stopped in its repair), sign-off of the top (00:37) and of
-                                                pso_slice B0 (00:48) and pso_stress B0 (01:05), then the own
+                                                pso_slice B0 (00:48) and pso_stress B0 (01:02), then the own
                                                 checks
 =================  ===========================  ==============================================================
 
