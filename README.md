@@ -45,11 +45,10 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 The open items stand in signoff/pending with their figures. In short:
 
-- B0 of the top: run 7's B0 repair put repeaters over the partitions, which the legalizer moved into the south channel and the router took round a slice (seven nets of 71 to 107 fF, setup -821.9 ps at SS after the route). The repair now upsizes drivers first (commit c73f377: 539 cells added in place of 1,659, no changed net's guides more than 68 um beyond its pins), and on run 7's top that route read setup -56.7 ps at SS with 94 pins over 110 ps, of which the touch-up left -45.8 ps on stress's status outputs into the register file. Its sign-off, its own B0 checks and the hand-off views of B0 are not made yet. B0 of stress is signed off since its touch-up.
+- B0 of the top is not signed off. Run 7's B0 repair put repeaters over the partitions, which the router took round a slice (seven nets of 71 to 107 fF, setup -821.9 ps at SS after the route). The repair now upsizes drivers first (commit c73f377), which removed the detours and left setup -45.8 ps on run 7's top after the touch-up's repair, on stress's status outputs into the register file. In the release run the repair stopped on an instance name that the A0 ECO had used, and with free names and a partition's nets left to repair_design (commit cd6cab3) it completes on the release top with setup -17.6 ps and hold -1.6 ps on A0's wires, not yet routed.
 - The top's A0 in the release run misses setup by 0.08 ps on `axi_awready` into stress: two hold buffers and the port buffer (69.5 ps) and stress's setup arc (100.6 ps) fill the AXI4 window at the top's 500 ps budget, the same window that flat timing fails on, and the flow's extraction reads +3.7 ps there, so the touch-up had nothing to mend.
 - Flat timing across the hierarchy fails: in the release run setup -43.8 ps at SS from `axi_awready` into stress's AW address registers, with hold met (+1.1 ps at FF); in run 7 setup -32.0 ps at SS into stress (AXI4 write data behind `axi_wready`, and `u_broadcast`'s last stage into the block-sum settings) and hold -4.3 ps at FF into stress's AW queue. Sign-off passes these paths on the partitions' timing views, which carry no on-chip variation: OpenSTA's model writer leaves out the 5% derates, and stress's input arcs fall short of the derated paths by 17.6 ps (setup) and 17.3 ps (hold) on average at SS (runs/closure.rst, Flat timing and the partitions' views). The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps, so the fix is in stress's AXI4 input budgets, taken from flat timing, together with derated views. Both rebuild stress and the top. Runs 5, 6 and 7 each narrowed the miss.
-- The top's clock slew is met in the release run (68.2 ps at SS, eight clock sizing rounds in the ECO), where run 7's top had one pin at 92.8 ps.
-- Release 1.0: the release run (runs/release.rst) has signed off both partitions' A0. A full `make signoff` takes longer than one working session here (about nine hours), since the top starts only once both partitions are built and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top.
+- Release 1.0 is not made. The release run (runs/release.rst) signed off both partitions in A0 and B0, and its top's A0 misses slack by 0.08 ps. A full `make signoff` takes longer than one working session here (about nine hours), since the top starts only once both partitions are built and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. The fix for the AXI4 window (stress's input budgets and derated views) rebuilds stress and the top, and cd6cab3 rebuilds the top's ECO stage.
 - The RTL drops a stress block row that an early frame cuts after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added. This was found by reading the RTL while writing a bench check, and has not been simulated.
 - The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
