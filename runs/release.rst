@@ -130,7 +130,13 @@ on the release run's top, where phase 3 had stopped:
 The top's B0 was not routed in this session. Since the top's A0 ECO reads the driver upsizing script too, the next
 `make` rebuilds the top's ECO stage.
 
-Not finished when this was written: the top's B0, every B0 sign-off, and the rest of the project's own checks. A
+Phase 3 then ran the project's own checks on the release layouts. Scan shift passed through all ten chains of the
+top (chain lengths 4,404 to 371), the scan port proof and the four-state reset check (6 of 6) passed, and each of
+them rejected its damaged inputs. Of the physical checks, utilization, ratio, SLVT, channels, clock slew, clock
+tree balance (partitions within -5.3 to +35.8 ps of the top's mean, against 47 ps) and the IR sum (VDD 1.63%,
+VSS 1.23%) passed at every level, and flat timing failed as above.
+
+Not finished when this was written: the top's B0, and with it phase 4 (its sign-off and the own B0 checks). A
 full `make signoff` takes longer than one working session on this machine: the top starts only once both
 partitions are built, and each stop of the router on a pin without an access point costs a route session of 40 to
 47 minutes at the top.
