@@ -159,6 +159,6 @@ ECO script    the ECO script and its patches                           b0/ only,
 
 B0 keeps A0's function, clock tree, macros, pins, power grid and floorplan. It adds and resizes cells only, so the two revisions' abstracts have the same outline, pins and obstructions, and a chip database can take B0's views in place of A0's without any change of placement or routing outside the block. The timing views differ by the added hold buffers and slew repair.
 
-The timing models carry no on-chip variation. OpenSTA's model writer leaves out the 5% early and late derates of the constraints, so each input's setup and hold arc is the plain difference of the inner data path and the inner clock latency. On run 7's `pso_stress` at SS, arcs recomputed from the derated paths were larger by 17.6 ps on average for setup and 17.3 ps for hold (708 arcs, up to 32.8 ps on `cfg_addr`, and 82.2 ps on the long shift-path arcs of `scan_en`), and `axi_wready` needed 118.6 ps of setup where the model gives 94.5 ps. Apply your own margin on every input of a block that you time from these models, or time the block flat from its netlist and parasitics. The clock-to-output arcs are cell delays, which your own derates cover.
+The timing models carry the partitions' on-chip variation on their inputs. OpenSTA's model writer leaves out the 5% early and late derates of the constraints, so the flow recomputes each input's setup and hold arc from the derated paths of the view's own session (data path from the pin, less the capture clock's latency, plus the register's own check) and writes it into the view (flow/view_derate.tcl, for A0 and B0). With the derates set to 1.0 the recomputation gives the model writer's own arcs (pso_slice's release-run layout at SS: 604 arcs, none more than 0.001 ps apart). On the release run's layouts the derated arcs were longer than the model writer's by 17.7 ps (setup) and 17.6 ps (hold) on average at SS in `pso_slice` and by 17.6 ps and 17.3 ps in `pso_stress`, and by about 10 ps at FF. The clock-to-output arcs are cell delays, which your own derates cover.
 
 The timing views of both partitions, and the figures that rest on them at the top, use the SRAMs' typical-only Liberty views, which sign-off derates by 10%, so they are estimates.

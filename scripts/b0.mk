@@ -70,7 +70,7 @@ $(B0_OUT)/final.gds: $(B0_OUT)/final.odb flow/gds.py $(B0_BLOCK_GDS)
 b0-gds: $(B0_OUT)/final.gds
 
 # Abstract and timing views of a hardened block, one corner per session
-$(B0_OUT)/views/$(LEVEL).lef: $(B0_OUT)/final.spef eco/b0_views.tcl
+$(B0_OUT)/views/$(LEVEL).lef: $(B0_OUT)/final.spef eco/b0_views.tcl flow/view_derate.tcl
 	for corner in SS TT FF; do \
 	  $(call b0_run,CORNER=$$corner,eco/b0_views.tcl,b0_views_$$corner); \
 	done
