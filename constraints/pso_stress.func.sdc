@@ -56,13 +56,15 @@ set_output_delay {*}$core -max 600 $status_out
 set_output_delay {*}$core -min 0 $status_out
 
 # AXI4 master through the top's port buffers in the east strip. The top's budget is 0 to 500 ps after its mean
-# clock arrival, and the top's port buffer takes up to 40 ps. The clock balance budget lets this partition's mean
-# run up to 47 ps behind the top's, so an AXI4 input may arrive 47 ps before this partition's mean: the hold repair
-# pads the short branches of these inputs here, where it leaves their long paths alone. Padding them at the top
-# delayed the whole net, ready's long paths with it, and left setup no window (flat timing of the release run:
-# -43.8 ps at SS from axi_awready, behind two hold buffers at the top).
+# clock arrival. The latest arrival here adds the top's port buffer (up to 40 ps) and the on-chip variation of the
+# top's clock path to this partition, which this partition's own timing does not see: in the release run's flat
+# timing, axi_awready's path without the top's two hold buffers had 2 ps left of the 3.2 ps that this partition
+# gave it at 540 ps, so the budget keeps 20 ps more. The clock balance budget lets this partition's mean run up
+# to 47 ps behind the top's, so an AXI4 input may arrive 47 ps before this partition's mean: the hold repair pads
+# the short branches of these inputs here, where it leaves their long paths alone. Padding them at the top
+# delayed the whole net, ready's long paths with it (flat setup -43.8 ps at SS from axi_awready in that run).
 set axi_in [get_ports -filter {direction == input} axi_*]
-set_input_delay {*}$core -max 540 $axi_in
+set_input_delay {*}$core -max 560 $axi_in
 set_input_delay {*}$core -min -47 $axi_in
 set axi_out [get_ports -filter {direction == output} axi_*]
 set_output_delay {*}$core -max 540 $axi_out

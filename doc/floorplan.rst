@@ -165,7 +165,7 @@ Each partition has four scan chains and the top two of its own, chain 8 on ``clk
 Partition port budgets
 ----------------------
 
-The partitions' budgets follow from the top's structure. Pixels reach a slice from the top's ports through buffers only, so the slice gets the port budget of 380 ps plus about 70 ps for the buffers. The set, the configuration port and the lanes come from registers in the top's channel, which need about 300 ps for their clock-to-output time and the wire. Outputs that go to the west region may use 600 ps of the next cycle, because their wire is up to 600 um long. The AXI4 port of stress goes straight to the top's east ports, so it gets the top's 500 ps plus 40 ps for the port buffers.
+The partitions' budgets follow from the top's structure. Pixels reach a slice from the top's ports through buffers only, so the slice gets the port budget of 380 ps plus about 70 ps for the buffers. The set, the configuration port and the lanes come from registers in the top's channel, which need about 300 ps for their clock-to-output time and the wire. Outputs that go to the west region may use 600 ps of the next cycle, because their wire is up to 600 um long. The AXI4 port of stress goes straight to the top's east ports, so its outputs get the top's 500 ps plus 40 ps for the port buffers. Its inputs get 560 ps: the 40 ps of the port buffers, and 20 ps for the on-chip variation of the top's clock path to stress, which stress's own timing does not see (the release run's flat timing left 2 ps on `axi_awready` where stress had 3.2 ps at 540 ps, once the top's hold buffers were taken off).
 
 =================================================================================  ==========  =========
 Ports (functional mode)                                                            Input (ps)  Output (ps)
@@ -175,7 +175,7 @@ slice set, ``rst_n``, ``slice_index``, scan inputs                              
 slice ``frame_error``, ``scan_out``                                                            600
 stress lanes, set, configuration port, ``rst_n``, scan inputs                      300
 stress ``cfg_rdata``, ``status_*``, ``scan_out``                                               600
-stress ``axi_*``                                                                   540         540
+stress ``axi_*``                                                                   560         540
 =================================================================================  ==========  =========
 
-Every minimum delay is 0. In shift mode every port has 40% of the 10 ns period. A partition's timing views are written from its functional constraints without the port drivers and without the case analysis on ``scan_en``, so that they keep the scan arcs that the top's shift mode times.
+Every minimum delay is 0, except on stress's AXI4 inputs: -47 ps, the clock balance budget, since the top may run stress's clock up to 47 ps behind its own mean. Stress then pads the short branches of these inputs itself, and the top need not delay a whole AXI4 input net, whose long branches (from the ready inputs) have no time to spare. In shift mode every port has 40% of the 10 ns period. A partition's timing views are written from its functional constraints without the port drivers and without the case analysis on ``scan_en``, so that they keep the scan arcs that the top's shift mode times.
