@@ -16,7 +16,7 @@ write_timing_model -library_name ${top_module}_$::env(CORNER) -cell_name $top_mo
   $out_dir/views/${top_module}_$::env(CORNER).lib
 # The model leaves out the derates, so its setup and hold arcs are recomputed from the derated paths
 source flow/view_derate.tcl
-derate_view_constraints $out_dir/views/${top_module}_$::env(CORNER).lib clk
+derate_view_constraints $out_dir/views/${top_module}_$::env(CORNER).lib [view_clock_pins]
 if {$::env(CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/views/$top_module.lef
 }

@@ -7,13 +7,19 @@
 # capture clock's latency, plus the register's own check) and writes them into the view. Clock-to-output arcs are
 # cell delays, which the top derates itself. The step fails on any arc that it does not know how to derate.
 
-# The arc of one check and data edge at an input: the worst over the paths that start there
-proc derated_input_arc {port check edge} {
+# The arc of one check and data edge at an input: the worst over the register checks that start there and that
+# the clock of the arc's clock pin captures
+proc derated_input_arc {port check edge clock_pin} {
   set side [expr {$check eq "setup" ? "max" : "min"}]
   set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 20 -endpoint_path_count 1]
   set worst ""
   foreach end $ends {
-    if {![$end is_check]} {
+    # A register check, or a path under set_max_delay into a register (the top's reset inputs into their synchronizers)
+    if {![$end is_check] && !([$end is_path_delay] && [$end target_clk] ne "NULL")} {
+      continue
+    }
+    set clock_sources [lmap source [get_property [$end target_clk] sources] {get_full_name $source}]
+    if {$clock_pin ni $clock_sources} {
       continue
     }
     set start [[[$end path] start_path] arrival]
@@ -30,8 +36,8 @@ proc derated_input_arc {port check edge} {
   return $worst
 }
 
-# Rewrite each scalar setup and hold value of the view's arcs to its clock pin
-proc derate_view_constraints {lib_file clock_pin} {
+# Rewrite each scalar setup and hold value of the view's arcs to its clock pins
+proc derate_view_constraints {lib_file clock_pins} {
   set in [open $lib_file]
   set lines [split [read $in] \n]
   close $in
@@ -57,7 +63,7 @@ proc derate_view_constraints {lib_file clock_pin} {
     } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
       set check ""
       if {$type in {setup_rising hold_rising}} {
-        if {$related ne $clock_pin} {
+        if {$related ni $clock_pins} {
           error "view_derate: $pin has a $type arc to $related"
         }
         set check [lindex [split $type _] 0]
@@ -69,9 +75,9 @@ proc derate_view_constraints {lib_file clock_pin} {
         error "view_derate: $pin $check $edge constraint is a table ($template)"
       }
     } elseif {$check ne "" && $edge ne "" && [regexp {^(\s*values\(")([-0-9.eE]+)("\);.*)$} $line -> head value tail]} {
-      set arc [derated_input_arc [get_ports $pin] $check $edge]
+      set arc [derated_input_arc [get_ports $pin] $check $edge $related]
       if {$arc eq ""} {
-        error "view_derate: no $check path from $pin ($edge)"
+        error "view_derate: no $check path from $pin ($edge) to a register on $related"
       }
       set derated [expr {1e12 * $arc}]
       if {$check eq "setup"} {
@@ -96,4 +102,15 @@ proc derate_view_constraints {lib_file clock_pin} {
   file rename -force $lib_file.new $lib_file
   puts [format "view_derate: %s: %d setup values, %.1f ps longer on average; %d hold values, %.1f ps longer on average" \
     [file tail $lib_file] $setups [expr {$setups ? $setup_sum / $setups : 0}] $holds [expr {$holds ? $hold_sum / $holds : 0}]]
+}
+
+# The clock pins of the view: the source port of every clock of the constraints
+proc view_clock_pins {} {
+  set pins {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend pins [get_full_name $source]
+    }
+  }
+  return [lsort -unique $pins]
 }
