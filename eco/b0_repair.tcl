@@ -56,6 +56,7 @@ if {$b0_mode eq "func"} {
     source flow/eco_slew.tcl
     puts "b0: $b0_mode after driver upsizing: [b0_figures]"
   }
+  b0_strong_buffers_only 1
   repair_design -slew_margin $slew_margin -cap_margin 5
   set_case_analysis 0 $held_ports
   puts "b0: $b0_mode after slew repair: [b0_figures]"
@@ -65,6 +66,7 @@ if {$b0_mode eq "func"} {
 if {$b0_mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
+b0_strong_buffers_only 0
 
 # Repair hold with B0 uncertainty at SS and FF, leaving setup met (A0 run 5 slice: -1.1 ps at FF)
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \

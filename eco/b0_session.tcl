@@ -19,15 +19,35 @@ file mkdir $out_dir/reports
 # Slew is repaired with 10% margin (99 ps), because repair sees its new nets on estimated wires only.
 # Stress's setup margin covers what its routes lost in run 6: +9.8 ps after repair, -28.9 ps once routed, on the
 # buffer tree that slew repair had built for rst_n into u_pwl's table registers.
+# The top's setup margin covers what its routes lost in the release run's top: -17.6 ps after repair, -48.4 ps once
+# routed, on the channel nets from the west region into the partitions, whose new buffers B0 had to take from LVT
+# (four BUFx2 and BUFx3 of up to 58 ps on u_broadcast's frame width into stress).
 set b0_settings {
-  pso_slice  {hold_margin 8 setup_margin 8 slew_margin 10 hold_buffer_percent 5}
-  pso_stress {hold_margin 8 setup_margin 40 slew_margin 10 hold_buffer_percent 5}
-  pso_top    {hold_margin 8 setup_margin 5 slew_margin 10 hold_buffer_percent 5}
+  pso_slice  {hold_margin 8 setup_margin 8 slew_margin 10 hold_buffer_percent 5 slvt 0}
+  pso_stress {hold_margin 8 setup_margin 40 slew_margin 10 hold_buffer_percent 5 slvt 0}
+  pso_top    {hold_margin 8 setup_margin 40 slew_margin 10 hold_buffer_percent 5 slvt 1}
 }
 dict with b0_settings $level {}
 
-# Keep every cell out of SLVT, so that the share stays where A0 left it under the 28% cap
-set b0_dont_use [concat $kit_dont_use {*_ASAP7_75t_SL}]
+# The partitions keep every cell out of SLVT, so that the share stays where A0 left it. The top may take SLVT
+# within the 28% cap (A0: 2.42% of its cells), since its buffers drive channel wires of up to 600 um.
+set b0_dont_use [expr {$slvt ? $kit_dont_use : [concat $kit_dont_use {*_ASAP7_75t_SL}]}]
+
+# Buffers that slew and setup repair may not insert at the top: its touch-up's slew repair on the release run's top
+# put BUFx2 repeaters of up to 58 ps on channel wires of 16.7 fF, and its extraction then read setup -78.1 ps where
+# the repair had estimated -30.1 ps. Hold repair may still use them.
+proc b0_strong_buffers_only {on} {
+  global level
+  if {$level ne "pso_top"} {
+    return
+  }
+  set weak [get_lib_cells {*/BUFx2_* */BUFx3_*}]
+  if {$on} {
+    set_dont_use $weak
+  } else {
+    unset_dont_use $weak
+  }
+}
 
 # Read the physical views; the blocks' views come from their own B0 databases
 proc read_physical_views {} {

@@ -45,6 +45,7 @@ remove_fillers
 set snapshot [take_snapshot $block]
 set clock_nets [freeze_clock_nets]
 global_route -start_incremental
+b0_strong_buffers_only 1
 if {$slew_short} {
   set held_ports [get_ports $scan_case_ports]
   unset_case_analysis $held_ports
@@ -55,6 +56,7 @@ if {$slew_short} {
 if {$setup_short} {
   repair_timing -setup -setup_margin $touch_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
+b0_strong_buffers_only 0
 repair_timing -hold -hold_margin $touch_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -max_buffer_percent 1
 puts "b0_touch: $b0_mode after repair, with the routed parasitics on unchanged nets: [b0_figures]"

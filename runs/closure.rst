@@ -499,3 +499,44 @@ and the top cannot mend it alone. Stress's AXI4 input budgets (its SDC gives 540
 set from flat timing, with the early budget below zero by stress's offset at FF, so that stress pads its own short
 paths from these pins and the top needs no hold buffers on them, and the views must carry derated arcs. Both need a rebuild of stress and of the top, which the release run of this session
 had already started without, so flat timing stays open in it.
+
+AXI4 budgets and derated views
+------------------------------
+
+The release run's flat setup miss (-43.8 ps at SS, ``axi_awready`` into ``u_stress/axi_awaddr[17]``) was read
+apart from the flat report of the project's own check. At the top the path ran through two hold buffers
+(``hold14681`` and ``hold14267``, 45.9 ps) and the port buffer (23.1 ps) before stress's pin; inside stress it was
+the same path that stress's own sign-off timed at +3.2 ps with its 540 ps budget. Without the two hold buffers the
+flat path would have kept about +2 ps. The top had put them there because stress's hold analysis counted AXI4
+inputs from 0 ps after its own mean clock, while the top runs stress's clock after its own mean (release run: +29.6
+ps at FF, +35.8 ps at SS, own clock tree check), and a hold buffer at the top delays the whole input net, long
+branches and all.
+
+Two changes follow, both of which rebuild stress and the top:
+
+- The partitions' timing views carry the derates on their input arcs (flow/view_derate.tcl, A0 and B0 views). The
+  model writer leaves them out, so each setup and hold arc is recomputed from the derated paths of the view's own
+  session. On the release run's layouts at SS the arcs grew by 17.7 ps (setup) and 17.6 ps (hold) on average in
+  the slice (302 each) and by 17.6 ps and 17.3 ps in stress (708 each), and by about 10 ps at FF. With the derates
+  set to 1.0 the recomputation gives the model writer's values (slice at SS: 604 values; the top's own view at
+  SS: 1,292 values, which include its reset inputs' set_max_delay paths; none more than 0.001 ps apart).
+- Stress's AXI4 inputs are held for arrival up to 47 ps before its mean (the clock balance budget), so that its own
+  hold repair pads their short branches, and their late budget rises from 540 to 560 ps, since stress's own timing
+  does not see the on-chip variation of the top's clock path to it (the 2 ps left above).
+
+At -47 ps the hold repair did not close on the ready inputs. On stress's global routes of the second release run
+it stopped at -6.4 ps on ``u_merge.u_w_queue.write_pointer[0]`` (a trial session, repair_timing -hold with 15 ps
+margin, 140 passes):
+
+.. code-block:: text
+
+   min, FF:  axi_wready (-47.0) > input6593 BUFx4f 10.9 > _49043_ OR2x2 16.3 > _49058_ AO21x1 22.8 > _49065_ AOI21x1 9.8 > hold7894 12.2 > D     slack -6.3 ps
+   max, SS:  axi_wready (560.0) > input6593 23.6 > _49043_ 32.2 > _49056_ NAND2x1 16.2 > hold8061 32.8 > hold7889 33.4 > _49057_ AOI21x1 34.2
+             > _49064_ OAI21x1 29.8 > _49065_ AOI21x1 24.6 > hold7894 34.4 > D                                                             slack +15.7 ps
+
+The short and the long path from ``axi_wready`` share the gates next to the register, and the long one already
+carries 66 ps of hold buffers that other endpoints needed, so a further buffer at the register costs the setup
+that is left. The three ready inputs now get -35 ps, the other AXI4 inputs keep -47 ps (commit ae4509d): run 7's
+flat timing put stress's registers 19.0 ps after the flat mean at FF, which leaves 16 ps for the port buffer's
+spread and the clock's variation. The second release run was stopped in stress's detailed route and stress was
+built again with these budgets; its figures are in runs/release.rst.

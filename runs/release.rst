@@ -140,3 +140,46 @@ Not finished when this was written: the top's B0, and with it phase 4 (its sign-
 full `make signoff` takes longer than one working session on this machine: the top starts only once both
 partitions are built, and each stop of the router on a pin without an access point costs a route session of 40 to
 47 minutes at the top.
+
+Second release run
+==================
+
+The second release run is again one `make signoff` from a clean clone with an empty build folder, four threads per
+flow. It carries the fix for the AXI4 window (runs/closure.rst, AXI4 budgets and derated views): the partitions'
+timing views carry the derates on their input arcs, and stress's AXI4 inputs have budgets that let stress pad
+their short branches itself.
+
+=====  ========  ===========================================================================================
+Time   Commit    Event
+=====  ========  ===========================================================================================
+02:10  517b736   started from a new clone
+02:12  9df92bf   started again from a new clone, for stress's late AXI4 budget of 560 ps (the first start was in
+                 the slice's power grid)
+03:05  ae4509d   stress's detailed route stopped: at -47 ps the hold repair had stopped at -6.4 ps on the ready
+                 inputs (global routes), and the ready inputs now get -35 ps. The slice ran on to GDS
+02:39  ae4509d   (content) stress built in a second clone of the same content, from synthesis to its views
+04:59  ae4509d   that clone's stress build moved into the run's build folder, with its content-hash stamps, and
+                 `make signoff` started again; the slice's views were written again (view derating of commit
+                 4fee89b, the same arcs for a single clock), stress's stages matched their stamps
+=====  ========  ===========================================================================================
+
+The second clone started from a local commit whose files are those of ae4509d, and before the move every tracked
+file of the two checkouts was compared: only doc/floorplan.rst differed, which no stage reads. Stress's detailed
+route in that clone was held for eight minutes (02:57 to 03:05) while the machine was short of memory.
+
+Partitions (A0):
+
+=========================================  ====================  ====================
+Figure                                     pso_slice             pso_stress
+=========================================  ====================  ====================
+global routes: setup, hold                 +1.9 ps, +15.0 ps     -18.3 ps, +13.9 ps
+ECO, extracted before: setup, hold         +27.6 ps, +7.9 ps     +8.0 ps, +3.3 ps
+after the ECO and touch-up: setup, hold    +30.9 ps, +3.1 ps     +14.2 ps, +10.2 ps
+sign-off setup at SS, hold                 +31.1 ps, +3.0 ps     +13.9 ps, +10.2 ps
+sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
+derated view arcs at SS (setup, hold)      +17.7 ps, +17.6 ps    +19.6 ps, +19.3 ps
+=========================================  ====================  ====================
+
+The slice's figures are those of the first release run, line for line, since nothing that its A0 stages read had
+changed. Stress's sign-off of this table ran in the second clone (signoff run with its own output folder); the run's own
+phase 2 signs stress off again from the moved build.

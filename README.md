@@ -2,9 +2,9 @@
 
 Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV SoC. It moves every frame along a slow orbit by a fraction of a pixel, so that panel wear is spread, and it adds the wear of every subpixel into a map in DRAM. Four column stripes of 1,920 pixels enter in parallel, one pixel per cycle each, so the block carries four pixels per cycle, 4.25 Gpixel/s at 1.0625 GHz. It is built in ASAP7 as four resampler slices (`pso_slice`, six 256x128 SRAMs each), one stress partition (`pso_stress`, eight 256x64 SRAMs and a 128-bit AXI4 master) and a top (`pso_top`: orbit sequencer, coefficient generation, register ring node, crossings and the channel pipelines).
 
-![pso_top routed, release run](runs/pso_top_routed.png)
+![pso_top routed, first release run](runs/pso_top_routed.png)
 
-**Status: not signed off, release 1.0 not made.** A clean `make signoff` of commit a68a985 (runs/release.rst) is the release run, and its first phase signed off both partitions again (SIGNOFF PASS, setup +31.1 ps and +7.4 ps) with the same figures as run 7. The top's A0 of that run misses sign-off by 0.08 ps of setup on one endpoint (`axi_awready` into stress), where run 7's top passed at +3.3 ps, and passes the other 28 checks. B0 of both partitions passed sign-off in that run too (slice setup +4.1 ps and hold +7.1 ps, stress +7.6 ps and +8.1 ps, with the touch-up on the routed B0 database). The top's B0 stopped in its repair on an instance name that the A0 ECO had already used; the fix (commit cd6cab3) lets that repair complete on the release run's top, which was not routed in this session. The rest of the own checks were still running when this was written, so the other figures below come from run 7 (runs/closure.rst). In run 7, `pso_slice`, `pso_stress` and the top's A0 passed sign-off, and so did B0 of `pso_slice`, and B0 of `pso_stress` passed after a touch-up on its routed B0 database (commit 8881033). The top's B0 is not signed off: its repair put repeaters over the partitions that were routed round a slice, and with the repair that now upsizes drivers first (commit c73f377) a trial on run 7's top still read setup -45.8 ps at SS after its touch-up's repair, on stress's status outputs into the register file. The project's own clock slew check passes on the release run's top (68.2 ps at SS, run 7: 92.8 ps at one pin). The project's flat timing across the hierarchy fails on the release run's layouts (setup -43.8 ps at SS, hold met at +1.1 ps; run 7: -32.0 ps and -4.3 ps), because the partitions' timing views carry no on-chip variation and the AXI4 inputs into stress leave no window at the top's budget. The project's own checks on the release layouts pass except flat timing: scan shift through all ten chains, clock slew, clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. Sign-off figures are in runs/signoff.csv, recorded by the release run.
+**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); the top's A0 and the B0 of every level were being built when this was written. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); the B0 repair at the top may now take SLVT and no weak buffers, with a setup margin of 40 ps, and a trial of that was running. The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. Sign-off figures in runs/signoff.csv come from the first release run.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -14,10 +14,10 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS (run 7: +29.7 ps, +3.1 ps) | signoff, release run (a68a985) |
-| Core clock at SS, pso_stress | 941 ps | setup +7.4 ps (est.), hold +11.7 ps; SIGNOFF PASS, as in run 7 | signoff, release run (a68a985) |
-| Core clock at SS, pso_top | 941 ps | release run: setup -0.08 ps (est.) on one endpoint, `axi_awready` into stress, hold +7.1 ps; slack fails, not signed off. Run 7: setup +3.3 ps, hold +2.2 ps, SIGNOFF PASS | signoff, release run (a68a985) and run 7 |
-| Flat timing across the hierarchy | met at SS and FF in both modes | release run: setup -43.8 ps at SS (func, `axi_awready` into stress's AW address), hold +1.1 ps at FF, shift mode met; run 7: -32.0 ps and -4.3 ps | own check, release run and run 7 |
+| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS, in both release runs (run 7: +29.7 ps, +3.1 ps) | signoff, second release run (ae4509d) |
+| Core clock at SS, pso_stress | 941 ps | setup +13.9 ps (est.), hold +10.2 ps; SIGNOFF PASS, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). First release run: +7.4 ps, +11.7 ps | signoff, second release run (ae4509d) |
+| Core clock at SS, pso_top | 941 ps | first release run: setup -0.08 ps (est.) on one endpoint, `axi_awready` into stress, hold +7.1 ps; slack fails, not signed off. Run 7: setup +3.3 ps, hold +2.2 ps, SIGNOFF PASS. The second release run's top was being built | signoff, first release run (a68a985) and run 7 |
+| Flat timing across the hierarchy | met at SS and FF in both modes | first release run: setup -43.8 ps at SS (func, `axi_awready` into stress's AW address), hold +1.1 ps at FF, shift mode met; run 7: -32.0 ps and -4.3 ps | own check, first release run and run 7 |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
 | Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, run 7 |
@@ -27,7 +27,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Cells, pso_stress | about 19,000 | 36,480 after synthesis, off the estimate | signoff, run 7 |
 | Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
 | SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
-| Clock slew at every tree pin | at most 80 ps | pso_slice 65.4 ps and pso_stress 66.9 ps (run 7); pso_top 68.2 ps at wire13187/A (release run, eight sizing rounds; run 7: 92.8 ps at one pin, over) | own check, release run and run 7 |
+| Clock slew at every tree pin | at most 80 ps | pso_slice 65.4 ps and pso_stress 66.9 ps (run 7); pso_top 68.2 ps at wire13187/A (first release run, eight sizing rounds; run 7: 92.8 ps at one pin, over) | own check, first release run and run 7 |
 | Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 196.9 to 296.6 ps; pso_stress 58.7 ps over 209.0 to 267.7 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 7 |
 | IR drop inside a partition | 2.0% | slice 0.63% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 7 |
 | IR drop at the top | 1.0% | 0.71% VDD, 0.58% VSS | signoff ir, run 7 |
@@ -37,18 +37,17 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Mutants | 85% over all, 70% in control | pso_slice 90% and 90%, pso_stress 100% and 95%, pso_top passing, with three survivors judged equivalent (runs/mutants_first.rst) | signoff, run 7 |
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the run-7 netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, run 7 |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
-| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | release run: SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps. Run 7: SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
-| B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS with the B0 touch-up: setup +7.6 ps, hold +8.1 ps, no pin over 110 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, release run; own B0 checks, run 7 with commit 8881033 |
-| B0, pso_top | sign-off of the B0 configuration | not signed off: run 7's B0 routed seven repeater nets round a slice (up to 106.9 fF, setup -821.9 ps at SS after the route); with the repair that upsizes drivers first, setup -56.7 ps at SS after the route and -45.8 ps after the touch-up's repair, on stress's status outputs into the register file | run 7 trials, commit c73f377 |
+| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | first release run: SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps. Run 7: SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
+| B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS with the B0 touch-up: setup +7.6 ps, hold +8.1 ps, no pin over 110 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, first release run; own B0 checks, run 7 with commit 8881033 |
+| B0, pso_top | sign-off of the B0 configuration | not signed off: on the first release run's top, setup -48.4 ps at SS after the route, -30.1 ps estimated after the touch-up's repair and -78.1 ps extracted after its route, with 17 pins over 110 ps (up to 141.4 ps), SIGNOFF FAIL on slack and electrical; worst on `u_broadcast`'s frame width into stress, through BUFx2 repeaters that the touch-up's slew repair had put on its channel wires | trial on the first release run's top A0 with the B0 scripts of commit 4fee89b |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- B0 of the top is not signed off. Run 7's B0 repair put repeaters over the partitions, which the router took round a slice (seven nets of 71 to 107 fF, setup -821.9 ps at SS after the route). The repair now upsizes drivers first (commit c73f377), which removed the detours and left setup -45.8 ps on run 7's top after the touch-up's repair, on stress's status outputs into the register file. In the release run the repair stopped on an instance name that the A0 ECO had used, and with free names and a partition's nets left to repair_design (commit cd6cab3) it completes on the release top with setup -17.6 ps and hold -1.6 ps on A0's wires, not yet routed.
-- The top's A0 in the release run misses setup by 0.08 ps on `axi_awready` into stress: two hold buffers and the port buffer (69.5 ps) and stress's setup arc (100.6 ps) fill the AXI4 window at the top's 500 ps budget, the same window that flat timing fails on, and the flow's extraction reads +3.7 ps there, so the touch-up had nothing to mend.
-- Flat timing across the hierarchy fails: in the release run setup -43.8 ps at SS from `axi_awready` into stress's AW address registers, with hold met (+1.1 ps at FF); in run 7 setup -32.0 ps at SS into stress (AXI4 write data behind `axi_wready`, and `u_broadcast`'s last stage into the block-sum settings) and hold -4.3 ps at FF into stress's AW queue. Sign-off passes these paths on the partitions' timing views, which carry no on-chip variation: OpenSTA's model writer leaves out the 5% derates, and stress's input arcs fall short of the derated paths by 17.6 ps (setup) and 17.3 ps (hold) on average at SS (runs/closure.rst, Flat timing and the partitions' views). The AXI4 inputs into stress leave no window at the top's budget of 0 to 500 ps, so the fix is in stress's AXI4 input budgets, taken from flat timing, together with derated views. Both rebuild stress and the top. Runs 5, 6 and 7 each narrowed the miss.
-- Release 1.0 is not made. The release run (runs/release.rst) signed off both partitions in A0 and B0, and its top's A0 misses slack by 0.08 ps. A full `make signoff` takes longer than one working session here (about nine hours), since the top starts only once both partitions are built and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. The fix for the AXI4 window (stress's input budgets and derated views) rebuilds stress and the top, and cd6cab3 rebuilds the top's ECO stage.
+- B0 of the top is not signed off. On the first release run's top (a trial with the B0 scripts of commit 4fee89b) the repair left setup at -17.6 ps on A0's wires, the route at -48.4 ps, and the touch-up's slew repair then put BUFx2 repeaters of up to 58 ps on channel wires, after which the extraction read -78.1 ps at SS with 17 pins over 110 ps (SIGNOFF FAIL: slack and electrical). Its repair took its new buffers from LVT, since B0 kept SLVT out at every level. The top's B0 may now take SLVT within the 28% cap, uses no BUFx2 or BUFx3 for slew and setup repair, and repairs setup with 40 ps of margin, as stress's B0 does; trials of this were running when this was written. Earlier attempts: run 7 (repeaters routed round a slice, -821.9 ps), and the repair that upsizes drivers first (commit c73f377, -45.8 ps on run 7's top).
+- The top's A0 of the first release run misses setup by 0.08 ps on `axi_awready` into stress, and flat timing fails on the same input by -43.8 ps at SS (hold met at +1.1 ps): two hold buffers at the top (45.9 ps) delayed that input's whole net, because stress's hold analysis counted its AXI4 inputs from 0 ps after its own mean clock, while the top runs stress's clock up to 35.8 ps after its own mean; and the partitions' timing views had no derates on their input arcs (17.6 ps short at SS on average). The second release run carries the fix: derated views, and stress's AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs, whose short and long paths share gates beside the queue pointers; at -47 ps stress's hold repair stopped at -6.4 ps). Its top had not reached sign-off or flat timing when this was written.
+- Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. The second release run resumes from its build folder, whose stages are stamped by the content of their inputs.
 - The RTL drops a stress block row that an early frame cuts after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added. This was found by reading the RTL while writing a bench check, and has not been simulated.
 - The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
