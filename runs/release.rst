@@ -161,6 +161,9 @@ Time   Commit    Event
 04:59  ae4509d   that clone's stress build moved into the run's build folder, with its content-hash stamps, and
                  `make signoff` started again; the slice's views were written again (view derating of commit
                  4fee89b, the same arcs for a single clock), stress's stages matched their stamps
+05:46  b8c8465   pulled while the slice's B0 routed: the top's B0 settings (SLVT, 40 ps setup margin, no
+                 BUFx2 or BUFx3 in slew and setup repair), read first by the slice's B0 touch-up, which they
+                 leave as it was, and by the top's B0; the open rows, which the top's sign-off reads
 =====  ========  ===========================================================================================
 
 The second clone started from a local commit whose files are those of ae4509d, and before the move every tracked
@@ -179,6 +182,23 @@ sign-off setup at SS, hold                 +31.1 ps, +3.0 ps     +13.9 ps, +10.2
 sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
 derated view arcs at SS (setup, hold)      +17.7 ps, +17.6 ps    +19.6 ps, +19.3 ps
 =========================================  ====================  ====================
+
+Worst paths of the two sign-off runs (func mode; timing reports of the signoff command):
+
+=========  ======  ==================  ==========================================================================
+Level      Corner  Check, slack        Path
+=========  ======  ==================  ==========================================================================
+pso_slice  SS      setup +31.1 ps      ``set_vtriple[3]`` to the vertical filter's colour 1 level 0 register
+pso_slice  FF      hold +3.0 ps        line store pair 0 bank 0 write data register to the SRAM of pair 1 bank 0
+pso_stress SS      setup +13.9 ps      ``axi_awready`` (560 ps) to ``axi_awaddr[9]``
+pso_stress FF      hold +10.2 ps       ``axi_awready`` (-35 ps) to ``u_merge.u_aw_queue.taken``
+pso_slice  FF      setup +186.4 ps     ``stored_word[601]`` to ``scan_out[3]``
+pso_slice  SS      hold +24.6 ps       ``orbit_dy[1]`` to ``set_dy[1]``
+pso_stress FF      setup +146.1 ps     ``axi_awready`` to ``axi_awaddr[15]``
+pso_stress SS      hold +34.1 ps       ``scan_in[0]`` to ``g_lane[0].u_bank.stage_sum[48]``
+=========  ======  ==================  ==========================================================================
+
+Stress's worst setup and worst hold both lie on the ready input ``axi_awready``, at the two ends of its budget.
 
 The slice's figures are those of the first release run, line for line, since nothing that its A0 stages read had
 changed. Stress's sign-off of this table ran in the second clone (signoff run with its own output folder); the run's own
