@@ -540,3 +540,47 @@ that is left. The three ready inputs now get -35 ps, the other AXI4 inputs keep 
 flat timing put stress's registers 19.0 ps after the flat mean at FF, which leaves 16 ps for the port buffer's
 spread and the clock's variation. The second release run was stopped in stress's detailed route and stress was
 built again with these budgets; its figures are in runs/release.rst.
+
+The top's B0 on the first release run's A0
+------------------------------------------
+
+With free instance names (commit cd6cab3) the top's B0 ran through on the first release run's top A0, in a
+scratch clone, with the partitions' B0 views of that run. Three trials, each on the same A0 database; the third
+also banned weak buffers from slew and setup repair:
+
+==========================================  ===================  ===================  ===================
+Figure (SS setup unless named)              trial 1              trial 2              trial 3
+==========================================  ===================  ===================  ===================
+B0 settings at the top                      LVT and RVT only,    SLVT allowed,        as trial 2, no BUFx2
+                                            setup margin 5 ps    setup margin 40 ps   or BUFx3 in slew and
+                                                                                      setup repair
+after repair, on A0's wires                 -17.6 ps             -2.4 ps              +3.0 ps
+cells added, resized                        574, 856             574, 922             576, 940
+after the route: setup, pins over 110 ps    -48.4 ps, 107        -35.1 ps, 75         -23.4 ps, 28
+touch-up's repair (estimate)                -30.1 ps             -16.1 ps             -17.8 ps
+after the touch-up's route, extracted       -78.1 ps, 17 pins    stopped (memory)     -29.5 ps, 4 pins
+==========================================  ===================  ===================  ===================
+
+Trial 1's sign-off (timing groups only) failed slack and electrical: setup -78.1 ps on ``u_broadcast``'s frame
+width into stress, whose channel wire had three BUFx2 repeaters from the touch-up's slew repair (up to 58 ps on
+16.7 fF; the SPEF of the touch-up's input had no such cells), and 17 pins over 110 ps up to 141.4 ps. Trial 2's
+touch-up route was ended by the machine's out-of-memory killer while four other flows ran. The B0 repair at the
+top took its new buffers from LVT because B0 kept SLVT out at every level; the top's A0 uses 2.42% SLVT against the
+28% cap, so the top's B0 may now take SLVT. The worst path of trial 3's touch-up runs from ``u_stress``'s
+``status_write_error`` through three head buffers (75 ps) to ``u_stress_repeater``, a repeater that the A0 ECO of
+that top had placed at stress's origin rather than at its pin; the A0 ECO no longer splits a partition's nets
+(commit cd6cab3), so a top built now has no such repeater. Trial 3's sign-off (timing groups only, SIGNOFF FAIL)
+read setup -29.5 ps at SS on ``u_broadcast.orbit_height[8]`` into stress's ``frame_height[8]`` (5 endpoints, 68.9 ps
+in all), -4.9 ps in shift mode on ``rst_n`` into ``stress_reset_copy``, hold +5.5 ps, and 4 pins over 110 ps, the
+worst 112.2 ps on the scan enables of two of the register file's clock gates:
+
+.. code-block:: text
+
+   b0: func after repair, with A0 parasitics on unchanged nets: SS setup 3.0 ps, hold 23.2 ps; FF setup 183.3 ps, hold -7.9 ps; 11 slew and 0 load violations
+   b0_touch: func before: SS setup -23.4 ps, hold 29.5 ps; FF setup 154.6 ps, hold 7.3 ps; 28 slew and 0 load violations
+   b0_touch: func after repair, with the routed parasitics on unchanged nets: SS setup -17.8 ps, hold 29.5 ps; FF setup 163.9 ps, hold 7.3 ps; 0 slew and 0 load violations
+   b0: func after ECO, extracted: SS setup -29.5 ps, hold 29.5 ps; FF setup 162.2 ps, hold 5.5 ps; 4 slew and 0 load violations
+
+Each step closes part of the gap, and each route still takes 6 to 12 ps more than its repair estimated, on the
+channel wires between the west region and the partitions. These trials ran on a top that the second release run
+replaces, whose views carry derated arcs; the B0 of that top is the next figure.

@@ -203,3 +203,19 @@ Stress's worst setup and worst hold both lie on the ready input ``axi_awready``,
 The slice's figures are those of the first release run, line for line, since nothing that its A0 stages read had
 changed. Stress's sign-off of this table ran in the second clone (signoff run with its own output folder); the run's own
 phase 2 signs stress off again from the moved build.
+
+The top (A0) started at 04:59 on the partitions' derated views. Its global routes read setup -67.6 ps at SS (the
+first release run: -67.9 ps), and its ECO on the extracted detailed route:
+
+.. code-block:: text
+
+   eco: func before: setup worst slack -70.4 ps, tns -508.4 ps; hold worst slack -22.6 ps; 24 slew, 0 load violations
+   eco: func 358 cells added, 168 resized, 1002 nets changed, 11675 neighbouring nets, all routed again
+   eco: after: setup worst slack -53.1 ps, tns -238.0 ps; hold worst slack -12.4 ps; 4 slew, 0 load violations
+
+(first release run: -22.1 ps after the ECO). The worst paths after the ECO no longer start at the AXI4 inputs:
+``u_broadcast``'s frame width and height registers in the west region into stress's set inputs (-53.1 ps and -51.8
+ps on bit 4, -33.3 ps on bits 8 and 11), and ``u_slice3``'s status into the register file (-27.8 ps). These are the
+paths that run 7's flat timing had failed on, which the top now sees since stress's views carry derated arcs. The
+touch-up was running when this was written, and after it the top's GDS, the partitions' B0 (stress's B0 routing),
+the top's B0 and the sign-off of phases 3 and 4.

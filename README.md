@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, first release run](runs/pso_top_routed.png)
 
-**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); the top's A0 and the B0 of every level were being built when this was written. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); the B0 repair at the top may now take SLVT and no weak buffers, with a setup margin of 40 ps, and a trial of that was running. The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. Sign-off figures in runs/signoff.csv come from the first release run.
+**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); the top's A0 and the B0 of every level were being built when this was written. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); with the B0 repair that may now take SLVT and no weak buffers, with a setup margin of 40 ps, a third trial read -29.5 ps and 4 pins over 110 ps (up to 112.2 ps). The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. Sign-off figures in runs/signoff.csv come from the first release run.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -39,13 +39,13 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | first release run: SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps. Run 7: SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
 | B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS with the B0 touch-up: setup +7.6 ps, hold +8.1 ps, no pin over 110 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, first release run; own B0 checks, run 7 with commit 8881033 |
-| B0, pso_top | sign-off of the B0 configuration | not signed off: on the first release run's top, setup -48.4 ps at SS after the route, -30.1 ps estimated after the touch-up's repair and -78.1 ps extracted after its route, with 17 pins over 110 ps (up to 141.4 ps), SIGNOFF FAIL on slack and electrical; worst on `u_broadcast`'s frame width into stress, through BUFx2 repeaters that the touch-up's slew repair had put on its channel wires | trial on the first release run's top A0 with the B0 scripts of commit 4fee89b |
+| B0, pso_top | sign-off of the B0 configuration | not signed off. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- B0 of the top is not signed off. On the first release run's top (a trial with the B0 scripts of commit 4fee89b) the repair left setup at -17.6 ps on A0's wires, the route at -48.4 ps, and the touch-up's slew repair then put BUFx2 repeaters of up to 58 ps on channel wires, after which the extraction read -78.1 ps at SS with 17 pins over 110 ps (SIGNOFF FAIL: slack and electrical). Its repair took its new buffers from LVT, since B0 kept SLVT out at every level. The top's B0 may now take SLVT within the 28% cap, uses no BUFx2 or BUFx3 for slew and setup repair, and repairs setup with 40 ps of margin, as stress's B0 does; trials of this were running when this was written. Earlier attempts: run 7 (repeaters routed round a slice, -821.9 ps), and the repair that upsizes drivers first (commit c73f377, -45.8 ps on run 7's top).
+- B0 of the top is not signed off. On the first release run's top A0, three trials of the B0 scripts took setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4 (up to 112.2 ps): the top's B0 now may take SLVT within the cap (its A0 has 2.42%), repairs setup with 40 ps of margin and inserts no BUFx2 or BUFx3 in slew and setup repair. Each route still reads 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions. Earlier attempts: run 7 (repeaters routed round a slice, -821.9 ps), and driver upsizing first (commit c73f377, -45.8 ps on run 7's top). The second release run's top B0 comes next.
 - The top's A0 of the first release run misses setup by 0.08 ps on `axi_awready` into stress, and flat timing fails on the same input by -43.8 ps at SS (hold met at +1.1 ps): two hold buffers at the top (45.9 ps) delayed that input's whole net, because stress's hold analysis counted its AXI4 inputs from 0 ps after its own mean clock, while the top runs stress's clock up to 35.8 ps after its own mean; and the partitions' timing views had no derates on their input arcs (17.6 ps short at SS on average). The second release run carries the fix: derated views, and stress's AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs, whose short and long paths share gates beside the queue pointers; at -47 ps stress's hold repair stopped at -6.4 ps). Its top had not reached sign-off or flat timing when this was written.
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. The second release run resumes from its build folder, whose stages are stamped by the content of their inputs.
 - The RTL drops a stress block row that an early frame cuts after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added. This was found by reading the RTL while writing a bench check, and has not been simulated.
