@@ -219,3 +219,12 @@ ps on bit 4, -33.3 ps on bits 8 and 11), and ``u_slice3``'s status into the regi
 paths that run 7's flat timing had failed on, which the top now sees since stress's views carry derated arcs. The
 touch-up was running when this was written, and after it the top's GDS, the partitions' B0 (stress's B0 routing),
 the top's B0 and the sign-off of phases 3 and 4.
+
+Where the broadcast's registers lie in the top's ECO database: of ``u_broadcast``'s 357 set bits (the launch stage
+and three stages of equal depth to every partition), 345 lie between x = 0 and 100 um and 12 more up to 150 um, and
+the last stage (``orbit_width``, ``orbit_height`` and the rest of ``set[3]``) lies at x = 98 to 108 um. That stage
+drives all five partitions, and stress's pins start at x = 642.8 um, so the last stage's wire to stress is about 540
+um long, against stress's set budget of 300 ps, which counts on registers in the channel near it. The floorplan
+page means the placer to spread the stages along the channel, and it did not: each stage sits beside the one
+before it. Placing the last stage near the centre of its loads, and the stages before it on the way there, is the
+next change at the top; it rebuilds the top from its placement.
