@@ -155,3 +155,17 @@ proc changed_clock_cells {block cells_before} {
   }
   return [lsort -unique $changed]
 }
+
+# Setup repair on a routed database. Rebuffering builds each net's tree from its global route, and on the second
+# release run's top it stopped the touch-up on a net whose route reached one of its two pins (RSZ-0074, on
+# u_broadcast.orbit_width[4]'s output). Where that happens the repair runs again without buffering, from where it
+# stopped, and says so.
+proc repair_setup_routed {tag args} {
+  if {[catch {repair_timing -setup {*}$args} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    puts "$tag: setup repair stopped on RSZ-0074 ($message), again without buffering"
+    repair_timing -setup {*}$args -skip_buffering
+  }
+}

@@ -64,7 +64,7 @@ if {$b0_mode eq "func"} {
 
 # Restore setup margin at SS in func where slew repair took it (slice: 46.3 ps before, 35.8 ps after)
 if {$b0_mode eq "func"} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_setup_routed b0 -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
 b0_strong_buffers_only 0
 

@@ -54,7 +54,7 @@ if {$slew_short} {
   puts "b0_touch: $b0_mode after slew repair: [b0_figures]"
 }
 if {$setup_short} {
-  repair_timing -setup -setup_margin $touch_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_setup_routed b0_touch -setup_margin $touch_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
 b0_strong_buffers_only 0
 repair_timing -hold -hold_margin $touch_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \

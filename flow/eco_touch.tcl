@@ -66,7 +66,7 @@ if {$slew_short} {
   puts "eco_touch: $touch_mode after slew repair: [sta::max_slew_violation_count] slew violations"
 }
 if {$setup_short} {
-  repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_setup_routed eco_touch -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $eco_touch_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -max_buffer_percent 1
