@@ -584,3 +584,33 @@ worst 112.2 ps on the scan enables of two of the register file's clock gates:
 Each step closes part of the gap, and each route still takes 6 to 12 ps more than its repair estimated, on the
 channel wires between the west region and the partitions. These trials ran on a top that the second release run
 replaces, whose views carry derated arcs; the B0 of that top is the next figure.
+
+Spreading the broadcast's stages (trial, not adopted)
+-----------------------------------------------------
+
+The second release run's top read its worst setup after the ECO on ``u_broadcast``'s last stage into stress's set
+inputs, and all four broadcast stages lay at the west end of the channel (runs/release.rst, Second release run). A
+trial script (runs/trials/place_stages.tcl) moved each last-stage register after global placement to the mean x
+of the partition pins that it drives, and the stages before it to even steps back to the first register of its
+chain. Two trials ran from the second release run's power grid database in a scratch clone, judged at placement,
+clock tree and global routes against that run's own stages:
+
+=====================================  ==================  ==================  ==================
+Stage, setup at SS (tns)               second release run  trial 1             trial 2
+=====================================  ==================  ==================  ==================
+placement                              +0.4 ps             +0.5 ps             -155.4 ps (-3.18 ns)
+clock tree                             -9.6 ps (-80.6 ps)  -15.4 ps (-93.0 ps) -208.6 ps (-8.89 ns)
+global routes                          -67.6 ps (-311 ps)  -33.8 ps (-186 ps)  stopped
+=====================================  ==================  ==================  ==================
+
+In trial 1 the last stage did not move: the timing-driven placement had buffered its nets, so within three levels
+of gates each last-stage register reached only slice 0's pin, and its mean stayed there (``orbit_width[7]`` at x =
+103.3 um before and after); only the stages before it moved, by about 11 um each. Its better global-route figure
+(-33.8 ps, still on ``u_broadcast`` into stress) therefore comes from a different placement of the same registers,
+which puts the spread between two placements of this top at about 30 ps at global routes. Trial 2 traced through
+buffers and inverters, moved the last stages (110 chains of up to 5 registers) and took the placement's 735 buffers
+off their nets so that repair would buffer them from the new places; repair then built trees with unbuffered
+spans (210.6 ps on one inverter of ``orbit_load``, 139.8 ps on one buffer) and used SLVT for 12.4% of the cells,
+so it was stopped after the clock tree. The script stays a trial. The next attempt should keep the placement's
+own buffering: lock the moved stages and let an incremental timing-driven placement buffer around them, or give
+the last stage a placement region at the centre of its loads as the configuration port's stages have at stress.
