@@ -217,8 +217,26 @@ first release run: -67.9 ps), and its ECO on the extracted detailed route:
 ``u_broadcast``'s frame width and height registers in the west region into stress's set inputs (-53.1 ps and -51.8
 ps on bit 4, -33.3 ps on bits 8 and 11), and ``u_slice3``'s status into the register file (-27.8 ps). These are the
 paths that run 7's flat timing had failed on, which the top now sees since stress's views carry derated arcs. The
-touch-up was running when this was written, and after it the top's GDS, the partitions' B0 (stress's B0 routing),
-the top's B0 and the sign-off of phases 3 and 4.
+touch-up then stopped in its setup repair (07:04):
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_broadcast.orbit_width\[4\]$_SDFF_PN0_/QN' and net '_02128_' at grid (101175, 7695): found route to 1 pins, expected 2
+   Error: eco_touch.tcl, 70 RSZ-0074
+
+and with it the top's A0 build, so phase 2 ended with the partitions' B0 only. The setup repair on routed
+databases now runs again without buffering where this happens (commit 6766ca1). Run again in a scratch clone on
+this run's ECO database and input SPEF, the touch-up completed:
+
+.. code-block:: text
+
+   eco_touch: setup repair stopped on RSZ-0074 (RSZ-0074), again without buffering
+   eco_touch: func after repair, with the routed parasitics on unchanged nets: setup 2.0 ps, hold 6.1 ps
+   eco_touch: func 4 cells added, 28 resized, 61 nets to route again
+
+Its route stopped once on a pin without an access point and was started again. Since the fix changes a script of
+the top's ECO stage, the next `make signoff` of this build folder rebuilds that stage, and through their dates the
+partitions' B0 too.
 
 Where the broadcast's registers lie in the top's ECO database: of ``u_broadcast``'s 357 set bits (the launch stage
 and three stages of equal depth to every partition), 345 lie between x = 0 and 100 um and 12 more up to 150 um, and

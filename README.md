@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, first release run](runs/pso_top_routed.png)
 
-**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); the top's A0 and the B0 of every level were being built when this was written. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); with the B0 repair that may now take SLVT and no weak buffers, with a setup margin of 40 ps, a third trial read -29.5 ps and 4 pins over 110 ps (up to 112.2 ps). The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. Sign-off figures in runs/signoff.csv come from the first release run.
+**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); its top's A0 stopped in its touch-up on a tool error (RSZ-0074, rsz could not build one net's tree from its global route), after an ECO that left setup at -53.1 ps on `u_broadcast`'s last stage into stress; setup repair now runs again without buffering there (commit 6766ca1), and on that ECO database the touch-up then estimated +2.0 ps. The partitions' B0 were built in that run; the top's B0 and the sign-off of phases 3 and 4 were not reached. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); with the B0 repair that may now take SLVT and no weak buffers, with a setup margin of 40 ps, a third trial read -29.5 ps and 4 pins over 110 ps (up to 112.2 ps). The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. Sign-off figures in runs/signoff.csv come from the first release run.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -46,7 +46,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 The open items stand in signoff/pending with their figures. In short:
 
 - B0 of the top is not signed off. On the first release run's top A0, three trials of the B0 scripts took setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4 (up to 112.2 ps): the top's B0 now may take SLVT within the cap (its A0 has 2.42%), repairs setup with 40 ps of margin and inserts no BUFx2 or BUFx3 in slew and setup repair. Each route still reads 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions. Earlier attempts: run 7 (repeaters routed round a slice, -821.9 ps), and driver upsizing first (commit c73f377, -45.8 ps on run 7's top). The second release run's top B0 comes next.
-- The top's A0 of the first release run misses setup by 0.08 ps on `axi_awready` into stress, and flat timing fails on the same input by -43.8 ps at SS (hold met at +1.1 ps): two hold buffers at the top (45.9 ps) delayed that input's whole net, because stress's hold analysis counted its AXI4 inputs from 0 ps after its own mean clock, while the top runs stress's clock up to 35.8 ps after its own mean; and the partitions' timing views had no derates on their input arcs (17.6 ps short at SS on average). The second release run carries the fix: derated views, and stress's AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs, whose short and long paths share gates beside the queue pointers; at -47 ps stress's hold repair stopped at -6.4 ps). Its top had not reached sign-off or flat timing when this was written; after its ECO it read setup -53.1 ps at SS on `u_broadcast`'s last stage into stress's set inputs, paths that run 7's flat timing had failed on and that the derated views now show: the placer left all four broadcast stages at the west end of the channel (x 0 to 150 um), about 540 um from stress's pins (runs/release.rst, Second release run).
+- The top's A0 of the first release run misses setup by 0.08 ps on `axi_awready` into stress, and flat timing fails on the same input by -43.8 ps at SS (hold met at +1.1 ps): two hold buffers at the top (45.9 ps) delayed that input's whole net, because stress's hold analysis counted its AXI4 inputs from 0 ps after its own mean clock, while the top runs stress's clock up to 35.8 ps after its own mean; and the partitions' timing views had no derates on their input arcs (17.6 ps short at SS on average). The second release run carries the fix: derated views, and stress's AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs, whose short and long paths share gates beside the queue pointers; at -47 ps stress's hold repair stopped at -6.4 ps). Its top had not reached sign-off or flat timing when this was written: its touch-up stopped on a tool error (RSZ-0074, now handled, commit 6766ca1), and after its ECO it read setup -53.1 ps at SS on `u_broadcast`'s last stage into stress's set inputs, paths that run 7's flat timing had failed on and that the derated views now show: the placer left all four broadcast stages at the west end of the channel (x 0 to 150 um), about 540 um from stress's pins (runs/release.rst, Second release run).
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. The second release run resumes from its build folder, whose stages are stamped by the content of their inputs.
 - The RTL drops a stress block row that an early frame cuts after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added. This was found by reading the RTL while writing a bench check, and has not been simulated.
 - The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
