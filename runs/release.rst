@@ -234,7 +234,11 @@ this run's ECO database and input SPEF, the touch-up completed:
    eco_touch: func after repair, with the routed parasitics on unchanged nets: setup 2.0 ps, hold 6.1 ps
    eco_touch: func 4 cells added, 28 resized, 61 nets to route again
 
-Its route stopped once on a pin without an access point and was started again. Since the fix changes a script of
+Its route stopped once on a pin without an access point and was routed in a second session (61 and then 255
+nets, done at 09:09). The signoff command's timing groups on the finished database (scratch clone, its own output
+folder) read setup -17.4 ps at SS on one endpoint, ``u_broadcast.orbit_width[4]`` into stress's ``frame_width[4]``,
+hold +3.8 ps at FF, and no pin over its slew limit; no AXI4 path is among the misses. The other sign-off checks did
+not run on it. Since the fix changes a script of
 the top's ECO stage, the next `make signoff` of this build folder rebuilds that stage, and through their dates the
 partitions' B0 too.
 
@@ -246,3 +250,15 @@ um long, against stress's set budget of 300 ps, which counts on registers in the
 page means the placer to spread the stages along the channel, and it did not: each stage sits beside the one
 before it. Placing the last stage near the centre of its loads, and the stages before it on the way there, is the
 next change at the top; it rebuilds the top from its placement.
+
+The partitions' B0 of this run were signed off by hand, each with its own output folder, after the run had ended
+with the top's A0 build (phase 3 would have run them):
+
+=========================================  ====================  ====================
+Figure (B0)                                pso_slice             pso_stress
+=========================================  ====================  ====================
+extracted after the ECO: setup, hold       +4.1 ps, +8.1 ps      +5.1 ps, +7.7 ps
+sign-off setup at SS, hold                 +4.1 ps, +7.1 ps      +4.6 ps, +7.6 ps
+sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
+=========================================  ====================  ====================
+

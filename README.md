@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, first release run](runs/pso_top_routed.png)
 
-**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); its top's A0 stopped in its touch-up on a tool error (RSZ-0074, rsz could not build one net's tree from its global route), after an ECO that left setup at -53.1 ps on `u_broadcast`'s last stage into stress; setup repair now runs again without buffering there (commit 6766ca1), and on that ECO database the touch-up then estimated +2.0 ps. The partitions' B0 were built in that run; the top's B0 and the sign-off of phases 3 and 4 were not reached. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); with the B0 repair that may now take SLVT and no weak buffers, with a setup margin of 40 ps, a third trial read -29.5 ps and 4 pins over 110 ps (up to 112.2 ps). The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. Sign-off figures in runs/signoff.csv come from the first release run.
+**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); its top's A0 stopped in its touch-up on a tool error (RSZ-0074, rsz could not build one net's tree from its global route), after an ECO that left setup at -53.1 ps on `u_broadcast`'s last stage into stress; setup repair now runs again without buffering there (commit 6766ca1), and on that ECO database the touch-up then completed, after which the signoff command's timing groups read setup -17.4 ps at SS on one endpoint (`u_broadcast.orbit_width[4]` into stress) and hold +3.8 ps, with no AXI4 path among the misses (scratch clone; the other checks did not run). The partitions' B0 of that run passed sign-off too (`pso_slice` +4.1 ps and +7.1 ps, `pso_stress` +4.6 ps and +7.6 ps, run by hand after the run had ended); the top's B0 and the own checks were not reached. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); with the B0 repair that may now take SLVT and no weak buffers, with a setup margin of 40 ps, a third trial read -29.5 ps and 4 pins over 110 ps (up to 112.2 ps). The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. Sign-off figures in runs/signoff.csv come from the first release run.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -16,7 +16,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS, in both release runs (run 7: +29.7 ps, +3.1 ps) | signoff, second release run (ae4509d) |
 | Core clock at SS, pso_stress | 941 ps | setup +13.9 ps (est.), hold +10.2 ps; SIGNOFF PASS, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). First release run: +7.4 ps, +11.7 ps | signoff, second release run (ae4509d) |
-| Core clock at SS, pso_top | 941 ps | first release run: setup -0.08 ps (est.) on one endpoint, `axi_awready` into stress, hold +7.1 ps; slack fails, not signed off. Run 7: setup +3.3 ps, hold +2.2 ps, SIGNOFF PASS. The second release run's top was being built | signoff, first release run (a68a985) and run 7 |
+| Core clock at SS, pso_top | 941 ps | second release run's top with the touch-up of commit 6766ca1: setup -17.4 ps (est.) on one endpoint, `u_broadcast.orbit_width[4]` into stress, hold +3.8 ps, timing groups only; not signed off. First release run: -0.08 ps on `axi_awready` into stress. Run 7: +3.3 ps, SIGNOFF PASS | signoff timing groups, second release run's ECO database (ae4509d) in a scratch clone; first release run (a68a985) |
 | Flat timing across the hierarchy | met at SS and FF in both modes | first release run: setup -43.8 ps at SS (func, `axi_awready` into stress's AW address), hold +1.1 ps at FF, shift mode met; run 7: -32.0 ps and -4.3 ps | own check, first release run and run 7 |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
@@ -37,8 +37,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Mutants | 85% over all, 70% in control | pso_slice 90% and 90%, pso_stress 100% and 95%, pso_top passing, with three survivors judged equivalent (runs/mutants_first.rst) | signoff, run 7 |
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the run-7 netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, run 7 |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
-| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | first release run: SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps. Run 7: SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
-| B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS with the B0 touch-up: setup +7.6 ps, hold +8.1 ps, no pin over 110 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, first release run; own B0 checks, run 7 with commit 8881033 |
+| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | both release runs: SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps. Run 7: SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
+| B0, pso_stress | sign-off of the B0 configuration | second release run: SIGNOFF PASS, setup +4.6 ps, hold +7.6 ps. First release run: SIGNOFF PASS with the B0 touch-up: setup +7.6 ps, hold +8.1 ps, no pin over 110 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, first release run; own B0 checks, run 7 with commit 8881033 |
 | B0, pso_top | sign-off of the B0 configuration | not signed off. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
 ## What is open
