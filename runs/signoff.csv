@@ -29,18 +29,18 @@ pso_slice_b0,timed_endpoints,19284
 pso_slice_b0,wire_length_um,138167
 pso_stress,bench_cycles,46369
 pso_stress,bench_pixels_per_cycle,4
-pso_stress,cell_area_um2,5977.1
+pso_stress,cell_area_um2,6014.57
 pso_stress,core_area_um2,22467.4
 pso_stress,die_area_um2,22578
 pso_stress,excepted_endpoints,0
 pso_stress,exceptions,2
-pso_stress,hold_slack_ns,0.011703
+pso_stress,hold_slack_ns,0.010188
 pso_stress,period_ns,0.941
-pso_stress,power_mw,56.7164
-pso_stress,setup_slack_ns,0.007443
+pso_stress,power_mw,56.7777
+pso_stress,setup_slack_ns,0.013931
 pso_stress,synth_cells,36480
 pso_stress,timed_endpoints,31202
-pso_stress,wire_length_um,218014
+pso_stress,wire_length_um,221313
 pso_stress_b0,bench_cycles,46369
 pso_stress_b0,bench_pixels_per_cycle,4
 pso_stress_b0,cell_area_um2,6018.62

@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, first release run](runs/pso_top_routed.png)
 
-**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); its top's A0 stopped in its touch-up on a tool error (RSZ-0074, rsz could not build one net's tree from its global route), after an ECO that left setup at -53.1 ps on `u_broadcast`'s last stage into stress; setup repair now runs again without buffering there (commit 6766ca1), and on that ECO database the touch-up then completed, after which the signoff command's timing groups read setup -17.4 ps at SS on one endpoint (`u_broadcast.orbit_width[4]` into stress) and hold +3.8 ps, with no AXI4 path among the misses (scratch clone; the other checks did not run). The partitions' B0 of that run passed sign-off too (`pso_slice` +4.1 ps and +7.1 ps, `pso_stress` +4.6 ps and +7.6 ps, run by hand after the run had ended); the top's B0 and the own checks were not reached. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); with the B0 repair that may now take SLVT and no weak buffers, with a setup margin of 40 ps, a third trial read -29.5 ps and 4 pins over 110 ps (up to 112.2 ps). The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. Sign-off figures in runs/signoff.csv come from the first release run.
+**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); its top's A0 stopped in its touch-up on a tool error (RSZ-0074, rsz could not build one net's tree from its global route), after an ECO that left setup at -53.1 ps on `u_broadcast`'s last stage into stress; setup repair now runs again without buffering there (commit 6766ca1), and on that ECO database the touch-up then completed, after which the signoff command's timing groups read setup -17.4 ps at SS on one endpoint (`u_broadcast.orbit_width[4]` into stress) and hold +3.8 ps, with no AXI4 path among the misses (scratch clone; the other checks did not run). The partitions' B0 of that run passed sign-off too (`pso_slice` +4.1 ps and +7.1 ps, `pso_stress` +4.6 ps and +7.6 ps, run by hand after the run had ended); the top's B0 and the own checks were not reached. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); with the B0 repair that may now take SLVT and no weak buffers, with a setup margin of 40 ps, a third trial read -29.5 ps and 4 pins over 110 ps (up to 112.2 ps). The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. In runs/signoff.csv the A0 rows of `pso_slice` and `pso_stress` were recorded by the second release run, and the other rows by the first.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
