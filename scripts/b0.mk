@@ -13,6 +13,17 @@ B0_ENV = LEVEL=$(LEVEL) B0_PREFIX=$(B0_PREFIX) B0_START=$(B0_START)
 B0_SESSION := eco/b0_session.tcl eco/b0_nets.tcl flow/kit.tcl flow/$(LEVEL).cfg.tcl
 B0_SDC := constraints/b0/$(LEVEL).func.sdc constraints/b0/$(LEVEL).shift.sdc
 B0_BLOCK_VIEWS := $(foreach block,$(HARD_BLOCKS),build/$(B0_PREFIX)$(block)_b0/views/$(block).lef)
+B0_BLOCK_LIBS := $(foreach block,$(HARD_BLOCKS),$(foreach corner,SS TT FF,build/$(B0_PREFIX)$(block)_b0/views/$(block)_$(corner).lib))
+B0_STAMPS := $(B0_OUT)/stamps
+
+# A B0 stage reruns when the hash of its inputs changes, whatever their dates, as A0's stages do: a checkout laid
+# anew dates every script after the build folder. The stamp is rewritten only when the hash differs. The first
+# argument names inputs that are hashed without being make prerequisites (the blocks' Liberty views).
+define b0_stamp
+	@mkdir -p $(B0_STAMPS) $(B0_LOGS)
+	@{ echo "B0_START=$(B0_START)"; sha256sum $(filter-out FORCE,$^) $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) B0: $(notdir $(basename $@)) inputs changed"; fi
+endef
 
 # Run an ECO script into its log, and show the log's end when it fails
 b0_run = $(B0_ENV) $(1) $(B0_OPENROAD) $(2) > $(B0_LOGS)/$(3).log 2>&1 || { tail -n 20 $(B0_LOGS)/$(3).log; exit 1; }
@@ -21,7 +32,9 @@ b0_run = $(B0_ENV) $(1) $(B0_OPENROAD) $(2) > $(B0_LOGS)/$(3).log 2>&1 || { tail
 
 # Repair in func, then in shift, then detailed routing in up to three sessions: one that stops on a pin
 # without an access point exits with 3, and the last routes every data net
-$(B0_OUT)/b0_routed.odb: eco/b0_repair.tcl eco/b0_route.tcl $(B0_SESSION) $(B0_SDC) $(B0_START)/final.odb $(B0_START)/final.spef $(B0_BLOCK_VIEWS)
+$(B0_STAMPS)/routed.hash: eco/b0_repair.tcl eco/b0_route.tcl $(B0_SESSION) $(B0_SDC) $(B0_START)/final.odb $(B0_START)/final.spef $(B0_BLOCK_VIEWS) FORCE
+	$(call b0_stamp,$(B0_BLOCK_LIBS))
+$(B0_OUT)/b0_routed.odb: $(B0_STAMPS)/routed.hash
 	@mkdir -p $(B0_LOGS)
 	@rm -f $(B0_LOGS)/b0_route_*.log
 	$(call b0_run,B0_MODE=func,eco/b0_repair.tcl,b0_func)
@@ -36,7 +49,9 @@ $(B0_OUT)/b0_routed.odb: eco/b0_repair.tcl eco/b0_route.tcl $(B0_SESSION) $(B0_S
 
 # Touch-up on the routed database's own extraction: repair in func, then in shift, and route the changed nets
 # in up to five sessions, each of which exits with 3 where it stops on a pin without an access point
-$(B0_OUT)/b0_touched.odb: $(B0_OUT)/b0_routed.odb eco/b0_extract.tcl eco/b0_touch.tcl eco/b0_touch_route.tcl
+$(B0_STAMPS)/touched.hash: $(B0_OUT)/b0_routed.odb eco/b0_extract.tcl eco/b0_touch.tcl eco/b0_touch_route.tcl $(B0_SESSION) $(B0_SDC) FORCE
+	$(call b0_stamp,$(B0_BLOCK_LIBS))
+$(B0_OUT)/b0_touched.odb: $(B0_STAMPS)/touched.hash
 	@rm -f $(B0_OUT)/b0_touch_changed $(B0_LOGS)/b0_touch_route_*.log
 	$(call b0_run,B0_EXTRACT=b0_routed,eco/b0_extract.tcl,b0_touch_extract)
 	$(call b0_run,B0_MODE=func,eco/b0_touch.tcl,b0_touch_func)
@@ -52,9 +67,13 @@ $(B0_OUT)/b0_touched.odb: $(B0_OUT)/b0_routed.odb eco/b0_extract.tcl eco/b0_touc
 	echo "b0_touch_route: five attempts stopped on pins without an access point"; exit 1
 
 # Fill and final views, then parasitics in a session of their own, then the figures after the ECO
-$(B0_OUT)/final.odb: $(B0_OUT)/b0_touched.odb eco/b0_finish.tcl
+$(B0_STAMPS)/finish.hash: $(B0_OUT)/b0_touched.odb eco/b0_finish.tcl $(B0_SESSION) FORCE
+	$(b0_stamp)
+$(B0_OUT)/final.odb: $(B0_STAMPS)/finish.hash
 	$(call b0_run,,eco/b0_finish.tcl,b0_finish)
-$(B0_OUT)/final.spef: $(B0_OUT)/final.odb eco/b0_extract.tcl eco/b0_timing.tcl
+$(B0_STAMPS)/extract.hash: $(B0_OUT)/final.odb eco/b0_extract.tcl eco/b0_timing.tcl $(B0_SESSION) $(B0_SDC) FORCE
+	$(call b0_stamp,$(B0_BLOCK_LIBS))
+$(B0_OUT)/final.spef: $(B0_STAMPS)/extract.hash
 	$(call b0_run,,eco/b0_extract.tcl,b0_extract)
 	$(call b0_run,B0_MODE=func,eco/b0_timing.tcl,b0_timing_func)
 	$(call b0_run,B0_MODE=shift,eco/b0_timing.tcl,b0_timing_shift)
@@ -63,14 +82,18 @@ b0-eco: $(B0_OUT)/final.spef
 
 # GDS from the B0 DEF, the kit's cell drawings and the blocks' B0 GDS
 B0_BLOCK_GDS := $(foreach block,$(HARD_BLOCKS),build/$(B0_PREFIX)$(block)_b0/final.gds)
-$(B0_OUT)/final.gds: $(B0_OUT)/final.odb flow/gds.py $(B0_BLOCK_GDS)
+$(B0_STAMPS)/gds.hash: $(B0_OUT)/final.odb flow/gds.py $(B0_BLOCK_GDS) FORCE
+	$(b0_stamp)
+$(B0_OUT)/final.gds: $(B0_STAMPS)/gds.hash
 	GDS_LEFS="$(shell printf 'source flow/kit.tcl\nsource $(CFG)\nputs [concat $$kit_tech_lef [kit_cell_lefs $$synth_vts] [lmap m $$macro_masters {kit_macro_lef $$m}]]\n' | tclsh) $(abspath $(B0_BLOCK_VIEWS))" \
 	GDS_CELLS="$(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" GDS_BLOCKS="$(abspath $(B0_BLOCK_GDS))" GDS_ALLOW_EMPTY='^fakeram' \
 	  $(PYTHON_EXE) flow/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(B0_OUT)/final.def $@ $(call cfg_value,top_module) > $(B0_LOGS)/b0_gds.log 2>&1 || { tail -n 20 $(B0_LOGS)/b0_gds.log; exit 1; }
 b0-gds: $(B0_OUT)/final.gds
 
 # Abstract and timing views of a hardened block, one corner per session
-$(B0_OUT)/views/$(LEVEL).lef: $(B0_OUT)/final.spef eco/b0_views.tcl flow/view_derate.tcl
+$(B0_STAMPS)/views.hash: $(B0_OUT)/final.spef eco/b0_views.tcl flow/view_derate.tcl $(B0_SESSION) $(B0_SDC) FORCE
+	$(b0_stamp)
+$(B0_OUT)/views/$(LEVEL).lef: $(B0_STAMPS)/views.hash
 	for corner in SS TT FF; do \
 	  $(call b0_run,CORNER=$$corner,eco/b0_views.tcl,b0_views_$$corner); \
 	done
