@@ -46,21 +46,29 @@ proc is_register {master} {
 }
 proc fence_region {name box patterns} {
   global block
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {um $value}]
-  set group [odb::dbGroup_create $region $name]
-  set members {}
+  set registers {}
   foreach inst [$block getInsts] {
     if {![is_register [$inst getMaster]] || [$inst getGroup] ne "NULL"} {
       continue
     }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        dict set members [$inst getName] $inst
+        lappend registers $inst
         break
       }
     }
+  }
+  fence_registers $name $box $registers
+}
+proc fence_registers {name box registers} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {um $value}]
+  set group [odb::dbGroup_create $region $name]
+  set members {}
+  foreach inst $registers {
+    dict set members [$inst getName] $inst
   }
   set front [dict values $members]
   while {[llength $front]} {
@@ -141,6 +149,100 @@ proc partition_pin_of {port} {
     }
   }
   error "floorplan: port $port reaches no partition pin"
+}
+
+# Regions in the channel at the middle of the partition pins that a last stage drives. The broadcast's last stage
+# drives pins of all five partitions, from x = 54 um in slice 0 to 750 um in stress, and the placer put it at the
+# channel's west end with the stages before it (second release run: the last stage at x = 98 to 108 um, so that
+# its wire to stress's set pins was about 640 um long and took 513 ps at SS against stress's 300 ps set budget,
+# -17.4 ps after the top's touch-up). Each register that matches centre_region_registers goes into a region
+# centre_region_width wide, centred on the middle of the lowest and highest x of the partition pins that its
+# output reaches through buffers and inverters; registers with the same partitions share a region, at the mean of
+# their middles. A region that would overlap one of the regions above moves beside it.
+proc pins_reached {net depth} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend pins $iterm
+    } elseif {$depth < 8 && [regexp {^(BUF|INV)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[pins_reached [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+set centre_groups {}
+foreach inst [$block getInsts] {
+  if {![is_register [$inst getMaster]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set matched 0
+  foreach pattern $centre_region_registers {
+    if {[string match $pattern [$inst getName]]} {
+      set matched 1
+      break
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins {*}[pins_reached [$iterm getNet] 0]
+    }
+  }
+  if {![llength $pins]} {
+    error "floorplan: [$inst getName] matches centre_region_registers but reaches no partition pin"
+  }
+  set xs {}
+  set partitions {}
+  foreach pin $pins {
+    lassign [partition_pin [$pin getInst] [[$pin getMTerm] getName]] x y
+    lappend xs $x
+    lappend partitions [[$pin getInst] getName]
+  }
+  set key [join [lsort -unique $partitions] +]
+  dict lappend centre_groups $key [list $inst [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]]
+}
+set channel_regions {}
+foreach name {top_logic axi_valid stress_port} {
+  set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  lappend channel_regions [list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]]
+}
+set index 0
+dict for {key entries} $centre_groups {
+  set middles [lmap entry $entries {lindex $entry 1}]
+  set middle [expr {[::tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  set left [expr {$middle - $centre_region_width / 2.0}]
+  set right [expr {$middle + $centre_region_width / 2.0}]
+  foreach span $channel_regions {
+    lassign $span span_left span_right
+    if {$left < $span_right && $right > $span_left} {
+      if {$middle >= ($span_left + $span_right) / 2.0} {
+        set left $span_right
+        set right [expr {$left + $centre_region_width}]
+      } else {
+        set right $span_left
+        set left [expr {$right - $centre_region_width}]
+      }
+    }
+  }
+  set left [expr {max($left, $core_left)}]
+  set right [expr {min($right, $core_right)}]
+  puts [format "floorplan: centre region %d for %d registers driving %s, x %.3f to %.3f um (middle of their pins %.3f um)" \
+    $index [llength $entries] $key $left $right $middle]
+  fence_registers centre_$index [list $left $core_bottom $right [expr {$partition_y - $macro_halo}]] [lmap entry $entries {lindex $entry 0}]
+  lappend channel_regions [list $left $right]
+  incr index
 }
 
 # Pixel streams straight above and below the slice pins that they feed

@@ -90,6 +90,14 @@ set east_strip_registers {u_axi_valid_sync.*}
 set stress_port_registers {
   u_config.stress_cfg_* {u_config.return_stage\[?\]*} {u_config.return_stage\[[12]?\]*} {u_config.return_stage\[3[01]\]*}
 }
+# The broadcast's last stage for stress's set inputs stands in the channel at the middle of the pins that each of
+# its registers drives (second release run: placed with the stages before it at the channel's west end, its wires
+# to stress's set pins read -17.4 ps after the touch-up). The registers that drive the slices only stay free: with
+# them in a region at x = 282 to 322 um, their chains and their nets back to slices 0 and 1 doubled the wires across
+# the channel's west half, and global routing sent stress's status nets to the register file round the slices
+# through the north strip (-589.4 ps at global routes)
+set centre_region_registers {u_broadcast.orbit_width* u_broadcast.orbit_height* u_broadcast.orbit_load* u_broadcast.frame_tag* u_broadcast.wear_*}
+set centre_region_width 40.0
 
 # floorplan checks
 set pin_sides {
