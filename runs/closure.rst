@@ -614,3 +614,44 @@ spans (210.6 ps on one inverter of ``orbit_load``, 139.8 ps on one buffer) and u
 so it was stopped after the clock tree. The script stays a trial. The next attempt should keep the placement's
 own buffering: lock the moved stages and let an incremental timing-driven placement buffer around them, or give
 the last stage a placement region at the centre of its loads as the configuration port's stages have at stress.
+
+The broadcast's last stage at the middle of its loads
+-----------------------------------------------------
+
+After the spreading trial, the second attempt at ``u_broadcast``'s paths into stress gives its last stage placement
+regions in the channel at floorplan time, so that the timing-driven placement and its own buffering work from the
+start around registers that already stand where their loads are. flow/floorplan_pso_top.tcl traces each register
+that matches ``centre_region_registers`` (flow/pso_top.cfg.tcl) through buffers and inverters to the partition pins
+that it drives, takes the middle of the lowest and highest pin x, and puts registers that drive the same partitions
+into one region, 40 um wide and the channel's height, at the mean of their middles; a region that would overlap the
+configuration port's region beside stress moves west of it. The pins lie far apart: the frame width, height and
+load go to pins between x = 54 um (slice 0) and 750 um (stress), the coefficients and shifts to pins between 54 and
+510 um (the slices), the tag and wear flags to stress's pins at 737 to 741 um. The second release run's placer had
+put all of the last stage at x = 98 to 108 um, so that the wires to stress's set pins were about 640 um long: 513 ps
+at SS in the touch-up's sign-off path, against stress's 300 ps set budget.
+
+Both trials ran in a scratch clone on the second release run's partitions, from synthesis to global routes, judged
+against that run's own stages:
+
+=====================================  ==================  ==================  ==================
+Stage, setup at SS (tns)               second release run  trial 1             trial 2
+=====================================  ==================  ==================  ==================
+registers in regions                   none                120 in 3 regions    35 in 2 regions
+placement                              +0.4 ps             -0.7 ps (-2.7 ps)   +3.4 ps
+clock tree                             -9.6 ps (-80.6 ps)  -21.4 ps (-880 ps)  -20.1 ps (-369 ps)
+global routes                          -67.6 ps (-311 ps)  -589.4 ps (-3.84 ns) +1.3 ps (0)
+hold at global routes (FF)             +5.5 ps             +4.1 ps             +5.5 ps
+global router's extra iterations       3                   55                  4
+=====================================  ==================  ==================  ==================
+
+Trial 1 gave regions to all 120 registers of the last stage, so the 85 that drive only the slices stood at x = 282
+to 322 um. Their chains from the west region and their nets back to slices 0 and 1 doubled the wires across the
+channel's west half; the global router needed 55 extra iterations to clear its overflow, and sent stress's status
+nets to the register file up the 2 um gaps between the slices and along the north strip (``status_write_error``
+into ``u_regfile.status_word[7]``: -589.4 ps, with single wire segments of 120 to 149 ps). Trial 2 keeps regions
+for the 35 registers that reach stress only: x = 404 to 444 um for the frame size and load, 705 to 745 um for the tag
+and wear flags. Its global routes read +1.3 ps with no failing endpoint; the worst paths lie inside the
+coefficient generator in the west region, and none of the broadcast's paths is among them. Its clock tree stage
+reads -20.1 ps on ``core_reset_copy`` into the configuration port's registers beside stress (a synchronous reset
+across the whole channel), which the global-route repair met. Trial 2 is adopted (commit c44ed21); the trial's
+placement used 3,002 um2 of cells and taps against the run's 2,929 um2, and 350.5 mm of global wire against 339.4 mm.

@@ -63,4 +63,14 @@ Release run, flat timing     pso_top      own check    -43.8 ps       -4.11 ns  
 Release run, B0              pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     4,024       release.rst
 Release run, B0              pso_stress   sign-off     +7.6 ps        0           +8.1 ps     0         0     6,019       release.rst
 Release run, B0 trial        pso_top      ECO          -17.6 ps       \-          -1.6 ps     \-        \-    \-          release.rst
+Release run 2                pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     \-          release.rst
+Release run 2                pso_stress   sign-off     +13.9 ps       0           +10.2 ps    0         0     \-          release.rst
+Release run 2                pso_top      ECO          -53.1 ps       -238.0 ps   -12.4 ps    0         \-    \-          release.rst
+Release run 2, touch-up      pso_top      timing       -17.4 ps       -17.4 ps    +3.8 ps     0         \-    \-          release.rst
+Release run 2, B0            pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     \-          release.rst
+Release run 2, B0            pso_stress   sign-off     +4.6 ps        0           +7.6 ps     0         0     \-          release.rst
+Broadcast spread, trial 1    pso_top      routing      -33.8 ps (GR)  -186 ps     \-          0         \-    \-          closure.rst
+Broadcast spread, trial 2    pso_top      CTS          -208.6 ps      -8.89 ns    \-          \-        \-    \-          closure.rst
+Broadcast regions, trial 1   pso_top      routing      -589 ps (GR)   -3.84 ns    +4.1 ps     0         \-    3,061       closure.rst
+Broadcast regions, trial 2   pso_top      routing      +1.3 ps (GR)   0           +5.5 ps     0         \-    3,002       closure.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
