@@ -22,10 +22,13 @@ file mkdir $out_dir/reports
 # The top's setup margin covers what its routes lost in the release run's top: -17.6 ps after repair, -48.4 ps once
 # routed, on the channel nets from the west region into the partitions, whose new buffers B0 had to take from LVT
 # (four BUFx2 and BUFx3 of up to 58 ps on u_broadcast's frame width into stress).
+# The touch-up repairs slew on the routed wires with touch_slew_margin: 5% in the partitions, whose touch-ups left
+# no pin over 110 ps; 10% at the top, where the touch-up's route took the scan enables of the register file's clock
+# gates from under 104.5 ps to 112.2 ps (trial 3 on the first release run's top).
 set b0_settings {
-  pso_slice  {hold_margin 8 setup_margin 8 slew_margin 10 hold_buffer_percent 5 slvt 0}
-  pso_stress {hold_margin 8 setup_margin 40 slew_margin 10 hold_buffer_percent 5 slvt 0}
-  pso_top    {hold_margin 8 setup_margin 40 slew_margin 10 hold_buffer_percent 5 slvt 1}
+  pso_slice  {hold_margin 8 setup_margin 8 slew_margin 10 touch_slew_margin 5 hold_buffer_percent 5 slvt 0}
+  pso_stress {hold_margin 8 setup_margin 40 slew_margin 10 touch_slew_margin 5 hold_buffer_percent 5 slvt 0}
+  pso_top    {hold_margin 8 setup_margin 40 slew_margin 10 touch_slew_margin 10 hold_buffer_percent 5 slvt 1}
 }
 dict with b0_settings $level {}
 

@@ -31,7 +31,9 @@ set touch_setup_margin 5
 set touch_hold_margin 5
 set setup_short [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_short [expr {1e12 * [sta::worst_slack_cmd min] < $touch_hold_margin}]
-set slew_short [expr {$b0_mode eq "func" && [sta::max_slew_violation_count] > 0}]
+# Slew is mended in both modes: in trial 3 on the first release run's top, the func touch-up's route left four scan
+# enable pins of the register file's clock gates at 112.2 ps, which only the shift touch-up then saw
+set slew_short [expr {[sta::max_slew_violation_count] > 0}]
 if {!$setup_short && !$hold_short && !$slew_short} {
   if {$b0_mode eq "func"} {
     file copy -force $out_dir/b0_routed.odb $out_dir/b0_touch.odb
@@ -49,8 +51,8 @@ b0_strong_buffers_only 1
 if {$slew_short} {
   set held_ports [get_ports $scan_case_ports]
   unset_case_analysis $held_ports
-  repair_design -slew_margin 5 -cap_margin 5
-  set_case_analysis 0 $held_ports
+  repair_design -slew_margin $touch_slew_margin -cap_margin 5
+  set_case_analysis [expr {$b0_mode eq "func" ? 0 : 1}] $held_ports
   puts "b0_touch: $b0_mode after slew repair: [b0_figures]"
 }
 if {$setup_short} {
