@@ -103,7 +103,7 @@ north strip            3.15         input port buffers
 east strip             6.048        AXI4 port buffers, the flag that holds the AXI4 valids low in reset and its synchronizer
 =====================  ===========  ================================================================================
 
-The west region (``top_logic``) is an inclusive placement region. Its members are the registers of the top's own units, chosen by RTL instance (``west_region_units``: ``u_reset``, ``u_ring_node``, ``u_write_fifo``, ``u_message``, ``u_regfile``, ``u_sequencer`` and ``u_coef_gen``), the single registers in ``west_region_registers`` (``core_reset_copy`` and the configuration port's first stage ``u_config.cfg_*``), and the logic that feeds them, traced back to the next register, clock gate or partition. In the first full pass (run 5) the region was filled from name patterns, which missed the registers that synthesis names after a unit's output nets and then ``core_reset_copy``, placed in the channel with -163.7 ps of setup into the register file's clock gate enables. The broadcast pipeline, the configuration port's later stages and the wear tap pipelines are left free, so that the placer spreads their stages along the channel. A second region (``axi_valid``) east of stress holds the registers of ``east_strip_registers`` (``u_axi_valid_sync.*``). Cells that port buffering or repair puts inside a region join it before legalization.
+The west region (``top_logic``) is an inclusive placement region. Its members are the registers of the top's own units, chosen by RTL instance (``west_region_units``: ``u_reset``, ``u_ring_node``, ``u_write_fifo``, ``u_message``, ``u_regfile``, ``u_sequencer`` and ``u_coef_gen``), the single registers in ``west_region_registers`` (``core_reset_copy`` and the configuration port's first stage ``u_config.cfg_*``), and the logic that feeds them, traced back to the next register, clock gate or partition. In the first full pass (run 5) the region was filled from name patterns, which missed the registers that synthesis names after a unit's output nets and then ``core_reset_copy``, placed in the channel with -163.7 ps of setup into the register file's clock gate enables. The configuration port's last stage and the first stage of its read data stand in a region of the channel below stress's configuration pins (``stress_port``), since stress spends over 230 ps inside from those pins. The broadcast's last stage for stress's set inputs stands in regions at the middle of the partition pins that its registers drive (``centre_region_registers``): ``flow/floorplan_pso_top.tcl`` traces each register through buffers and inverters to the pins that it reaches, and registers that reach the same partitions share a 40 um region at the mean of their pins' middles, x = 404 to 444 um for the frame width, height and load, which reach all five partitions, and x = 705 to 745 um for the tag and wear flags, which reach stress only. Left to the placer with the stages before it at the west end of the channel, that stage was about 640 um from stress's pins (runs/closure.rst, The broadcast's last stage at the middle of its loads). The rest of the broadcast pipeline, the configuration port's other stages and the wear tap pipelines are left free, so that the placer spreads their stages along the channel. A further region (``axi_valid``) east of stress holds the registers of ``east_strip_registers`` (``u_axi_valid_sync.*``). Cells that port buffering or repair puts inside a region join it before legalization.
 
 The floorplan check holds both regions to the settings. Its ``west region`` item fails when a register of a listed unit or pattern lies outside ``top_logic``, or when a unit or pattern names no register, and its ``east strip`` item fails when a listed register lies west of the east edge of stress. Both items fail, naming the missing settings, where ``flow/pso_top.cfg.tcl`` lacks them, and both are skipped at the partitions.
 

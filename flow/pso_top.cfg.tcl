@@ -134,8 +134,14 @@ set hold_margin 8
 # the top's scan links cross gated subtrees up to 280 ps apart, which took over 7,000 hold buffers in run 1
 set hold_buffer_percent 45
 
-# routing: room left on the lower layers for pin access
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# routing: room left on the lower layers for pin access. Every east-west wire of the top runs in the 12 um south
+# channel or the 3 um north strip, and on M4 the channel's mouth at the west region carried 185 of about 204 tracks.
+# With 0.2 on M4 and M6, the third release run's global routes sent 27 nets from the west region along the north
+# strip and down the gaps between the slices, -654.6 ps on u_config.return_stage into u_message.fetch_data, and the
+# ECO's incremental routing on a second placement had not converged after 25 minutes. At 0.1 on M4 and M6 the same
+# placement routed with 4 extra iterations in place of 47 and no net in the north strip (-46.1 ps at global routes);
+# the channel's cells fill at most 30% of its area, so the horizontal layers there carry long wires, not pin access.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
 set route_setup_options {-skip_buffer_removal}
 set route_repair_design_again 1
 
