@@ -655,3 +655,41 @@ coefficient generator in the west region, and none of the broadcast's paths is a
 reads -20.1 ps on ``core_reset_copy`` into the configuration port's registers beside stress (a synchronous reset
 across the whole channel), which the global-route repair met. Trial 2 is adopted (commit c44ed21); the trial's
 placement used 3,002 um2 of cells and taps against the run's 2,929 um2, and 350.5 mm of global wire against 339.4 mm.
+
+The channel's mouth on the third release run's top
+--------------------------------------------------
+
+The third release run (a clean ``make signoff`` of commit 2e23555, with the broadcast's regions of commit c44ed21
+pulled in before its top started) built stress with a placement that differs from the second release run's: the
+same global placement, a different legalized placement (``6_place.odb``), so that stress's views and with them the
+top's timing-driven placement differ. That top's global routes read -654.6 ps at SS (tns -7.71 ns) with 47 extra
+iterations of the router, on ``u_config.return_stage`` into ``u_message.fetch_data``. Counting, for each net, the
+guides that cross a vertical line in the south channel (each 20 um along the die) shows where the wires went:
+
+=============================  ========  ==============  =========  ================
+Nets crossing x = 40 um        run 2     regions, run 2  run 3      run 3, M4/M6 0.1
+=============================  ========  ==============  =========  ================
+M2                             85        79              75         74
+M4                             172       185             186        203
+M6                             98        120             125        133
+north strip, x = 40 to 180 um  0 to 3    0 to 3          26 to 29   0 to 3
+extra iterations               3         4               47         4
+setup at global routes         -67.6 ps  +1.3 ps         -654.6 ps  -46.1 ps
+=============================  ========  ==============  =========  ================
+
+(counted by runs/trials/channel_crossings.tcl; run 2: the second release run's top; regions, run 2: the broadcast's regions on run 2's partitions; run 3: the
+third release run's top; the last column routes run 3's clock tree database again with 0.1 in place of 0.2 on M4
+and M6.) Every east-west wire of the top runs in the 12 um channel or the 3 um north strip, since the partitions
+take M2 to M6 and M7 runs north-south. At the channel's mouth beside the west region M4 carried 185 of about 204
+tracks; in run 3 the router moved 27 nets out of it, from the west region along the north strip and down the 2 um
+gaps between the slices, and those nets lost up to 650 ps. The channel's cells fill at most 30% of its area, so
+its horizontal layers carry long wires rather than pin access: the top now keeps 10% of M4 and M6 (commit 72868ea),
+and with that the same database routed with 4 extra iterations and no net in the north strip. The remaining -46.1
+ps lies on ``core_reset_copy``'s synchronous reset into the configuration port's registers beside stress, about
+720 um across the channel, and on paths inside the coefficient generator, with 278 endpoints before the global
+route's repair. A region adjustment for the channel alone (``set_global_routing_region_adjustment``) was tried
+first: the router reported capacities below zero on M4 and M6 (a reduction of -11,023%), so it was not used.
+
+On the second release run's partitions, the ECO of the regions' trial (before: setup -19.4 ps, tns -23.6 ps, where
+run 2 had -70.4 ps and -508.4 ps) inserted 462 hold buffers, and its incremental global routing had written
+nothing for 25 minutes when it was stopped.
