@@ -262,3 +262,45 @@ sign-off setup at SS, hold                 +4.1 ps, +7.1 ps      +4.6 ps, +7.6 p
 sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
 =========================================  ====================  ====================
 
+
+Third release run
+-----------------
+
+A clean ``make signoff`` from a new clone of commit 2e23555 (B0 stages stamped by content), started at 09:53 in a
+build folder of its own. Later commits were pulled into its checkout while it ran, each before the stage that reads
+it:
+
+=====  ========  ===========================================================================================
+Time   Commit    Event
+=====  ========  ===========================================================================================
+09:53  2e23555   started from a new clone
+10:49  c44ed21   pulled during phase 1: the broadcast's placement regions, read first by the top
+10:51  4df76bd   pulled during phase 1: the B0 touch-up mends slew in shift mode, the top with 10% margin
+11:58            the top's folder seeded with the stages of the regions' trial (synthesis to detailed route,
+                 on the second release run's partitions), to be kept where their content stamps matched
+12:03            phase 2 started: the partitions' B0 and A0 sign-off, and the top's A0, whose stamps did not
+                 match from its scan stage on, since stress's views differ from the second release run's
+12:33            the top's A0 stopped by hand in its detailed route: its global routes had read -654.6 ps
+                 (runs/closure.rst, The channel's mouth on the third release run's top); `make` then ended
+                 phase 2 with the partitions' B0 and sign-off running on
+12:45  72868ea   pulled: the top's global routes keep 10% of M4 and M6, and the top's A0 started again by
+                 hand (`make -o blocks gds LEVEL=pso_top`, the command of phase 2)
+=====  ========  ===========================================================================================
+
+The slice's stages gave the second release run's databases byte for byte (synthesis to detailed route compared
+by sha256). Stress's did not: its global placement matched, its legalized placement (``6_place.odb``) did not,
+although every input of that stage matched (equal content stamps), so stress's routes, views and figures differ from the second run's.
+The partitions' A0 sign-off (phase 2):
+
+=========================================  ====================  ====================
+Figure                                     pso_slice             pso_stress
+=========================================  ====================  ====================
+after the ECO and touch-up: setup, hold    +30.9 ps, +3.1 ps     +12.9 ps, +11.2 ps
+sign-off setup at SS, hold                 +31.1 ps, +3.0 ps     +12.8 ps, +11.2 ps
+sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
+=========================================  ====================  ====================
+
+The top on these partitions, with the broadcast's regions and the routing adjustments of commit 72868ea: placement
+-2.8 ps, clock tree -21.1 ps, global routes -46.1 ps (tns -2.34 ns, on ``core_reset_copy``'s synchronous reset
+into the configuration port's registers beside stress), and the ECO's extraction of the detailed route -44.1 ps
+(tns -58.7 ps), hold -14.5 ps and 97 slew violations before its repair.
