@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, first release run](runs/pso_top_routed.png)
 
-**Status: not signed off, release 1.0 not made.** The second release run, a clean `make signoff` of commit ae4509d (runs/release.rst, Second release run), is under way. It carries the fix for the AXI4 window that the first release run failed on: the partitions' timing views now carry the derates on their input arcs (OpenSTA's model writer leaves them out), and stress's AXI4 inputs have budgets from which stress pads their short branches itself (runs/closure.rst, AXI4 budgets and derated views). In that run both partitions' A0 passed sign-off (SIGNOFF PASS: `pso_slice` setup +31.1 ps and hold +3.0 ps, `pso_stress` +13.9 ps and +10.2 ps, up from +7.4 ps of setup); its top's A0 stopped in its touch-up on a tool error (RSZ-0074, rsz could not build one net's tree from its global route), after an ECO that left setup at -53.1 ps on `u_broadcast`'s last stage into stress; setup repair now runs again without buffering there (commit 6766ca1), and on that ECO database the touch-up then completed, after which the signoff command's timing groups read setup -17.4 ps at SS on one endpoint (`u_broadcast.orbit_width[4]` into stress) and hold +3.8 ps, with no AXI4 path among the misses (scratch clone; the other checks did not run). The partitions' B0 of that run passed sign-off too (`pso_slice` +4.1 ps and +7.1 ps, `pso_stress` +4.6 ps and +7.6 ps, run by hand after the run had ended); the top's B0 and the own checks were not reached. The first release run, at commit a68a985, signed off both partitions in A0 and B0, and its top's A0 missed sign-off by 0.08 ps of setup on `axi_awready` into stress, behind two hold buffers that the top had put on that input; flat timing failed on the same input by -43.8 ps. The top's B0 is not signed off: on the first release run's top, with the B0 scripts of this session, the touch-up's slew repair put BUFx2 repeaters on channel wires and its extraction read setup -78.1 ps at SS and 17 pins over 110 ps (SIGNOFF FAIL on slack and electrical); with the B0 repair that may now take SLVT and no weak buffers, with a setup margin of 40 ps, a third trial read -29.5 ps and 4 pins over 110 ps (up to 112.2 ps). The project's own checks on the first release run's layouts passed except flat timing: scan shift through all ten chains, clock slew (68.2 ps at the top), clock balance, utilization, ratio, SLVT, channels, the IR sum and the four-state reset check. In runs/signoff.csv the A0 rows of `pso_slice` and `pso_stress` were recorded by the second release run, and the other rows by the first.
+**Status: not signed off, release 1.0 not made.** Both partitions are signed off in A0 and B0: in the second release run (a clean `make signoff` of commit ae4509d, runs/release.rst) `pso_slice` A0 passed with setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 with +13.9 ps and +10.2 ps, and their B0 with +4.1/+7.1 ps and +4.6/+7.6 ps (SIGNOFF PASS each). The third release run, a clean `make signoff` of commit 2e23555, signed both partitions' A0 off again (`pso_slice` +31.1/+3.0 ps, `pso_stress` +12.8/+11.2 ps) and is building its partitions' B0 and its top. The top is not signed off in either revision. Its worst paths in the second release run ran from `u_broadcast`'s last stage, placed with the rest of the broadcast at the channel's west end, to stress's set pins about 640 um away (-17.4 ps at SS after the touch-up, timing groups only). The broadcast's last stage for stress now stands in channel regions at the middle of its loads (commit c44ed21), and on that run's partitions the top's global routes then read setup +1.3 ps instead of -67.6 ps. On the third release run's partitions the same change sent 27 nets from the west region round the slices through the north strip (-654.6 ps at global routes), because the channel's mouth beside the west region was full on M4. The top now keeps 10% of M4 and M6 for the global router instead of 20% (commit 72868ea). The top's A0 with that setting is in its ECO in the third release run (-44.1 ps before the ECO's repair), and the top's B0, flat timing and the release follow it (runs/closure.rst, The channel's mouth on the third release run's top). The own checks on the first release run's layouts passed except flat timing (-43.8 ps on `axi_awready`, a path that the AXI4 budgets of ae4509d address); they have not run on a later top. In runs/signoff.csv the A0 rows of `pso_slice` and `pso_stress` and the B0 rows of both come from the second release run, and the top's rows from the first. CI last passed on commit f36b141 (12 passed, 0 failed).
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -15,8 +15,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS, in both release runs (run 7: +29.7 ps, +3.1 ps) | signoff, second release run (ae4509d) |
-| Core clock at SS, pso_stress | 941 ps | setup +13.9 ps (est.), hold +10.2 ps; SIGNOFF PASS, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). First release run: +7.4 ps, +11.7 ps | signoff, second release run (ae4509d) |
-| Core clock at SS, pso_top | 941 ps | second release run's top with the touch-up of commit 6766ca1: setup -17.4 ps (est.) on one endpoint, `u_broadcast.orbit_width[4]` into stress, hold +3.8 ps, timing groups only; not signed off. First release run: -0.08 ps on `axi_awready` into stress. Run 7: +3.3 ps, SIGNOFF PASS | signoff timing groups, second release run's ECO database (ae4509d) in a scratch clone; first release run (a68a985) |
+| Core clock at SS, pso_stress | 941 ps | setup +13.9 ps (est.), hold +10.2 ps; SIGNOFF PASS, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run: +12.8 ps, +11.2 ps, SIGNOFF PASS. First release run: +7.4 ps, +11.7 ps | signoff, second release run (ae4509d); third release run (2e23555) |
+| Core clock at SS, pso_top | 941 ps | not signed off. Second release run with the touch-up of commit 6766ca1: setup -17.4 ps (est.) on one endpoint, `u_broadcast.orbit_width[4]` into stress, hold +3.8 ps, timing groups only. Third release run with commits c44ed21 and 72868ea: -46.1 ps at global routes, -44.1 ps before the ECO (ECO running). First release run: -0.08 ps on `axi_awready` into stress. Run 7: +3.3 ps, SIGNOFF PASS | signoff timing groups, second release run's ECO database in a scratch clone; the third release run's own stage reports |
 | Flat timing across the hierarchy | met at SS and FF in both modes | first release run: setup -43.8 ps at SS (func, `axi_awready` into stress's AW address), hold +1.1 ps at FF, shift mode met; run 7: -32.0 ps and -4.3 ps | own check, first release run and run 7 |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
@@ -45,8 +45,9 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 The open items stand in signoff/pending with their figures. In short:
 
-- B0 of the top is not signed off. On the first release run's top A0, three trials of the B0 scripts took setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4 (up to 112.2 ps): the top's B0 now may take SLVT within the cap (its A0 has 2.42%), repairs setup with 40 ps of margin and inserts no BUFx2 or BUFx3 in slew and setup repair. Each route still reads 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions. Earlier attempts: run 7 (repeaters routed round a slice, -821.9 ps), and driver upsizing first (commit c73f377, -45.8 ps on run 7's top). The second release run's top B0 comes next.
-- The top's A0 of the first release run misses setup by 0.08 ps on `axi_awready` into stress, and flat timing fails on the same input by -43.8 ps at SS (hold met at +1.1 ps): two hold buffers at the top (45.9 ps) delayed that input's whole net, because stress's hold analysis counted its AXI4 inputs from 0 ps after its own mean clock, while the top runs stress's clock up to 35.8 ps after its own mean; and the partitions' timing views had no derates on their input arcs (17.6 ps short at SS on average). The second release run carries the fix: derated views, and stress's AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs, whose short and long paths share gates beside the queue pointers; at -47 ps stress's hold repair stopped at -6.4 ps). Its top had not reached sign-off or flat timing when this was written: its touch-up stopped on a tool error (RSZ-0074, now handled, commit 6766ca1), and after its ECO it read setup -53.1 ps at SS on `u_broadcast`'s last stage into stress's set inputs, paths that run 7's flat timing had failed on and that the derated views now show: the placer left all four broadcast stages at the west end of the channel (x 0 to 150 um), about 540 um from stress's pins (runs/release.rst, Second release run).
+- The top's A0 is not signed off. The second release run's top read setup -17.4 ps at SS after its touch-up on `u_broadcast`'s last stage into stress, about 640 um from where the placer had put it (timing groups only). Attempts so far: spreading the broadcast's stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps in two trials), placement regions for the last stage at the middle of its loads (commit c44ed21: +1.3 ps at global routes on the second release run's partitions, -654.6 ps on the third's, through nets that the router sent round the slices), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea: -46.1 ps at global routes and -44.1 ps before the ECO on the third release run's partitions, on `core_reset_copy`'s synchronous reset across the channel into the configuration port's registers beside stress). The top's ECO and touch-up on that database are running.
+- B0 of the top is not signed off. On the first release run's top A0, three trials of the B0 scripts took setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4 (up to 112.2 ps, on scan enables of the register file's clock gates, which only the shift touch-up saw; since commit 4df76bd the touch-up mends slew in both modes, the top with 10% margin). Each route still reads 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions. The top's B0 on the new top A0 comes next.
+- Flat timing across the hierarchy has not run on a top since the first release run (-43.8 ps at SS on `axi_awready`, which the AXI4 budgets and derated views of commit ae4509d address).
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. The second release run resumes from its build folder, whose stages are stamped by the content of their inputs.
 - The RTL drops a stress block row that an early frame cuts after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added. This was found by reading the RTL while writing a bench check, and has not been simulated.
 - The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
