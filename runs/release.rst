@@ -304,3 +304,26 @@ The top on these partitions, with the broadcast's regions and the routing adjust
 -2.8 ps, clock tree -21.1 ps, global routes -46.1 ps (tns -2.34 ns, on ``core_reset_copy``'s synchronous reset
 into the configuration port's registers beside stress), and the ECO's extraction of the detailed route -44.1 ps
 (tns -58.7 ps), hold -14.5 ps and 97 slew violations before its repair.
+
+The partitions' B0 of this run (phase 2), signed off in side runs of the signoff command with output folders of
+their own once phase 2 had ended (phase 3 signs them off again):
+
+=========================================  ====================  ====================
+Figure (B0)                                pso_slice             pso_stress
+=========================================  ====================  ====================
+extracted after the ECO: setup, hold       +4.1 ps, +8.1 ps      +5.8 ps, +8.0 ps
+sign-off setup at SS, hold                 +4.1 ps, +7.1 ps      +5.8 ps, +8.0 ps
+sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
+=========================================  ====================  ====================
+
+The slice's B0 is the second release run's, figure for figure. Stress's touch-up repaired slew in both modes
+(commit 4df76bd): three pins over 110 ps before it, none after its route.
+
+The top's A0 (started again at 12:45 with commit 72868ea): its ECO's extraction read -44.1 ps before its repair and
+-7.8 ps after its route (tns -11.5 ps, hold -0.0 ps, 21 slew violations), against -53.1 ps in the second release
+run. Its touch-up estimated setup +4.3 ps and hold +7.1 ps with 2 cells added and 16 resized, and its route stopped
+once on a pin without an access point and was routed in a second session.
+
+At 14:42 a command meant to stop the regions' trial in its scratch clone also stopped the `make` that ran this top,
+during its ECO route; the router's own process ran on and ended normally at 14:43, and the rest of the recipe (the
+touch-up, then `make -o blocks gds LEVEL=pso_top`) was run by hand in the same order.
