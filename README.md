@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, first release run](runs/pso_top_routed.png)
 
-**Status: not signed off, release 1.0 not made.** Both partitions are signed off in A0 and B0: in the second release run (a clean `make signoff` of commit ae4509d, runs/release.rst) `pso_slice` A0 passed with setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 with +13.9 ps and +10.2 ps, and their B0 with +4.1/+7.1 ps and +4.6/+7.6 ps (SIGNOFF PASS each). The third release run, a clean `make signoff` of commit 2e23555, signed both partitions' A0 off again (`pso_slice` +31.1/+3.0 ps, `pso_stress` +12.8/+11.2 ps) and is building its partitions' B0 and its top. The top is not signed off in either revision. Its worst paths in the second release run ran from `u_broadcast`'s last stage, placed with the rest of the broadcast at the channel's west end, to stress's set pins about 640 um away (-17.4 ps at SS after the touch-up, timing groups only). The broadcast's last stage for stress now stands in channel regions at the middle of its loads (commit c44ed21), and on that run's partitions the top's global routes then read setup +1.3 ps instead of -67.6 ps. On the third release run's partitions the same change sent 27 nets from the west region round the slices through the north strip (-654.6 ps at global routes), because the channel's mouth beside the west region was full on M4. The top now keeps 10% of M4 and M6 for the global router instead of 20% (commit 72868ea). The top's A0 with that setting is in its ECO in the third release run (-44.1 ps before the ECO's repair), and the top's B0, flat timing and the release follow it (runs/closure.rst, The channel's mouth on the third release run's top). The own checks on the first release run's layouts passed except flat timing (-43.8 ps on `axi_awready`, a path that the AXI4 budgets of ae4509d address); they have not run on a later top. In runs/signoff.csv the A0 rows of `pso_slice` and `pso_stress` and the B0 rows of both come from the second release run, and the top's rows from the first. CI last passed on commit f36b141 (12 passed, 0 failed).
+**Status: release 1.0 not made; the top's B0 is not signed off.** The third release run, a clean `make signoff` of commit 2e23555 with later commits pulled in before the stages that read them (runs/release.rst, Third release run), has built every A0 level and both partitions' B0. Its partitions pass sign-off in both revisions (SIGNOFF PASS: `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +12.8 ps and +11.2 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +5.8 ps and +8.0 ps; the B0 verdicts from side runs of the signoff command). Its top's A0 meets timing for the first time since run 7: setup +4.3 ps at SS and hold +7.5 ps at FF in the signoff command's timing, with the broadcast's last stage for stress in channel regions at the middle of its loads (commit c44ed21) and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). In that side run every other check passed (DRC, LVS, electrical, IR, crossings, gate simulation, mutants and the rest); the verdict was SIGNOFF FAIL on two items only: the open row pso_top:slack, under which nothing failed any more (the row is now removed), and runs/signoff.csv, which still holds the first release run's top (cell area 3,074 um2, wire 301.5 mm, against 3,157 um2 and 311.1 mm now). A second side run with the row removed and the figures recorded was running when this was written. The top's B0 is being built on it, and flat timing, the own checks and the run's own phases 3 and 4 follow. In runs/signoff.csv the rows come from the second release run (partitions) and the first (top); the third run's rows replace them when its phases end. CI last passed on commit f36b141 (12 passed, 0 failed); later commits change records, open rows and the README only.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed twice, each with its reason: the AXI4 valids are gated during reset (design review F5), and the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5).
 
@@ -14,9 +14,9 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS, in both release runs (run 7: +29.7 ps, +3.1 ps) | signoff, second release run (ae4509d) |
-| Core clock at SS, pso_stress | 941 ps | setup +13.9 ps (est.), hold +10.2 ps; SIGNOFF PASS, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run: +12.8 ps, +11.2 ps, SIGNOFF PASS. First release run: +7.4 ps, +11.7 ps | signoff, second release run (ae4509d); third release run (2e23555) |
-| Core clock at SS, pso_top | 941 ps | not signed off. Second release run with the touch-up of commit 6766ca1: setup -17.4 ps (est.) on one endpoint, `u_broadcast.orbit_width[4]` into stress, hold +3.8 ps, timing groups only. Third release run with commits c44ed21 and 72868ea: -46.1 ps at global routes, -44.1 ps before the ECO (ECO running). First release run: -0.08 ps on `axi_awready` into stress. Run 7: +3.3 ps, SIGNOFF PASS | signoff timing groups, second release run's ECO database in a scratch clone; the third release run's own stage reports |
+| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in all three release runs (run 7: +29.7 ps, +3.1 ps) | signoff, third release run (2e23555) |
+| Core clock at SS, pso_stress | 941 ps | setup +12.8 ps (est.), hold +11.2 ps; SIGNOFF PASS, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Second release run: +13.9 ps, +10.2 ps | signoff, third release run (2e23555) |
+| Core clock at SS, pso_top | 941 ps | setup +4.3 ps (est.) at SS, hold +7.5 ps at FF; shift mode +57.9 ps and +7.5 ps. Second release run: -17.4 ps on `u_broadcast.orbit_width[4]` into stress (timing groups only). First release run: -0.08 ps | signoff side run on the third release run's top A0 (commit 72868ea) |
 | Flat timing across the hierarchy | met at SS and FF in both modes | first release run: setup -43.8 ps at SS (func, `axi_awready` into stress's AW address), hold +1.1 ps at FF, shift mode met; run 7: -32.0 ps and -4.3 ps | own check, first release run and run 7 |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
@@ -37,15 +37,15 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Mutants | 85% over all, 70% in control | pso_slice 90% and 90%, pso_stress 100% and 95%, pso_top passing, with three survivors judged equivalent (runs/mutants_first.rst) | signoff, run 7 |
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the run-7 netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, run 7 |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
-| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | both release runs: SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps. Run 7: SIGNOFF PASS: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff and own B0 checks, run 7 |
-| B0, pso_stress | sign-off of the B0 configuration | second release run: SIGNOFF PASS, setup +4.6 ps, hold +7.6 ps. First release run: SIGNOFF PASS with the B0 touch-up: setup +7.6 ps, hold +8.1 ps, no pin over 110 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, first release run; own B0 checks, run 7 with commit 8881033 |
+| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second and third release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff side run, third release run; own B0 checks, run 7 |
+| B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS, setup +5.8 ps, hold +8.0 ps, no pin over 110 ps (second release run: +4.6 ps, +7.6 ps). First release run: +7.6 ps, +8.1 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff side run, third release run; own B0 checks, run 7 |
 | B0, pso_top | sign-off of the B0 configuration | not signed off. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's A0 is not signed off. The second release run's top read setup -17.4 ps at SS after its touch-up on `u_broadcast`'s last stage into stress, about 640 um from where the placer had put it (timing groups only). Attempts so far: spreading the broadcast's stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps in two trials), placement regions for the last stage at the middle of its loads (commit c44ed21: +1.3 ps at global routes on the second release run's partitions, -654.6 ps on the third's, through nets that the router sent round the slices), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea: -46.1 ps at global routes and -44.1 ps before the ECO on the third release run's partitions, on `core_reset_copy`'s synchronous reset across the channel into the configuration port's registers beside stress). The top's ECO and touch-up on that database are running.
+- The top's A0 meets timing in the third release run (above); its earlier misses came from `u_broadcast`'s last stage, which the placer had left about 640 um from stress's set pins (second release run: -17.4 ps). Three attempts led there: spreading the broadcast's stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps in two trials), placement regions for the last stage at the middle of its loads (commit c44ed21: +1.3 ps at global routes on the second release run's partitions, -654.6 ps on the third's, through nets that the router sent round the slices), and with them 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea: -46.1 ps at global routes, -7.8 ps after the ECO, +4.3 ps at sign-off). The margin is small, and on the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
 - B0 of the top is not signed off. On the first release run's top A0, three trials of the B0 scripts took setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4 (up to 112.2 ps, on scan enables of the register file's clock gates, which only the shift touch-up saw; since commit 4df76bd the touch-up mends slew in both modes, the top with 10% margin). Each route still reads 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions. The top's B0 on the new top A0 comes next.
 - Flat timing across the hierarchy has not run on a top since the first release run (-43.8 ps at SS on `axi_awready`, which the AXI4 budgets and derated views of commit ae4509d address).
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. The second release run resumes from its build folder, whose stages are stamped by the content of their inputs.
