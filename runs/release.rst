@@ -327,3 +327,25 @@ once on a pin without an access point and was routed in a second session.
 At 14:42 a command meant to stop the regions' trial in its scratch clone also stopped the `make` that ran this top,
 during its ECO route; the router's own process ran on and ended normally at 14:43, and the rest of the recipe (the
 touch-up, then `make -o blocks gds LEVEL=pso_top`) was run by hand in the same order.
+
+The top's A0 was finished at 16:10 and signed off in a side run of the signoff command (its own output folder),
+phase 3 being still ahead. Its slack check passed every corner and mode, and failed only on the open row
+``pso_top:slack``, under which nothing failed any more (the row is removed in commit d10bcae); its record check
+failed on runs/signoff.csv, which still held the first release run's top (cell area 3,074 um2 and 301.5 mm of wire,
+against 3,157 um2 and 311.1 mm). Every other check passed, DRC (1,955 s) and LVS among them.
+
+Worst paths of the top's side run (func mode; timing reports of the signoff command):
+
+=======  ======  ==================  ==========================================================================
+Level    Corner  Check, slack        Path
+=======  ======  ==================  ==========================================================================
+pso_top  SS      setup +4.3 ps       ``u_config.stress_stage[28]`` to ``u_config.stress_cfg_data[28]`` (the
+                                     configuration port's stages along the channel to stress)
+pso_top  FF      hold +7.5 ps        ``u_coef_gen.set_hcoef[30]`` to ``u_broadcast.set[62]``
+pso_top  FF      setup +185.1 ps     ``axi_awready`` to ``u_stress/axi_awready``
+pso_top  SS      hold +19.8 ps       ``u_coef_gen.set_hcoef[22]`` to ``u_broadcast.set[54]``
+=======  ======  ==================  ==========================================================================
+
+Shift mode: setup +57.9 ps at SS, hold +7.5 ps at FF. The top's B0 started on this database at 16:10; its repair
+estimated setup +32.1 ps at SS with 21 pins over 110 ps left, and named 28 changed nets whose guides reach up to 290
+um beyond their pins.

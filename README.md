@@ -2,7 +2,7 @@
 
 Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV SoC. It moves every frame along a slow orbit by a fraction of a pixel, so that panel wear is spread, and it adds the wear of every subpixel into a map in DRAM. Four column stripes of 1,920 pixels enter in parallel, one pixel per cycle each, so the block carries four pixels per cycle, 4.25 Gpixel/s at 1.0625 GHz. It is built in ASAP7 as four resampler slices (`pso_slice`, six 256x128 SRAMs each), one stress partition (`pso_stress`, eight 256x64 SRAMs and a 128-bit AXI4 master) and a top (`pso_top`: orbit sequencer, coefficient generation, register ring node, crossings and the channel pipelines).
 
-![pso_top routed, first release run](runs/pso_top_routed.png)
+![pso_top routed, third release run](runs/pso_top_routed.png)
 
 **Status: release 1.0 not made; the top's B0 is not signed off.** The third release run, a clean `make signoff` of commit 2e23555 with later commits pulled in before the stages that read them (runs/release.rst, Third release run), has built every A0 level and both partitions' B0. Its partitions pass sign-off in both revisions (SIGNOFF PASS: `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +12.8 ps and +11.2 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +5.8 ps and +8.0 ps; the B0 verdicts from side runs of the signoff command). Its top's A0 meets timing for the first time since run 7: setup +4.3 ps at SS and hold +7.5 ps at FF in the signoff command's timing, with the broadcast's last stage for stress in channel regions at the middle of its loads (commit c44ed21) and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). In that side run every other check passed (DRC, LVS, electrical, IR, crossings, gate simulation, mutants and the rest); the verdict was SIGNOFF FAIL on two items only: the open row pso_top:slack, under which nothing failed any more (the row is now removed), and runs/signoff.csv, which still holds the first release run's top (cell area 3,074 um2, wire 301.5 mm, against 3,157 um2 and 311.1 mm now). A second side run with the row removed and the figures recorded was running when this was written. The top's B0 is being built on it, and flat timing, the own checks and the run's own phases 3 and 4 follow. In runs/signoff.csv the rows come from the second release run (partitions) and the first (top); the third run's rows replace them when its phases end. CI last passed on commit f36b141 (12 passed, 0 failed); later commits change records, open rows and the README only.
 
