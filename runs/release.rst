@@ -349,3 +349,21 @@ pso_top  SS      hold +19.8 ps       ``u_coef_gen.set_hcoef[22]`` to ``u_broadca
 Shift mode: setup +57.9 ps at SS, hold +7.5 ps at FF. The top's B0 started on this database at 16:10; its repair
 estimated setup +32.1 ps at SS with 21 pins over 110 ps left, and named 28 changed nets whose guides reach up to 290
 um beyond their pins.
+
+The machine that held the third run's build folder was replaced at about 16:55, while the top's B0 was in its
+route, a second side sign-off of the top, and flat timing across the hierarchy were running. None of them has a
+result, and the run's phases 3 and 4 never started.
+
+Fourth release run
+------------------
+
+A clean ``make signoff`` from a new clone of commit 22d0bd7, in an empty build folder on a new machine, started at
+16:59 on 2026-12-27. The top's synthesis, which reads no partition view, was started by hand at 17:00 beside
+phase 1, with the command that phase 2 runs (`make synth LEVEL=pso_top`), so that phase 2 finds its stamp current.
+
+=====  ========  ===========================================================================================
+Time   Commit    Event
+=====  ========  ===========================================================================================
+16:59  22d0bd7   started from a new clone
+17:00            the top's synthesis started beside phase 1
+=====  ========  ===========================================================================================
