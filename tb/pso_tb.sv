@@ -1987,6 +1987,192 @@ module pso_tb;
     reg_check(STATUS, {8'h0, 8'(u_video.frames[f2].tag), 16'h0}, 32'h00FF010F, "STATUS");
   endtask
 
+  // Cut the last block row of a W = 32, H = 8 frame at one pixel of its output. With dy = +1,
+  // output rows 5 to 7 leave in the flush and row 4 ends after the last eol, so an early frame
+  // can reach every row of block row 1.
+  localparam int CUT_WIDTH = 32;
+  localparam int CUT_HEIGHT = 8;
+
+  // edges from the last eol to pixel (row, column) of stream 0 in the reference frame
+  function automatic longint cut_offset(input int reference, input int row, input int column);
+    return u_video.out_row_edge[reference][0][row] - u_video.frames[reference].eol_edge + column;
+  endfunction
+
+  task automatic test_cut_rows();
+    int xs [16];
+    int ys [16];
+    string names [11];
+    int rows [11];
+    int columns [11];
+    int reference;
+    int cut;
+    int restart;
+    int lost;
+    int errors_before;
+    int first_row;
+    int first_column;
+    int segment;
+    int bursts;
+    int unchanged;
+    int failed_cases;
+    longint latency;
+    longint gap;
+    logic expect_merge;
+    string expected_merge;
+    logic [31:0] row_low;
+    logic [31:0] row_high;
+
+    // list the cuts by the first pixel of stream 0 that must not leave
+    names[0] = "row 2 near its middle";
+    rows[0] = 6;
+    columns[0] = 16;
+    names[1] = "row 0 after 16 pixels";
+    rows[1] = 4;
+    columns[1] = 16;
+    names[2] = "row 1 after 16 pixels";
+    rows[2] = 5;
+    columns[2] = 16;
+    names[3] = "row 2 complete, row 3 not begun";
+    rows[3] = 7;
+    columns[3] = 0;
+    names[4] = "row 3 after 1 pixel";
+    rows[4] = 7;
+    columns[4] = 1;
+    names[5] = "row 3 after 2 pixels";
+    rows[5] = 7;
+    columns[5] = 2;
+    names[6] = "row 3 after 3 pixels";
+    rows[6] = 7;
+    columns[6] = 3;
+    names[7] = "row 3 after 1 group";
+    rows[7] = 7;
+    columns[7] = 4;
+    names[8] = "row 3 after 1 group and 2 pixels";
+    rows[8] = 7;
+    columns[8] = 6;
+    names[9] = "row 3 after 5 groups";
+    rows[9] = 7;
+    columns[9] = 20;
+    names[10] = "row 3 after 7 groups and 3 pixels";
+    rows[10] = 7;
+    columns[10] = 31;
+
+    phase("configure dy = +1 at W = 32, H = 8");
+    set_geometry(CUT_WIDTH, CUT_HEIGHT);
+    program_pwl(0);
+    program_maps(32'h0000_4000, 32'h0000_6000);
+    reg_write(CONTROL, 32'h1);
+    xs[0] = 7;
+    ys[0] = 16;
+    program_orbit(1, xs, ys, 1);
+    program_kernels();
+    commit_now();
+    reg_check(COMMIT, 32'h0, 32'h1, "COMMIT before the first frame");
+    u_axi.read_latency = 60;
+    segment = 16 * ((CUT_WIDTH + 7) / 8);
+    wait_clk(120);
+
+    phase("reference frame for the output timing of the flush");
+    wear_begin();
+    reference = frame(0, 0, WEAR_HBLANK, 1);
+    wait_output(reference);
+    wait_merge_idle(200);
+    check_wear(reference, reference, -1, 32'h0, 32'hFFFF_FFFF, lost);
+    check_stress_status(3'b000, 0, "reference");
+    $display("  rows 4 to 7 of stream 0 start %0d, %0d, %0d and %0d edges after the last eol",
+             cut_offset(reference, 4, 0), cut_offset(reference, 5, 0), cut_offset(reference, 6, 0),
+             cut_offset(reference, 7, 0));
+
+    // Take the delay from a sof to the first pixel that it stops from the first cut, which
+    // aims mid-row so that it cannot fall between two rows.
+    latency = 0;
+    failed_cases = 0;
+    for (int index = 0; index < 11; index++) begin
+      phase($sformatf("early frame cuts block row 1 in %s", names[index]));
+      errors_before = errors + u_video.errors + u_axi.errors;
+      gap = cut_offset(reference, rows[index], columns[index]) - latency;
+      if (gap < 1) begin
+        fail($sformatf("bench setup: %s needs a sof %0d edges after the last eol", names[index], gap));
+        continue;
+      end
+      wear_begin();
+      cut = frame(vblank_min(CUT_WIDTH), 0, WEAR_HBLANK, index % 2);
+      restart = frame(int'(gap), 0, 0, (index + 1) % 2);
+      wait_started(cut);
+
+      // Disable wear in the early frame, so that only the cut decides what block row 1 merges.
+      reg_write(CONTROL, 32'h0);
+      wait_output(restart);
+      first_row = u_video.left_count[cut][0] / CUT_WIDTH;
+      first_column = u_video.left_count[cut][0] % CUT_WIDTH;
+      $display("  sof %0d edges after the last eol, stream 0 stops before row %0d column %0d",
+               u_video.frames[restart].sof_edge - u_video.frames[cut].eol_edge, first_row,
+               first_column);
+      if (index == 0) begin
+        if (first_column == 0 || first_row >= CUT_HEIGHT) begin
+          fail($sformatf("bench setup: the first cut stops before row %0d column %0d, not inside a row",
+                         first_row, first_column));
+          return;
+        end
+        latency = cut_offset(reference, first_row, first_column) -
+                  (u_video.frames[restart].sof_edge - u_video.frames[cut].eol_edge);
+        $display("  a sof stops the pixel that would leave %0d edges after it", latency);
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (u_video.left_count[cut][k] != u_video.left_count[cut][0])
+          fail($sformatf("bench setup: stream %0d left %0d pixels of frame %0d, stream 0 %0d", k,
+                         u_video.left_count[cut][k], cut, u_video.left_count[cut][0]));
+      end
+
+      // The first cut is aimed before the delay is known, so only its row must match.
+      if (first_row != rows[index] || (index > 0 && first_column != columns[index]))
+        fail($sformatf("bench setup: frame %0d stops before row %0d column %0d, aimed at row %0d column %0d",
+                       cut, first_row, first_column, rows[index], columns[index]));
+      reg_write(CONTROL, 32'h1);
+
+      // check the wear map against the frame's reference
+      wait_merge_idle(200);
+      check_wear(cut, cut, -1, 32'h0, 32'hFFFF_FFFF, lost);
+      check_stress_status(3'b000, 0, names[index]);
+
+      // count the read bursts of block row 1, which only a cut in row 3 merges
+      expect_merge = first_row == CUT_HEIGHT - 1 && first_column > 0;
+      if (!expect_merge) expected_merge = "no merge";
+      else if (first_column < 4) expected_merge = "a merge of rows 0 to 2";
+      else expected_merge = "a merge of rows 0 to 2 and the whole groups of row 3";
+      row_low = u_video.frames[cut].base + 4 * segment;
+      row_high = row_low + 4 * segment;
+      bursts = 0;
+      foreach (u_axi.read_log_address[burst])
+        if (u_axi.read_log_address[burst] >= row_low && u_axi.read_log_address[burst] < row_high)
+          bursts++;
+      unchanged = 0;
+      for (logic [31:0] address = row_low; address < row_high; address += 8)
+        if (u_axi.entry(address) === (snapshot.exists(address >> 3) ? snapshot[address >> 3] : 64'h0))
+          unchanged++;
+      $display("  block row 1 read in %0d bursts, %0d of its %0d entries as before the frame, %s expected",
+               bursts, unchanged, 4 * segment / 8, expected_merge);
+      if (expect_merge && bursts == 0)
+        fail($sformatf("%s: block row 1 of frame %0d dropped without a merge, expected %s",
+                       names[index], cut, expected_merge));
+      if (!expect_merge && bursts > 0)
+        fail($sformatf("%s: block row 1 of frame %0d read in %0d bursts, expected %s",
+                       names[index], cut, bursts, expected_merge));
+
+      // clear the flags, so that each cut is judged alone
+      reg_write(STRESS_CLEAR, 32'hF);
+      reg_write(STATUS_CLEAR, 32'hF);
+      if (errors + u_video.errors + u_axi.errors != errors_before) begin
+        failed_cases++;
+        $display("  case %0d (%s): fail", index, names[index]);
+      end else begin
+        $display("  case %0d (%s): pass", index, names[index]);
+      end
+      wait_clk(60);
+    end
+    $display("  %0d of 11 cuts disagree with the specification", failed_cases);
+  endtask
+
   logic [31:0] model_parameters [8];
   logic [47:0] model_writes [512];
   logic [95:0] model_wear [4096];
@@ -2203,6 +2389,14 @@ module pso_tb;
     end
   end
 
+  initial begin : run_cut_rows
+    while (!test_running) @(posedge clk);
+    if (test_name == "cut_rows") begin
+      test_cut_rows();
+      test_running = 1'b0;
+    end
+  end
+
 
   task automatic finish_run();
     int total;
@@ -2241,7 +2435,7 @@ module pso_tb;
     power_on();
     test_running = 1'b1;
     if (!(test_name inside {"workload", "orbit", "blanking", "merge", "errors", "ring", "reset_core",
-                            "reset_ring", "reset_both", "reset_blank", "model"})) begin
+                            "reset_ring", "reset_both", "reset_blank", "model", "cut_rows"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_running = 1'b0;
     end
