@@ -91,6 +91,7 @@
       "+test=reset_ring",
       "+test=reset_both +seed=3",
       "+test=reset_blank",
+      "+test=cut_rows",
       "+test=model"
     ],
     "timescale": "1ns/1ps"

@@ -54,6 +54,10 @@ module pso_stress_block_sum (
   logic        row3_begin;
   logic        row3_end;
   logic        final_block_row;
+  logic        row3_pixel;
+  logic        cut_push;
+  logic [3:0]  handover;
+  logic        handover_map;
 
   // add four increments per colour
   always_ff @(posedge clk) begin
@@ -97,10 +101,24 @@ module pso_stress_block_sum (
   assign update_last_row = (row_in_block == 2'd3);
   assign update_block = sum_block;
 
+  // note a row 3 that has begun with a group still incomplete
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row3_pixel <= 1'b0;
+    end else if (start_pixel || row_begin) begin
+      row3_pixel <= 1'b0;
+    end else if (pixel_valid && pixel_row[1:0] == 2'd3) begin
+      row3_pixel <= 1'b1;
+    end
+  end
+
   // A frame that starts before the last block row ended leaves that row
   // unfinished. If it was in row 3 the merge must not wait for it, so the
   // row is declared complete and the entries keep the rows added so far.
-  assign update_finish = start_pixel & in_block_row & (last_row == 2'd3);
+  // A row 3 cut before its first group was never announced, so the cut
+  // announces it.
+  assign update_finish = start_pixel & in_block_row & ((last_row == 2'd3) | row3_pixel);
+  assign cut_push = start_pixel & in_block_row & (last_row != 2'd3) & row3_pixel;
 
   // take the pending set with the first pixel of a frame
   always_ff @(posedge clk) begin
@@ -157,7 +175,7 @@ module pso_stress_block_sum (
     end else begin
       frame_start <= start_pixel & set_enable;
       frame_map <= set_map;
-      row_push <= row3_begin;
+      row_push <= row3_begin | cut_push;
       row_last <= final_block_row;
       row_tag <= active_tag;
       row_map <= active_map;
@@ -178,6 +196,24 @@ module pso_stress_block_sum (
     end
   end
 
-  assign map_busy = {using_valid & using_map, using_valid & !using_map};
+  // Keep the cut row's map busy until the merge holds the row, which it
+  // does four cycles after the cut, since the new frame's set ends the
+  // lane's own use of that map at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handover <= '0;
+    end else begin
+      handover <= {handover[2:0], cut_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut_push) begin
+      handover_map <= active_map;
+    end
+  end
+
+  assign map_busy = {using_valid & using_map, using_valid & !using_map}
+                  | {|handover & handover_map, |handover & !handover_map};
 
 endmodule

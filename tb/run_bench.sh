@@ -18,6 +18,7 @@ runs=(
   "+test=reset_ring"
   "+test=reset_both +seed=3"
   "+test=reset_blank"
+  "+test=cut_rows"
   "+test=model"
 )
 if [ "$#" -gt 0 ]; then
