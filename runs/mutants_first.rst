@@ -56,6 +56,25 @@ The 17-edge bound is measured on this design (the shortest gap in every test on 
 
 The other nine change nothing at the ports under any input and configuration that the specification allows. Each was shown so by reading the RTL and by a probe run of the bench on the mutant, not by a proof: the three top survivors of the first run above (two of which were drawn again in the slice), the capture register of pair 0, bank 1 (always refilled by a read before use), the reset value of ``set_height`` (replaced in cycle 6 of the first frame, read only at row 0's end of line), the flush term ``!input_line`` (flush lines have row H - 1 >= 7 while the first output row is at most 3), the edge gate's enable stuck at 1 (``predicted`` samples the edge pixel only after a load), and the block-sum ``last_row`` update (a false finish needs one lane cut after 1 to 3 pixels of row 3 while the four lanes run in lockstep).
 
-While writing the cut-frame wear reference, the RTL was read to drop a block row that is cut after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added and drops only the group of fewer than four pixels. The bench's cut stays clear of that case, and it has not been simulated, so it stands as an open weakness.
+While writing the cut-frame wear reference, the RTL was read to drop a block row that is cut after only 1 to 3 pixels of its row 3, where the specification (Wear merge) merges it with the rows already added and drops only the group of fewer than four pixels. The bench's cut stayed clear of that case. The test ``cut_rows`` (below) later showed the drop, and the RTL was changed.
 
 The 11 bench runs pass on the RTL, with 3% more simulated cycles than before (293,428 against 284,834).
+
+Cut block rows
+--------------
+
+The test ``cut_rows`` runs a 32 x 8 frame whose last block row (output rows 4 to 7) is cut by an early frame at 11 chosen pixels: in rows 0 to 2, at the start of row 3, after 1, 2 and 3 pixels of row 3, and after one or more whole groups of row 3. For each cut it checks the DRAM wear map against the specification's rule, LOST_COUNT = 0, STRESS_STATUS, and whether the merge read the block row. On the RTL of commit 92190af three cuts failed, each as
+
+.. code-block:: text
+
+   BENCH FAIL cut_rows edge 17979: row 3 after 1 pixel: block row 1 of frame 9 dropped without a merge, expected a merge of rows 0 to 2
+   3 of 11 cuts disagree with the specification
+
+The block sum announced a block row to the merge only when the first whole group of row 3 of block 0 was issued, and declared a cut row finished only when a row-3 group had been issued, so a row cut inside its first row-3 group was never merged. Since commit f22cad5 the block sum notes a row 3 that has begun, the cut announces such a row and finishes it in the banks, and the cut row's map stays busy for four cycles until the merge holds the row. All 11 cuts pass, and the 12 bench runs pass.
+
+The stress mutant run on that RTL (signoff command, bench, mutants and coverage only) passed, with two survivors in control logic:
+
+- the reset of the block sum's ``handover`` shift register (rst_n stuck at 1 for it). While the core reset is low, ``start_pixel`` is held at 0, so the register shifts in zeros and is clear after four cycles, well inside the core reset's minimum of 10 ns (Reset lengths and first access, in the interface description).
+- ``last_row`` updated on every cycle in lane 1. Only lane 0 announces block rows, and a lane's finish at a cut is the same whether ``last_row`` holds the last issued row or the last pixel's row, since a partial row-3 group now finishes the row too.
+
+Both were judged by reading the RTL, not by a proof or a probe run.

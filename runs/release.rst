@@ -366,4 +366,10 @@ Time   Commit    Event
 =====  ========  ===========================================================================================
 16:59  22d0bd7   started from a new clone
 17:00            the top's synthesis started beside phase 1
+17:23  f22cad5   pulled: a stress block row cut inside its first row-3 group is merged (RTL change after
+                 freeze, for the bench test ``cut_rows``). Stress's A0, then in its detailed route, was stopped
+                 and started again by hand from synthesis (`make gds abstract LEVEL=pso_stress`, the command
+                 of phase 1), and the top's synthesis, which reads stress's RTL, was run again. Phase 1 then
+                 ends with an error once the slice is built, and `make signoff` is started again in the same
+                 folder once stress is built, so that its stamps pass both partitions
 =====  ========  ===========================================================================================
