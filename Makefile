@@ -223,22 +223,22 @@ clean-level:
 # then the project's own checks. The steps run in four phases, side by side within a phase, each flow at four threads,
 # with at most two detailed routes at once, since two partition routes and a top route together outgrow the memory:
 #   1. both partitions' A0 flows
-#   2. the top's A0 flow; beside it the partitions' B0 ECOs, one after the other; beside both the partitions' A0
-#      sign-off at six jobs
-#   3. the top's B0 ECO; beside it the top's A0 and the partitions' B0 sign-off, and the project's own A0 checks
-#   4. the top's B0 sign-off and the own B0 checks
+#   2. the top's A0 flow; beside it the partitions' B0 ECOs, one after the other, then their B0 sign-off; beside
+#      both the partitions' A0 sign-off
+#   3. the top's B0 ECO; beside it the top's A0 sign-off, and beside both the project's own A0 checks
+#   4. the top's B0 sign-off, and beside it the own B0 checks
 # A failed build stops the run; a failed check does not, and the run fails at its end (build/signoff_status lists them).
 SIGNOFF_ARGS ?= --record -j 8
-SIGNOFF_SIDE_ARGS ?= --record -j 6
+SIGNOFF_SIDE_ARGS ?= --record -j 4
 SIGNOFF_STATUS := build/signoff_status
 .PHONY: signoff signoff-runs own-signoff-checks a0-pso_slice a0-pso_stress a0-pso_top b0-partitions b0-pso_top-build \
-  signoff-phase2-checks signoff-phase3-checks signoff-phase4-checks
+  signoff-phase2-b0 signoff-phase2-checks signoff-phase3-top signoff-phase3-own signoff-phase4-top signoff-phase4-own
 signoff:
 	@mkdir -p build; rm -f $(SIGNOFF_STATUS); touch $(SIGNOFF_STATUS)
 	$(MAKE) -j2 a0-pso_slice a0-pso_stress
-	$(MAKE) -j3 a0-pso_top b0-partitions signoff-phase2-checks
-	$(MAKE) -j2 b0-pso_top-build signoff-phase3-checks
-	$(MAKE) signoff-phase4-checks
+	$(MAKE) -j3 a0-pso_top signoff-phase2-b0 signoff-phase2-checks
+	$(MAKE) -j3 b0-pso_top-build signoff-phase3-top signoff-phase3-own
+	$(MAKE) -j2 signoff-phase4-top signoff-phase4-own
 	@cat $(SIGNOFF_STATUS)
 	@! grep -q " FAIL$$" $(SIGNOFF_STATUS)
 a0-pso_slice a0-pso_stress:
@@ -252,17 +252,21 @@ b0-pso_top-build:
 
 # One step of the run: its name, then the command, whose status goes to the status list
 signoff_step = if $(2); then echo "$(1) PASS" >> $(SIGNOFF_STATUS); else echo "$(1) FAIL" >> $(SIGNOFF_STATUS); fi
+signoff-phase2-b0: b0-partitions
+	@for config in pso_slice_b0 pso_stress_b0; do \
+	  $(call signoff_step,signoff:$$config,signoff run signoff/$$config.toml $(SIGNOFF_SIDE_ARGS)); \
+	done
 signoff-phase2-checks:
 	@for config in pso_slice pso_stress; do \
 	  $(call signoff_step,signoff:$$config,signoff run signoff/$$config.toml $(SIGNOFF_SIDE_ARGS)); \
 	done
-signoff-phase3-checks:
-	@for config in pso_top pso_slice_b0 pso_stress_b0; do \
-	  $(call signoff_step,signoff:$$config,signoff run signoff/$$config.toml $(SIGNOFF_ARGS)); \
-	done
+signoff-phase3-top:
+	@$(call signoff_step,signoff:pso_top,signoff run signoff/pso_top.toml $(SIGNOFF_ARGS))
+signoff-phase3-own:
 	@$(call signoff_step,own-signoff-checks,$(MAKE) own-signoff-checks)
-signoff-phase4-checks:
+signoff-phase4-top:
 	@$(call signoff_step,signoff:pso_top_b0,signoff run signoff/pso_top_b0.toml $(SIGNOFF_ARGS))
+signoff-phase4-own:
 	@$(call signoff_step,b0-checks,$(MAKE) b0-checks)
 	@$(call signoff_step,b0-checks-bad,$(MAKE) b0-checks-bad)
 signoff-runs:
