@@ -372,4 +372,27 @@ Time   Commit    Event
                  of phase 1), and the top's synthesis, which reads stress's RTL, was run again. Phase 1 then
                  ends with an error once the slice is built, and `make signoff` is started again in the same
                  folder once stress is built, so that its stamps pass both partitions
+17:53  ba9c08e   pulled: the partitions' B0 sign-off moves to phase 2, and the own checks run beside the
+                 top's sign-off runs in phases 3 and 4
+18:19            the slice's B0 started by hand (`make b0-views b0-gds LEVEL=pso_slice`, the command of phase
+                 2), as the slice's A0 had ended and stress's was in its ECO
+19:07            stress's A0 and the slice's B0 built; `make signoff` started again in the same folder, and
+                 its phase 1 found both partitions current
 =====  ========  ===========================================================================================
+
+The slice's A0 gave the third run's figures to the picosecond, and its rows in runs/signoff.csv did not change.
+Stress's A0, on the changed RTL, reached setup -5.4 ps at global routes, -7.3 ps before its ECO and +8.6 ps after
+its touch-up (hold +12.1 ps). The partitions' A0 sign-off in phase 2 (signoff command, recorded):
+
+=========================================  ====================  ====================
+Figure                                     pso_slice             pso_stress
+=========================================  ====================  ====================
+setup at SS, hold at FF (func)             +31.1 ps, +3.0 ps     +8.7 ps, +12.1 ps
+setup at SS, hold at FF (shift)            +5459.0 ps, +3.0 ps   +5403.8 ps, +12.1 ps
+cell area, wire                            3,986 um2, 137.9 mm   6,042 um2, 224.3 mm
+utilization, IR drop                       52.91%, 0.63%         52.33%, 1.16%
+sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
+=========================================  ====================  ====================
+
+The top's A0 started at 19:07 and was detail-routed by 19:54: setup -12.5 ps at global routes (the third run:
+-46.1 ps), and -45.5 ps before its ECO on the extracted route (the third run: -44.1 ps).
