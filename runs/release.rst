@@ -396,3 +396,22 @@ sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
 
 The top's A0 started at 19:07 and was detail-routed by 19:54: setup -12.5 ps at global routes (the third run:
 -46.1 ps), and -45.5 ps before its ECO on the extracted route (the third run: -44.1 ps).
+
+The partitions' B0 (phase 2). The slice's ECO gave the third run's figures. Stress's route stopped twice on a pin
+without an access point and routed in its third session, at setup -3.6 ps at SS and hold -5.4 ps at FF, which its
+touch-up mended (5 cells added, 21 resized, 56 nets routed again):
+
+=========================================  ====================  ====================
+Figure                                     pso_slice B0          pso_stress B0
+=========================================  ====================  ====================
+setup at SS, at FF (func)                  +4.1 ps, +186.0 ps    +10.5 ps, +142.3 ps
+hold at FF, 10 ps uncertainty (func)       +7.1 ps               +5.8 ps
+cell area, utilization                     4,024 um2, 53.07%     6,087 um2, 52.53%
+sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
+=========================================  ====================  ====================
+
+The top's ECO route read setup +6.9 ps at SS and hold +6.0 ps at FF, with 8 slew violations (the third run: -7.8 ps),
+and its touch-up estimated +7.5 ps with 2 cells added and 12 resized. The touch-up's route stopped on a pin without
+an access point in its first two sessions, each on a register of ``u_regfile`` (``shadow_hkernel[243]`` at D,
+then ``g_hkernel[20].term[7]`` at SI), after about 27 minutes each, and its third session was running when this was
+written.

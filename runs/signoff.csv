@@ -29,32 +29,32 @@ pso_slice_b0,timed_endpoints,19284
 pso_slice_b0,wire_length_um,138167
 pso_stress,bench_cycles,46369
 pso_stress,bench_pixels_per_cycle,4
-pso_stress,cell_area_um2,6014.57
+pso_stress,cell_area_um2,6041.75
 pso_stress,core_area_um2,22467.4
 pso_stress,die_area_um2,22578
 pso_stress,excepted_endpoints,0
 pso_stress,exceptions,2
-pso_stress,hold_slack_ns,0.010188
+pso_stress,hold_slack_ns,0.012076
 pso_stress,period_ns,0.941
-pso_stress,power_mw,56.7777
-pso_stress,setup_slack_ns,0.013931
-pso_stress,synth_cells,36480
-pso_stress,timed_endpoints,31202
-pso_stress,wire_length_um,221313
+pso_stress,power_mw,56.8634
+pso_stress,setup_slack_ns,0.008651
+pso_stress,synth_cells,36320
+pso_stress,timed_endpoints,31298
+pso_stress,wire_length_um,224250
 pso_stress_b0,bench_cycles,46369
 pso_stress_b0,bench_pixels_per_cycle,4
-pso_stress_b0,cell_area_um2,6018.62
+pso_stress_b0,cell_area_um2,6086.92
 pso_stress_b0,core_area_um2,22467.4
 pso_stress_b0,die_area_um2,22578
 pso_stress_b0,excepted_endpoints,0
 pso_stress_b0,exceptions,2
-pso_stress_b0,hold_slack_ns,0.00805
+pso_stress_b0,hold_slack_ns,0.00584
 pso_stress_b0,period_ns,0.941
-pso_stress_b0,power_mw,56.743
-pso_stress_b0,setup_slack_ns,0.007637
-pso_stress_b0,synth_cells,40071
-pso_stress_b0,timed_endpoints,31202
-pso_stress_b0,wire_length_um,218358
+pso_stress_b0,power_mw,56.9013
+pso_stress_b0,setup_slack_ns,0.010453
+pso_stress_b0,synth_cells,40721
+pso_stress_b0,timed_endpoints,31298
+pso_stress_b0,wire_length_um,224885
 pso_top,bench_cycles,46369
 pso_top,bench_pixels_per_cycle,4
 pso_top,cell_area_um2,3074.4

@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, third release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; the top's B0 is not signed off.** The third release run, a clean `make signoff` of commit 2e23555 with later commits pulled in before the stages that read them (runs/release.rst, Third release run), built every A0 level and both partitions' B0. Its partitions passed sign-off in both revisions (SIGNOFF PASS: `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +12.8 ps and +11.2 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +5.8 ps and +8.0 ps; the B0 verdicts from side runs of the signoff command). Its top's A0 met timing for the first time since run 7: setup +4.3 ps at SS and hold +7.5 ps at FF in the signoff command's timing, with the broadcast's last stage for stress in channel regions at the middle of its loads (commit c44ed21) and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). In that side run every other check passed (DRC, LVS, electrical, IR, crossings, gate simulation, mutants and the rest); the verdict was SIGNOFF FAIL on the open row pso_top:slack, under which nothing failed any more (the row is now removed), and on runs/signoff.csv, which still held the first release run's top. That run's build folder was lost with its machine before its top's B0, its flat timing and its phases 3 and 4 had ended, so none of them has a result. A fourth release run, a clean `make signoff` of commit 22d0bd7 on a new machine, started at 16:59 on 2026-12-27, and took in commit f22cad5 (the stress RTL change above) at 17:23, when stress was started again from synthesis (runs/release.rst, Fourth release run). In runs/signoff.csv the rows come from the second release run (partitions) and the first (top) until a release run records its own. CI last passed on commit b12cfe4 (12 passed, 0 failed), with the RTL change and the bench test `cut_rows`.
+**Status: release 1.0 not made; the top's B0 is not signed off.** The third release run, a clean `make signoff` of commit 2e23555 with later commits pulled in before the stages that read them (runs/release.rst, Third release run), built every A0 level and both partitions' B0. Its partitions passed sign-off in both revisions (SIGNOFF PASS: `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +12.8 ps and +11.2 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +5.8 ps and +8.0 ps; the B0 verdicts from side runs of the signoff command). Its top's A0 met timing for the first time since run 7: setup +4.3 ps at SS and hold +7.5 ps at FF in the signoff command's timing, with the broadcast's last stage for stress in channel regions at the middle of its loads (commit c44ed21) and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). In that side run every other check passed (DRC, LVS, electrical, IR, crossings, gate simulation, mutants and the rest); the verdict was SIGNOFF FAIL on the open row pso_top:slack, under which nothing failed any more (the row is now removed), and on runs/signoff.csv, which still held the first release run's top. That run's build folder was lost with its machine before its top's B0, its flat timing and its phases 3 and 4 had ended, so none of them has a result. A fourth release run, a clean `make signoff` of commit 22d0bd7 on a new machine, started at 16:59 on 2026-12-27, and took in commit f22cad5 (the stress RTL change above) at 17:23, when stress was started again from synthesis (runs/release.rst, Fourth release run). Its partitions have passed sign-off in both revisions, recorded in runs/signoff.csv: `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps (SIGNOFF PASS each). Its top's A0 read +6.9 ps of setup after its ECO route, and was in its touch-up's route when this was written. The top's rows in runs/signoff.csv still come from the first release run. CI last passed on commit b12cfe4 (12 passed, 0 failed), with the RTL change and the bench test `cut_rows`.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed three times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), and a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst).
 
