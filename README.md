@@ -14,8 +14,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in all three release runs (run 7: +29.7 ps, +3.1 ps) | signoff, third release run (2e23555) |
-| Core clock at SS, pso_stress | 941 ps | setup +12.8 ps (est.), hold +11.2 ps; SIGNOFF PASS, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Second release run: +13.9 ps, +10.2 ps | signoff, third release run (2e23555) |
+| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in all four release runs (run 7: +29.7 ps, +3.1 ps) | signoff, fourth release run (22d0bd7 with f22cad5) |
+| Core clock at SS, pso_stress | 941 ps | setup +8.7 ps (est.), hold +12.1 ps; SIGNOFF PASS, on the RTL of commit f22cad5, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run, before that RTL change: +12.8 ps, +11.2 ps | signoff, fourth release run (22d0bd7 with f22cad5) |
 | Core clock at SS, pso_top | 941 ps | setup +4.3 ps (est.) at SS, hold +7.5 ps at FF; shift mode +57.9 ps and +7.5 ps. Second release run: -17.4 ps on `u_broadcast.orbit_width[4]` into stress (timing groups only). First release run: -0.08 ps | signoff side run on the third release run's top A0 (commit 72868ea) |
 | Flat timing across the hierarchy | met at SS and FF in both modes | first release run: setup -43.8 ps at SS (func, `axi_awready` into stress's AW address), hold +1.1 ps at FF, shift mode met; run 7: -32.0 ps and -4.3 ps | own check, first release run and run 7 |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
@@ -37,8 +37,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Mutants | 85% over all, 70% in control | pso_slice 90% and 90%, pso_stress 100% and 95%, pso_top passing, with three survivors judged equivalent (runs/mutants_first.rst) | signoff, run 7 |
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the run-7 netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, run 7 |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
-| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second and third release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff side run, third release run; own B0 checks, run 7 |
-| B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS, setup +5.8 ps, hold +8.0 ps, no pin over 110 ps (second release run: +4.6 ps, +7.6 ps). First release run: +7.6 ps, +8.1 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff side run, third release run; own B0 checks, run 7 |
+| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second, third and fourth release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, fourth release run; own B0 checks, run 7 |
+| B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS, setup +10.5 ps, hold +5.8 ps (third release run: +5.8 ps, +8.0 ps). First release run: +7.6 ps, +8.1 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, fourth release run; own B0 checks, run 7 |
 | B0, pso_top | sign-off of the B0 configuration | not signed off. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
 ## What is open
