@@ -413,5 +413,7 @@ sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
 The top's ECO route read setup +6.9 ps at SS and hold +6.0 ps at FF, with 8 slew violations (the third run: -7.8 ps),
 and its touch-up estimated +7.5 ps with 2 cells added and 12 resized. The touch-up's route stopped on a pin without
 an access point in its first two sessions, each on a register of ``u_regfile`` (``shadow_hkernel[243]`` at D,
-then ``g_hkernel[20].term[7]`` at SI), after about 27 minutes each, and its third session was running when this was
-written.
+then ``g_hkernel[20].term[7]`` at SI), after about 27 minutes each, and in its third on
+``u_regfile.shadow_vkernel[130]`` at SE, each time in the router's second optimization iteration. Each retry took
+the wires off the nets around the stopping pin (381 nets to route in the third session). The fourth and last
+session passed its second iteration with 2 violations left and was still routing when this was written.
