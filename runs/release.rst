@@ -416,4 +416,53 @@ an access point in its first two sessions, each on a register of ``u_regfile`` (
 then ``g_hkernel[20].term[7]`` at SI), after about 27 minutes each, and in its third on
 ``u_regfile.shadow_vkernel[130]`` at SE, each time in the router's second optimization iteration. Each retry took
 the wires off the nets around the stopping pin (381 nets to route in the third session). The fourth and last
-session passed its second iteration with 2 violations left and was still routing when this was written.
+session passed its second iteration with 2 violations left and routed, and the top's A0 reached GDS at 22:47.
+
+Phase 3 started at 22:47: the top's B0 ECO, the top's A0 sign-off and the own A0 checks side by side. The top's
+A0 sign-off (signoff command, recorded) read setup +7.2 ps at SS and hold +5.7 ps at FF, and passed every check
+(DRC, LVS, IR at 0.72%, crossings, gate simulation, mutants at 96.7% and 90.0%, clocks and the rest) except
+electrical, so its verdict is SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 63 s
+           fail slew/func/SS: 2 pins over; worst place10405/A 0.1796 ns (at most 0.16), place10537/A 0.1727 ns (at most 0.16)
+   SIGNOFF FAIL pso_top (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Each of the two pins is the input of a BUFx3 fed by a BUFx2 wire buffer (``wire15496``, ``wire15497``) over about
+111 um of the south channel. The touch-up's estimate had left no slew violation, but its route took the wires off
+580 nets before its fourth session routed, and those wires changed. No touch-up round follows the touch-up's own
+route, so nothing saw them before sign-off.
+
+Worst paths of the top's sign-off (func mode; timing reports of the signoff command):
+
+=======  ======  ==================  ==========================================================================
+Level    Corner  Check, slack        Path
+=======  ======  ==================  ==========================================================================
+pso_top  SS      setup +7.2 ps       ``u_broadcast.orbit_hcoef[25]`` to ``u_slice3/orbit_hcoef[25]``
+pso_top  FF      hold +5.7 ps        ``u_regfile.shadow_table[81]`` to ``u_message.message_data[25]`` (SI)
+pso_top  FF      setup +196.8 ps     ``axi_wready`` to ``u_stress/axi_wready``
+pso_top  SS      hold +15.2 ps       ``u_coef_gen.set_hcoef[1]`` to ``u_broadcast.set[33]``
+=======  ======  ==================  ==========================================================================
+
+The own A0 checks passed (scan shift through every chain of every level, scan ports, the four-state reset check,
+utilization, ratio, SLVT, channels, clock slew, clock balance, the IR sum, and every bad input rejected) except
+flat timing across the hierarchy:
+
+.. code-block:: text
+
+   flat_timing: func SS setup: worst slack -14.8 ps, total negative slack -24.6 ps
+   flat_timing:      -14.8 ps  u_broadcast.orbit_hcoef[25]$_SDFF_PN0_/QN -> u_slice3/set_hcoef[25]$_SDFF_PN0_/D
+   flat_timing:       -9.8 ps  u_broadcast.orbit_hcoef[30]$_SDFF_PN0_/QN -> u_slice3/set_hcoef[30]$_SDFF_PN0_/D
+   flat_timing: func FF hold: worst slack -0.2 ps, total negative slack -0.2 ps
+   flat_timing:       -0.2 ps  u_slice3/pix_out_data[7]$_SDFFE_PN0P_/QN -> g_wear_tap[3].u_wear_tap.stream[9]$_DFF_P_/D
+   flat_timing: shift FF hold: worst slack -0.2 ps, total negative slack -0.2 ps
+
+The setup path is the top's worst in its own sign-off too, which reads it 22 ps better on the slice's view. Flat,
+it runs through two BUFx2 wire buffers of the top's channel at 110 and 116 ps of slew, then five hold buffers and an
+AND gate inside slice 3, and is captured behind the slice's set clock gate. The hold path is 5.9 ps worse flat than
+on the view, as the 4 to 6 ps that the partitions leave for it predicted. Neither was mended in this run.
+
+At 23:15 the top's B0 was in its first route session (2,727 nets, repair estimate +35.6 ps at SS and hold +8.0 ps
+at FF with 22 pins over 110 ps left for its touch-up). Phase 4, the top's B0 sign-off and the own B0 checks, had not
+started.
