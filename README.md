@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, third release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; the top's B0 is not signed off.** The third release run, a clean `make signoff` of commit 2e23555 with later commits pulled in before the stages that read them (runs/release.rst, Third release run), built every A0 level and both partitions' B0. Its partitions passed sign-off in both revisions (SIGNOFF PASS: `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +12.8 ps and +11.2 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +5.8 ps and +8.0 ps; the B0 verdicts from side runs of the signoff command). Its top's A0 met timing for the first time since run 7: setup +4.3 ps at SS and hold +7.5 ps at FF in the signoff command's timing, with the broadcast's last stage for stress in channel regions at the middle of its loads (commit c44ed21) and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). In that side run every other check passed (DRC, LVS, electrical, IR, crossings, gate simulation, mutants and the rest); the verdict was SIGNOFF FAIL on the open row pso_top:slack, under which nothing failed any more (the row is now removed), and on runs/signoff.csv, which still held the first release run's top. That run's build folder was lost with its machine before its top's B0, its flat timing and its phases 3 and 4 had ended, so none of them has a result. A fourth release run, a clean `make signoff` of commit 22d0bd7 on a new machine, started at 16:59 on 2026-12-27, and took in commit f22cad5 (the stress RTL change above) at 17:23, when stress was started again from synthesis (runs/release.rst, Fourth release run). Its partitions have passed sign-off in both revisions, recorded in runs/signoff.csv: `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps (SIGNOFF PASS each). Its top's A0 read +6.9 ps of setup after its ECO route, and was in its touch-up's route when this was written. The top's rows in runs/signoff.csv still come from the first release run. CI last passed on commit b12cfe4 (12 passed, 0 failed), with the RTL change and the bench test `cut_rows`.
+**Status: release 1.0 not made; the top is not signed off in either revision.** The figures below come from the fourth release run, a clean `make signoff` of commit 22d0bd7 on a new machine, which took in commit f22cad5 (a stress RTL change, below) before stress's build and commit ba9c08e (the order of the sign-off runs) before phase 2 (runs/release.rst, Fourth release run). Both partitions pass sign-off in both revisions (SIGNOFF PASS, recorded in runs/signoff.csv): `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps. The top's A0 meets timing in the signoff command (setup +7.2 ps at SS, hold +5.7 ps at FF) and passes DRC, LVS, IR, crossings, gate simulation, mutants and every other check but electrical, where 2 pins read 179.6 ps and 172.7 ps against 160 ps, so its verdict is SIGNOFF FAIL (now listed as open, so a new run reads SIGNOFF OPEN). The own A0 checks pass except flat timing across the hierarchy (setup -14.8 ps at SS, hold -0.2 ps at FF). The top's B0 was in its route when this was written, and its sign-off and the own B0 checks had not run. The third release run (commit 2e23555 with later commits) had signed off both partitions in both revisions and read the top's A0 at +4.3 ps and +7.5 ps, every other check passing, before its build was lost with its machine. CI last passed on commit b12cfe4 (12 passed, 0 failed), with the RTL change and the bench test `cut_rows`; later commits change the sign-off recipe's order, records, open rows and the README.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed three times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), and a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst).
 
@@ -16,40 +16,42 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in all four release runs (run 7: +29.7 ps, +3.1 ps) | signoff, fourth release run (22d0bd7 with f22cad5) |
 | Core clock at SS, pso_stress | 941 ps | setup +8.7 ps (est.), hold +12.1 ps; SIGNOFF PASS, on the RTL of commit f22cad5, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run, before that RTL change: +12.8 ps, +11.2 ps | signoff, fourth release run (22d0bd7 with f22cad5) |
-| Core clock at SS, pso_top | 941 ps | setup +4.3 ps (est.) at SS, hold +7.5 ps at FF; shift mode +57.9 ps and +7.5 ps. Second release run: -17.4 ps on `u_broadcast.orbit_width[4]` into stress (timing groups only). First release run: -0.08 ps | signoff side run on the third release run's top A0 (commit 72868ea) |
-| Flat timing across the hierarchy | met at SS and FF in both modes | first release run: setup -43.8 ps at SS (func, `axi_awready` into stress's AW address), hold +1.1 ps at FF, shift mode met; run 7: -32.0 ps and -4.3 ps | own check, first release run and run 7 |
+| Core clock at SS, pso_top | 941 ps | setup +7.2 ps (est.) at SS, hold +5.7 ps at FF; shift mode +212.5 ps and +5.7 ps; SIGNOFF FAIL on electrical only (row below). Third release run: +4.3 ps and +7.5 ps | signoff, fourth release run (ba9c08e) |
+| Data-net slew, A0 | at most 160 ps | pso_slice and pso_stress pass; pso_top 2 pins over, 179.6 ps and 172.7 ps (BUFx3 inputs fed by BUFx2 wire buffers in the south channel) | signoff electrical, fourth release run |
+| Flat timing across the hierarchy | met at SS and FF in both modes | not met: setup -14.8 ps at SS (func, `u_broadcast.orbit_hcoef[25]` into slice 3), hold -0.2 ps at FF in both modes (slice 3's pixel outputs into the wear tap), shift setup met. First release run: -43.8 ps and +1.1 ps | own check, fourth release run |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
-| Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, run 7 |
-| Utilization, A0 | 53% slices, 52% stress, within one point | 52.91% and 52.04% | own check, run 7 |
-| Die ratio of the top | 4.45:1 to 4.55:1 | 4.486:1 (789.750 x 176.040 um) | own check, run 7 |
+| Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, fourth release run |
+| Utilization, A0 | 53% slices, 52% stress, within one point | 52.91% and 52.33% | own check, fourth release run |
+| Die ratio of the top | 4.45:1 to 4.55:1 | 4.486:1 (789.750 x 176.040 um) | own check, fourth release run |
 | Cells, pso_slice | about 22,000 | 22,636 after synthesis | signoff, run 7 |
-| Cells, pso_stress | about 19,000 | 36,480 after synthesis, off the estimate | signoff, run 7 |
+| Cells, pso_stress | about 19,000 | 36,320 after synthesis, off the estimate | signoff, fourth release run |
 | Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
 | SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
-| Clock slew at every tree pin | at most 80 ps | pso_slice 65.4 ps and pso_stress 66.9 ps (run 7); pso_top 68.2 ps at wire13187/A (first release run, eight sizing rounds; run 7: 92.8 ps at one pin, over) | own check, first release run and run 7 |
+| Clock slew at every tree pin | at most 80 ps | pso_slice 65.6 ps, pso_stress 51.5 ps, pso_top 68.4 ps, every corner and mode | own check, fourth release run |
 | Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 196.9 to 296.6 ps; pso_stress 58.7 ps over 209.0 to 267.7 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 7 |
 | IR drop inside a partition | 2.0% | slice 0.63% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 7 |
-| IR drop at the top | 1.0% | 0.71% VDD, 0.58% VSS | signoff ir, run 7 |
+| IR drop at the top | 1.0% | 0.72% | signoff ir, fourth release run |
 | IR sum, partition and top | 3% per rail | 0.71% VDD, 0.58% VSS_SUM | own check, run 7 |
 | Power at the workload, TT | reported | 49.3 mW per slice, 56.7 mW stress (est.) | signoff power, run 7 |
-| DRC, LVS, routing | clean | clean at every level | signoff, run 7 |
+| DRC, LVS, routing | clean | clean at every level and revision that sign-off has run on (all but the top's B0) | signoff, fourth release run |
 | Mutants | 85% over all, 70% in control | pso_slice 90% and 90%, pso_stress 100% and 95%, pso_top passing, with three survivors judged equivalent (runs/mutants_first.rst) | signoff, run 7 |
-| Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the run-7 netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, run 7 |
-| Control outputs known after reset | four-state run | 6 of 6 pass | own check, run 7 |
+| Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the fourth release run's netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, fourth release run |
+| Control outputs known after reset | four-state run | 6 of 6 pass | own check, fourth release run |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second, third and fourth release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, fourth release run; own B0 checks, run 7 |
 | B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS, setup +10.5 ps, hold +5.8 ps (third release run: +5.8 ps, +8.0 ps). First release run: +7.6 ps, +8.1 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, fourth release run; own B0 checks, run 7 |
-| B0, pso_top | sign-off of the B0 configuration | not signed off. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
+| B0, pso_top | sign-off of the B0 configuration | not signed off; in the fourth release run its repair estimated +35.6 ps at SS and +8.0 ps hold at FF, and its route had not ended when this was written. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's A0 meets timing in the third release run (above); its earlier misses came from `u_broadcast`'s last stage, which the placer had left about 640 um from stress's set pins (second release run: -17.4 ps). Three attempts led there: spreading the broadcast's stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps in two trials), placement regions for the last stage at the middle of its loads (commit c44ed21: +1.3 ps at global routes on the second release run's partitions, -654.6 ps on the third's, through nets that the router sent round the slices), and with them 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea: -46.1 ps at global routes, -7.8 ps after the ECO, +4.3 ps at sign-off). The margin is small, and on the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
-- B0 of the top is not signed off. On the first release run's top A0, three trials of the B0 scripts took setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4 (up to 112.2 ps, on scan enables of the register file's clock gates, which only the shift touch-up saw; since commit 4df76bd the touch-up mends slew in both modes, the top with 10% margin). Each route still reads 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions. The top's B0 on the new top A0 comes next.
-- Flat timing across the hierarchy has not run on a top since the first release run (-43.8 ps at SS on `axi_awready`, which the AXI4 budgets and derated views of commit ae4509d address).
+- The top's A0 is not signed off: 2 pins over the 160 ps slew limit (place10405/A 179.6 ps and place10537/A 172.7 ps, each a BUFx3 fed by a BUFx2 wire buffer over about 111 um of the south channel). The touch-up's estimate had none, but its route stopped three times on pins of `u_regfile` without an access point, each time after about 27 minutes, and took the wires off 580 nets before its fourth and last session routed. No touch-up round follows that route, so the changed wires were first seen at sign-off. A second touch-up round on the routed database, and a last route session that routes every data net from its guides (as the B0 route's last session does), are the next changes, and neither has run.
+- Flat timing across the hierarchy fails: setup -14.8 ps at SS on `u_broadcast.orbit_hcoef[25]` into slice 3, which the top's sign-off reads 22 ps better on the slice's view (the path runs through two BUFx2 wire buffers at 110 to 116 ps of slew in the top's channel and five hold buffers and a set clock gate inside the slice), and hold -0.2 ps at FF on slice 3's pixel outputs into the wear tap, 5.9 ps worse than on the view. Earlier: -43.8 ps (first release run), -32.0 ps and -4.3 ps (run 7).
+- B0 of the top is not signed off. The fourth release run's top B0 repair estimated setup +35.6 ps at SS and hold +8.0 ps at FF with 22 pins over 110 ps left for its touch-up, and its route was running when this was written. On the first release run's top A0, three trials of the B0 scripts had taken setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4; each route read 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions.
+- The top's A0 margin came from three attempts on `u_broadcast`'s last stage (second release run: -17.4 ps): spreading its stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps), placement regions at the middle of its loads (commit c44ed21), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). On the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder.
-- The stress partition is 36,480 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
+- The stress partition is 36,320 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
 
 ## Using the repository
