@@ -136,18 +136,27 @@ $(OUT)/9_eco.odb: $(STAMPS)/eco.hash
 	  input=9_eco_retry; \
 	done
 	@grep -h "^eco:" $(LOGS)/eco.log $(LOGS)/eco_shift.log $(LOGS)/eco_route_*.log
-	@$(MAKE) --no-print-directory eco-touch
+	@for round in 1 2; do \
+	  $(MAKE) --no-print-directory eco-touch TOUCH_ROUND=$$round || exit 1; \
+	  [ -f $(OUT)/touch_rerouted ] || break; \
+	done
+
+# A touch-up round whose route changed nets is followed by a second round on its own extraction. In the fourth
+# release run the top's touch-up route stopped three times and took the wires off 580 nets, and 2 pins then read
+# up to 179.6 ps of slew at sign-off, which no round had seen.
+TOUCH_ROUND ?= 1
+TOUCH_TAG := $(if $(filter-out 1,$(TOUCH_ROUND)),_round$(TOUCH_ROUND))
 eco-touch:
-	@rm -f $(OUT)/touch_changed $(LOGS)/touch_route_*.log
-	CHECKPOINT=9_eco SPEF=$(OUT)/touch_input.spef $(call openroad,flow/extract.tcl,touch_extract)
-	$(call openroad,flow/eco_touch.tcl,touch)
-	TOUCH_MODE=shift $(call openroad,flow/eco_touch.tcl,touch_shift)
-	@grep -h "^eco_touch:" $(LOGS)/touch.log $(LOGS)/touch_shift.log
+	@rm -f $(OUT)/touch_changed $(OUT)/touch_rerouted $(LOGS)/touch_route$(TOUCH_TAG)_*.log
+	CHECKPOINT=9_eco SPEF=$(OUT)/touch_input.spef $(call openroad,flow/extract.tcl,touch_extract$(TOUCH_TAG))
+	$(call openroad,flow/eco_touch.tcl,touch$(TOUCH_TAG))
+	TOUCH_MODE=shift $(call openroad,flow/eco_touch.tcl,touch_shift$(TOUCH_TAG))
+	@grep -h "^eco_touch:" $(LOGS)/touch$(TOUCH_TAG).log $(LOGS)/touch_shift$(TOUCH_TAG).log
 	@if [ -f $(OUT)/touch_changed ]; then for attempt in 1 2 3 4; do \
-	  TOUCH_ATTEMPT=$$attempt $(OPENROAD) flow/eco_touch_route.tcl > $(LOGS)/touch_route_$$attempt.log 2>&1; status=$$?; \
-	  grep "^eco_touch_route:" $(LOGS)/touch_route_$$attempt.log; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 20 $(LOGS)/touch_route_$$attempt.log; exit 1; fi; \
+	  TOUCH_ATTEMPT=$$attempt $(OPENROAD) flow/eco_touch_route.tcl > $(LOGS)/touch_route$(TOUCH_TAG)_$$attempt.log 2>&1; status=$$?; \
+	  grep "^eco_touch_route:" $(LOGS)/touch_route$(TOUCH_TAG)_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then touch $(OUT)/touch_rerouted; break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 20 $(LOGS)/touch_route$(TOUCH_TAG)_$$attempt.log; exit 1; fi; \
 	done; fi
 	@rm -f $(OUT)/touch_input.spef $(OUT)/9_touch.odb $(OUT)/touch_changed
 eco: $(OUT)/9_eco.odb
