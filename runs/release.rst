@@ -466,3 +466,21 @@ on the view, as the 4 to 6 ps that the partitions leave for it predicted. Neithe
 At 23:15 the top's B0 was in its first route session (2,727 nets, repair estimate +35.6 ps at SS and hold +8.0 ps
 at FF with 22 pins over 110 ps left for its touch-up). Phase 4, the top's B0 sign-off and the own B0 checks, had not
 started.
+
+A second touch-up round (commit 696277f) was tried on a copy of this top A0 in a scratch folder, beside the run. Its
+extraction read setup +7.2 ps and hold +5.7 ps, as sign-off had, and found the same 2 slew pins. It resized their
+2 drivers and routed 4 nets in one session (about 20 minutes), and the signoff command's electrical and slack
+checks on the result (`--only electrical,slack`, its own output folder) then read:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 85 s
+           fail pending/*: nothing fails under the pending row pso_top:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 85 s
+   figures: period_ns=0.941 setup_slack_ns=0.007233 hold_slack_ns=0.005675
+
+So nothing over the slew limit was left. The other checks did not run on that database, and the run's own top was
+not changed. The scratch folder reached the partitions through links to the run's folders, and its `make -o
+blocks gds LEVEL=pso_top` still ran the blocks' step, whose GDS stamp hashes absolute paths, so it wrote the
+partitions' A0 GDS of the run's folder again at 23:49 from the same inputs. The partitions' sign-off had already
+run on the earlier files, and the top's A0 GDS had been written at 22:47.

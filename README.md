@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, third release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; the top is not signed off in either revision.** The figures below come from the fourth release run, a clean `make signoff` of commit 22d0bd7 on a new machine, which took in commit f22cad5 (a stress RTL change, below) before stress's build and commit ba9c08e (the order of the sign-off runs) before phase 2 (runs/release.rst, Fourth release run). Both partitions pass sign-off in both revisions (SIGNOFF PASS, recorded in runs/signoff.csv): `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps. The top's A0 meets timing in the signoff command (setup +7.2 ps at SS, hold +5.7 ps at FF) and passes DRC, LVS, IR, crossings, gate simulation, mutants and every other check but electrical, where 2 pins read 179.6 ps and 172.7 ps against 160 ps, so its verdict is SIGNOFF FAIL (now listed as open, so a new run reads SIGNOFF OPEN). The own A0 checks pass except flat timing across the hierarchy (setup -14.8 ps at SS, hold -0.2 ps at FF). The top's B0 was in its route when this was written, and its sign-off and the own B0 checks had not run. The third release run (commit 2e23555 with later commits) had signed off both partitions in both revisions and read the top's A0 at +4.3 ps and +7.5 ps, every other check passing, before its build was lost with its machine. CI last passed on commit b12cfe4 (12 passed, 0 failed), with the RTL change and the bench test `cut_rows`; later commits change the sign-off recipe's order, records, open rows and the README.
+**Status: release 1.0 not made; the top is not signed off in either revision.** The figures below come from the fourth release run, a clean `make signoff` of commit 22d0bd7 on a new machine, which took in commit f22cad5 (a stress RTL change, below) before stress's build and commit ba9c08e (the order of the sign-off runs) before phase 2 (runs/release.rst, Fourth release run). Both partitions pass sign-off in both revisions (SIGNOFF PASS, recorded in runs/signoff.csv): `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps. The top's A0 meets timing in the signoff command (setup +7.2 ps at SS, hold +5.7 ps at FF) and passes DRC, LVS, IR, crossings, gate simulation, mutants and every other check but electrical, where 2 pins read 179.6 ps and 172.7 ps against 160 ps, so its verdict is SIGNOFF FAIL (now listed as open, so a new run reads SIGNOFF OPEN). The own A0 checks pass except flat timing across the hierarchy (setup -14.8 ps at SS, hold -0.2 ps at FF). The top's B0 was in its route when this was written, and its sign-off and the own B0 checks had not run. The third release run (commit 2e23555 with later commits) had signed off both partitions in both revisions and read the top's A0 at +4.3 ps and +7.5 ps, every other check passing, before its build was lost with its machine. CI last passed on commit b12cfe4 (12 passed, 0 failed), with the RTL change and the bench test `cut_rows`; later commits change the sign-off recipe's order, add the second touch-up round (commit 696277f), and change records, open rows and the README.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed three times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), and a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst).
 
@@ -46,7 +46,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's A0 is not signed off: 2 pins over the 160 ps slew limit (place10405/A 179.6 ps and place10537/A 172.7 ps, each a BUFx3 fed by a BUFx2 wire buffer over about 111 um of the south channel). The touch-up's estimate had none, but its route stopped three times on pins of `u_regfile` without an access point, each time after about 27 minutes, and took the wires off 580 nets before its fourth and last session routed. No touch-up round follows that route, so the changed wires were first seen at sign-off. A second touch-up round on the routed database, and a last route session that routes every data net from its guides (as the B0 route's last session does), are the next changes, and neither has run.
+- The top's A0 is not signed off: 2 pins over the 160 ps slew limit (place10405/A 179.6 ps and place10537/A 172.7 ps, each a BUFx3 fed by a BUFx2 wire buffer over about 111 um of the south channel). The touch-up's estimate had none, but its route stopped three times on pins of `u_regfile` without an access point, each time after about 27 minutes, and took the wires off 580 nets before its fourth and last session routed. No touch-up round followed that route, so the changed wires were first seen at sign-off. Since commit 696277f a second round follows, and on a copy of that top it mended both pins in one route session, after which the signoff command's electrical check had nothing left to fail and slack stayed at +7.2 ps and +5.7 ps (only those two checks ran). A whole run of that flow has not been made. The router's stops on pins without an access point (all on SDFHx1 pins in the west region) recur in every ECO route at the top.
 - Flat timing across the hierarchy fails: setup -14.8 ps at SS on `u_broadcast.orbit_hcoef[25]` into slice 3, which the top's sign-off reads 22 ps better on the slice's view (the path runs through two BUFx2 wire buffers at 110 to 116 ps of slew in the top's channel and five hold buffers and a set clock gate inside the slice), and hold -0.2 ps at FF on slice 3's pixel outputs into the wear tap, 5.9 ps worse than on the view. Earlier: -43.8 ps (first release run), -32.0 ps and -4.3 ps (run 7).
 - B0 of the top is not signed off. The fourth release run's top B0 repair estimated setup +35.6 ps at SS and hold +8.0 ps at FF with 22 pins over 110 ps left for its touch-up, and its route was running when this was written. On the first release run's top A0, three trials of the B0 scripts had taken setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4; each route read 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions.
 - The top's A0 margin came from three attempts on `u_broadcast`'s last stage (second release run: -17.4 ps): spreading its stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps), placement regions at the middle of its loads (commit c44ed21), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). On the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
