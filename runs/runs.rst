@@ -73,4 +73,16 @@ Broadcast spread, trial 1    pso_top      routing      -33.8 ps (GR)  -186 ps   
 Broadcast spread, trial 2    pso_top      CTS          -208.6 ps      -8.89 ns    \-          \-        \-    \-          closure.rst
 Broadcast regions, trial 1   pso_top      routing      -589 ps (GR)   -3.84 ns    +4.1 ps     0         \-    3,061       closure.rst
 Broadcast regions, trial 2   pso_top      routing      +1.3 ps (GR)   0           +5.5 ps     0         \-    3,002       closure.rst
+Release run 3                pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     \-          release.rst
+Release run 3                pso_stress   sign-off     +12.8 ps       0           +11.2 ps    0         0     \-          release.rst
+Release run 3, side run      pso_top      sign-off     +4.3 ps        0           +7.5 ps     0         0     \-          release.rst
+Release run 3, B0            pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     \-          release.rst
+Release run 3, B0            pso_stress   sign-off     +5.8 ps        0           +8.0 ps     0         0     \-          release.rst
+Release run 4                pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     \-          release.rst
+Release run 4                pso_stress   sign-off     +8.7 ps        0           +12.1 ps    0         0     \-          release.rst
+Release run 4                pso_top      sign-off     +7.2 ps        0           +5.7 ps     0         0     \-          release.rst (2 slew pins over)
+Release run 4                pso_top      flat timing  -14.8 ps       -24.6 ps    -0.2 ps     \-        \-    \-          release.rst
+Release run 4, B0            pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     \-          release.rst
+Release run 4, B0            pso_stress   sign-off     +10.5 ps       0           +5.8 ps     0         0     \-          release.rst
+Second touch-up, trial       pso_top      sign-off     +7.2 ps        0           +5.7 ps     \-        \-    \-          release.rst (electrical, slack only)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
