@@ -394,6 +394,22 @@ utilization, IR drop                       52.91%, 0.63%         52.33%, 1.16%
 sign-off verdict                           SIGNOFF PASS          SIGNOFF PASS
 =========================================  ====================  ====================
 
+Worst paths of the partitions' A0 sign-off (func mode; timing reports of the signoff command):
+
+==========  ======  ==================  ======================================================================
+Level       Corner  Check, slack        Path
+==========  ======  ==================  ======================================================================
+pso_slice   SS      setup +31.1 ps      ``set_vtriple[3]`` to the vertical filter's ``low[0][12]`` (colour 1)
+pso_slice   FF      hold +3.0 ps        ``u_line_store`` pair 0 write data [117] to pair 1's macro pin
+                                        ``wd_in[117]``
+pso_slice   FF      setup +186.4 ps     ``stored_word[601]`` to ``scan_out[3]``
+pso_slice   SS      hold +24.6 ps       ``orbit_dy[1]`` to ``set_dy[1]``
+pso_stress  SS      setup +8.7 ps       ``axi_wready`` to ``axi_wdata[31]``
+pso_stress  FF      hold +12.1 ps       ``u_merge.w_stage_data[226]`` to ``u_merge.head[100]`` (SI)
+pso_stress  FF      setup +148.7 ps     ``axi_wready`` to ``axi_wdata[36]``
+pso_stress  SS      hold +34.8 ps       ``lane0_data[8]`` to ``g_lane[0].pixel_data[8]``
+==========  ======  ==================  ======================================================================
+
 The top's A0 started at 19:07 and was detail-routed by 19:54: setup -12.5 ps at global routes (the third run:
 -46.1 ps), and -45.5 ps before its ECO on the extracted route (the third run: -44.1 ps).
 
