@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, third release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; the top is not signed off in either revision.** The figures below come from the fourth release run, a clean `make signoff` of commit 22d0bd7 on a new machine, which took in commit f22cad5 (a stress RTL change, below) before stress's build and commit ba9c08e (the order of the sign-off runs) before phase 2 (runs/release.rst, Fourth release run). Both partitions pass sign-off in both revisions (SIGNOFF PASS, recorded in runs/signoff.csv): `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps. The top's A0 meets timing in the signoff command (setup +7.2 ps at SS, hold +5.7 ps at FF) and passes DRC, LVS, IR, crossings, gate simulation, mutants and every other check but electrical, where 2 pins read 179.6 ps and 172.7 ps against 160 ps, so its verdict is SIGNOFF FAIL (now listed as open, so a new run reads SIGNOFF OPEN). The own A0 checks pass except flat timing across the hierarchy (setup -14.8 ps at SS, hold -0.2 ps at FF). The top's B0 was in its route when this was written, and its sign-off and the own B0 checks had not run. The third release run (commit 2e23555 with later commits) had signed off both partitions in both revisions and read the top's A0 at +4.3 ps and +7.5 ps, every other check passing, before its build was lost with its machine. CI last passed on commit b12cfe4 (12 passed, 0 failed), with the RTL change and the bench test `cut_rows`; later commits change the sign-off recipe's order, add the second touch-up round (commit 696277f), and change records, open rows and the README.
+**Status: release 1.0 not made; the top is not signed off in either revision.** The figures below come from the fourth release run, a clean `make signoff` of commit 22d0bd7 on a new machine, which took in commit f22cad5 (a stress RTL change, below) before stress's build and commit ba9c08e (the order of the sign-off runs) before phase 2 (runs/release.rst, Fourth release run). Both partitions pass sign-off in both revisions (SIGNOFF PASS, recorded in runs/signoff.csv): `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps. The top's A0 meets timing in the signoff command (setup +7.2 ps at SS, hold +5.7 ps at FF) and passes DRC, LVS, IR, crossings, gate simulation, mutants and every other check but electrical, where 2 pins read 179.6 ps and 172.7 ps against 160 ps, so its verdict is SIGNOFF FAIL (now listed as open, so a new run reads SIGNOFF OPEN). The own A0 checks pass except flat timing across the hierarchy (setup -14.8 ps at SS, hold -0.2 ps at FF). The top's B0 was in its route when this was written, and its sign-off and the own B0 checks had not run. The third release run (commit 2e23555 with later commits) had signed off both partitions in both revisions and read the top's A0 at +4.3 ps and +7.5 ps, every other check passing, before its build was lost with its machine. CI last passed on commit 387d186 (12 passed, 0 failed), with the stress RTL change, the bench test `cut_rows` and the second touch-up round; later commits change records and the README only.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed three times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), and a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst).
 
