@@ -500,3 +500,16 @@ not changed. The scratch folder reached the partitions through links to the run'
 blocks gds LEVEL=pso_top` still ran the blocks' step, whose GDS stamp hashes absolute paths, so it wrote the
 partitions' A0 GDS of the run's folder again at 23:49 from the same inputs. The partitions' sign-off had already
 run on the earlier files, and the top's A0 GDS had been written at 22:47.
+
+The whole signoff command then ran on that database in the scratch clone, with the row pso_top:electrical taken
+out of its own copy of the open rows: 27 checks passed (electrical, slack, DRC in 2,015 s, LVS, IR, crossings,
+gate simulation, mutants and the rest), and the verdict was SIGNOFF FAIL on levels alone:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail pso_slice: no run of its own has judged this GDS; see 'signoff help levels'
+           fail pso_stress: no run of its own has judged this GDS; see 'signoff help levels'
+
+That failure is the rewrite of the partitions' GDS at 23:49 described above, after their own sign-off. This is a
+trial on a copy, not a release result.

@@ -46,7 +46,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's A0 is not signed off: 2 pins over the 160 ps slew limit (place10405/A 179.6 ps and place10537/A 172.7 ps, each a BUFx3 fed by a BUFx2 wire buffer over about 111 um of the south channel). The touch-up's estimate had none, but its route stopped three times on pins of `u_regfile` without an access point, each time after about 27 minutes, and took the wires off 580 nets before its fourth and last session routed. No touch-up round followed that route, so the changed wires were first seen at sign-off. Since commit 696277f a second round follows, and on a copy of that top it mended both pins in one route session, after which the signoff command's electrical check had nothing left to fail and slack stayed at +7.2 ps and +5.7 ps (only those two checks ran). A whole run of that flow has not been made. The router's stops on pins without an access point (all on SDFHx1 pins in the west region) recur in every ECO route at the top.
+- The top's A0 is not signed off: 2 pins over the 160 ps slew limit (place10405/A 179.6 ps and place10537/A 172.7 ps, each a BUFx3 fed by a BUFx2 wire buffer over about 111 um of the south channel). The touch-up's estimate had none, but its route stopped three times on pins of `u_regfile` without an access point, each time after about 27 minutes, and took the wires off 580 nets before its fourth and last session routed. No touch-up round followed that route, so the changed wires were first seen at sign-off. Since commit 696277f a second round follows, and on a copy of that top it mended both pins in one route session, after which the signoff command's electrical check had nothing left to fail and slack stayed at +7.2 ps and +5.7 ps. The whole signoff command on that copy passed 27 checks and failed only levels, because the scratch run had written the partitions' GDS again after their own sign-off (runs/release.rst). A whole run of that flow has not been made. The router's stops on pins without an access point (all on SDFHx1 pins in the west region) recur in every ECO route at the top.
 - Flat timing across the hierarchy fails: setup -14.8 ps at SS on `u_broadcast.orbit_hcoef[25]` into slice 3, which the top's sign-off reads 22 ps better on the slice's view (the path runs through two BUFx2 wire buffers at 110 to 116 ps of slew in the top's channel and five hold buffers and a set clock gate inside the slice), and hold -0.2 ps at FF on slice 3's pixel outputs into the wear tap, 5.9 ps worse than on the view. Earlier: -43.8 ps (first release run), -32.0 ps and -4.3 ps (run 7).
 - B0 of the top is not signed off. The fourth release run's top B0 repair estimated setup +35.6 ps at SS and hold +8.0 ps at FF with 22 pins over 110 ps left for its touch-up, and its route was running when this was written. On the first release run's top A0, three trials of the B0 scripts had taken setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4; each route read 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions.
 - The top's A0 margin came from three attempts on `u_broadcast`'s last stage (second release run: -17.4 ps): spreading its stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps), placement regions at the middle of its loads (commit c44ed21), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). On the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
