@@ -179,7 +179,7 @@ $(OUT)/final.gds: $(OUT)/final.odb flow/gds.py $(GDS_BLOCKS)
 gds: $(OUT)/final.gds
 
 # Abstract and timing views of a hardened block, one corner per session
-$(STAMPS)/abstract.hash: flow/abstract.tcl flow/view_derate.tcl $(SESSION) $(SDC_FUNC) $(OUT)/final.odb FORCE
+$(STAMPS)/abstract.hash: flow/abstract.tcl flow/view_derate.tcl constraints/pso_top.func.sdc $(SESSION) $(SDC_FUNC) $(OUT)/final.odb FORCE
 	$(stamp)
 $(OUT)/views/$(LEVEL).lef: $(STAMPS)/abstract.hash
 	@mkdir -p $(OUT)/views

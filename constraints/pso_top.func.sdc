@@ -21,6 +21,15 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The partitions' views give each clock-to-output arc at the nominal delay of the partition's clock tree and
+# output path, without the partition's own derates. These wider derates cover the derated paths of each view's
+# session; the view step checks that they do, at every corner, and fails where they do not. Flat timing reads
+# the partitions' netlists in place of the views, and their cells take the derates above.
+set partition_views [get_lib_cells -quiet {*/pso_slice */pso_stress}]
+if {[llength $partition_views]} {
+  set_timing_derate -early 0.87 -cell_delay $partition_views
+  set_timing_derate -late 1.07 -cell_delay $partition_views
+}
 
 # Functional mode holds scan shift and scan test mode low
 set_case_analysis 0 [get_ports scan_en]

@@ -8,9 +8,16 @@
 # The last attempt routes every data net from its guides. The clock nets keep their A0 wires throughout.
 # In run 6 stress stopped so in attempts 1 and 2, and the full route of attempt 3 took 38 ps of setup from it,
 # so there are four attempts on the nets around the stopping pins before the last.
+# A level may route in full from an earlier attempt (b0_route_full_attempt in its settings): at the top each
+# attempt takes about 30 minutes before it stops, and in the fourth release run attempt 2, on 3,065 nets,
+# had not ended after 69 minutes.
 set attempt $::env(B0_ATTEMPT)
-set last_attempt 5
 source eco/b0_session.tcl
+if {[info exists b0_route_full_attempt]} {
+  set last_attempt $b0_route_full_attempt
+} else {
+  set last_attempt 5
+}
 source eco/b0_nets.tcl
 read_physical_views
 read_db $out_dir/[expr {$attempt == 1 ? "b0_shift.odb" : "b0_retry.odb"}]

@@ -10,13 +10,26 @@ read_db $out_dir/b0_touch.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
-set open 0
-foreach net [$block getNets] {
-  if {[is_data $net] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open
+# A level with b0_route_full_attempt in its settings routes every data net from its guides from that attempt on,
+# as the B0 route does
+if {[info exists b0_route_full_attempt] && $attempt >= $b0_route_full_attempt} {
+  set nets 0
+  foreach net [$block getNets] {
+    if {[is_data $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
   }
+  puts "b0_touch_route: attempt $attempt, $nets data net wires taken off, every data net is routed from its guides"
+} else {
+  set open 0
+  foreach net [$block getNets] {
+    if {[is_data $net] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  puts "b0_touch_route: attempt $attempt, $open nets to route"
 }
-puts "b0_touch_route: attempt $attempt, $open nets to route"
 
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $out_dir/reports/b0_touch_drc.rpt -droute_end_iter 64 -verbose 1} message]

@@ -10,20 +10,39 @@ read_checkpoint 9_touch
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
-set open 0
-foreach net [$block getNets] {
-  if {[is_data $net] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open
-  }
+# From the level's full-route attempt on, every data net comes off and is routed from its guides. In the fourth
+# release run the top's attempts 1 to 3 each stopped after about 27 minutes on another register of u_regfile,
+# with the wires of 197, 160 and 199 nets around the stopping pins taken off before the next, and attempt 4,
+# on 580 nets, routed in 39 minutes; the ECO's own route of every changed net had routed in one session.
+set last_attempt 4
+if {![info exists touch_route_full_attempt]} {
+  set touch_route_full_attempt $last_attempt
 }
-puts "eco_touch_route: attempt $attempt, $open nets to route"
+if {$attempt >= $touch_route_full_attempt} {
+  set nets 0
+  foreach net [$block getNets] {
+    if {[is_data $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  puts "eco_touch_route: attempt $attempt, $nets data net wires taken off, every data net is routed from its guides"
+} else {
+  set open 0
+  foreach net [$block getNets] {
+    if {[is_data $net] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  puts "eco_touch_route: attempt $attempt, $open nets to route"
+}
 
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $out_dir/reports/touch_drc.rpt -droute_end_iter 64 -verbose 1} message]
 set log [utl::teeStringEnd]
 if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![llength $pins]} {
+  if {![llength $pins] || $attempt == $last_attempt} {
     error "eco_touch_route: detailed route stopped: $message"
   }
 

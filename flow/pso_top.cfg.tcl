@@ -154,6 +154,12 @@ set eco_setup_margin 20
 set eco_launch_margin 40
 set eco_max_transition 160
 set eco_slew_upsize_margin 15
+# The touch-up's and B0's detailed routes at the top route every data net from their guides from the second
+# attempt on: in the fourth release run each attempt on the nets around a stopping pin stopped again after
+# about 27 minutes (DRT-1231, on three registers of u_regfile in turn), and the full route of the fourth attempt
+# routed in 39 minutes
+set touch_route_full_attempt 2
+set b0_route_full_attempt 2
 
 # Mean register latency at SS of each hardened block from its own clock pin, from the blocks' run-4 sign-off
 # (clock_latency; run 3 gave 213 and 228 ps), and the buffer that delays the trunks to match

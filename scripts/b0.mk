@@ -91,7 +91,7 @@ $(B0_OUT)/final.gds: $(B0_STAMPS)/gds.hash
 b0-gds: $(B0_OUT)/final.gds
 
 # Abstract and timing views of a hardened block, one corner per session
-$(B0_STAMPS)/views.hash: $(B0_OUT)/final.spef eco/b0_views.tcl flow/view_derate.tcl $(B0_SESSION) $(B0_SDC) FORCE
+$(B0_STAMPS)/views.hash: $(B0_OUT)/final.spef eco/b0_views.tcl flow/view_derate.tcl constraints/pso_top.func.sdc $(B0_SESSION) $(B0_SDC) FORCE
 	$(b0_stamp)
 $(B0_OUT)/views/$(LEVEL).lef: $(B0_STAMPS)/views.hash
 	for corner in SS TT FF; do \
