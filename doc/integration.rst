@@ -159,6 +159,8 @@ ECO script    the ECO script and its patches                           b0/ only,
 
 B0 keeps A0's function, clock tree, macros, pins, power grid and floorplan. It adds and resizes cells only, so the two revisions' abstracts have the same outline, pins and obstructions, and a chip database can take B0's views in place of A0's without any change of placement or routing outside the block. The timing views differ by the added hold buffers and slew repair.
 
-The timing models carry the partitions' on-chip variation on their inputs. OpenSTA's model writer leaves out the 5% early and late derates of the constraints, so the flow recomputes each input's setup and hold arc from the derated paths of the view's own session (data path from the pin, less the capture clock's latency, plus the register's own check) and writes it into the view (flow/view_derate.tcl, for A0 and B0). With the derates set to 1.0 the recomputation gives the model writer's own arcs (pso_slice's release-run layout at SS: 604 arcs, none more than 0.001 ps apart). On the release run's layouts the derated arcs were longer than the model writer's by 17.7 ps (setup) and 17.6 ps (hold) on average at SS in `pso_slice` and by 17.6 ps and 17.3 ps in `pso_stress`, and by about 10 ps at FF. The clock-to-output arcs are cell delays, which your own derates cover.
+The timing models carry the partitions' on-chip variation on their inputs. OpenSTA's model writer leaves out the 5% early and late derates of the constraints, so the flow recomputes each input's setup and hold arc from the derated paths of the view's own session (data path from the pin, less the capture clock's latency, plus the register's own check) and writes it into the view (flow/view_derate.tcl, for A0 and B0). With the derates set to 1.0 the recomputation gives the model writer's own arcs (pso_slice's release-run layout at SS: 604 arcs, none more than 0.001 ps apart). On the release run's layouts the derated arcs were longer than the model writer's by 17.7 ps (setup) and 17.6 ps (hold) on average at SS in `pso_slice` and by 17.6 ps and 17.3 ps in `pso_stress`, and by about 10 ps at FF. Each setup and hold arc is a table over the input's transition (5 to 160 ps), since the arc at an ideal edge read `pso_slice`'s `orbit_hcoef[25]` setup 25 ps better at SS than the 75 ps edge that the top gives it (fourth release run; from commit e550114 on).
+
+The clock-to-output arcs are the model writer's, at the nominal delay of the block's latest clock and output path; its earliest path is about 5% shorter. Derate them by 0.87 early and 1.07 late, as the top's constraints do for the partitions' views (`set_timing_derate -cell_delay` on the views' cells), in place of the 0.95 and 1.05 of the standard cells: the view step checks at every corner that these cover the derated paths of each partition and fails where they do not (on the fourth release run's partitions they needed 0.885 early and 1.050 late at worst). For `pso_top`'s own view the step reports the derates that its paths need, in its log, and does not judge them.
 
 The timing views of both partitions, and the figures that rest on them at the top, use the SRAMs' typical-only Liberty views, which sign-off derates by 10%, so they are estimates.

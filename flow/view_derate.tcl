@@ -236,7 +236,8 @@ proc derate_view_constraints {lib_file clock_pins} {
       [lindex [lsort -real $early_needs] $middle] [lindex [lsort -real $late_needs] $middle]]
     puts [format "view_derate: %s: %d clock-to-output values; derated paths need an early derate of %.3f (%s %s) and a late one of %.3f (%s %s) on the view, the top gives %.2f and %.2f" \
       [file tail $lib_file] [llength $outputs] {*}$early_worst {*}$late_worst $view_early_derate $view_late_derate]
-    if {[lindex $early_worst 0] < $view_early_derate || [lindex $late_worst 0] > $view_late_derate} {
+    # The top's own view goes to chip integration, whose derates are its own: there the figures are reported only
+    if {$::env(LEVEL) ne "pso_top" && ([lindex $early_worst 0] < $view_early_derate || [lindex $late_worst 0] > $view_late_derate)} {
       error "view_derate: $lib_file: the top's derates of the partitions' arcs do not cover the derated clock-to-output paths"
     }
   }
