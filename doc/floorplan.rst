@@ -178,4 +178,4 @@ stress ``cfg_rdata``, ``status_*``, ``scan_out``                                
 stress ``axi_*``                                                                   560         540
 =================================================================================  ==========  =========
 
-Every minimum delay is 0, except on stress's AXI4 inputs: -47 ps, the clock balance budget, since the top may run stress's clock up to 47 ps behind its own mean. Stress then pads the short branches of these inputs itself, and the top need not delay a whole AXI4 input net, whose long branches (from the ready inputs) have no time to spare. The three ready inputs get -35 ps: they reach the AXI4 queues' pointers both through a few gates and through their long paths, which share the gates next to the registers, and at -47 ps stress's hold repair stopped at -6.4 ps on the write queue's pointer with 15.7 ps of setup left on it (global routes of the second release run). Flat timing of run 7 put stress's registers 19.0 ps after the flat mean at FF, so -35 ps leaves 16 ps for the port buffer's spread and the clock's variation. In shift mode every port has 40% of the 10 ns period. A partition's timing views are written from its functional constraints without the port drivers and without the case analysis on ``scan_en``, so that they keep the scan arcs that the top's shift mode times.
+Every minimum delay is 0, except on stress's AXI4 inputs: -47 ps, the clock balance budget, since the top may run stress's clock up to 47 ps behind its own mean. Stress then pads the short branches of these inputs itself, and the top need not delay a whole AXI4 input net, whose long branches (from the ready inputs) have no time to spare. The three ready inputs get -35 ps: they reach the AXI4 queues' pointers both through a few gates and through their long paths, which share the gates next to the registers, and at -47 ps stress's hold repair stopped at -6.4 ps on the write queue's pointer with 15.7 ps of setup left on it (global routes of the second release run). Flat timing of run 7 put stress's registers 19.0 ps after the flat mean at FF, so -35 ps leaves 16 ps for the port buffer's spread and the clock's variation. In shift mode every port has 40% of the 10 ns period. A partition's timing views are written from its functional constraints without the port drivers and without the case analysis on ``scan_en``, so that they keep the scan arcs that the top's shift mode times. Each input's setup and hold arcs are tables over the input's transition, recomputed from the derated paths of the view's own session, and the top derates the views' clock-to-output arcs by 0.87 early and 1.07 late, which the view step checks against the partition's derated paths at every corner (integration notes, Hand-off views).
