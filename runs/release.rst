@@ -513,3 +513,42 @@ gate simulation, mutants and the rest), and the verdict was SIGNOFF FAIL on leve
 
 That failure is the rewrite of the partitions' GDS at 23:49 described above, after their own sign-off. This is a
 trial on a copy, not a release result.
+
+Partition views against flat timing
+------------------------------------
+
+Both flat-timing misses of the fourth release run came from the partitions' timing views, not from the top's
+wires. Read on slice 3 of that run in sessions of their own (OpenROAD, the view's session of `flow/abstract.tcl`):
+
+- The input arcs were scalars taken with an ideal edge at the pin. ``orbit_hcoef[25]``'s setup arc reads -24.4 ps
+  at SS with that edge, -9.3 ps at 40 ps, +2.1 ps at 80 ps and +18.1 ps at 160 ps; the top's channel buffer gives
+  it a 75 ps edge, so the top's sign-off read the path 22 ps better than flat timing (+7.2 against -14.8 ps).
+- The clock-to-output arcs are the model writer's nominal delay of the latest path (``pix_out_data[7]`` at FF:
+  207.9 ps at 1.44 fF), while the derated earliest path takes 191.0 ps. The top's 5% early derate made 199 ps of
+  it, and hid 9.4 ps of hold (+9.2 ps on the view against -0.2 ps flat).
+
+Since commit e550114 each input's setup and hold arc is a table over the input's transition (5, 30, 60, 100 and
+160 ps), and the top's constraints derate the views' delay arcs by 0.87 early and 1.07 late. The view step reads
+those two factors from the top's constraints and fails where they do not cover a partition's derated clock-to-output
+paths at its port load. Its first run on the fourth run's partitions, against 0.90 and 1.10, failed so:
+
+.. code-block:: text
+
+   view_derate: pso_slice_SS.lib: 76 clock-to-output values; derated paths need an early derate of 0.885
+     (pix_out_data[4] rise) and a late one of 1.050 (pix_out_data[23] fall) on the view, the top gives 0.90 and 1.10
+   Error: abstract.tcl, 20 view_derate: build/pso_slice/views/pso_slice_SS.lib: the top's derates of the
+     partitions' arcs do not cover the derated clock-to-output paths
+
+Over both partitions at SS, TT and FF the paths needed 0.885 to 0.896 early and 1.050 late at worst (medians 0.892
+to 0.908 and 1.050). With the views so rewritten and the top's constraints so derated, the fourth run's routed top
+(sign-off parasitics, OpenROAD) read:
+
+==========================================================  =============  =============  =============
+Path                                                        old views      flat timing    new views
+==========================================================  =============  =============  =============
+``u_broadcast.orbit_hcoef[25]`` into slice 3, setup at SS   +7.2 ps        -14.8 ps       -17.4 ps
+slice 3 ``pix_out_data[7]`` into the wear tap, hold at FF   +9.2 ps        -0.2 ps        -7.5 ps
+==========================================================  =============  =============  =============
+
+so the top now sees both misses, a few picoseconds on the safe side, and its own repair can mend them. Stress's
+status outputs into the register file read about 8 ps worse with the late derate of 1.07.
