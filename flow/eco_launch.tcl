@@ -6,6 +6,11 @@
 # data inputs keeps eco_launch_spare ps of setup slack beyond the path's shortfall, since it then also captures
 # earlier. Paths that start at it and become short of hold are mended by the hold repair that follows.
 
+# Hold repair that follows may use the weak buffers again, which flow/eco_slew.tcl barred from slew and setup repair
+if {[info exists weak_buffer_masters]} {
+  unset_dont_use $weak_buffer_masters
+}
+
 if {![info exists eco_launch_spare]} {
   set eco_launch_spare 45
 }

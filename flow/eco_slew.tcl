@@ -43,6 +43,34 @@ proc next_size {name} {
   return ""
 }
 
+# Weak buffers on the top's long wires. The ECO's repair put BUFx2 repeaters on the channel wires of its worst paths
+# on the fourth release run's partitions with the views of commit e550114: u_config.return_stage[49] into
+# u_message.fetch_data[17] through a BUFx2 that the legalizer had moved into the south channel, whose wire the
+# ECO's route then took north round slice 0 (78.5 fF, 402 ps of slew, 1,081 ps on the OA222 behind it, -761.8 ps),
+# stress's status_overrun into the register file through three (-60.2 ps), and u_broadcast into slice 3 (-39.8 ps).
+# In the fourth run itself the two pins over the slew limit and the flat-timing miss were BUFx3 fed by BUFx2 wire
+# buffers. So every BUFx2 and BUFx3 outside the hold chains whose output edge is slower than weak_buffer_slew ps
+# becomes a BUFx6f of its Vt, and slew and setup repair may not insert or size to either until hold repair (the
+# ECO allows them again in flow/eco_launch.tcl; the touch-up's hold repair does without them). The B0 scripts
+# bar the same two at the top.
+set weak_buffer_slew 50
+set weak_buffer_masters [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+set weak_upsized 0
+foreach cell [get_cells -filter "ref_name =~ BUFx2_ASAP7_75t_* || ref_name =~ BUFx3_ASAP7_75t_*"] {
+  if {[string match hold* [get_full_name $cell]]} {
+    continue
+  }
+  set pin [get_pins -of_objects $cell -filter "direction==output"]
+  if {[sta::is_clock $pin] || [get_property $pin slew_max] <= $weak_buffer_slew} {
+    continue
+  }
+  regexp {_ASAP7_75t_[A-Z]+$} [get_property $cell ref_name] vt
+  replace_cell $cell BUFx6f$vt
+  incr weak_upsized
+}
+set_dont_use $weak_buffer_masters
+puts "eco: $weak_upsized weak buffers over $weak_buffer_slew ps of output slew upsized to BUFx6f; BUFx2 and BUFx3 barred from slew and setup repair"
+
 # A driver at its largest size that still misses drives too much wire. A buffer with four loads or more is split
 # in two, each copy at the centre of half its loads; any other driver gets a repeater halfway to its loads'
 # centre. Trial on run 7's top: a BUFx24 with 41 loads and an AO21x2 with one load 55 um away stayed over 160 ps.
