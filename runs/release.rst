@@ -552,3 +552,60 @@ slice 3 ``pix_out_data[7]`` into the wear tap, hold at FF   +9.2 ps        -0.2 
 
 so the top now sees both misses, a few picoseconds on the safe side, and its own repair can mend them. Stress's
 status outputs into the register file read about 8 ps worse with the late derate of 1.07.
+
+Fifth release run
+-----------------
+
+A clean ``make signoff`` from a new clone of commit f9d003d, in an empty build folder, started at 00:50 on
+2026-12-28 on the machine of the fourth run. The top's synthesis was started by hand beside phase 1, with the
+command that phase 2 runs. Commits were pulled into its checkout while it ran, each before the first stage that
+hashes the files that it changes:
+
+=====  ========  ===========================================================================================
+Time   Commit    Event
+=====  ========  ===========================================================================================
+00:50  f9d003d   started from a new clone; the top's synthesis started beside phase 1
+01:11  e550114   pulled during both partitions' detailed routes: partition views with input tables, the top's
+                 derates of the views' clock-to-output arcs, and the touch-up and B0 routes at the top in full
+                 from their second attempt (read first by the partitions' ECO stages)
+01:12  e84f43f   pulled: the view step judges the clock-to-output derates at the partitions only
+02:25            both partitions' A0 built; their views needed early derates of 0.885 to 0.895 and late ones of
+                 1.050 (the slice's at SS, TT and FF gave the fourth run's figures)
+02:45            phase 2: the top's A0 from synthesis, the partitions' B0 and A0 sign-off
+03:07  abd0c60   pulled before the top's ECO (see below)
+03:23            the top's ECO stopped by hand in its incremental global route, the top's make with it, so that
+                 phase 2 ends with an error once its other steps end
+03:31  ac45197   pulled; the top's A0 started again by hand from its ECO (`make -o blocks gds LEVEL=pso_top`,
+                 the command of phase 2)
+=====  ========  ===========================================================================================
+
+Both partitions' A0 repeated the fourth run's sign-off figures to the picosecond (SIGNOFF PASS; pso_slice setup
++31.1 ps, hold +3.0 ps; pso_stress +8.7 ps, +12.1 ps), since their stages before the views are those of the fourth
+run and run at a fixed thread count.
+
+A top trial ran beside phase 1 in a scratch clone on the fourth run's partitions, whose figures phase 1 repeated,
+with the new views (so the trial was this run's top, stage for stage, about 90 minutes ahead). It read setup -17.9 ps
+at global routes (the fourth run: -12.5 ps), worst on stress's AXI4 ready inputs, where the new tables add about 3 ps
+to the setup arc at the input buffer's edge. Its ECO then read:
+
+.. code-block:: text
+
+   eco: func before: setup worst slack -70.9 ps, tns -93.9 ps; hold worst slack -20.5 ps; 101 slew, 0 load violations
+   eco: func 468 cells added, 161 resized, 1218 nets changed, 13492 neighbouring nets, all routed again
+   eco: after: setup worst slack -761.8 ps, tns -941.0 ps; hold worst slack -12.6 ps; 54 slew, 0 load violations
+
+The -761.8 ps path is ``u_config.return_stage[49]`` (a channel pipeline register at x = 307 um) into
+``u_message.fetch_data[17]`` in the west region. Its chain of BUFx2 along the south channel had routed in the main
+route; the ECO's slew repair put one more BUFx2 (``wire15311``) on it, which the legalizer left in the channel at
+x = 71.7 um, and the ECO's route took that buffer's 60 um net north round slice 0 (its wire spans x = 37 to 190 um
+and y = 11 to 173 um, 78.5 fF), so the BUFx2 gave 402 ps of slew and the OA222 behind it 1,081 ps. Stress's
+``status_overrun`` into the register file (-60.2 ps) and ``u_broadcast`` into slice 3 (-39.8 ps) ran through BUFx2
+wire buffers too. The touch-up left -296.3 ps. This is the B0 scripts' finding at the top (BUFx2 repeaters moved into
+the channel and routed round a partition) met in A0.
+
+Since commit abd0c60 the top's ECO upsizes such buffers to BUFx6f and bars BUFx2 and BUFx3 from slew and setup
+repair until hold repair. Upsizing every BUFx2 and BUFx3 over 50 ps of output slew (1,947 of 5,090) moved cells up
+to 81.6 um in legalization, and the ECO's incremental global route had not ended after 26 minutes in the trial, nor
+in the run, so both were stopped. Since commit ac45197 only the weak buffers that the ECO's own repair has just
+inserted are upsized (33), with the same bar; the ECO then added 468 cells, resized 187 and left no register
+launch short of its margin after useful skew (2 pulled up one level).
