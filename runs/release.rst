@@ -572,10 +572,11 @@ Time   Commit    Event
 02:25            both partitions' A0 built; their views needed early derates of 0.885 to 0.895 and late ones of
                  1.050 (the slice's at SS, TT and FF gave the fourth run's figures)
 02:45            phase 2: the top's A0 from synthesis, the partitions' B0 and A0 sign-off
-03:07  abd0c60   pulled before the top's ECO (see below)
-03:23            the top's ECO stopped by hand in its incremental global route, the top's make with it, so that
-                 phase 2 ends with an error once its other steps end
-03:31  ac45197   pulled; the top's A0 started again by hand from its ECO (`make -o blocks gds LEVEL=pso_top`,
+02:56  abd0c60   pulled before the top's ECO (see below)
+03:22            the top's ECO stopped by hand two minutes in, with the top's make, since the trial's run of the
+                 same stage had not ended its incremental global route after 26 minutes; phase 2 then ends with
+                 an error once its other steps end
+03:26  ac45197   pulled; the top's A0 started again by hand from its ECO (`make -o blocks gds LEVEL=pso_top`,
                  the command of phase 2)
 =====  ========  ===========================================================================================
 
@@ -584,7 +585,7 @@ Both partitions' A0 repeated the fourth run's sign-off figures to the picosecond
 run and run at a fixed thread count.
 
 A top trial ran beside phase 1 in a scratch clone on the fourth run's partitions, whose figures phase 1 repeated,
-with the new views (so the trial was this run's top, stage for stage, about 90 minutes ahead). It read setup -17.9 ps
+with the new views (so the trial was this run's top, stage for stage, about 75 minutes ahead). It read setup -17.9 ps
 at global routes (the fourth run: -12.5 ps), worst on stress's AXI4 ready inputs, where the new tables add about 3 ps
 to the setup arc at the input buffer's edge. Its ECO then read:
 
@@ -605,7 +606,7 @@ the channel and routed round a partition) met in A0.
 
 Since commit abd0c60 the top's ECO upsizes such buffers to BUFx6f and bars BUFx2 and BUFx3 from slew and setup
 repair until hold repair. Upsizing every BUFx2 and BUFx3 over 50 ps of output slew (1,947 of 5,090) moved cells up
-to 81.6 um in legalization, and the ECO's incremental global route had not ended after 26 minutes in the trial, nor
-in the run, so both were stopped. Since commit ac45197 only the weak buffers that the ECO's own repair has just
+to 81.6 um in legalization, and the ECO's incremental global route had not ended after 26 minutes in the trial, so
+that trial and the run's ECO of the same commit were stopped. Since commit ac45197 only the weak buffers that the ECO's own repair has just
 inserted are upsized (33), with the same bar; the ECO then added 468 cells, resized 187 and left no register
 launch short of its margin after useful skew (2 pulled up one level).
