@@ -49,38 +49,46 @@ proc next_size {name} {
 # ECO's route then took north round slice 0 (78.5 fF, 402 ps of slew, 1,081 ps on the OA222 behind it, -761.8 ps),
 # stress's status_overrun into the register file through three (-60.2 ps), and u_broadcast into slice 3 (-39.8 ps).
 # In the fourth run itself the two pins over the slew limit and the flat-timing miss were BUFx3 fed by BUFx2 wire
-# buffers. So every BUFx2 and BUFx3 that this session's repair has just put on a wire (a net on either side has no
-# route yet) and whose output edge is slower than weak_buffer_slew ps becomes a BUFx6f of its Vt, and slew and setup
-# repair may not insert or size to either until hold repair (the ECO allows them again in flow/eco_launch.tcl; the
-# touch-up's hold repair does without them). The B0 scripts bar the same two at the top. Upsizing every such buffer
-# of the layout (1,947 on that top) moved cells up to 81.6 um in legalization, and the ECO's incremental global
-# route then had not ended after 26 minutes.
-set weak_buffer_slew 50
+# buffers. So in the ECO every BUFx2 and BUFx3 that its own repair has just put on a wire (a net on either side has
+# no route yet) becomes a BUFx6f of its Vt, and on routed wires (the touch-up, B0) every one whose output edge is
+# slower than weak_buffer_slew ps; slew and setup repair may then not insert or size to either until hold repair
+# (the ECO allows them again in flow/eco_launch.tcl; the touch-up's hold repair does without them). The B0 scripts
+# bar the same two at the top. Upsizing every BUFx2 and BUFx3 over 50 ps of the ECO's layout (1,947 of 5,090) moved
+# cells up to 81.6 um in legalization, and its incremental global route then had not ended after 26 minutes; with
+# only the new ones over 50 ps (33), wire15311 stayed, since its new net had no wire to read yet (-765.1 ps).
+set weak_buffer_slew 150
 set weak_buffer_masters [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+set weak_routed [expr {[info exists touch_mode] || [info exists b0_mode]}]
 set weak_upsized 0
 foreach cell [get_cells -filter "ref_name =~ BUFx2_ASAP7_75t_* || ref_name =~ BUFx3_ASAP7_75t_*"] {
   if {[string match hold* [get_full_name $cell]]} {
     continue
   }
   set pin [get_pins -of_objects $cell -filter "direction==output"]
-  if {[sta::is_clock $pin] || [get_property $pin slew_max] <= $weak_buffer_slew} {
+  if {[sta::is_clock $pin]} {
     continue
   }
-  set routed 1
-  foreach side [list $pin [get_pins -of_objects $cell -filter "direction==input"]] {
-    if {[[sta::sta_to_db_net [get_nets -of_objects $side]] getWire] eq "NULL"} {
-      set routed 0
+  if {$weak_routed} {
+    if {[get_property $pin slew_max] <= $weak_buffer_slew} {
+      continue
     }
-  }
-  if {$routed} {
-    continue
+  } else {
+    set routed 1
+    foreach side [list $pin [get_pins -of_objects $cell -filter "direction==input"]] {
+      if {[[sta::sta_to_db_net [get_nets -of_objects $side]] getWire] eq "NULL"} {
+        set routed 0
+      }
+    }
+    if {$routed} {
+      continue
+    }
   }
   regexp {_ASAP7_75t_[A-Z]+$} [get_property $cell ref_name] vt
   replace_cell $cell BUFx6f$vt
   incr weak_upsized
 }
 set_dont_use $weak_buffer_masters
-puts "eco: $weak_upsized new weak buffers over $weak_buffer_slew ps of output slew upsized to BUFx6f; BUFx2 and BUFx3 barred from slew and setup repair"
+puts "eco: $weak_upsized weak buffers upsized to BUFx6f ([expr {$weak_routed ? "output slew over $weak_buffer_slew ps" : "new in this session"}]); BUFx2 and BUFx3 barred from slew and setup repair"
 
 # A driver at its largest size that still misses drives too much wire. A buffer with four loads or more is split
 # in two, each copy at the centre of half its loads; any other driver gets a repeater halfway to its loads'
