@@ -608,5 +608,33 @@ Since commit abd0c60 the top's ECO upsizes such buffers to BUFx6f and bars BUFx2
 repair until hold repair. Upsizing every BUFx2 and BUFx3 over 50 ps of output slew (1,947 of 5,090) moved cells up
 to 81.6 um in legalization, and the ECO's incremental global route had not ended after 26 minutes in the trial, so
 that trial and the run's ECO of the same commit were stopped. Since commit ac45197 only the weak buffers that the ECO's own repair has just
-inserted are upsized (33), with the same bar; the ECO then added 468 cells, resized 187 and left no register
-launch short of its margin after useful skew (2 pulled up one level).
+inserted and that read over 50 ps are upsized, with the same bar: 33 of them, and the ECO added 468 cells and resized
+187 (2 registers' launch paths short of the margin, both pulled up one level). Its route read:
+
+.. code-block:: text
+
+   eco: after: setup worst slack -765.1 ps, tns -865.6 ps; hold worst slack -12.5 ps; 53 slew, 0 load violations
+
+on the same path, with ``wire15311`` still a BUFx2: its new net had no wire yet, so the ECO read its edge from the
+pins alone. The touch-up estimated -297.5 ps, and its route was stopped. Since commit 353b163 every weak buffer that
+the ECO's repair inserts becomes a BUFx6f (159), and on routed wires (touch-up, B0) every one over 150 ps. The ECO
+then added 468 cells and resized 217, and its route read:
+
+.. code-block:: text
+
+   eco: after: setup worst slack -865.8 ps, tns -1586.1 ps; hold worst slack -8.9 ps; 26 slew, 0 load violations
+
+   1211.94 2187.17 ^ _17007_/Y (OA222x2_ASAP7_75t_R)      behind  39.67 ^ wire15311/Y (BUFx6f_ASAP7_75t_L)
+
+so the net again ran round slice 0, and with a strong driver the wire's own resistance held the edge at the OA222:
+the three ECOs changed the repeater, not its route. The touch-up estimated -576.0 ps, and the top was stopped there
+at about 05:05, before its touch-up's route, since that estimate left the path at -576.0 ps and the touch-up's repair moves no route.
+
+The cause is the south channel's mouth at the west region. Every east-west wire of the top runs in the 12 um channel
+or the 3 um north strip, an earlier run found 185 of about 204 M4 tracks in use at the mouth (flow/pso_top.cfg.tcl,
+routing), and the ECO takes the wires off every net of the cells in the 2 um bins around a new or resized cell (about 13,600
+neighbouring nets here, against DRT-1231 stops) and routes them all again through the incremental global router. The
+global router reported no overflow, so it found room for this 60 um net only round slice 0. The fourth run's ECO,
+on the old views, had routed its changes without such a net (+6.9 ps after its route). The next attempt has to keep
+the mouth's wires in place or route the ECO's nets through it first; the repeater's drive does not matter. The
+top's A0 of this run did not reach sign-off, and its B0, sign-off, flat timing and phases 3 and 4 did not run.

@@ -2,9 +2,11 @@
 
 Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV SoC. It moves every frame along a slow orbit by a fraction of a pixel, so that panel wear is spread, and it adds the wear of every subpixel into a map in DRAM. Four column stripes of 1,920 pixels enter in parallel, one pixel per cycle each, so the block carries four pixels per cycle, 4.25 Gpixel/s at 1.0625 GHz. It is built in ASAP7 as four resampler slices (`pso_slice`, six 256x128 SRAMs each), one stress partition (`pso_stress`, eight 256x64 SRAMs and a 128-bit AXI4 master) and a top (`pso_top`: orbit sequencer, coefficient generation, register ring node, crossings and the channel pipelines).
 
-![pso_top routed, third release run](runs/pso_top_routed.png)
+![pso_top routed, fourth release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; the top is not signed off in either revision.** The figures below come from the fourth release run, a clean `make signoff` of commit 22d0bd7 on a new machine, which took in commit f22cad5 (a stress RTL change, below) before stress's build and commit ba9c08e (the order of the sign-off runs) before phase 2 (runs/release.rst, Fourth release run). Both partitions pass sign-off in both revisions (SIGNOFF PASS, recorded in runs/signoff.csv): `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps. The top's A0 meets timing in the signoff command (setup +7.2 ps at SS, hold +5.7 ps at FF) and passes DRC, LVS, IR, crossings, gate simulation, mutants and every other check but electrical, where 2 pins read 179.6 ps and 172.7 ps against 160 ps, so its verdict is SIGNOFF FAIL (now listed as open, so a new run reads SIGNOFF OPEN). The own A0 checks pass except flat timing across the hierarchy (setup -14.8 ps at SS, hold -0.2 ps at FF). The top's B0 was in its route when this was written, and its sign-off and the own B0 checks had not run. The third release run (commit 2e23555 with later commits) had signed off both partitions in both revisions and read the top's A0 at +4.3 ps and +7.5 ps, every other check passing, before its build was lost with its machine. CI last passed on commit 387d186 (12 passed, 0 failed), with the stress RTL change, the bench test `cut_rows` and the second touch-up round; later commits change records and the README only.
+**Status: release 1.0 not made; the top is not signed off in either revision.** The latest top sign-off is the fourth release run's, a clean `make signoff` of commit 22d0bd7 with commits f22cad5 and ba9c08e pulled in (runs/release.rst, Fourth release run): both partitions pass sign-off in both revisions (SIGNOFF PASS, recorded in runs/signoff.csv), `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps; the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF).
+
+The fifth release run (a clean `make signoff` of commit f9d003d from 00:50 on 2026-12-28, with later commits pulled in, runs/release.rst, Fifth release run) found the cause of the flat-timing misses in the partitions' timing views: scalar input arcs taken at an ideal edge (25 ps optimistic at the top's 75 ps edge) and clock-to-output arcs at the latest path's nominal delay (9.4 ps of hold hidden at FF). Since commit e550114 the views carry tables over the input's transition and the top derates their clock-to-output arcs by 0.87 and 1.07, which the view step checks; on the fourth run's top the views then read -17.4 ps and -7.5 ps on the two paths that flat timing failed. In that run both partitions' A0 repeated the fourth run's sign-off to the picosecond (SIGNOFF PASS). The top's A0, now repairing against the truer views, did not reach sign-off: three versions of its ECO each left setup near -800 ps on one net that the ECO's route sent round slice 0, because the south channel's mouth at the west region is full (row pso_top:slack). CI last passed on commit 65657e6 (12 passed, 0 failed); later commits change the top's ECO, records and the README.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed three times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), and a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst).
 
@@ -16,9 +18,9 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in all four release runs (run 7: +29.7 ps, +3.1 ps) | signoff, fourth release run (22d0bd7 with f22cad5) |
 | Core clock at SS, pso_stress | 941 ps | setup +8.7 ps (est.), hold +12.1 ps; SIGNOFF PASS, on the RTL of commit f22cad5, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run, before that RTL change: +12.8 ps, +11.2 ps | signoff, fourth release run (22d0bd7 with f22cad5) |
-| Core clock at SS, pso_top | 941 ps | setup +7.2 ps (est.) at SS, hold +5.7 ps at FF; shift mode +212.5 ps and +5.7 ps; SIGNOFF FAIL on electrical only (row below). Third release run: +4.3 ps and +7.5 ps | signoff, fourth release run (ba9c08e) |
+| Core clock at SS, pso_top | 941 ps | fourth release run: setup +7.2 ps (est.) at SS, hold +5.7 ps at FF; shift mode +212.5 ps and +5.7 ps; SIGNOFF FAIL on electrical only (row below). Fifth release run, with the new views: not signed off; setup -17.9 ps at global routes, and -761.8 to -865.8 ps after each of three ECO versions on one net that the ECO's route sent round slice 0 | signoff, fourth release run (ba9c08e); ECO logs, fifth release run |
 | Data-net slew, A0 | at most 160 ps | pso_slice and pso_stress pass; pso_top 2 pins over, 179.6 ps and 172.7 ps (BUFx3 inputs fed by BUFx2 wire buffers in the south channel) | signoff electrical, fourth release run |
-| Flat timing across the hierarchy | met at SS and FF in both modes | not met: setup -14.8 ps at SS (func, `u_broadcast.orbit_hcoef[25]` into slice 3), hold -0.2 ps at FF in both modes (slice 3's pixel outputs into the wear tap), shift setup met. First release run: -43.8 ps and +1.1 ps | own check, fourth release run |
+| Flat timing across the hierarchy | met at SS and FF in both modes | not met: setup -14.8 ps at SS (func, `u_broadcast.orbit_hcoef[25]` into slice 3), hold -0.2 ps at FF in both modes (slice 3's pixel outputs into the wear tap), shift setup met (fourth release run). Cause: the partitions' views, mended in commit e550114; on the fourth run's routed top the new views read -17.4 ps and -7.5 ps on these paths, so the top's own repair now sees them. No top of the fifth release run reached this check | own check, fourth release run; views, fifth release run |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
 | Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, fourth release run |
@@ -46,9 +48,9 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's A0 is not signed off: 2 pins over the 160 ps slew limit (place10405/A 179.6 ps and place10537/A 172.7 ps, each a BUFx3 fed by a BUFx2 wire buffer over about 111 um of the south channel). The touch-up's estimate had none, but its route stopped three times on pins of `u_regfile` without an access point, each time after about 27 minutes, and took the wires off 580 nets before its fourth and last session routed. No touch-up round followed that route, so the changed wires were first seen at sign-off. Since commit 696277f a second round follows, and on a copy of that top it mended both pins in one route session, after which the signoff command's electrical check had nothing left to fail and slack stayed at +7.2 ps and +5.7 ps. The whole signoff command on that copy passed 27 checks and failed only levels, because the scratch run had written the partitions' GDS again after their own sign-off (runs/release.rst). A whole run of that flow has not been made. The router's stops on pins without an access point (all on SDFHx1 pins in the west region) recur in every ECO route at the top.
-- Flat timing across the hierarchy fails: setup -14.8 ps at SS on `u_broadcast.orbit_hcoef[25]` into slice 3, which the top's sign-off reads 22 ps better on the slice's view (the path runs through two BUFx2 wire buffers at 110 to 116 ps of slew in the top's channel and five hold buffers and a set clock gate inside the slice), and hold -0.2 ps at FF on slice 3's pixel outputs into the wear tap, 5.9 ps worse than on the view. Earlier: -43.8 ps (first release run), -32.0 ps and -4.3 ps (run 7).
-- B0 of the top is not signed off. The fourth release run's top B0 repair estimated setup +35.6 ps at SS and hold +8.0 ps at FF with 22 pins over 110 ps left for its touch-up, and its route was running when this was written. On the first release run's top A0, three trials of the B0 scripts had taken setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4; each route read 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions.
+- The top's A0 is not signed off. In the fifth release run, with the new partition views, its ECO's route read -761.8 ps (trial on the same inputs), -765.1 ps and -865.8 ps over three versions of the ECO, each on `u_config.return_stage[49]` into `u_message.fetch_data[17]`: the last net of that path, 60 um from a repeater in the south channel to the west region, was routed north round slice 0 (78.5 fF). The three versions changed the repeater's drive (BUFx2 to BUFx6f), and the wire's resistance then held the path. The cause is the channel's mouth at the west region, which is full, while the ECO routes again about 13,600 nets next to its changes; the fourth run's ECO on the old views had routed without such a net. In the fourth release run the top met timing in the signoff command and failed electrical on 2 pins (179.6 ps and 172.7 ps, BUFx3 fed by BUFx2 wire buffers in the south channel), which a second touch-up round (commit 696277f) mended on a copy of that top; a whole run of that flow has not reached sign-off. The router's stops on pins without an access point (SDFHx1 pins in the west region) recur in ECO routes at the top; since commit e550114 the touch-up and B0 routes at the top route every data net from their second attempt.
+- Flat timing across the hierarchy failed in the fourth release run (setup -14.8 ps at SS on `u_broadcast.orbit_hcoef[25]` into slice 3, hold -0.2 ps at FF on slice 3's pixel outputs into the wear tap). The cause was in the partitions' views, which now give those paths at or past their flat figures (-17.4 ps and -7.5 ps on the fourth run's top); a top built and signed off on the new views has not yet been checked flat.
+- B0 of the top is not signed off. The fourth release run's top B0 repair estimated setup +35.6 ps at SS and hold +8.0 ps at FF with 22 pins over 110 ps left for its touch-up, and its route had not ended when that session ended; the fifth run's top A0 did not reach sign-off, so its B0 did not run. On the first release run's top A0, three trials of the B0 scripts had taken setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4; each route read 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions.
 - The top's A0 margin came from three attempts on `u_broadcast`'s last stage (second release run: -17.4 ps): spreading its stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps), placement regions at the middle of its loads (commit c44ed21), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). On the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder.
 - The stress partition is 36,320 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
