@@ -85,4 +85,10 @@ Release run 4                pso_top      flat timing  -14.8 ps       -24.6 ps  
 Release run 4, B0            pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     \-          release.rst
 Release run 4, B0            pso_stress   sign-off     +10.5 ps       0           +5.8 ps     0         0     \-          release.rst
 Second touch-up, trial       pso_top      sign-off     +7.2 ps        0           +5.7 ps     \-        \-    \-          release.rst (electrical, slack only)
+Release run 5                pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     \-          release.rst
+Release run 5                pso_stress   sign-off     +8.7 ps        0           +12.1 ps    0         0     \-          release.rst
+Release run 5, top trial     pso_top      routing      -17.9 ps (GR)  -417.1 ps   +4.7 ps     0         \-    \-          release.rst (new views)
+Release run 5, top trial     pso_top      ECO          -761.8 ps      -941.0 ps   -12.6 ps    \-        \-    \-          release.rst (net round slice 0)
+Release run 5                pso_top      ECO          -765.1 ps      -865.6 ps   -12.5 ps    \-        \-    \-          release.rst (commit ac45197)
+Release run 5                pso_top      ECO          -865.8 ps      -1.59 ns    -8.9 ps     \-        \-    \-          release.rst (commit 353b163)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
