@@ -635,6 +635,11 @@ or the 3 um north strip, an earlier run found 185 of about 204 M4 tracks in use 
 routing), and the ECO takes the wires off every net of the cells in the 2 um bins around a new or resized cell (about 13,600
 neighbouring nets here, against DRT-1231 stops) and routes them all again through the incremental global router. The
 global router reported no overflow, so it found room for this 60 um net only round slice 0. The fourth run's ECO,
-on the old views, had routed its changes without such a net (+6.9 ps after its route). The next attempt has to keep
-the mouth's wires in place or route the ECO's nets through it first; the repeater's drive does not matter. The
+on the old views, had routed its changes without such a net (+6.9 ps after its route). A trial in the scratch clone then ran
+the ECO of commit 353b163 with no neighbouring net taken off (1,270 changed nets only); the ECO's route takes every
+signal wire off and routes from the guides in any case (19,234 wires), so only the global routes of the neighbours
+stayed. It read -869.5 ps (hold -9.4 ps, 31 slew violations), the same miss, so the neighbours' global routes are not
+the cause: the ECO's own new net from the channel into the west region finds no room at the mouth. The next attempt
+has to keep such a net from being made (the B0 scripts upsize drivers before slew repair, for this reason) or give
+it room at the mouth; the repeater's drive does not matter. The
 top's A0 of this run did not reach sign-off, and its B0, sign-off, flat timing and phases 3 and 4 did not run.
