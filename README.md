@@ -48,7 +48,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's A0 is not signed off. In the fifth release run, with the new partition views, its ECO's route read -761.8 ps (trial on the same inputs), -765.1 ps and -865.8 ps over three versions of the ECO, each on `u_config.return_stage[49]` into `u_message.fetch_data[17]`: the last net of that path, 60 um from a repeater in the south channel to the west region, was routed north round slice 0 (78.5 fF). The three versions changed the repeater's drive (BUFx2 to BUFx6f), and the wire's resistance then held the path. The cause is the channel's mouth at the west region, which is full, while the ECO routes again about 13,600 nets next to its changes; the fourth run's ECO on the old views had routed without such a net. In the fourth release run the top met timing in the signoff command and failed electrical on 2 pins (179.6 ps and 172.7 ps, BUFx3 fed by BUFx2 wire buffers in the south channel), which a second touch-up round (commit 696277f) mended on a copy of that top; a whole run of that flow has not reached sign-off. The router's stops on pins without an access point (SDFHx1 pins in the west region) recur in ECO routes at the top; since commit e550114 the touch-up and B0 routes at the top route every data net from their second attempt.
+- The top's A0 is not signed off. In the fifth release run, with the new partition views, its ECO's route read -761.8 ps (trial on the same inputs), -765.1 ps and -865.8 ps over three versions of the ECO, each on `u_config.return_stage[49]` into `u_message.fetch_data[17]`: the last net of that path, 60 um from a repeater in the south channel to the west region, was routed north round slice 0 (78.5 fF). The three versions changed the repeater's drive (BUFx2 to BUFx6f), and the wire's resistance then held the path. The cause is the channel's mouth at the west region, which is full: a trial that left the ECO's 13,600 neighbouring nets on their global routes read the same miss (-869.5 ps), so the ECO's own new net from the channel into the west region finds no room there; the fourth run's ECO on the old views had routed without such a net. In the fourth release run the top met timing in the signoff command and failed electrical on 2 pins (179.6 ps and 172.7 ps, BUFx3 fed by BUFx2 wire buffers in the south channel), which a second touch-up round (commit 696277f) mended on a copy of that top; a whole run of that flow has not reached sign-off. The router's stops on pins without an access point (SDFHx1 pins in the west region) recur in ECO routes at the top; since commit e550114 the touch-up and B0 routes at the top route every data net from their second attempt.
 - Flat timing across the hierarchy failed in the fourth release run (setup -14.8 ps at SS on `u_broadcast.orbit_hcoef[25]` into slice 3, hold -0.2 ps at FF on slice 3's pixel outputs into the wear tap). The cause was in the partitions' views, which now give those paths at or past their flat figures (-17.4 ps and -7.5 ps on the fourth run's top); a top built and signed off on the new views has not yet been checked flat.
 - B0 of the top is not signed off. The fourth release run's top B0 repair estimated setup +35.6 ps at SS and hold +8.0 ps at FF with 22 pins over 110 ps left for its touch-up, and its route had not ended when that session ended; the fifth run's top A0 did not reach sign-off, so its B0 did not run. On the first release run's top A0, three trials of the B0 scripts had taken setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4; each route read 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions.
 - The top's A0 margin came from three attempts on `u_broadcast`'s last stage (second release run: -17.4 ps): spreading its stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps), placement regions at the middle of its loads (commit c44ed21), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). On the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
