@@ -643,3 +643,17 @@ the cause: the ECO's own new net from the channel into the west region finds no 
 has to keep such a net from being made (the B0 scripts upsize drivers before slew repair, for this reason) or give
 it room at the mouth; the repeater's drive does not matter. The
 top's A0 of this run did not reach sign-off, and its B0, sign-off, flat timing and phases 3 and 4 did not run.
+
+Phase 2 built both partitions' B0 (stress's route stopped twice on a pin without an access point and routed in its
+third session, as in the fourth run) and then ended with the top's error before its B0 sign-off step. That step's
+two commands (`signoff run signoff/pso_slice_b0.toml -j 4` and the same for stress) were run by hand at 05:59, side
+by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS pso_slice_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pso_stress_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with the fourth run's figures (slice B0 setup +4.1 ps, hold +7.1 ps; stress B0 +10.5 ps, +5.8 ps), so
+runs/signoff.csv keeps its partition rows. The partitions' B0 views, written with the new tables, needed early
+derates of 0.885 to 0.890 and late ones of 1.050 (stress). CI passed on commit 7094732 (12 passed, 0 failed).
