@@ -656,4 +656,4 @@ by side:
 
 with the fourth run's figures (slice B0 setup +4.1 ps, hold +7.1 ps; stress B0 +10.5 ps, +5.8 ps), so
 runs/signoff.csv keeps its partition rows. The partitions' B0 views, written with the new tables, needed early
-derates of 0.885 to 0.890 and late ones of 1.050 (stress). CI passed on commit 7094732 (12 passed, 0 failed).
+derates of 0.885 to 0.896 and late ones of 1.050 at SS, TT and FF. CI passed on commit 7094732 (12 passed, 0 failed).
