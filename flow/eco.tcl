@@ -275,6 +275,12 @@ if {$eco_mode eq "func" && [llength $hard_blocks]} {
 if {$eco_mode eq "func"} {
   set held_ports [get_ports $scan_case_ports]
   unset_case_analysis $held_ports
+  # At the top, drivers are upsized before slew repair too, as the B0 scripts do, so that slew repair makes fewer
+  # new nets: in the fifth release run its repeater on u_config.return_stage[49]'s channel wire made a new 60 um net
+  # into the west region, which the ECO's route took north round slice 0 in four ECO versions (-761.8 to -869.5 ps)
+  if {[info exists eco_slew_upsize_margin]} {
+    source flow/eco_slew.tcl
+  }
   repair_design -slew_margin 5 -cap_margin 5
   if {[info exists eco_slew_upsize_margin]} {
     source flow/eco_slew.tcl
