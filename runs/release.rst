@@ -644,6 +644,19 @@ has to keep such a net from being made (the B0 scripts upsize drivers before sle
 it room at the mouth; the repeater's drive does not matter. The
 top's A0 of this run did not reach sign-off, and its B0, sign-off, flat timing and phases 3 and 4 did not run.
 
+Since commit a37d845 the top's ECO upsizes drivers before its slew repair as well as after it, as the B0 scripts
+do. The top's A0 was started again by hand from its ECO at 06:18 (`make -o blocks gds LEVEL=pso_top`). The path's
+last BUFx2 driver (``place11972``) became a BUFx3 and slew repair put no repeater on its net; the ECO added 392
+cells and resized 243, and its route read:
+
+.. code-block:: text
+
+   eco: after: setup worst slack -46.1 ps, tns -46.1 ps; hold worst slack -15.8 ps; 7 slew, 0 load violations
+
+with no net round a partition: the worst path is now stress's ``status_overrun`` into
+``u_regfile.status_word[5]`` (one endpoint), along the south channel. The touch-up estimated setup +6.0 ps and hold
++3.0 ps with 1 slew violation left, added 46 cells, resized 12 and routed 116 nets again.
+
 Phase 2 built both partitions' B0 (stress's route stopped twice on a pin without an access point and routed in its
 third session, as in the fourth run) and then ended with the top's error before its B0 sign-off step. That step's
 two commands (`signoff run signoff/pso_slice_b0.toml -j 4` and the same for stress) were run by hand at 05:59, side
