@@ -92,4 +92,5 @@ Release run 5, top trial     pso_top      ECO          -761.8 ps      -941.0 ps 
 Release run 5                pso_top      ECO          -765.1 ps      -865.6 ps   -12.5 ps    \-        \-    \-          release.rst (commit ac45197)
 Release run 5                pso_top      ECO          -865.8 ps      -1.59 ns    -8.9 ps     \-        \-    \-          release.rst (commit 353b163)
 Release run 5, ECO trial     pso_top      ECO          -869.5 ps      -1.59 ns    -9.4 ps     \-        \-    \-          release.rst (no neighbouring nets)
+Release run 5                pso_top      ECO          -46.1 ps       -46.1 ps    -15.8 ps    \-        \-    \-          release.rst (commit a37d845)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
