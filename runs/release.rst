@@ -667,6 +667,6 @@ by side:
    SIGNOFF PASS pso_slice_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF PASS pso_stress_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-with the fourth run's figures (slice B0 setup +4.1 ps, hold +7.1 ps; stress B0 +10.5 ps, +5.8 ps), so
-runs/signoff.csv keeps its partition rows. The partitions' B0 views, written with the new tables, needed early
+with the fourth run's figures (slice B0 setup +4.1 ps, hold +7.1 ps; stress B0 +10.5 ps, +5.8 ps). They ran
+without the step's ``--record``, which writes runs/signoff.csv; their figures equal its rows, which stay. The partitions' B0 views, written with the new tables, needed early
 derates of 0.885 to 0.896 and late ones of 1.050 at SS, TT and FF. CI passed on commit 7094732 (12 passed, 0 failed).
