@@ -655,7 +655,20 @@ cells and resized 243, and its route read:
 
 with no net round a partition: the worst path is now stress's ``status_overrun`` into
 ``u_regfile.status_word[5]`` (one endpoint), along the south channel. The touch-up estimated setup +6.0 ps and hold
-+3.0 ps with 1 slew violation left, added 46 cells, resized 12 and routed 116 nets again.
++3.0 ps with 1 slew violation left, added 46 cells, resized 12 and routed 116 nets again, in one session of about
+35 minutes (no stop on a pin without an access point). The second touch-up round's extraction then read:
+
+.. code-block:: text
+
+   eco_touch: func before: setup 7.7 ps, hold 2.4 ps
+   eco_touch: func 0 slew violations
+   eco_touch: func after repair, with the routed parasitics on unchanged nets: setup 7.7 ps, hold 3.6 ps
+   eco_touch: func 1 cells added, 0 resized, 2 nets to route again
+   eco_touch: shift 0 slew violations
+
+Its route of those 2 nets started at 07:39 and was running when this session's work was landed, so the top's A0
+of this run has no sign-off, GDS, flat timing or B0 yet; these figures are the flow's own extraction, not
+sign-off's.
 
 Phase 2 built both partitions' B0 (stress's route stopped twice on a pin without an access point and routed in its
 third session, as in the fourth run) and then ended with the top's error before its B0 sign-off step. That step's

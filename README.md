@@ -6,7 +6,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 **Status: release 1.0 not made; the top is not signed off in either revision.** The latest top sign-off is the fourth release run's, a clean `make signoff` of commit 22d0bd7 with commits f22cad5 and ba9c08e pulled in (runs/release.rst, Fourth release run): both partitions pass sign-off in both revisions (SIGNOFF PASS, recorded in runs/signoff.csv), `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps; the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF).
 
-The fifth release run (a clean `make signoff` of commit f9d003d from 00:50 on 2026-12-28, with later commits pulled in, runs/release.rst, Fifth release run) found the cause of the flat-timing misses in the partitions' timing views: scalar input arcs taken at an ideal edge (25 ps optimistic at the top's 75 ps edge) and clock-to-output arcs at the latest path's nominal delay (9.4 ps of hold hidden at FF). Since commit e550114 the views carry tables over the input's transition and the top derates their clock-to-output arcs by 0.87 and 1.07, which the view step checks; on the fourth run's top the views then read -17.4 ps and -7.5 ps on the two paths that flat timing failed. In that run both partitions repeated the fourth run's sign-off to the picosecond in both revisions (SIGNOFF PASS; the B0 sign-off commands run by hand after phase 2 had stopped on the top). The top's A0, now repairing against the truer views, did not reach sign-off: three versions of its ECO each left setup near -800 ps on one net that the ECO's route sent round slice 0, because the south channel's mouth at the west region is full (row pso_top:slack). CI last passed on commit 7094732 (12 passed, 0 failed); later commits change records, the README and the top's ECO (commit a37d845: drivers upsized before slew repair as well; on this top its ECO's route read -46.1 ps with no net round a partition, and its touch-up estimated +6.0 ps and was routing when this was written), which CI does not run.
+The fifth release run (a clean `make signoff` of commit f9d003d from 00:50 on 2026-12-28, with later commits pulled in, runs/release.rst, Fifth release run) found the cause of the flat-timing misses in the partitions' timing views: scalar input arcs taken at an ideal edge (25 ps optimistic at the top's 75 ps edge) and clock-to-output arcs at the latest path's nominal delay (9.4 ps of hold hidden at FF). Since commit e550114 the views carry tables over the input's transition and the top derates their clock-to-output arcs by 0.87 and 1.07, which the view step checks; on the fourth run's top the views then read -17.4 ps and -7.5 ps on the two paths that flat timing failed. In that run both partitions repeated the fourth run's sign-off to the picosecond in both revisions (SIGNOFF PASS; the B0 sign-off commands run by hand after phase 2 had stopped on the top). The top's A0, now repairing against the truer views, did not reach sign-off in this session: three versions of its ECO each left setup near -800 ps on one net that the ECO's route sent round slice 0, because the south channel's mouth at the west region is full (row pso_top:slack); a fourth, which upsizes drivers before slew repair (commit a37d845), routed without such a net, and its second touch-up round read +7.7 ps setup and +2.4 ps hold on its own extraction before its last route. CI last passed on commit 7094732 (12 passed, 0 failed); later commits change records, the README and the top's ECO (commit a37d845: drivers upsized before slew repair as well; on this top its ECO's route read -46.1 ps with no net round a partition, and after the first touch-up's route the second round's extraction read setup +7.7 ps, hold +2.4 ps and no slew violation, with 2 nets being routed when this was written; no sign-off has read that top), which CI does not run.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed three times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), and a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst).
 
