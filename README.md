@@ -18,7 +18,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in all four release runs (run 7: +29.7 ps, +3.1 ps) | signoff, fourth release run (22d0bd7 with f22cad5) |
 | Core clock at SS, pso_stress | 941 ps | setup +8.7 ps (est.), hold +12.1 ps; SIGNOFF PASS, on the RTL of commit f22cad5, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run, before that RTL change: +12.8 ps, +11.2 ps | signoff, fourth release run (22d0bd7 with f22cad5) |
-| Core clock at SS, pso_top | 941 ps | fourth release run: setup +7.2 ps (est.) at SS, hold +5.7 ps at FF; shift mode +212.5 ps and +5.7 ps; SIGNOFF FAIL on electrical only (row below). Fifth release run, with the new views: not signed off; setup -17.9 ps at global routes, and -761.8 to -865.8 ps after each of three ECO versions on one net that the ECO's route sent round slice 0 | signoff, fourth release run (ba9c08e); ECO logs, fifth release run |
+| Core clock at SS, pso_top | 941 ps | fourth release run: setup +7.2 ps (est.) at SS, hold +5.7 ps at FF; shift mode +212.5 ps and +5.7 ps; SIGNOFF FAIL on electrical only (row below). Fifth release run, with the new views: not signed off; setup -17.9 ps at global routes, and -761.8 to -865.8 ps after each of three ECO versions on one net that the ECO's route sent round slice 0; the fourth version (commit a37d845) -46.1 ps after its route and +7.7 ps setup, +2.4 ps hold on the second touch-up round's own extraction, not yet signed off | signoff, fourth release run (ba9c08e); ECO logs, fifth release run |
 | Data-net slew, A0 | at most 160 ps | pso_slice and pso_stress pass; pso_top 2 pins over, 179.6 ps and 172.7 ps (BUFx3 inputs fed by BUFx2 wire buffers in the south channel) | signoff electrical, fourth release run |
 | Flat timing across the hierarchy | met at SS and FF in both modes | not met: setup -14.8 ps at SS (func, `u_broadcast.orbit_hcoef[25]` into slice 3), hold -0.2 ps at FF in both modes (slice 3's pixel outputs into the wear tap), shift setup met (fourth release run). Cause: the partitions' views, mended in commit e550114; on the fourth run's routed top the new views read -17.4 ps and -7.5 ps on these paths, so the top's own repair now sees them. No top of the fifth release run reached this check | own check, fourth release run; views, fifth release run |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
