@@ -666,8 +666,8 @@ with no net round a partition: the worst path is now stress's ``status_overrun``
    eco_touch: func 1 cells added, 0 resized, 2 nets to route again
    eco_touch: shift 0 slew violations
 
-Its route of those 2 nets started at 07:39 and was running when this session's work was landed, so the top's A0
-of this run has no sign-off, GDS, flat timing or B0 yet; these figures are the flow's own extraction, not
+Its route of those 2 nets started at 07:39 and routed in one session; at 08:32 the top's GDS was being written.
+The top's A0 of this run has no sign-off, flat timing or B0 yet; these figures are the flow's own extraction, not
 sign-off's.
 
 Phase 2 built both partitions' B0 (stress's route stopped twice on a pin without an access point and routed in its
