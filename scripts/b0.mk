@@ -32,7 +32,7 @@ b0_run = $(B0_ENV) $(1) $(B0_OPENROAD) $(2) > $(B0_LOGS)/$(3).log 2>&1 || { tail
 
 # Repair in func, then in shift, then detailed routing in up to three sessions: one that stops on a pin
 # without an access point exits with 3, and the last routes every data net
-$(B0_STAMPS)/routed.hash: eco/b0_repair.tcl eco/b0_route.tcl $(B0_SESSION) $(B0_SDC) $(B0_START)/final.odb $(B0_START)/final.spef $(B0_BLOCK_VIEWS) FORCE
+$(B0_STAMPS)/routed.hash: eco/b0_repair.tcl eco/b0_route.tcl flow/eco_slew.tcl $(B0_SESSION) $(B0_SDC) $(B0_START)/final.odb $(B0_START)/final.spef $(B0_BLOCK_VIEWS) FORCE
 	$(call b0_stamp,$(B0_BLOCK_LIBS))
 $(B0_OUT)/b0_routed.odb: $(B0_STAMPS)/routed.hash
 	@mkdir -p $(B0_LOGS)
