@@ -54,7 +54,7 @@ The upstream engine must present the four streams in lockstep, so that the four 
 
 An input line is W + 8 contiguous pixels (four guard columns, W active columns and four guard columns), and `valid` must stay 1 from its first pixel to its `eol`. The guard columns must carry the neighbouring stripe's real pixels. The left guard of stream 0 and the right guard of stream 3 are not used. Lines may follow each other with no gap.
 
-Vertical blanking, from the `eol` of the last row of a frame to the next `sof`, must be at least max(4 (W + 8), 3 (W + 8) + 64) cycles. At the full width of 1,920 that is 7,712 cycles, or four line periods. The block flushes the last output rows of the frame in that time. A frame that starts earlier cuts the output of the previous frame short and sets that slice's sticky frame error in STATUS.
+Vertical blanking, from the `eol` of the last row of a frame to the next `sof`, must be at least max(4 (W + 8), 3 (W + 8) + 64) cycles. At the full width of 1,920 that is 7,712 cycles, or four line periods. The block flushes the last output rows of the frame in that time. A frame that starts before the flush has ended cuts the output of the previous frame short and sets that slice's sticky frame error in STATUS.
 
 Output lines are W contiguous pixels. An output row leaves one to three input lines after its source row, depending on the vertical orbit offset.
 
@@ -63,7 +63,7 @@ AXI4 master
 
 The wear merge uses ID 0 and INCR bursts of at most 16 beats of 16 bytes, which never cross a 4 KB boundary. At full width a finished block row needs 960 read beats and 960 write beats within one line period, which is about half of each channel at peak and 12.5% on average.
 
-No block is lost when the data of every read burst starts within 1,700 `clk` cycles of its AR handshake and `axi_awready` and `axi_wready` stay 1. You must size the interconnect and the DRAM queues for that bound. A slower answer does not stall the pixel path. Its blocks are lost, written with strobes 0, counted in LOST_COUNT and flagged as overrun in STRESS_STATUS. A response other than OKAY loses its blocks in the same way.
+No block is lost when the data of every read burst starts within 1,700 `clk` cycles of its AR handshake and arrives on consecutive cycles, every write response returns within 2,000 cycles of its burst's last write beat, and `axi_awready` and `axi_wready` stay 1, at full width with no horizontal blanking. At a smaller width the same bound holds only while the line period (with horizontal blanking) exceeds the read latency by at least 228 cycles. You must size the interconnect and the DRAM queues for that bound. A slower answer does not stall the pixel path. Its blocks are lost, written with strobes 0, counted in LOST_COUNT and flagged as overrun in STRESS_STATUS. A response other than OKAY loses its blocks in the same way.
 
 Each wear map takes H x 16 ceil(W / 8) bytes (16,588,800 bytes at 1,920 x 4,320) from a 16-byte aligned base.
 
@@ -100,9 +100,12 @@ CONTROL and GEOMETRY are taken at each frame start. ORBIT_CONFIG, the orbit tabl
 
 A wear-map counter holds 513 frames at full-scale drive, so you must swap the maps at least once in 512 frames:
 
-1. Write CONTROL[1] to select the other map. The set takes it at the next frame start.
-2. Poll STRESS_STATUS[3] (map A) or STRESS_STATUS[4] (map B), or MIRROR[8] or MIRROR[9], until the swapped-out map reads idle. The merge of the last block rows of a frame runs into the next frame, so the map stays busy for a while after the frame start.
-3. Read the map and fold it into your long-term wear record, then clear it to 0. An entry with bit 63 set has saturated and gives a lower bound only. The map must be folded and cleared before you select it again.
+1. Write CONTROL[1] to select the other map, and wait for its ring response. The set takes it at the next frame start.
+2. Read STATUS[23:16], the tag of the last launched set, until it changes. A frame that started before your write executed still uses the old map, and the map reads idle until that frame's first pixel reaches stress.
+3. Poll STRESS_STATUS[3] (map A) or STRESS_STATUS[4] (map B) until the swapped-out map reads idle. The merge of the last block rows of a frame runs into the next frame, so the map stays busy for a while after the frame start.
+4. Read the map and fold it into your long-term wear record, then clear it to 0. An entry with bit 63 set has saturated and gives a lower bound only. The map must be folded and cleared before you select it again.
+
+Read STATUS and STRESS_STATUS in steps 2 and 3, not MIRROR. Their reads are fetched behind your CONTROL write, while MIRROR can be 16 `ring_clk` cycles older than that write.
 
 After each fold, read STATUS[3:0], STRESS_STATUS[2:0] and LOST_COUNT, and clear them through STATUS_CLEAR and STRESS_CLEAR.
 

@@ -131,7 +131,7 @@ pso_slice
 Port                Width      Direction  Meaning
 ==================  =========  =========  =====================================================
 `clk`               1          in
-`rst_n`             1          in         synchronous, active low, from the top's reset pipeline
+`rst_n`             1          in         synchronous, active low, from the top's reset pipeline; pixels are ignored at every edge that samples `rst_n` at 0
 `slice_index`       2          in         strap: 0 to 3, west to east
 `pix_in_valid`      1          in         stream as at the top
 `pix_in_data`       30         in
@@ -226,7 +226,7 @@ Name               Address      Access  Reset   Fields
 PWL[16c + s]       0x4100 + 16c + s  RW  0      colour c (0 = R, 1 = G, 2 = B), segment s: [7:0] base, [15:8] slope
 MAP_A_BASE         0x4130       RW      0       [31:4] base address of wear map A; [3:0] read 0
 MAP_B_BASE         0x4131       RW      0       wear map B
-STRESS_STATUS      0x4132       R       0       [0] overrun, [1] read error, [2] write error (sticky); [3] map A busy, [4] map B busy; [15:8] tag of the last frame whose merge completed
+STRESS_STATUS      0x4132       R       0       [0] overrun, [1] read error, [2] write error (sticky); [3] map A busy, [4] map B busy; [15:8] tag of the last frame whose merge completed, which a frame cut before row 3 of its last block row does not update
 LOST_COUNT         0x4133       R       0       blocks lost, saturating at 0xFFFFFFFF
 STRESS_CLEAR       0x4134       W       \-      [0] clears overrun, [1] read error, [2] write error, [3] LOST_COUNT
 =================  ===========  ======  ======  ==================================================================
@@ -241,7 +241,7 @@ RING_ID   0x4F00   R       50534F01    block identifier and version
 MIRROR    0x4F01   R       0           [0] core active; [4:1] slice frame errors; [5] overrun, [6] read error, [7] write error; [8] map A busy, [9] map B busy; [10] commit pending; [23:16] tag of the last launched set
 ========  =======  ======  ==========  ==============================================================================
 
-MIRROR is refreshed from the core domain at least every 16 `ring_clk` cycles while the core is active. While the core is in reset it reads 0. Every other address in the window that no table names reads 0 and ignores writes.
+MIRROR is refreshed from the core domain at least every 16 `ring_clk` cycles while the core is active. While the core is in reset it reads 0. Every other address in the window that no table names reads 0 and ignores writes, and addresses 0x4200 to 0x4FFF are ring-domain addresses, whose reads are executed at once.
 
 Ring request handling
 ---------------------
@@ -270,7 +270,7 @@ lane bank update against a merge read of the same bank       the lane is served 
 merge read of a finished entry against the next block row    if the lane's first update of that block in the next block row has been issued, the entry is lost and counted, and its write strobes are 0
 AXI4 read against an earlier write to the same address       no read of a block row is issued before every write response of the previous block row has returned, so the read sees the write
 ring write against a commit                                  the shadows take the working copies as they stand at the frame start that takes the commit, so every write executed before that cycle is part of it
-configuration write during a frame                           top registers are sampled at frame start (CONTROL, GEOMETRY) or at commit (table, kernels); stress registers act from the next cycle
+configuration write during a frame                           top registers are sampled at frame start (CONTROL, GEOMETRY) or at commit (table, kernels); stress registers act from the next cycle, except MAP_A_BASE and MAP_B_BASE, which each frame takes with its first pixel on lane 0
 commit and frame start in one cycle                          the commit is taken at the next frame start
 `orbit_load` against frame start                             the set launched at a frame start is the one finished before it; a set still being computed goes to the next frame
 write FIFO full                                              the request is returned unchanged and retried by its sender

@@ -27,7 +27,7 @@ A frame has H rows of W active pixels per stripe (the GEOMETRY register, taken a
 
 An output row is W pixels. The output frame has H rows.
 
-The input line period is P cycles (W + 8 plus any horizontal blanking). Vertical blanking, from the `eol` of the last row of a frame to the next `sof`, must be at least V_min = max(4 (W + 8), 3 (W + 8) + 64) cycles. A frame that starts earlier is an early frame (see Flush).
+The input line period is P cycles (W + 8 plus any horizontal blanking). Vertical blanking, from the `eol` of the last row of a frame to the next `sof`, must be at least V_min = max(4 (W + 8), 3 (W + 8) + 64) cycles. Only a `sof` that arrives before the flush has ended starts an early frame (see Flush). A later `sof`, even one before V_min, starts a normal frame.
 
 Orbit
 -----
@@ -173,7 +173,7 @@ For each finished block row, the merge reads the wear map, adds the bank entries
 - No read burst of a block row is issued before every write response of the previous block row has returned.
 - A block is lost if its bank entry cannot be read before the lane's first update of that block in the next block row has been issued (overrun). The check is made in the cycle in which the merge's bank read is granted, and the update counts as issued once the lane's row-0 write of that entry has been given the bank port. A block is also lost if its read beat came with a response other than OKAY (read error). A lost block is written with strobes 0 and counted once in LOST_COUNT. A write response other than OKAY counts every block of its burst in LOST_COUNT and sets the write error flag, so a block can be counted twice. The pixel path never stalls.
 
-- An early frame can leave the last block row of the old frame unfinished, and the merge never waits for its missing rows. A block row cut in its rows 0 to 2 is dropped without a merge and is not counted. A block row cut in its row 3 is merged with the rows already added, and a group of fewer than four pixels is dropped. The busy time of the map ends with the last block row that was merged.
+- An early frame can leave the last block row of the old frame unfinished, and the merge never waits for its missing rows. A block row cut in its rows 0 to 2 is dropped without a merge and is not counted. A block row with no pixel of its row 3 counts as cut in rows 0 to 2. A block row cut in its row 3 is merged with the rows already added, and a group of fewer than four pixels is dropped. The busy time of the map ends with the last block row that was merged.
 
 No block is lost when every read burst's data starts within 1,700 cycles of its AR handshake and arrives on consecutive cycles, every write response returns within 2,000 cycles of its burst's last write beat, and `axi_wready` and `axi_awready` are 1, at full width and with no horizontal blanking. The bound follows from the line period of 1,928 cycles, less the 124 cycles in which a burst's blocks are finished, less the merge's own pipeline. At a smaller width the line period is shorter, so the same bound holds only while the line period P (with horizontal blanking) exceeds the read latency by at least 228 cycles.
 
@@ -183,9 +183,11 @@ Map swap and idle status
 The host swaps the maps through CONTROL[1], which the set takes at the next frame start. A map is busy from the first lane pixel of a frame that uses it, with wear enabled, until the last write response of that frame's last block row has returned. The merge of a frame's last block rows runs into the next frame, so the host must wait until the swapped-out map is idle before it folds and clears it. A map shows idle until the first lane pixel of a frame that uses it, so the host follows this order:
 
 1. Write CONTROL[1] and wait for its ring response.
-2. Read the tag of the last launched set (STATUS[23:16] or MIRROR[23:16]) and wait until it changes. The last frame that uses the old map has then started on every lane.
-3. Wait until STRESS_STATUS or MIRROR shows the old map idle.
+2. Read the tag of the last launched set (STATUS[23:16]) and wait until it changes. The last frame that uses the old map has then started on every lane.
+3. Wait until STRESS_STATUS shows the old map idle.
 4. Fold and clear the old map.
+
+Use STATUS and STRESS_STATUS for steps 2 and 3, because their reads are fetched behind the CONTROL write. MIRROR can be 16 `ring_clk` cycles older than that write and still show the tag and the idle map from before a frame start that took the old map.
 
 The host must do this at least every 512 frames.
 

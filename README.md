@@ -34,7 +34,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 196.9 to 296.6 ps; pso_stress 58.7 ps over 209.0 to 267.7 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 7 |
 | IR drop inside a partition | 2.0% | slice 0.63% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 7 |
 | IR drop at the top | 1.0% | 0.72% | signoff ir, fourth release run |
-| IR sum, partition and top | 3% per rail | 0.71% VDD, 0.58% VSS_SUM | own check, run 7 |
+| IR sum, partition and top | 3% per rail | 1.63% VDD, 1.23% VSS; passed again in the fourth release run, whose record gives no figure | own check, first release run |
 | Power at the workload, TT | reported | 49.3 mW per slice, 56.7 mW stress (est.) | signoff power, run 7 |
 | DRC, LVS, routing | clean | clean at every level and revision that sign-off has run on (all but the top's B0) | signoff, fourth release run |
 | Mutants | 85% over all, 70% in control | pso_slice 90% and 90%, pso_stress 100% and 95%, pso_top passing, with three survivors judged equivalent (runs/mutants_first.rst) | signoff, run 7 |
