@@ -63,7 +63,7 @@ AXI4 master
 
 The wear merge uses ID 0 and INCR bursts of at most 16 beats of 16 bytes, which never cross a 4 KB boundary. At full width a finished block row needs 960 read beats and 960 write beats within one line period, which is about half of each channel at peak and 12.5% on average.
 
-No block is lost when the data of every read burst starts within 1,700 `clk` cycles of its AR handshake and arrives on consecutive cycles, every write response returns within 2,000 cycles of its burst's last write beat, and `axi_awready` and `axi_wready` stay 1, at full width with no horizontal blanking. At a smaller width the same bound holds only while the line period (with horizontal blanking) exceeds the read latency by at least 228 cycles. You must size the interconnect and the DRAM queues for that bound. A slower answer does not stall the pixel path. Its blocks are lost, written with strobes 0, counted in LOST_COUNT and flagged as overrun in STRESS_STATUS. A response other than OKAY loses its blocks in the same way.
+No block is lost when the data of every read burst starts within 1,700 `clk` cycles of its AR handshake and arrives on consecutive cycles, every write response returns within 2,000 cycles of its burst's last write beat, and `axi_awready` and `axi_wready` stay 1, at full width with no horizontal blanking. At a smaller width the same bound holds only while the line period (with horizontal blanking) exceeds the read latency by at least 228 cycles. You must size the interconnect and the DRAM queues for that bound. A slower answer does not stall the pixel path. Its blocks are lost, counted in LOST_COUNT and flagged as overrun in STRESS_STATUS, and they are written with strobes 0 unless their block row is dropped (specification, Wear merge). A response other than OKAY loses its blocks in the same way.
 
 Each wear map takes H x 16 ceil(W / 8) bytes (16,588,800 bytes at 1,920 x 4,320) from a 16-byte aligned base.
 

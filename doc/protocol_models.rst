@@ -190,4 +190,4 @@ Where the specification leaves a detail open, the models make these choices:
 Left out
 --------
 
-The models leave out the other three lanes and the merge's round robin among them, the limits of 64 read and 32 write bursts outstanding, the status words that share the core-to-ring handshake, reads and writes of ring-domain registers, and a core reset during a merge. The no-loss latency bound of the specification, section Wear merge, is not checked, because it needs the full line period.
+The models leave out the other three lanes and the merge's round robin among them, the limits of 64 read and 64 write bursts outstanding, the status words that share the core-to-ring handshake, reads and writes of ring-domain registers, and a core reset during a merge. The no-loss latency bound of the specification, section Wear merge, is not checked, because it needs the full line period.

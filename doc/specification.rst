@@ -169,9 +169,9 @@ Wear merge
 For each finished block row, the merge reads the wear map, adds the bank entries, and writes the result back.
 
 - Bursts are at most 16 beats, never cross a 4 KB boundary, and each covers one lane segment's beats in order. A burst is issued once row 3 of every block that it covers has been written in the bank. Bursts of the four lanes are issued in strict round-robin order, lane 0 first, within a block row.
-- When read data arrives, the merge reads the two bank entries of the beat, adds them to the counters, and sends the write beat. The write burst of the same address and length is issued with the first beat of its read data. At most 64 read bursts and 32 write bursts are outstanding. `axi_rready` is 0 while the merge cannot take a beat.
+- When read data arrives, the merge reads the two bank entries of the beat, adds them to the counters, and sends the write beat. The write burst of the same address and length is issued with the first beat of its read data. At most 64 read bursts and 64 write bursts are outstanding. `axi_rready` is 0 while the merge cannot take a beat.
 - No read burst of a block row is issued before every write response of the previous block row has returned.
-- A block is lost if its bank entry cannot be read before the lane's first update of that block in the next block row has been issued (overrun). The check is made in the cycle in which the merge's bank read is granted, and the update counts as issued once the lane's row-0 write of that entry has been given the bank port. A block is also lost if its read beat came with a response other than OKAY (read error). A lost block is written with strobes 0 and counted once in LOST_COUNT. A write response other than OKAY counts every block of its burst in LOST_COUNT and sets the write error flag, so a block can be counted twice. The pixel path never stalls.
+- A block is lost if its bank entry cannot be read before the lane's first update of that block in the next block row has been issued (overrun). The check is made in the cycle in which the merge's bank read is granted, and the update counts as issued once the lane's row-0 write of that entry has been given the bank port. A block is also lost if its read beat came with a response other than OKAY (read error). The merge takes each block row when its row 3 begins, and holds the row that it merges and up to two waiting rows. A block row taken while two rows wait pushes out the older waiting row, which is dropped without bursts. Its blocks are lost, since the rows after it have overwritten its entries unless those rows are narrower. Any other lost block is written with strobes 0. A lost block is counted once in LOST_COUNT. A write response other than OKAY counts every block of its burst in LOST_COUNT and sets the write error flag, so a block can be counted twice. The pixel path never stalls.
 
 - An early frame can leave the last block row of the old frame unfinished, and the merge never waits for its missing rows. A block row cut in its rows 0 to 2 is dropped without a merge and is not counted. A block row with no pixel of its row 3 counts as cut in rows 0 to 2. A block row cut in its row 3 is merged with the rows already added, and a group of fewer than four pixels is dropped. The busy time of the map ends with the last block row that was merged.
 
@@ -180,7 +180,7 @@ No block is lost when every read burst's data starts within 1,700 cycles of its 
 Map swap and idle status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host swaps the maps through CONTROL[1], which the set takes at the next frame start. A map is busy from the first lane pixel of a frame that uses it, with wear enabled, until the last write response of that frame's last block row has returned. The merge of a frame's last block rows runs into the next frame, so the host must wait until the swapped-out map is idle before it folds and clears it. A map shows idle until the first lane pixel of a frame that uses it, so the host follows this order:
+The host swaps the maps through CONTROL[1], which the set takes at the next frame start. A map is busy from the first lane pixel of a frame that uses it, with wear enabled, until the last write response of that frame's last block row has returned. If an early frame cuts the frame, the map is busy until the last write response of the last block row that is merged has returned, or until cycle 13 of the early frame if that is later. The merge of a frame's last block rows runs into the next frame, so the host must wait until the swapped-out map is idle before it folds and clears it. A map shows idle until the first lane pixel of a frame that uses it, so the host follows this order:
 
 1. Write CONTROL[1] and wait for its ring response.
 2. Read the tag of the last launched set (STATUS[23:16]) and wait until it changes. The last frame that uses the old map has then started on every lane.
@@ -223,7 +223,7 @@ The crossings get a third kind of reset. The raw resets are combined (`rst_n` an
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The pixel path, stress and the top's core logic return to their reset state. Pixels are ignored until the core leaves reset. The AXI4 master drops its valid outputs and abandons every outstanding transaction, and the NoC port, which shares `rst_n`, does the same. The merge starts clean at the next frame. The ring node keeps forwarding flits and refuses every request to a core-held register until the core is active again. Writes in the FIFO that were not yet executed are lost, although they were answered as executed, since the core registers that they target are reset too.
+The pixel path, stress and the top's core logic return to their reset state. Pixels are ignored until the core leaves reset. The AXI4 master drops its valid outputs and abandons every outstanding transaction, and the NoC port, which shares `rst_n`, does the same. The merge starts clean at the next frame. The ring node keeps forwarding flits. From the ring cycle in which `rst_n` falls until the core is active again, it refuses every request to a core-held register. Writes in the FIFO that were not yet executed are lost, although they were answered as executed, since the core registers that they target are reset too.
 
 Reset of the ring alone
 ~~~~~~~~~~~~~~~~~~~~~~~

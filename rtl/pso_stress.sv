@@ -94,6 +94,7 @@ module pso_stress
   logic                pending_map;
   logic [WIDTH_W-1:0]  pending_width;
   logic [HEIGHT_W-1:0] pending_height;
+  logic [5:0]          set_age;
   logic [3:0]          lane_valid;
   logic [3:0][29:0]    lane_data;
   logic [3:0]          lane_sof;
@@ -140,6 +141,17 @@ module pso_stress
       pending_map <= wear_map;
       pending_width <= frame_width;
       pending_height <= frame_height;
+    end
+  end
+
+  // A slice stops the old frame at the sof, and the set travels as deep as
+  // the lane streams, so no pixel of the old frame is left in the lanes six
+  // cycles after the set arrives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_age <= '0;
+    end else begin
+      set_age <= {set_age[4:0], orbit_load};
     end
   end
 
@@ -203,6 +215,7 @@ module pso_stress
       .set_map          (pending_map),
       .set_width        (pending_width),
       .set_height       (pending_height),
+      .frame_over       (set_age[5]),
       .update_valid     (update_valid),
       .update_overwrite (update_overwrite),
       .update_start     (update_start),

@@ -14,6 +14,7 @@ module pso_stress_block_sum (
   input  logic        set_map,
   input  logic [10:0] set_width,
   input  logic [12:0] set_height,
+  input  logic        frame_over,
   output logic        update_valid,
   output logic        update_overwrite,
   output logic        update_start,
@@ -116,9 +117,10 @@ module pso_stress_block_sum (
   // unfinished. If it was in row 3 the merge must not wait for it, so the
   // row is declared complete and the entries keep the rows added so far.
   // A row 3 cut before its first group was never announced, so the cut
-  // announces it.
-  assign update_finish = start_pixel & in_block_row & ((last_row == 2'd3) | row3_pixel);
-  assign cut_push = start_pixel & in_block_row & (last_row != 2'd3) & row3_pixel;
+  // announces it. The cut is acted on once the next frame's set has passed
+  // the lane pipeline, not at that frame's first pixel, which may never come.
+  assign update_finish = frame_over & in_block_row & ((last_row == 2'd3) | row3_pixel);
+  assign cut_push = frame_over & in_block_row & (last_row != 2'd3) & row3_pixel;
 
   // take the pending set with the first pixel of a frame
   always_ff @(posedge clk) begin
@@ -145,7 +147,7 @@ module pso_stress_block_sum (
       issue_start <= 1'b0;
       issue_row0_block <= '0;
     end else begin
-      if (start_pixel) begin
+      if (start_pixel || frame_over) begin
         in_block_row <= 1'b0;
       end else if (row_begin) begin
         in_block_row <= 1'b1;
@@ -162,7 +164,7 @@ module pso_stress_block_sum (
     end
   end
 
-  // announce each block row as its row 3 begins
+  // announce each block row as its row 3 begins, a cut row as never the last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_start <= 1'b0;
@@ -176,14 +178,14 @@ module pso_stress_block_sum (
       frame_start <= start_pixel & set_enable;
       frame_map <= set_map;
       row_push <= row3_begin | cut_push;
-      row_last <= final_block_row;
+      row_last <= final_block_row & !frame_over;
       row_tag <= active_tag;
       row_map <= active_map;
       row_width <= active_width;
     end
   end
 
-  // mark the map in use until the frame's last block row is summed
+  // mark the map in use until the frame's last block row is summed or cut
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       using_valid <= 1'b0;
@@ -191,14 +193,14 @@ module pso_stress_block_sum (
     end else if (start_pixel) begin
       using_valid <= set_enable;
       using_map <= set_map;
-    end else if (row3_end && final_block_row) begin
+    end else if ((row3_end && final_block_row) || frame_over) begin
       using_valid <= 1'b0;
     end
   end
 
   // Keep the cut row's map busy until the merge holds the row, which it
-  // does four cycles after the cut, since the new frame's set ends the
-  // lane's own use of that map at once.
+  // does four cycles after the cut, since the cut ends the lane's own use
+  // of that map at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       handover <= '0;

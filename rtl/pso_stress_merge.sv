@@ -157,12 +157,15 @@ module pso_stress_merge (
     end
   end
 
-  // A row is dropped, and counted lost, when the merge is three block
-  // rows behind. Its entries have been overwritten by then.
+  // A row that arrives with every slot taken pushes out the older waiting
+  // row, which is dropped and counted lost. The rows after it have
+  // overwritten its entries unless they are narrower, while the arriving
+  // row's entries are all still in the banks.
+  assign row_drop = row_push_q & !row_done & (&slot_valid);
   assign free_slot = ~shifted_valid & {shifted_valid[SLOTS-2:0], 1'b1};
-  assign row_drop = row_push_q & (free_slot == '0);
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        move;
     logic        valid;
     logic [46:0] fields;
     logic [3:0]  begun;
@@ -174,15 +177,21 @@ module pso_stress_merge (
     logic [3:0]  shifted_written;
     logic [35:0] raised_reach;
 
-    // retire the merged row
+    // retire the merged row, or close up behind the dropped one
+    if (slot == 0) begin : g_merged
+      assign move = row_done;
+    end else begin : g_waiting
+      assign move = row_done | row_drop;
+    end
+
     if (slot < SLOTS - 1) begin : g_shift
-      assign shifted_valid[slot] = row_done ? slot_valid[slot + 1] : valid;
-      assign shifted_fields = row_done ? slot_fields[slot + 1] : fields;
-      assign shifted_begun = row_done ? slot_begun[slot + 1] : begun;
-      assign shifted_reach = row_done ? slot_reach[slot + 1] : reach;
-      assign shifted_written = row_done ? slot_written_ahead[slot + 1] : written_ahead;
+      assign shifted_valid[slot] = move ? slot_valid[slot + 1] : valid;
+      assign shifted_fields = move ? slot_fields[slot + 1] : fields;
+      assign shifted_begun = move ? slot_begun[slot + 1] : begun;
+      assign shifted_reach = move ? slot_reach[slot + 1] : reach;
+      assign shifted_written = move ? slot_written_ahead[slot + 1] : written_ahead;
     end else begin : g_end
-      assign shifted_valid[slot] = valid & !row_done;
+      assign shifted_valid[slot] = valid & !move;
       assign shifted_fields = fields;
       assign shifted_begun = begun;
       assign shifted_reach = reach;
@@ -498,7 +507,7 @@ module pso_stress_merge (
   logic       aw_credit;
   logic       beat_active;
   logic [1:0] aw_count;
-  logic [5:0] write_outstanding;
+  logic [6:0] write_outstanding;
   logic [3:0] w_count;
   logic [3:0] w_inflight;
   logic [4:0] w_stage_valid;
@@ -540,7 +549,7 @@ module pso_stress_merge (
       aw_room <= 1'b0;
     end else begin
       w_room <= (w_count + w_inflight + 4'(beat_done)) < 4'(W_DEPTH);
-      aw_room <= ((aw_count + 2'(aw_push)) < 2'd2) & ((write_outstanding + 6'(aw_push)) < 6'd32);
+      aw_room <= ((aw_count + 2'(aw_push)) < 2'd2) & ((write_outstanding + 7'(aw_push)) < 7'd64);
     end
   end
 
@@ -698,6 +707,8 @@ module pso_stress_merge (
   // count write responses
   logic        b_capture_valid;
   logic [1:0]  b_capture_resp;
+  logic        b_waiting;
+  logic [1:0]  b_waiting_resp;
   logic        b_valid;
   logic [1:0]  b_lane;
   logic [27:0] b_address;
@@ -724,6 +735,24 @@ module pso_stress_merge (
     b_capture_resp <= axi_bresp;
   end
 
+  // A response waits in the queue until the sequence presents its burst,
+  // because the sequence presents none in the cycle after it takes a lane
+  // that it loaded in the cycle before.
+  pso_stress_queue #(
+    .WIDTH   (2),
+    .DEPTH   (2),
+    .COUNT_W (2)
+  ) u_b_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (b_capture_valid),
+    .push_data (b_capture_resp),
+    .out_ready (running & b_valid),
+    .out_valid (b_waiting),
+    .out_data  (b_waiting_resp),
+    .count     ()
+  );
+
   pso_stress_burst u_response_bursts (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -742,8 +771,8 @@ module pso_stress_merge (
   );
 
   // lose every block of a burst answered with an error
-  assign b_take = running & b_capture_valid & b_valid;
-  assign b_error = (b_capture_resp != 2'b00);
+  assign b_take = running & b_waiting & b_valid;
+  assign b_error = (b_waiting_resp != 2'b00);
   assign b_blocks = {b_length, 1'b0} - {5'd0, b_segment_end & row_odd};
   assign row_done = running & b_idle;
 
@@ -754,7 +783,7 @@ module pso_stress_merge (
       write_outstanding <= '0;
     end else begin
       read_outstanding <= read_outstanding + 7'(ar_issue) - 7'(beat_done & beat_last);
-      write_outstanding <= write_outstanding + 6'(aw_push) - 6'(b_capture_valid & (write_outstanding != 6'd0));
+      write_outstanding <= write_outstanding + 7'(aw_push) - 7'(b_capture_valid & (write_outstanding != 7'd0));
     end
   end
 
@@ -762,6 +791,10 @@ module pso_stress_merge (
   logic [1:0]  beat_lost;
   logic [5:0]  burst_lost;
   logic [10:0] row_lost;
+  logic [10:0] drop_blocks;
+
+  // count the W blocks of the dropped row
+  assign drop_blocks = {slot_fields[1][35:28], 3'b000} - {8'd0, slot_fields[1][36], 2'b00};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -778,7 +811,7 @@ module pso_stress_merge (
     end else begin
       beat_lost <= beat_done ? {1'b0, even_lost | even_lost_now} + {1'b0, has_odd & (odd_lost | odd_lost_now)} : 2'd0;
       burst_lost <= (b_take & b_error) ? b_blocks : 6'd0;
-      row_lost <= row_drop ? row_width_q : 11'd0;
+      row_lost <= row_drop ? drop_blocks : 11'd0;
       lost_increment <= {10'd0, beat_lost} + {6'd0, burst_lost} + {1'd0, row_lost};
       overrun_event <= row_drop | (beat_done & (even_late | odd_late | even_late_now | odd_late_now));
       read_error_event <= beat_done & read_error;

@@ -71,11 +71,13 @@ module pso_top_ring_node
   assign core_held = in_window & (address[11:9] == 3'd0);
   assign ring_held = in_window & (address[11:9] != 3'd0);
 
-  // decide on core-held requests
-  assign can_queue = core_active & !fifo_full;
+  // Decide on core-held requests. rst_n asserts the link reset at once, but core_active, the fetch
+  // state and the mirror clear only at the next ring edge, so the link reset qualifies their answers.
+  assign can_queue = core_active & link_ring_rst_n & !fifo_full;
   assign accept_write = core_held & write & can_queue;
   assign start_fetch = core_held & !write & can_queue & (fetch_state == FETCH_IDLE);
-  assign read_hit = core_held & !write & (fetch_state == FETCH_HELD) & (fetch_address == address[8:0]);
+  assign read_hit = core_held & !write & link_ring_rst_n & (fetch_state == FETCH_HELD) &
+                    (fetch_address == address[8:0]);
   assign execute = ring_held | accept_write | read_hit;
 
   // queue writes and fetches
@@ -86,7 +88,7 @@ module pso_top_ring_node
   always_comb begin
     case (address[11:0])
       12'hF00: ring_read_data = RING_ID;
-      12'hF01: ring_read_data = mirror;
+      12'hF01: ring_read_data = link_ring_rst_n ? mirror : '0;
       default: ring_read_data = '0;
     endcase
   end

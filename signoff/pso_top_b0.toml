@@ -6,6 +6,13 @@ synth = "build/pso_top/final.v"
 odb = "build/pso_top_b0/final.odb"
 gds = "build/pso_top_b0/final.gds"
 
+# Runs past the design bench's twelve
+[[extra_bench]]
+top = "pso_tb"
+files = ["tb/pso_tb_ref.sv", "tb/pso_tb_video.sv", "tb/pso_tb_axi.sv", "tb/pso_tb_ring.sv", "tb/pso_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=wear_bound", "+test=split_response", "+test=row_queue", "+test=cut_idle", "+test=reset_fall"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/b0/pso_top.func.sdc"]

@@ -1325,13 +1325,24 @@ module pso_tb;
     u_axi.w_ready_percent = 100;
     u_axi.r_gap_percent = 0;
     u_axi.b_delay_spread = 0;
+
+    // Hold the write response of lane 0's first burst for 700 cycles, so that the responses of the
+    // rest of block row 0 return behind it on consecutive cycles.
+    u_axi.slow_low = 32'h0020_0B10;
+    u_axi.slow_high = 32'h0020_0B20;
+    u_axi.slow_response = 700;
+    u_axi.longest_run = 0;
     wait_clk(60);
     wear_begin();
     f3 = frame(0, 0, 0, 1);
     wait_output(f3);
     wait_merge_idle(400);
+    $display("  at most %0d write responses on consecutive cycles", u_axi.longest_run);
     check_wear(f3, f3, -1, 32'h0, 32'hFFFF_FFFF, lost);
     check_stress_status(3'b000, 0, "inside a page");
+    u_axi.slow_low = '0;
+    u_axi.slow_high = '0;
+    u_axi.slow_response = 0;
   endtask
 
   task automatic test_errors();
@@ -1733,6 +1744,65 @@ module pso_tb;
     wait_output(f4);
     reg_check(STATUS, {8'h0, 8'(u_video.frames[f4].tag), 16'h0}, 32'h00FF010F,
               "STATUS after the frames");
+  endtask
+
+  // Drop rst_n for 10 ns, 0.2 ns after the ring edge at which the flit enters the node. The master
+  // drives the flit at one edge and the node takes it at the next, 5 ns later.
+  task automatic reset_after_entry(input int slot);
+    while (u_ring.sent_time[slot] < 0.0) @(posedge ring_clk);
+    #(u_ring.sent_time[slot] + 5.2 - $realtime);
+    u_video.ignore_output = 1'b1;
+    u_video.core_reset();
+    rst_n = 1'b0;
+    $display("  rst_n falls at %0.1f ns, flit sent at %0.1f ns", $realtime, u_ring.sent_time[slot]);
+    #10.0;
+    rst_n = 1'b1;
+    release_output();
+    u_ring.await(slot);
+    $display("  flit %s returned as %s", u_ring.show(u_ring.sent_flit[slot]),
+             u_ring.show(u_ring.returned_flit[slot]));
+    u_ring.wait_edges(20);
+  endtask
+
+  task automatic test_reset_fall();
+    int slot;
+    int status;
+    logic [31:0] data;
+
+    phase("write to ORBIT_TABLE[6] as rst_n falls");
+    reg_write(ORBIT_TABLE + 16'd6, 32'h0000_0102);
+    u_ring.post({2'b01, ORBIT_TABLE + 16'd6, 32'h0000_0A05}, slot);
+    reset_after_entry(slot);
+    if (u_ring.returned_flit[slot] !== u_ring.sent_flit[slot])
+      fail("write answered in the ring cycle in which rst_n fell");
+    reg_check(ORBIT_TABLE + 16'd6, 32'h0, 32'hFFFFFFFF, "ORBIT_TABLE[6] after the reset");
+    reg_write(ORBIT_TABLE + 16'd6, 32'h0000_0A05);
+    reg_check(ORBIT_TABLE + 16'd6, 32'h0000_0A05, 32'hFFFFFFFF, "ORBIT_TABLE[6] after the retry");
+
+    // Check first that 40 edges are enough for the fetch to be held, then repeat it with the reset.
+    phase("read of a held value as rst_n falls");
+    reg_write(ORBIT_TABLE + 16'd7, 32'h0000_0B06);
+    u_ring.attempt(1'b0, ORBIT_TABLE + 16'd7, 32'h0, data, status);
+    u_ring.wait_edges(40);
+    u_ring.attempt(1'b0, ORBIT_TABLE + 16'd7, 32'h0, data, status);
+    if (status != 1 || data !== 32'h0000_0B06)
+      fail($sformatf("held read returned status %0d data %08h", status, data));
+    u_ring.attempt(1'b0, ORBIT_TABLE + 16'd7, 32'h0, data, status);
+    if (status != 0) fail("first read attempt executed");
+    u_ring.wait_edges(40);
+    u_ring.post({2'b00, ORBIT_TABLE + 16'd7, 32'h0}, slot);
+    reset_after_entry(slot);
+    if (u_ring.returned_flit[slot] !== u_ring.sent_flit[slot])
+      fail("held value read in the ring cycle in which rst_n fell");
+    reg_check(ORBIT_TABLE + 16'd7, 32'h0, 32'hFFFFFFFF, "ORBIT_TABLE[7] after the reset");
+
+    phase("MIRROR read as rst_n falls");
+    ring_register(MIRROR, data);
+    if (data[0] !== 1'b1) fail($sformatf("MIRROR reads %08h before the reset", data));
+    u_ring.post({2'b00, MIRROR, 32'h0}, slot);
+    reset_after_entry(slot);
+    if (u_ring.returned_flit[slot] !== {2'b10, MIRROR, 32'h0})
+      fail("MIRROR not read as in reset in the ring cycle in which rst_n fell");
   endtask
 
   task automatic test_reset_ring();
@@ -2173,6 +2243,256 @@ module pso_tb;
     $display("  %0d of 11 cuts disagree with the specification", failed_cases);
   endtask
 
+  // Full width at the no-loss bound. Every write response returns 2,000 cycles after its last W
+  // beat, so that a whole block row of write bursts is open at once. Map B is 0xB10 bytes into a
+  // 4 KB page, so that most lane segments are split at a 4 KB boundary.
+  task automatic test_wear_bound();
+    int f [3];
+    int lost;
+
+    phase("configure W = 1920, H = 16, map A on a 4 KB boundary");
+    set_geometry(1920, 16);
+    program_pwl(0);
+    program_maps(32'h0010_0000, 32'h0040_0B10);
+    reg_write(CONTROL, 32'h1);
+    u_axi.read_latency = 1600;
+    u_axi.b_delay = 2000;
+    wear_begin();
+    wait_clk(120);
+
+    phase("two frames on map A with lines back to back, read data and write responses at their bounds");
+    f[0] = frame(0, 0, 0, 1);
+    f[1] = frame(vblank_min(1920), 0, 0, 0);
+    wait_started(f[1]);
+    wait_clk(60);
+    reg_write(CONTROL, 32'h3);
+    wait_output(f[1]);
+    $display("  at most %0d write bursts outstanding", u_axi.write_peak);
+    u_axi.write_peak = 0;
+
+    phase("a third frame on map B, with 4 KB splits");
+    f[2] = frame(vblank_min(1920), 0, 0, 1);
+    wait_output(f[2]);
+    wait_merge_idle(400);
+    $display("  at most %0d write bursts outstanding, worst read latency %0d cycles", u_axi.write_peak,
+             u_axi.worst_latency);
+    check_wear(f[0], f[2], -1, 32'h0, 32'hFFFF_FFFF, lost);
+    check_stress_status(3'b000, 0, "at the bound");
+    u_axi.b_delay = 2;
+  endtask
+
+  // At W = 20 a lane segment is 3 beats. With map A at 0x10000F50, lane 3's segment of block
+  // row 0 at 0x10000FE0 is split at the 4 KB boundary into bursts of 2 beats and 1 beat.
+  task automatic test_split_response();
+    int f [3];
+    int lost;
+    logic [31:0] base;
+
+    phase("configure W = 20, H = 8, lane 3 of block row 0 split at 4 KB");
+    base = 32'h1000_0F50;
+    set_geometry(20, 8);
+    program_pwl(0);
+    program_maps(base, 32'h2000_0000);
+    reg_write(CONTROL, 32'h1);
+    u_axi.read_latency = 20;
+    u_axi.b_delay = 1;
+
+    // Delay the response of lane 2's burst in block row 0 to 10 cycles, so that it and the
+    // responses of lane 3's two bursts return on consecutive cycles.
+    u_axi.slow_low = base + 2 * 48;
+    u_axi.slow_high = base + 3 * 48;
+    u_axi.slow_response = 9;
+    wear_begin();
+    wait_clk(120);
+
+    phase("three frames with a 300-cycle line period");
+    f[0] = frame(0, 0, 272, 1);
+    f[1] = frame(vblank_min(20), 0, 272, 0);
+    f[2] = frame(vblank_min(20), 0, 272, 1);
+    wait_output(f[2]);
+    wait_merge_idle(200);
+    $display("  at most %0d write responses on consecutive cycles", u_axi.longest_run);
+    if (u_axi.longest_run < 3) fail("bench setup: no three write responses on consecutive cycles");
+    check_wear(f[0], f[2], -1, 32'h0, 32'hFFFF_FFFF, lost);
+    check_stress_status(3'b000, 0, "after split bursts");
+    u_axi.slow_low = '0;
+    u_axi.slow_high = '0;
+    u_axi.slow_response = 0;
+    u_axi.b_delay = 2;
+  endtask
+
+  // Compare the map with the snapshot plus the frames first to last when the merge falls behind
+  // by block rows. Each entry must hold the sums of some of the frames, and the entries of the
+  // last frame's last block row must hold its own. Returns the blocks left out.
+  function automatic int compare_row_queue(input int first, input int last);
+    logic [35:0] sums [8][int unsigned];
+    logic [63:0] value;
+    logic [63:0] seen;
+    logic [31:0] live_low;
+    int count;
+    int best;
+    int taken;
+    int lost;
+    int mismatches;
+    int missed;
+    count = last - first + 1;
+    for (int f = first; f <= last; f++) begin
+      u_video.frame_wear(f);
+      sums[f - first] = u_video.wear_sum;
+    end
+    live_low = u_video.frames[last].base +
+               (u_video.frames[last].height / 4 - 1) * 64 * ((u_video.frames[last].width + 7) / 8);
+    lost = 0;
+    mismatches = 0;
+    missed = 0;
+    foreach (sums[0][entry]) begin
+      seen = u_axi.entry(entry << 3);
+      best = -1;
+      for (int mask = 0; mask < (1 << count); mask++) begin
+        value = snapshot.exists(entry) ? snapshot[entry] : 64'h0;
+        taken = 0;
+        for (int index = 0; index < count; index++) begin
+          if (mask[index]) begin
+            value = u_video.u_ref.merge(value, int'(sums[index][entry][11:0]),
+                                        int'(sums[index][entry][23:12]),
+                                        int'(sums[index][entry][35:24]));
+            taken++;
+          end
+        end
+        if (value === seen && (best < 0 || taken > $countones(best))) best = mask;
+      end
+      if (best < 0) begin
+        mismatches++;
+        if (mismatches <= 8)
+          fail($sformatf("wear entry %08h is %016h, the sum of no set of frames %0d to %0d",
+                         entry << 3, seen, first, last));
+        continue;
+      end
+      lost += count - $countones(best);
+      if ((entry << 3) >= live_low && !best[count - 1]) begin
+        missed++;
+        if (missed <= 8)
+          fail($sformatf("wear entry %08h of the last block row lacks frame %0d", entry << 3, last));
+      end
+    end
+    $display("  wear: %0d entries, %0d blocks lost, %0d mismatches, %0d of the last block row missed",
+             sums[0].size(), lost, mismatches, missed);
+    return lost;
+  endfunction
+
+  // Six frames at W = 16, H = 8, lines back to back and minimum vertical blanking, with read data
+  // 150 cycles after AR in frames 0 and 1, 250 in frames 2 and 3 and 400 in frames 4 and 5. The
+  // merge falls behind by block rows, and the last frame's last block row must still be merged.
+  task automatic test_row_queue();
+    int f [6];
+    int lost;
+
+    phase("configure W = 16, H = 8");
+    set_geometry(16, 8);
+    program_pwl(0);
+    program_maps(32'h0000_4000, 32'h0000_8000);
+    reg_write(CONTROL, 32'h1);
+    u_axi.read_latency = 150;
+    u_axi.b_delay = 2;
+    u_axi.b_delay_spread = 8;
+    wear_begin();
+    wait_clk(120);
+
+    phase("six frames with read data 150, then 250, then 400 cycles after AR");
+    f[0] = frame(0, 0, 0, 1);
+    for (int index = 1; index < 6; index++) f[index] = frame(vblank_min(16), 0, 0, index % 2);
+    wait_started(f[2]);
+    u_axi.read_latency = 250;
+    wait_started(f[4]);
+    u_axi.read_latency = 400;
+    wait_output(f[5]);
+    wait_merge_idle(200);
+    $display("  %0d of 12 block rows read", u_axi.read_bursts / 4);
+    if (u_axi.read_bursts > 4 * 10) fail("bench setup: the merge did not fall behind by block rows");
+    lost = compare_row_queue(f[0], f[5]);
+    check_stress_status((lost > 0) ? 3'b001 : 3'b000, lost, "behind by block rows");
+    u_axi.b_delay_spread = 0;
+  endtask
+
+  // Frame next starts early and gives no output. Map A must show idle soon after the later of the
+  // last write response and the start of frame next.
+  task automatic await_idle_after_cut(input int next, input string where);
+    longint ready;
+    longint seen;
+    logic [31:0] data;
+    wait_input(next);
+    u_video.frames[next].cut = 1'b1;
+    u_video.frames[next].cut_edge = u_video.now_edge();
+    while (u_axi.outstanding() > 0) @(posedge clk);
+    ready = (u_axi.response_edge > u_video.frames[next].sof_edge) ? u_axi.response_edge :
+            u_video.frames[next].sof_edge;
+    $display("  last write response %0d cycles after the sof of frame %0d",
+             u_axi.response_edge - u_video.frames[next].sof_edge, next);
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(STRESS_STATUS, data);
+      if (data[3] == 1'b0) break;
+      if (u_video.now_edge() - ready > 20000) break;
+      u_ring.wait_edges(10);
+    end
+    seen = u_video.now_edge();
+    if (data[3] !== 1'b0)
+      fail($sformatf("%s: map A busy %0d cycles after the last write response and the sof (%08h)",
+                     where, seen - ready, data));
+    else
+      $display("  map A idle seen %0d cycles after the last write response and the sof", seen - ready);
+    if (data[3] == 1'b0 && seen - ready > 2000)
+      fail($sformatf("%s: map A idle only %0d cycles after the last write response and the sof",
+                     where, seen - ready));
+    u_ring.wait_edges(20);
+    ring_register(MIRROR, data);
+    if (data[9:8] !== 2'b00) fail($sformatf("%s: MIRROR reads %08h", where, data));
+  endtask
+
+  // W = 16, H = 16 and 300-cycle lines. A frame cut after block row 1, and then one cut in row 3 of
+  // block row 2, each by an early frame of one row that gives no output.
+  task automatic test_cut_idle();
+    int f [4];
+    int lost;
+    int rows_left;
+    int columns_left;
+    logic [31:0] data;
+
+    phase("configure W = 16, H = 16, map A");
+    set_geometry(16, 16);
+    program_pwl(0);
+    program_maps(32'h0000_7000, 32'h0000_9000);
+    reg_write(CONTROL, 32'h1);
+    u_axi.read_latency = 40;
+    wear_begin();
+    wait_clk(120);
+
+    phase("frame of 10 rows, then an early frame of one row, then no video");
+    f[0] = frame(0, 10, 276, 1);
+    f[1] = frame(276, 1, 276, 0);
+    wait_row(f[0], 5, 0);
+    reg_read(STRESS_STATUS, data);
+    if (data[3] !== 1'b1) fail($sformatf("map A idle during a frame that uses it (%08h)", data));
+    await_idle_after_cut(f[1], "cut after block row 1");
+    check_wear(f[0], f[0], -1, 32'h0, 32'hFFFF_FFFF, lost);
+    check_stress_status(3'b000, 0, "cut after block row 1");
+
+    phase("frame cut in row 3 of block row 2, then an early frame of one row");
+    wear_begin();
+    f[2] = frame(276, 14, 276, 0);
+    f[3] = frame(20, 1, 276, 1);
+    wait_input(f[3]);
+    rows_left = u_video.left_count[f[2]][0] / 16;
+    columns_left = u_video.left_count[f[2]][0] % 16;
+    $display("  frame %0d cut after %0d rows and %0d pixels", f[2], rows_left, columns_left);
+    if (rows_left != 11 || columns_left < 4)
+      fail($sformatf("bench setup: frame %0d cut after %0d rows and %0d pixels, not in a whole group of row 11",
+                     f[2], rows_left, columns_left));
+    await_idle_after_cut(f[3], "cut in row 3");
+    check_wear(f[2], f[2], -1, 32'h0, 32'hFFFF_FFFF, lost);
+    check_stress_status(3'b000, 0, "cut in row 3");
+    reg_write(STATUS_CLEAR, 32'hF);
+  endtask
+
   logic [31:0] model_parameters [8];
   logic [47:0] model_writes [512];
   logic [95:0] model_wear [4096];
@@ -2357,6 +2677,14 @@ module pso_tb;
     end
   end
 
+  initial begin : run_reset_fall
+    while (!test_running) @(posedge clk);
+    if (test_name == "reset_fall") begin
+      test_reset_fall();
+      test_running = 1'b0;
+    end
+  end
+
   initial begin : run_reset_ring
     while (!test_running) @(posedge clk);
     if (test_name == "reset_ring") begin
@@ -2397,6 +2725,38 @@ module pso_tb;
     end
   end
 
+  initial begin : run_wear_bound
+    while (!test_running) @(posedge clk);
+    if (test_name == "wear_bound") begin
+      test_wear_bound();
+      test_running = 1'b0;
+    end
+  end
+
+  initial begin : run_split_response
+    while (!test_running) @(posedge clk);
+    if (test_name == "split_response") begin
+      test_split_response();
+      test_running = 1'b0;
+    end
+  end
+
+  initial begin : run_row_queue
+    while (!test_running) @(posedge clk);
+    if (test_name == "row_queue") begin
+      test_row_queue();
+      test_running = 1'b0;
+    end
+  end
+
+  initial begin : run_cut_idle
+    while (!test_running) @(posedge clk);
+    if (test_name == "cut_idle") begin
+      test_cut_idle();
+      test_running = 1'b0;
+    end
+  end
+
 
   task automatic finish_run();
     int total;
@@ -2422,6 +2782,7 @@ module pso_tb;
     case (test_name)
       "workload": limit_us = 150.0;
       "merge": limit_us = 200.0;
+      "wear_bound": limit_us = 200.0;
       default: limit_us = 80.0;
     endcase
     fork
@@ -2435,7 +2796,8 @@ module pso_tb;
     power_on();
     test_running = 1'b1;
     if (!(test_name inside {"workload", "orbit", "blanking", "merge", "errors", "ring", "reset_core",
-                            "reset_ring", "reset_both", "reset_blank", "model", "cut_rows"})) begin
+                            "reset_fall", "reset_ring", "reset_both", "reset_blank", "model", "cut_rows",
+                            "wear_bound", "split_response", "row_queue", "cut_idle"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_running = 1'b0;
     end

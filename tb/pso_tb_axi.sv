@@ -110,6 +110,10 @@ module pso_tb_axi (
   int     read_bursts = 0;
   int     write_bursts = 0;
   int     responses = 0;
+  longint response_edge = -1;
+  int     response_run = 0;
+  int     longest_run = 0;
+  int     write_peak = 0;
   logic [31:0] watch_low [2];
   logic [31:0] watch_high [2];
   int     watch_flight [2];
@@ -368,7 +372,9 @@ module pso_tb_axi (
           write_is_error.push_back(1'b0);
         end
         write_bursts++;
-        if (write_queue.size() + response_queue.size() > 32)
+        if (write_queue.size() + response_queue.size() > write_peak)
+          write_peak = write_queue.size() + response_queue.size();
+        if (write_queue.size() + response_queue.size() > 64)
           fail($sformatf("%0d write bursts outstanding", write_queue.size() + response_queue.size()));
       end
       // With aw_wait set, every write request waits that many cycles for its handshake, so
@@ -418,6 +424,9 @@ module pso_tb_axi (
 
       // write responses
       if (bvalid && bready) begin
+        response_run = (response_edge == edge_count - 1) ? response_run + 1 : 1;
+        if (response_run > longest_run) longest_run = response_run;
+        response_edge = edge_count;
         void'(response_queue.pop_front());
         if (flight.size() > 0) begin
           count_watch(flight[0].address, flight[0].length, -1);

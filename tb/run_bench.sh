@@ -15,10 +15,15 @@ runs=(
   "+test=errors"
   "+test=ring"
   "+test=reset_core"
+  "+test=reset_fall"
   "+test=reset_ring"
   "+test=reset_both +seed=3"
   "+test=reset_blank"
   "+test=cut_rows"
+  "+test=wear_bound"
+  "+test=split_response"
+  "+test=row_queue"
+  "+test=cut_idle"
   "+test=model"
 )
 if [ "$#" -gt 0 ]; then
