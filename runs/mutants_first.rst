@@ -78,3 +78,25 @@ The stress mutant run on that RTL (signoff command, bench, mutants and coverage 
 - ``last_row`` updated on every cycle in lane 1. Only lane 0 announces block rows, and a lane's finish at a cut is the same whether ``last_row`` holds the last issued row or the last pixel's row, since a partial row-3 group now finishes the row too.
 
 Both were judged by reading the RTL, not by a proof or a probe run.
+
+Wear merge and ring node faults
+-------------------------------
+
+Commit ac7e335 mends four faults of the wear merge and one of the ring node, each with a bench run that fails on the
+earlier RTL (``wear_bound``, ``split_response``, ``row_queue``, ``cut_idle``, ``reset_fall``). The design bench
+keeps its limit of twelve runs, so the five runs form an extra bench in each sign-off configuration, which the
+mutant and coverage checks run but a release does not count. The merge test now holds one write response for
+700 cycles, so that 21 responses return on consecutive cycles. Without that, a mutant of the response sequence's
+``fresh`` flag survived, since the new response queue absorbs a one-cycle gap.
+
+The sign-off command's bench, mutant and coverage checks on commit 5284680:
+
+=========  ================  =====================  ==========================================
+Level      Mutants, all      Mutants, control       Survivors
+=========  ================  =====================  ==========================================
+pso_stress 30 of 30          18 of 20               the ``handover`` reset and lane 1's ``last_row`` above
+pso_top    29 of 30          18 of 20               the three of the first run, in slice 1, slice 2 and the
+                                                    coefficient generator
+=========  ================  =====================  ==========================================
+
+Each survivor was drawn and judged before (above), again by reading the RTL only.
