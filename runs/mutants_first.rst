@@ -97,6 +97,13 @@ Level      Mutants, all      Mutants, control       Survivors
 pso_stress 30 of 30          18 of 20               the ``handover`` reset and lane 1's ``last_row`` above
 pso_top    29 of 30          18 of 20               the three of the first run, in slice 1, slice 2 and the
                                                     coefficient generator
+pso_slice  26 of 30          17 of 20               seven, two of them new (below)
 =========  ================  =====================  ==========================================
 
-Each survivor was drawn and judged before (above), again by reading the RTL only.
+At pso_stress and pso_top each survivor was drawn and judged before (above). The slice's RTL did not change, but
+its draw did. Five of its survivors were judged before: the capture register of pair 0, bank 1, the reset value of
+``set_height``, the flush term ``!input_line``, the vertical filter's marker and the edge gate's enable. The two new
+ones are the frame set's ``triple_load`` stuck at 1 and its clock gate's enable held at 1 during reset. Either makes
+the triple registers load in every cycle. They hold three times the kernel registers, which change only at a set
+load, so a load in every other cycle writes the value that they already hold, and the reset branch sets the same
+reset values as before. All were judged by reading the RTL only, with no probe run.

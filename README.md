@@ -4,11 +4,11 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, fourth release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; the top is not signed off in either revision.** The latest top sign-off is the fourth release run's, a clean `make signoff` of commit 22d0bd7 with commits f22cad5 and ba9c08e pulled in (runs/release.rst, Fourth release run): both partitions pass sign-off in both revisions (SIGNOFF PASS, recorded in runs/signoff.csv), `pso_slice` A0 setup +31.1 ps and hold +3.0 ps, `pso_stress` A0 +8.7 ps and +12.1 ps, `pso_slice` B0 +4.1 ps and +7.1 ps, `pso_stress` B0 +10.5 ps and +5.8 ps; the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF).
+**Status: release 1.0 not made; `pso_stress` and the top are not signed off on the current RTL.** Commit ac7e335 mends four faults of the wear merge (`pso_stress`) and one of the ring node (`pso_top`), so every layout figure of those two levels in the table below comes from the earlier RTL. The sixth release run (a build of commit eb7d6d3 in an empty build folder, started at 18:14 on 2026-12-28, with the RTL of ac7e335 and later commits pulled in before the stages that hash them; runs/release.rst, Sixth release run) rebuilds every level on the new RTL. When this was written `pso_slice` A0 had passed sign-off (SIGNOFF PASS, setup +31.1 ps, hold +3.0 ps, the earlier runs' figures to the picosecond, since its inputs did not change), its B0 was being routed, `pso_stress` A0 was in its ECO's route, and the top waits for both partitions' views. The new run's stress and top figures, and both levels' B0, are not yet known.
 
-The fifth release run (a clean `make signoff` of commit f9d003d from 00:50 on 2026-12-28, with later commits pulled in, runs/release.rst, Fifth release run) found the cause of the flat-timing misses in the partitions' timing views: scalar input arcs taken at an ideal edge (25 ps optimistic at the top's 75 ps edge) and clock-to-output arcs at the latest path's nominal delay (9.4 ps of hold hidden at FF). Since commit e550114 the views carry tables over the input's transition and the top derates their clock-to-output arcs by 0.87 and 1.07, which the view step checks; on the fourth run's top the views then read -17.4 ps and -7.5 ps on the two paths that flat timing failed. In that run both partitions repeated the fourth run's sign-off to the picosecond in both revisions (SIGNOFF PASS; the B0 sign-off commands run by hand after phase 2 had stopped on the top). The top's A0, now repairing against the truer views, did not reach sign-off in this session: three versions of its ECO each left setup near -800 ps on one net that the ECO's route sent round slice 0, because the south channel's mouth at the west region is full (row pso_top:slack); a fourth, which upsizes drivers before slew repair (commit a37d845), routed without such a net, and its second touch-up round read +7.7 ps setup and +2.4 ps hold on its own extraction before its last route. CI last passed on commit 7094732 (12 passed, 0 failed); later commits change records, the README and the top's ECO (commit a37d845: drivers upsized before slew repair as well; on this top its ECO's route read -46.1 ps with no net round a partition, and after the first touch-up's route the second round's extraction read setup +7.7 ps, hold +2.4 ps and no slew violation, with 2 nets being routed when this was written; no sign-off has read that top), which CI does not run.
+The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07; its top ECO of commit a37d845 read +7.7 ps setup and +2.4 ps hold on its own extraction before its last route, and no sign-off read that top. CI last passed on commit 8897c30 (12 passed, 0 failed), which holds the RTL and tests of ac7e335; later commits change records and the README.
 
-RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed three times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), and a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst).
+RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed four times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst), and commit ac7e335 mends five faults: the merge's limit of 32 outstanding write bursts lost wear inside the specification's no-loss bound (now 64, one block row's bursts), a write response in the response sequence's idle cycle after a 4 KB split was lost and stopped the merge for good (responses now wait in a two-entry queue), a full row queue dropped the arriving live row (the older waiting row is now dropped), a cut frame's map stayed busy until a later frame reached the lanes (the cut is now acted on six cycles after the next frame's set reaches stress), and the ring node answered core-held requests in the ring cycle in which `rst_n` fell (its answers are now qualified by the link reset). Each has a bench run that fails on the earlier RTL: `wear_bound`, `split_response`, `row_queue`, `cut_idle` and `reset_fall`.
 
 ## Targets and results
 
@@ -16,8 +16,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in all four release runs (run 7: +29.7 ps, +3.1 ps) | signoff, fourth release run (22d0bd7 with f22cad5) |
-| Core clock at SS, pso_stress | 941 ps | setup +8.7 ps (est.), hold +12.1 ps; SIGNOFF PASS, on the RTL of commit f22cad5, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run, before that RTL change: +12.8 ps, +11.2 ps | signoff, fourth release run (22d0bd7 with f22cad5) |
+| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in the fourth, fifth and sixth release runs (run 7: +29.7 ps, +3.1 ps) | signoff, sixth release run |
+| Core clock at SS, pso_stress | 941 ps | setup +8.7 ps (est.), hold +12.1 ps; SIGNOFF PASS, on the RTL of commit f22cad5 (before the wear merge faults were mended in commit ac7e335; the sixth release run had not signed off the new RTL when this was written), with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run, before that RTL change: +12.8 ps, +11.2 ps | signoff, fourth release run (22d0bd7 with f22cad5) |
 | Core clock at SS, pso_top | 941 ps | fourth release run: setup +7.2 ps (est.) at SS, hold +5.7 ps at FF; shift mode +212.5 ps and +5.7 ps; SIGNOFF FAIL on electrical only (row below). Fifth release run, with the new views: not signed off; setup -17.9 ps at global routes, and -761.8 to -865.8 ps after each of three ECO versions on one net that the ECO's route sent round slice 0; the fourth version (commit a37d845) -46.1 ps after its route and +7.7 ps setup, +2.4 ps hold on the second touch-up round's own extraction, not yet signed off | signoff, fourth release run (ba9c08e); ECO logs, fifth release run |
 | Data-net slew, A0 | at most 160 ps | pso_slice and pso_stress pass; pso_top 2 pins over, 179.6 ps and 172.7 ps (BUFx3 inputs fed by BUFx2 wire buffers in the south channel) | signoff electrical, fourth release run |
 | Flat timing across the hierarchy | met at SS and FF in both modes | not met: setup -14.8 ps at SS (func, `u_broadcast.orbit_hcoef[25]` into slice 3), hold -0.2 ps at FF in both modes (slice 3's pixel outputs into the wear tap), shift setup met (fourth release run). Cause: the partitions' views, mended in commit e550114; on the fourth run's routed top the new views read -17.4 ps and -7.5 ps on these paths, so the top's own repair now sees them. No top of the fifth release run reached this check | own check, fourth release run; views, fifth release run |
@@ -27,7 +27,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Utilization, A0 | 53% slices, 52% stress, within one point | 52.91% and 52.33% | own check, fourth release run |
 | Die ratio of the top | 4.45:1 to 4.55:1 | 4.486:1 (789.750 x 176.040 um) | own check, fourth release run |
 | Cells, pso_slice | about 22,000 | 22,636 after synthesis | signoff, run 7 |
-| Cells, pso_stress | about 19,000 | 36,320 after synthesis, off the estimate | signoff, fourth release run |
+| Cells, pso_stress | about 19,000 | 36,483 after synthesis on the RTL of commit ac7e335, 37,565 placed, off the estimate | synthesis and placement, sixth release run |
 | Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
 | SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
 | Clock slew at every tree pin | at most 80 ps | pso_slice 65.6 ps, pso_stress 51.5 ps, pso_top 68.4 ps, every corner and mode | own check, fourth release run |
@@ -37,7 +37,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | IR sum, partition and top | 3% per rail | 1.63% VDD, 1.23% VSS; passed again in the fourth release run, whose record gives no figure | own check, first release run |
 | Power at the workload, TT | reported | 49.3 mW per slice, 56.7 mW stress (est.) | signoff power, run 7 |
 | DRC, LVS, routing | clean | clean at every level and revision that sign-off has run on (all but the top's B0) | signoff, fourth release run |
-| Mutants | 85% over all, 70% in control | pso_slice 90% and 90%, pso_stress 100% and 95%, pso_top passing, with three survivors judged equivalent (runs/mutants_first.rst) | signoff, run 7 |
+| Mutants | 85% over all, 70% in control | pso_slice 86.7% and 85%, pso_stress 100% and 90%, pso_top 96.7% and 90%, every survivor judged equivalent by reading the RTL (runs/mutants_first.rst) | signoff --only, commit 5284680 |
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the fourth release run's netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, fourth release run |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, fourth release run |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second, third and fourth release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, fourth release run; own B0 checks, run 7 |
@@ -55,6 +55,8 @@ The open items stand in signoff/pending with their figures. In short:
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder.
 - The stage stamps hash each stage's scripts but not the Makefile's recipes. A change to a shared flow file after a release run has stamped the partitions' stages makes that run's later make calls (through the blocks step) rebuild the partitions, which limits the fixes that can enter a running release run.
 - The stress partition is 36,320 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
+- Weaknesses of the mends of commit ac7e335, found by reasoning and by probe runs: a block row pushed out of a full row queue is dropped without bursts, which loses only overwritten entries when the later rows are at least as wide, but also live entries where a later frame is narrower (the specification, Wear merge, says so); the six cycles by which stress acts on a cut after the next frame's set rest on the broadcast being as deep as the wear tap, and the bench also passes with five, so no test checks that depth; the rumur model of the wear merge still hands a cut row back at the lane's `sof`; the ring node's answers now follow the link reset's asynchronous fall, which leaves a window of one clear-to-Q and a few gates before a `ring_clk` edge in which the response register and the write FIFO's push can resolve differently, and the clear-to-Q arc is not timed by sign-off.
+- The five bench runs of commit ac7e335 stand in an extra bench of each sign-off configuration, since the design bench is held to twelve runs: mutants and coverage run them, gate-level simulation does not, and a release counts the design bench alone. `tb/run_bench.sh` runs all seventeen.
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
 
 ## Using the repository
