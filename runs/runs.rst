@@ -93,4 +93,7 @@ Release run 5                pso_top      ECO          -765.1 ps      -865.6 ps 
 Release run 5                pso_top      ECO          -865.8 ps      -1.59 ns    -8.9 ps     \-        \-    \-          release.rst (commit 353b163)
 Release run 5, ECO trial     pso_top      ECO          -869.5 ps      -1.59 ns    -9.4 ps     \-        \-    \-          release.rst (no neighbouring nets)
 Release run 5                pso_top      ECO          -46.1 ps       -46.1 ps    -15.8 ps    \-        \-    \-          release.rst (commit a37d845)
+Release run 6                pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     \-          release.rst
+Release run 6                pso_stress   routing      -9.2 ps (GR)   -18.9 ps    +15.0 ps    0         \-    \-          release.rst (RTL of ac7e335)
+Release run 6                pso_stress   ECO          -10.5 ps       -14.9 ps    +3.6 ps     \-        \-    \-          release.rst (before repair)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
