@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, fourth release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; `pso_stress` and the top are not signed off on the current RTL.** Commit ac7e335 mends four faults of the wear merge (`pso_stress`) and one of the ring node (`pso_top`), so every layout figure of those two levels in the table below comes from the earlier RTL. The sixth release run (a build of commit eb7d6d3 in an empty build folder, started at 18:14 on 2026-12-28, with the RTL of ac7e335 and later commits pulled in before the stages that hash them; runs/release.rst, Sixth release run) rebuilds every level on the new RTL. When this was written `pso_slice` A0 had passed sign-off (SIGNOFF PASS, setup +31.1 ps, hold +3.0 ps, the earlier runs' figures to the picosecond, since its inputs did not change), its B0 was being routed, `pso_stress` A0 was in its ECO's route, and the top waits for both partitions' views. The new run's stress and top figures, and both levels' B0, are not yet known.
+**Status: release 1.0 not made; `pso_stress` and the top are not signed off on the current RTL.** Commit ac7e335 mends four faults of the wear merge (`pso_stress`) and one of the ring node (`pso_top`), so every layout figure of those two levels in the table below comes from the earlier RTL. The sixth release run (a build of commit eb7d6d3 in an empty build folder, started at 18:14 on 2026-12-28, with the RTL of ac7e335 and later commits pulled in before the stages that hash them; runs/release.rst, Sixth release run) rebuilds every level on the new RTL. When this was written (00:03 on 2026-12-29) `pso_slice` A0 had passed sign-off (SIGNOFF PASS, setup +31.1 ps, hold +3.0 ps, the earlier runs' figures to the picosecond, since its inputs did not change) and its B0 sign-off was running; `pso_stress` A0 on the new RTL was built (the flow's own extraction after its ECO: setup +9.5 ps, hold +11.4 ps, no slew violation) and its sign-off and B0 were running; the top's A0 had started at 00:02. None of the new run's stress or top figures is a sign-off figure yet.
 
 The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07; its top ECO of commit a37d845 read +7.7 ps setup and +2.4 ps hold on its own extraction before its last route, and no sign-off read that top. CI last passed on commit 8897c30 (12 passed, 0 failed), which holds the RTL and tests of ac7e335; later commits change records and the README.
 
