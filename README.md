@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, fourth release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; `pso_stress` and the top are not signed off on the current RTL.** Commit ac7e335 mends four faults of the wear merge (`pso_stress`) and one of the ring node (`pso_top`), so every layout figure of those two levels in the table below comes from the earlier RTL. The sixth release run (a build of commit eb7d6d3 in an empty build folder, started at 18:14 on 2026-12-28, with the RTL of ac7e335 and later commits pulled in before the stages that hash them; runs/release.rst, Sixth release run) rebuilds every level on the new RTL. When this was written (00:03 on 2026-12-29) `pso_slice` A0 had passed sign-off (SIGNOFF PASS, setup +31.1 ps, hold +3.0 ps, the earlier runs' figures to the picosecond, since its inputs did not change) and its B0 sign-off was running; `pso_stress` A0 on the new RTL was built (the flow's own extraction after its ECO: setup +9.5 ps, hold +11.4 ps, no slew violation) and its sign-off and B0 were running; the top's A0 had started at 00:02. None of the new run's stress or top figures is a sign-off figure yet.
+**Status: release 1.0 not made; `pso_stress` and the top are not signed off on the current RTL.** Commit ac7e335 mends four faults of the wear merge (`pso_stress`) and one of the ring node (`pso_top`), so every layout figure of those two levels in the table below comes from the earlier RTL. The sixth release run (a build of commit eb7d6d3 in an empty build folder, started at 18:14 on 2026-12-28, with the RTL of ac7e335 and later commits pulled in before the stages that hash them; runs/release.rst, Sixth release run) rebuilds every level on the new RTL. When this was written (00:03 on 2026-12-29) `pso_slice` A0 had passed sign-off (SIGNOFF PASS, setup +31.1 ps, hold +3.0 ps, the earlier runs' figures to the picosecond, since its inputs did not change) and its B0 passed sign-off at 00:12 (SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, as before); `pso_stress` A0 on the new RTL was built (the flow's own extraction after its ECO: setup +9.5 ps, hold +11.4 ps, no slew violation) and its sign-off and B0 were running; the top's A0 had started at 00:02. None of the new run's stress or top figures is a sign-off figure yet.
 
 The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07; its top ECO of commit a37d845 read +7.7 ps setup and +2.4 ps hold on its own extraction before its last route, and no sign-off read that top. CI last passed on commit 8897c30 (12 passed, 0 failed), which holds the RTL and tests of ac7e335; later commits change records and the README.
 
@@ -40,7 +40,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Mutants | 85% over all, 70% in control | pso_slice 86.7% and 85%, pso_stress 100% and 90%, pso_top 96.7% and 90%, every survivor judged equivalent by reading the RTL (runs/mutants_first.rst) | signoff --only, commit 5284680 |
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the fourth release run's netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, fourth release run |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, fourth release run |
-| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second, third and fourth release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, fourth release run; own B0 checks, run 7 |
+| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second to sixth release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, fourth release run; own B0 checks, run 7 |
 | B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS, setup +10.5 ps, hold +5.8 ps (third release run: +5.8 ps, +8.0 ps). First release run: +7.6 ps, +8.1 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, fourth release run; own B0 checks, run 7 |
 | B0, pso_top | sign-off of the B0 configuration | not signed off; in the fourth release run its repair estimated +35.6 ps at SS and +8.0 ps hold at FF, and its route had not ended when this was written. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
