@@ -98,6 +98,11 @@ names = ["frame_height[0]", "frame_height[1]"]
 reason = "Stress counts whole block rows of four rows, and the height must be a multiple of 4, so only frame_height[12:2] is read."
 
 [[allow]]
+what = "unread_input"
+names = ["frame_width[0]", "frame_width[1]"]
+reason = "The width must be a multiple of 4 (interface description, GEOMETRY), and stress counts beats, blocks and lost blocks from frame_width[10:2] alone."
+
+[[allow]]
 what = "constant_output"
 names = ["axi_awid", "axi_arid", "axi_awsize", "axi_arsize", "axi_awburst", "axi_arburst", "axi_awlock", "axi_arlock", "axi_awcache", "axi_arcache", "axi_awprot", "axi_arprot", "axi_awqos", "axi_arqos"]
 reason = "The interface description fixes these AXI4 fields for every transaction (ID 0, 16-byte beats, INCR bursts, cache 4'b0011, no lock, protection or QoS)."
