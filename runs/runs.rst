@@ -98,5 +98,6 @@ Release run 6                pso_stress   routing      -9.2 ps (GR)   -18.9 ps  
 Release run 6                pso_stress   ECO          -10.5 ps       -14.9 ps    +3.6 ps     \-        \-    \-          release.rst (before repair)
 Release run 6                pso_stress   ECO          +9.5 ps        0           +11.4 ps    \-        \-    \-          release.rst (after route)
 Release run 6, B0            pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     \-          release.rst
+Release run 6                pso_stress   sign-off     +9.8 ps        0           +11.5 ps    0         0     \-          release.rst (RTL of ac7e335)
 Release run 6                pso_top      routing      -19.5 ps (GR)  -289.7 ps   +7.6 ps     0         \-    \-          release.rst (RTL of ac7e335)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, fourth release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; `pso_stress` and the top are not signed off on the current RTL.** Commit ac7e335 mends four faults of the wear merge (`pso_stress`) and one of the ring node (`pso_top`), so every layout figure of those two levels in the table below comes from the earlier RTL. The sixth release run (a build of commit eb7d6d3 in an empty build folder, started at 18:14 on 2026-12-28, with the RTL of ac7e335 and later commits pulled in before the stages that hash them; runs/release.rst, Sixth release run) rebuilds every level on the new RTL. When this was written (00:03 on 2026-12-29) `pso_slice` A0 had passed sign-off (SIGNOFF PASS, setup +31.1 ps, hold +3.0 ps, the earlier runs' figures to the picosecond, since its inputs did not change) and its B0 passed sign-off at 00:12 (SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, as before); `pso_stress` A0 on the new RTL was built (the flow's own extraction after its ECO: setup +9.5 ps, hold +11.4 ps, no slew violation) and its sign-off and B0 were running; the top's A0 had started at 00:02. None of the new run's stress or top figures is a sign-off figure yet.
+**Status: release 1.0 not made; the top is not signed off on the current RTL, and `pso_stress` in A0 only.** Commit ac7e335 mends four faults of the wear merge (`pso_stress`) and one of the ring node (`pso_top`), so every layout figure of those two levels in the table below comes from the earlier RTL. The sixth release run (a build of commit eb7d6d3 in an empty build folder, started at 18:14 on 2026-12-28, with the RTL of ac7e335 and later commits pulled in before the stages that hash them; runs/release.rst, Sixth release run) rebuilds every level on the new RTL. When this was written (00:03 on 2026-12-29) `pso_slice` A0 had passed sign-off (SIGNOFF PASS, setup +31.1 ps, hold +3.0 ps, the earlier runs' figures to the picosecond, since its inputs did not change) and its B0 passed sign-off at 00:12 (SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, as before); `pso_stress` A0 on the new RTL passed sign-off at 01:34 (SIGNOFF PASS, setup +9.8 ps, hold +11.5 ps, after commit f613be7 listed the two width bits that the mend left unread) and its B0 was being routed; the top's A0 had started at 00:02. The top's A0 was in its first detailed route (global route: setup -19.5 ps, no overflow), so the top's and the stress partition's B0 and the top's A0 have no sign-off on the new RTL.
 
 The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07; its top ECO of commit a37d845 read +7.7 ps setup and +2.4 ps hold on its own extraction before its last route, and no sign-off read that top. CI last passed on commit 8897c30 (12 passed, 0 failed), which holds the RTL and tests of ac7e335; later commits change records and the README.
 
@@ -17,7 +17,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in the fourth, fifth and sixth release runs (run 7: +29.7 ps, +3.1 ps) | signoff, sixth release run |
-| Core clock at SS, pso_stress | 941 ps | setup +8.7 ps (est.), hold +12.1 ps; SIGNOFF PASS, on the RTL of commit f22cad5 (before the wear merge faults were mended in commit ac7e335; the sixth release run had not signed off the new RTL when this was written), with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run, before that RTL change: +12.8 ps, +11.2 ps | signoff, fourth release run (22d0bd7 with f22cad5) |
+| Core clock at SS, pso_stress | 941 ps | setup +9.8 ps (est.), hold +11.5 ps; SIGNOFF PASS on the RTL of commit ac7e335 (sixth release run). Fourth release run, RTL of commit f22cad5: +8.7 ps, +12.1 ps, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run, before that RTL change: +12.8 ps, +11.2 ps | signoff, sixth release run (runs/signoff.csv) |
 | Core clock at SS, pso_top | 941 ps | fourth release run: setup +7.2 ps (est.) at SS, hold +5.7 ps at FF; shift mode +212.5 ps and +5.7 ps; SIGNOFF FAIL on electrical only (row below). Fifth release run, with the new views: not signed off; setup -17.9 ps at global routes, and -761.8 to -865.8 ps after each of three ECO versions on one net that the ECO's route sent round slice 0; the fourth version (commit a37d845) -46.1 ps after its route and +7.7 ps setup, +2.4 ps hold on the second touch-up round's own extraction, not yet signed off | signoff, fourth release run (ba9c08e); ECO logs, fifth release run |
 | Data-net slew, A0 | at most 160 ps | pso_slice and pso_stress pass; pso_top 2 pins over, 179.6 ps and 172.7 ps (BUFx3 inputs fed by BUFx2 wire buffers in the south channel) | signoff electrical, fourth release run |
 | Flat timing across the hierarchy | met at SS and FF in both modes | not met: setup -14.8 ps at SS (func, `u_broadcast.orbit_hcoef[25]` into slice 3), hold -0.2 ps at FF in both modes (slice 3's pixel outputs into the wear tap), shift setup met (fourth release run). Cause: the partitions' views, mended in commit e550114; on the fourth run's routed top the new views read -17.4 ps and -7.5 ps on these paths, so the top's own repair now sees them. No top of the fifth release run reached this check | own check, fourth release run; views, fifth release run |
