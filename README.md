@@ -6,7 +6,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 **Status: release 1.0 not made; the top is not signed off on the current RTL, and `pso_stress` in A0 only.** Commit ac7e335 mends four faults of the wear merge (`pso_stress`) and one of the ring node (`pso_top`), so every layout figure of those two levels in the table below comes from the earlier RTL. The sixth release run (a build of commit eb7d6d3 in an empty build folder, started at 18:14 on 2026-12-28, with the RTL of ac7e335 and later commits pulled in before the stages that hash them; runs/release.rst, Sixth release run) rebuilds every level on the new RTL. When this was written (00:03 on 2026-12-29) `pso_slice` A0 had passed sign-off (SIGNOFF PASS, setup +31.1 ps, hold +3.0 ps, the earlier runs' figures to the picosecond, since its inputs did not change) and its B0 passed sign-off at 00:12 (SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, as before); `pso_stress` A0 on the new RTL passed sign-off at 01:34 (SIGNOFF PASS, setup +9.8 ps, hold +11.5 ps, after commit f613be7 listed the two width bits that the mend left unread) and its B0 was being routed; the top's A0 had started at 00:02. The top's A0 was in its first detailed route (global route: setup -19.5 ps, no overflow), so the top's and the stress partition's B0 and the top's A0 have no sign-off on the new RTL.
 
-The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07; its top ECO of commit a37d845 read +7.7 ps setup and +2.4 ps hold on its own extraction before its last route, and no sign-off read that top. CI last passed on commit 8897c30 (12 passed, 0 failed), which holds the RTL and tests of ac7e335; later commits change records and the README.
+The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07; its top ECO of commit a37d845 read +7.7 ps setup and +2.4 ps hold on its own extraction before its last route, and no sign-off read that top. CI last passed on commit f613be7 (12 passed, 0 failed), which holds the RTL and tests of ac7e335 and the sign-off configurations; later commits change records and the README.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed four times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst), and commit ac7e335 mends five faults: the merge's limit of 32 outstanding write bursts lost wear inside the specification's no-loss bound (now 64, one block row's bursts), a write response in the response sequence's idle cycle after a 4 KB split was lost and stopped the merge for good (responses now wait in a two-entry queue), a full row queue dropped the arriving live row (the older waiting row is now dropped), a cut frame's map stayed busy until a later frame reached the lanes (the cut is now acted on six cycles after the next frame's set reaches stress), and the ring node answered core-held requests in the ring cycle in which `rst_n` fell (its answers are now qualified by the link reset). Each has a bench run that fails on the earlier RTL: `wear_bound`, `split_response`, `row_queue`, `cut_idle` and `reset_fall`.
 
