@@ -198,19 +198,19 @@ module pso_stress_block_sum (
     end
   end
 
-  // Keep the cut row's map busy until the merge holds the row, which it
-  // does four cycles after the cut, since the cut ends the lane's own use
-  // of that map at once.
+  // Keep a pushed row's map busy until the merge holds the row, which it
+  // does four cycles after the push, since a cut can end the lane's own use
+  // of that map in the cycle after the push.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       handover <= '0;
     end else begin
-      handover <= {handover[2:0], cut_push};
+      handover <= {handover[2:0], row3_begin | cut_push};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cut_push) begin
+    if (row3_begin || cut_push) begin
       handover_map <= active_map;
     end
   end
