@@ -226,7 +226,7 @@ Name               Address      Access  Reset   Fields
 PWL[16c + s]       0x4100 + 16c + s  RW  0      colour c (0 = R, 1 = G, 2 = B), segment s: [7:0] base, [15:8] slope
 MAP_A_BASE         0x4130       RW      0       [31:4] base address of wear map A; [3:0] read 0
 MAP_B_BASE         0x4131       RW      0       wear map B
-STRESS_STATUS      0x4132       R       0       [0] overrun, [1] read error, [2] write error (sticky); [3] map A busy, [4] map B busy; [15:8] tag of the last frame whose merge completed, which a frame cut before row 3 of its last block row does not update
+STRESS_STATUS      0x4132       R       0       [0] overrun, [1] read error, [2] write error (sticky); [3] map A busy, [4] map B busy; [15:8] tag of the last frame whose merge completed, which a frame cut before the first four pixels of row 3 of its last block row does not update
 LOST_COUNT         0x4133       R       0       blocks lost, saturating at 0xFFFFFFFF
 STRESS_CLEAR       0x4134       W       \-      [0] clears overrun, [1] read error, [2] write error, [3] LOST_COUNT
 =================  ===========  ======  ======  ==================================================================

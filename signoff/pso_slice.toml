@@ -9,9 +9,9 @@ gds = "build/pso_slice/final.gds"
 # Runs past the design bench's twelve
 [[extra_bench]]
 top = "pso_tb"
-files = ["rtl/pso_reset_sync.sv", "rtl/pso_sram_256x64.sv", "rtl/pso_stress.sv", "rtl/pso_stress_bank.sv", "rtl/pso_stress_block_sum.sv", "rtl/pso_stress_burst.sv", "rtl/pso_stress_lane.sv", "rtl/pso_stress_merge.sv", "rtl/pso_stress_pwl.sv", "rtl/pso_stress_queue.sv", "rtl/pso_stress_regs.sv", "rtl/pso_sync.sv", "rtl/pso_top.sv", "rtl/pso_top_broadcast.sv", "rtl/pso_top_coef_gen.sv", "rtl/pso_top_config.sv", "rtl/pso_top_message.sv", "rtl/pso_top_regfile.sv", "rtl/pso_top_reset.sv", "rtl/pso_top_ring_node.sv", "rtl/pso_top_sequencer.sv", "rtl/pso_top_wear_tap.sv", "rtl/pso_top_write_fifo.sv", "tb/pso_tb_ref.sv", "tb/pso_tb_video.sv", "tb/pso_tb_axi.sv", "tb/pso_tb_ring.sv", "tb/pso_tb.sv"]
+files = ["rtl/pso_reset_sync.sv", "rtl/pso_sram_256x64.sv", "rtl/pso_stress.sv", "rtl/pso_stress_bank.sv", "rtl/pso_stress_block_sum.sv", "rtl/pso_stress_burst.sv", "rtl/pso_stress_lane.sv", "rtl/pso_stress_merge.sv", "rtl/pso_stress_pwl.sv", "rtl/pso_stress_queue.sv", "rtl/pso_stress_regs.sv", "rtl/pso_sync.sv", "rtl/pso_top.sv", "rtl/pso_top_broadcast.sv", "rtl/pso_top_coef_gen.sv", "rtl/pso_top_config.sv", "rtl/pso_top_message.sv", "rtl/pso_top_regfile.sv", "rtl/pso_top_reset.sv", "rtl/pso_top_ring_node.sv", "rtl/pso_top_sequencer.sv", "rtl/pso_top_wear_tap.sv", "rtl/pso_top_write_fifo.sv", "tb/pso_tb_ref.sv", "tb/pso_tb_video.sv", "tb/pso_tb_axi.sv", "tb/pso_tb_ring.sv", "tb/pso_tb.sv", "tb/pso_tb_probe.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=wear_bound", "+test=split_response", "+test=row_queue", "+test=cut_idle", "+test=reset_fall"]
+plusargs = ["+test=wear_bound", "+test=split_response", "+test=row_queue", "+test=cut_idle", "+test=reset_fall", "+test=cut_depth"]
 
 [[mode]]
 name = "func"

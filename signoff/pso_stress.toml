@@ -9,9 +9,9 @@ gds = "build/pso_stress/final.gds"
 # Runs past the design bench's twelve
 [[extra_bench]]
 top = "pso_tb"
-files = ["rtl/pso_reset_sync.sv", "rtl/pso_slice.sv", "rtl/pso_slice_aligner.sv", "rtl/pso_slice_filter.sv", "rtl/pso_slice_flush.sv", "rtl/pso_slice_frame_set.sv", "rtl/pso_slice_horizontal_filter.sv", "rtl/pso_slice_input.sv", "rtl/pso_slice_line_store.sv", "rtl/pso_slice_output.sv", "rtl/pso_slice_predict.sv", "rtl/pso_slice_row_taps.sv", "rtl/pso_slice_vertical_filter.sv", "rtl/pso_slice_word_assembly.sv", "rtl/pso_sram_256x128.sv", "rtl/pso_top.sv", "rtl/pso_top_broadcast.sv", "rtl/pso_top_coef_gen.sv", "rtl/pso_top_config.sv", "rtl/pso_top_message.sv", "rtl/pso_top_regfile.sv", "rtl/pso_top_reset.sv", "rtl/pso_top_ring_node.sv", "rtl/pso_top_sequencer.sv", "rtl/pso_top_wear_tap.sv", "rtl/pso_top_write_fifo.sv", "tb/pso_tb_ref.sv", "tb/pso_tb_video.sv", "tb/pso_tb_axi.sv", "tb/pso_tb_ring.sv", "tb/pso_tb.sv"]
+files = ["rtl/pso_reset_sync.sv", "rtl/pso_slice.sv", "rtl/pso_slice_aligner.sv", "rtl/pso_slice_filter.sv", "rtl/pso_slice_flush.sv", "rtl/pso_slice_frame_set.sv", "rtl/pso_slice_horizontal_filter.sv", "rtl/pso_slice_input.sv", "rtl/pso_slice_line_store.sv", "rtl/pso_slice_output.sv", "rtl/pso_slice_predict.sv", "rtl/pso_slice_row_taps.sv", "rtl/pso_slice_vertical_filter.sv", "rtl/pso_slice_word_assembly.sv", "rtl/pso_sram_256x128.sv", "rtl/pso_top.sv", "rtl/pso_top_broadcast.sv", "rtl/pso_top_coef_gen.sv", "rtl/pso_top_config.sv", "rtl/pso_top_message.sv", "rtl/pso_top_regfile.sv", "rtl/pso_top_reset.sv", "rtl/pso_top_ring_node.sv", "rtl/pso_top_sequencer.sv", "rtl/pso_top_wear_tap.sv", "rtl/pso_top_write_fifo.sv", "tb/pso_tb_ref.sv", "tb/pso_tb_video.sv", "tb/pso_tb_axi.sv", "tb/pso_tb_ring.sv", "tb/pso_tb.sv", "tb/pso_tb_probe.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=wear_bound", "+test=split_response", "+test=row_queue", "+test=cut_idle", "+test=reset_fall"]
+plusargs = ["+test=wear_bound", "+test=split_response", "+test=row_queue", "+test=cut_idle", "+test=reset_fall", "+test=cut_depth"]
 
 [[mode]]
 name = "func"

@@ -9,9 +9,9 @@ gds = "build/pso_top/final.gds"
 # Runs past the design bench's twelve
 [[extra_bench]]
 top = "pso_tb"
-files = ["tb/pso_tb_ref.sv", "tb/pso_tb_video.sv", "tb/pso_tb_axi.sv", "tb/pso_tb_ring.sv", "tb/pso_tb.sv"]
+files = ["tb/pso_tb_ref.sv", "tb/pso_tb_video.sv", "tb/pso_tb_axi.sv", "tb/pso_tb_ring.sv", "tb/pso_tb.sv", "tb/pso_tb_probe.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=wear_bound", "+test=split_response", "+test=row_queue", "+test=cut_idle", "+test=reset_fall"]
+plusargs = ["+test=wear_bound", "+test=split_response", "+test=row_queue", "+test=cut_idle", "+test=reset_fall", "+test=cut_depth"]
 
 [[mode]]
 name = "func"

@@ -2493,6 +2493,140 @@ module pso_tb;
     reg_write(STATUS_CLEAR, 32'hF);
   endtask
 
+  // STRESS_STATUS[15:8] after frames first to last, where a frame with wear enabled completes its
+  // merge unless it was cut before the first four pixels of row 3 of its last block row
+  function automatic int merge_tag_after(input int first, input int last, input int previous);
+    int tag;
+    tag = previous;
+    for (int f = first; f <= last; f++) begin
+      int row3_start;
+      if (!u_video.frames[f].wear_enable) continue;
+      if (u_video.frames[f].cut && !u_video.frames[f].early_cut) continue;
+      row3_start = (u_video.frames[f].height - 1) * u_video.frames[f].width;
+      if (u_video.frames[f].cut && u_video.left_count[f][0] < row3_start + 4) continue;
+      tag = u_video.frames[f].tag;
+    end
+    return tag;
+  endfunction
+
+  // The geometry of cut_rows, with cuts before, inside and after the first group of row 7. Where the
+  // last pixel to leave ends that group, stress sums it in the last cycle before it acts on the cut,
+  // and the frame's merge must still complete and set the merge tag.
+  task automatic test_cut_depth();
+    int xs [16];
+    int ys [16];
+    string names [5];
+    int rows [5];
+    int columns [5];
+    int reference;
+    int cut;
+    int restart;
+    int lost;
+    int merged_tag;
+    int first_row;
+    int first_column;
+    longint latency;
+    longint gap;
+
+    // aim each cut at the first pixel of stream 0 that must not leave
+    names[0] = "row 2 near its middle";
+    rows[0] = 6;
+    columns[0] = 16;
+    names[1] = "row 3 after exactly 1 group";
+    rows[1] = 7;
+    columns[1] = 4;
+    names[2] = "row 2 complete, row 3 not begun";
+    rows[2] = 7;
+    columns[2] = 0;
+    names[3] = "row 3 after 2 groups";
+    rows[3] = 7;
+    columns[3] = 8;
+    names[4] = "row 3 after 1 pixel";
+    rows[4] = 7;
+    columns[4] = 1;
+
+    phase("configure dy = +1 at W = 32, H = 8");
+    set_geometry(CUT_WIDTH, CUT_HEIGHT);
+    program_pwl(0);
+    program_maps(32'h0000_4000, 32'h0000_6000);
+    reg_write(CONTROL, 32'h1);
+    xs[0] = -11;
+    ys[0] = 16;
+    program_orbit(1, xs, ys, 1);
+    program_kernels();
+    commit_now();
+    reg_check(COMMIT, 32'h0, 32'h1, "COMMIT before the first frame");
+    u_axi.read_latency = 60;
+    wait_clk(120);
+
+    phase("reference frame for the output timing of the flush");
+    wear_begin();
+    reference = frame(0, 0, WEAR_HBLANK, 1);
+    wait_output(reference);
+    wait_merge_idle(200);
+    check_wear(reference, reference, -1, 32'h0, 32'hFFFF_FFFF, lost);
+    check_stress_status(3'b000, 0, "reference");
+    merged_tag = merge_tag_after(reference, reference, 0);
+    reg_check(STRESS_STATUS, {16'h0, 8'(merged_tag), 8'h0}, 32'h0000FF00,
+              "reference STRESS_STATUS merge tag");
+
+    // Measure how far ahead a sof stops the output on the first cut, whose aim lies mid-row so
+    // that it cannot land between two rows.
+    latency = 0;
+    for (int index = 0; index < 5; index++) begin
+      phase($sformatf("early frame cuts block row 1 in %s", names[index]));
+      gap = cut_offset(reference, rows[index], columns[index]) - latency;
+      if (gap < 1) begin
+        fail($sformatf("bench setup: %s needs a sof %0d edges after the last eol", names[index], gap));
+        continue;
+      end
+      wear_begin();
+      cut = frame(vblank_min(CUT_WIDTH), 0, WEAR_HBLANK, index % 2);
+      restart = frame(int'(gap), 0, 0, (index + 1) % 2);
+      wait_started(cut);
+
+      // disable wear in the early frame, so that only the cut frame can move the merge tag
+      reg_write(CONTROL, 32'h0);
+      wait_output(restart);
+      first_row = u_video.left_count[cut][0] / CUT_WIDTH;
+      first_column = u_video.left_count[cut][0] % CUT_WIDTH;
+      $display("  sof %0d edges after the last eol, stream 0 stops before row %0d column %0d",
+               u_video.frames[restart].sof_edge - u_video.frames[cut].eol_edge, first_row,
+               first_column);
+      if (index == 0) begin
+        if (first_column == 0 || first_row >= CUT_HEIGHT) begin
+          fail($sformatf("bench setup: the first cut stops before row %0d column %0d, not inside a row",
+                         first_row, first_column));
+          return;
+        end
+        latency = cut_offset(reference, first_row, first_column) -
+                  (u_video.frames[restart].sof_edge - u_video.frames[cut].eol_edge);
+        $display("  a sof stops the pixel that would leave %0d edges after it", latency);
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (u_video.left_count[cut][k] != u_video.left_count[cut][0])
+          fail($sformatf("bench setup: stream %0d left %0d pixels of frame %0d, stream 0 %0d", k,
+                         u_video.left_count[cut][k], cut, u_video.left_count[cut][0]));
+      end
+      if (first_row != rows[index] || (index > 0 && first_column != columns[index]))
+        fail($sformatf("bench setup: frame %0d stops before row %0d column %0d, aimed at row %0d column %0d",
+                       cut, first_row, first_column, rows[index], columns[index]));
+      reg_write(CONTROL, 32'h1);
+
+      // check the wear map, the flags and the merge tag
+      wait_merge_idle(200);
+      check_wear(cut, cut, -1, 32'h0, 32'hFFFF_FFFF, lost);
+      check_stress_status(3'b000, 0, names[index]);
+      merged_tag = merge_tag_after(cut, restart, merged_tag);
+      $display("  merge tag %0d expected, frame %0d has tag %0d", merged_tag, cut,
+               u_video.frames[cut].tag);
+      reg_check(STRESS_STATUS, {16'h0, 8'(merged_tag), 8'h0}, 32'h0000FF00,
+                $sformatf("%s: STRESS_STATUS merge tag", names[index]));
+      reg_write(STATUS_CLEAR, 32'hF);
+      wait_clk(60);
+    end
+  endtask
+
   logic [31:0] model_parameters [8];
   logic [47:0] model_writes [512];
   logic [95:0] model_wear [4096];
@@ -2757,6 +2891,14 @@ module pso_tb;
     end
   end
 
+  initial begin : run_cut_depth
+    while (!test_running) @(posedge clk);
+    if (test_name == "cut_depth") begin
+      test_cut_depth();
+      test_running = 1'b0;
+    end
+  end
+
 
   task automatic finish_run();
     int total;
@@ -2797,7 +2939,7 @@ module pso_tb;
     test_running = 1'b1;
     if (!(test_name inside {"workload", "orbit", "blanking", "merge", "errors", "ring", "reset_core",
                             "reset_fall", "reset_ring", "reset_both", "reset_blank", "model", "cut_rows",
-                            "wear_bound", "split_response", "row_queue", "cut_idle"})) begin
+                            "wear_bound", "split_response", "row_queue", "cut_idle", "cut_depth"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_running = 1'b0;
     end

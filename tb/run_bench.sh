@@ -24,6 +24,7 @@ runs=(
   "+test=split_response"
   "+test=row_queue"
   "+test=cut_idle"
+  "+test=cut_depth"
   "+test=model"
 )
 if [ "$#" -gt 0 ]; then
@@ -37,7 +38,7 @@ for file in rtl/*.sv; do
   [ "$file" = rtl/pso_pkg.sv ] || sources+=("$file")
 done
 sources+=(tb/models/*.sv tb/pso_tb_ref.sv tb/pso_tb_video.sv tb/pso_tb_axi.sv tb/pso_tb_ring.sv
-  tb/pso_tb.sv)
+  tb/pso_tb.sv tb/pso_tb_probe.sv)
 echo "building pso_tb from ${#sources[@]} files"
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module pso_tb \
     -Mdir "$build_dir/obj" -o pso_tb "${sources[@]}" > "$build_dir/logs/build.log" 2>&1; then
