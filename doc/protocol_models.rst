@@ -18,40 +18,44 @@ You run every model from the repository root with ``make model``. It needs rumur
 
 ``make model-findings`` turns off, one at a time, each rule that the models check and fails unless the model still finds the counterexample given below. The log of every run is in build/model, next to the generated model, and holds the full trace.
 
-The verifier uses every hardware thread. The figures below were taken on a machine with 15 threads.
+The verifier uses every hardware thread. The figures below were taken with the verifier limited to 4 threads (``make model RUMUR="rumur --threads 4"``).
 
 ===============================  =================================================  ===========  ====
 Run                              Configuration                                      States       Time
 ===============================  =================================================  ===========  ====
-merge_axi.no_split               every feature except bursts split at 4 KB          19,124,810   23 s
-merge_axi.no_swap                every feature except the host's map swap and fold   5,480,146    6 s
-merge_axi.no_write_errors        every feature except write responses with SLVERR   2,294,415    3 s
-bank_pipeline.stage3             write-back 3 cycles after the read                 14,772       1 s
+merge_axi.no_split               every feature except bursts split at 4 KB          20,338,903   128 s
+merge_axi.no_swap                every feature except the host's map swap and fold   5,770,245    39 s
+merge_axi.no_write_errors        every feature except write responses with SLVERR   2,453,978    15 s
+bank_pipeline.stage3             write-back 3 cycles after the read                 14,772       < 1 s
 bank_pipeline.stage2             write-back 2 cycles after the read                 14,835       1 s
-bank_pipeline.stage1             write-back 1 cycle after the read                  15,482       1 s
-ring_retry.resets                one core reset and one ring reset                  7,896,856    30 s
+bank_pipeline.stage1             write-back 1 cycle after the read                  15,482       < 1 s
+ring_retry.resets                one core reset and one ring reset                  7,896,856    60 s
 ===============================  =================================================  ===========  ====
 
-merge_axi.m with every feature at once (``make model MODEL_RUNS=merge_axi.full``) has 165,573,346 states and took 193 s and 9.6 GB of memory, too close to the limit, so ``make model`` runs it in the three configurations above. They check every pair of features together and leave out only the combination of split bursts, write errors and the host's map swap in one run.
+merge_axi.m with every feature at once (``make model MODEL_RUNS=merge_axi.full``) has 173,432,861 states and took 1,088 s and 9.7 GB of memory with 4 threads, far past ``MODEL_TIMEOUT``, so ``make model`` runs it in the three configurations above. They check every pair of features together and leave out only the combination of split bursts, write errors and the host's map swap in one run.
 
 Wear merge and AXI4
 -------------------
 
 The model holds one lane at W = 16 and H = 8, so a block row has four blocks in two beats, and a frame has two block rows. It runs two frames. The lane issues the first update (row 0) and the last update (row 3) of every block in pixel order and never waits for the merge. Each frame start takes the map from CONTROL and a free choice of wear enable. An early frame can cut the last block row of the previous frame at any update.
 
+The cut is acted on once the early frame's set has passed the lane pipeline, which is before that frame's first lane pixel. A cut block row with a pixel of its row 3 is then finished with the rows added so far and merged, and any other cut row is dropped without a merge and is not counted. The lane's use of the old map ends there. The source can stop after the last frame's sof (``SOURCE_STOPS``), so that no pixel of that frame reaches the lane.
+
 Every block row of every frame uses the same DRAM address for a given beat and map. In the real layout, block rows of one frame have their own addresses, so the model makes more requests meet than the design does.
 
-The merge issues the bursts of each block row in order once row 3 of their blocks has been written. It takes each read beat, reads the two bank entries, and sends the write beat with the sum or with strobe 0 for a lost block. The slave returns read data in order and samples DRAM when it sends the beat. It writes each beat into DRAM at any time before its burst's write response, and it answers bursts in order. Read responses and write responses can be SLVERR, and a burst answered with SLVERR may have written any of its beats.
+The merge takes a block row when its row 3 begins and holds it until the row's last write response, with up to two rows waiting behind it. A row that comes while three rows are held pushes out the older waiting row, which is dropped without bursts and counted in LOST_COUNT. The merge issues the bursts of each block row in order once row 3 of their blocks has been written. It takes each read beat, reads the two bank entries, and sends the write beat with the sum or with strobe 0 for a lost block. The slave returns read data in order and samples DRAM when it sends the beat. It writes each beat into DRAM at any time before its burst's write response, and it answers bursts in order. Read responses and write responses can be SLVERR, and a burst answered with SLVERR may have written any of its beats.
 
-The host swaps the maps once, waits as its procedure requires, and then folds and clears the old map one beat at a time. A fold adds the DRAM value to the host's own total, and a clear writes 0.
+STRESS_STATUS shows a map busy while the lane uses it and while the merge holds a block row of it. The lane uses a map from the first lane pixel of a frame until it ends that frame's last block row or acts on a cut. The host swaps the maps once, waits as its procedure requires, and then folds and clears the old map one beat at a time. A fold adds the DRAM value to the host's own total, and a clear writes 0.
 
 The model checks these properties:
 
 - At the end, every DRAM counter plus the host's folded total equals the number of entries merged into it with an OKAY response, unless a write error has made the counter unknown and set the flag.
-- Every block whose row 0 was written is merged or counted in LOST_COUNT.
+- Every block whose row 0 was written is merged, counted in LOST_COUNT, or part of a cut block row that was dropped before its row 3.
 - No read burst is issued while a burst of an earlier block row to the same address and map is open.
 - The lane finishes only entries that it owns, and the merge reads only a finished entry of its own block row or detects that the lane has started the block in a later row.
-- Every state can reach the end of the run. Every rule except the final one moves the run forward, so the state graph has no other cycle, and the stuttering deadlock check covers this.
+- A full row queue pushes out only a row that has no burst yet and whose entries later rows have all overwritten.
+- Once an early frame's set has passed the lane pipeline, the cut frame's map shows busy only while the merge holds one of its block rows.
+- Every state can reach the end of the run, also when the source stops after the last frame's sof, so a cut frame's map goes idle and the host can fold it without a later lane pixel. Every rule except the final one moves the run forward, so the state graph has no other cycle, and the stuttering deadlock check covers this.
 
 Wear bank pipeline
 ------------------
@@ -93,7 +97,7 @@ Each model has a switch for every rule that it depends on. ``make model-findings
    * - Rule
      - Switch
      - Error without the rule
-   * - At the lane's sof, the merge issues no burst that covers an unfinished block of the previous frame, and the block row ends when the bursts that it did issue have their write responses. The model counts every started block of such a burst in LOST_COUNT. The RTL instead drops a block row cut in its rows 0 to 2 without counting it, and merges one cut in row 3, as the specification states. Both avoid the deadlock, and the model was not rerun with the RTL's counting.
+   * - Once the early frame's set has passed the lane pipeline, a cut block row with a pixel of its row 3 is finished with the rows added so far and taken by the merge, and any other cut row is dropped without a count.
      - merge_axi ``ABANDON_CUT_ROW``
      - deadlock
    * - After swapping the maps, the host waits until STATUS shows the tag of a later frame start, and only then waits for the old map to show idle.
@@ -124,11 +128,11 @@ Unfinished block row
 ~~~~~~~~~~~~~~~~~~~~
 
 1. Frame 0 runs with wear enabled. The lane finishes block row 0.
-2. Frame 1 starts early, with wear disabled, before the lane has written row 0 of block row 1, the last block row of frame 0.
+2. Frame 1 starts early, with wear disabled, before the lane has written row 0 of block row 1, the last block row of frame 0. Its set passes the lane pipeline, and the source stops.
 3. The merge reads, adds and writes block row 0 and gets its write responses.
-4. Block row 1 never finishes, so its burst is never issued. The merge waits for it forever, every later block row waits behind it, and map A stays busy, so the host can never fold it.
+4. Block row 1 is neither finished nor dropped, so its burst is never issued. The merge waits for it forever, and every later block row waits behind it.
 
-A directed test for ``+test=errors`` runs a frame with wear enabled, starts the next frame during the flush, and runs one more frame. It expects frame_error, the lost-block count of the reference model for the pixels that left the slices, both maps idle at the end, and the merge of the last frame equal to the reference.
+A directed test for ``+test=errors`` runs a frame with wear enabled, starts the next frame during the flush, and runs one more frame. It expects frame_error, the lost-block count of the reference model for the pixels that left the slices, both maps idle at the end, and the merge of the last frame equal to the reference. The bench run ``cut_idle`` cuts a frame after a block row and another in row 3, each by an early frame of one row that gives no output, and expects map A to show idle soon after the later of the last write response and the early frame's sof.
 
 Map swap after a frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,4 +194,4 @@ Where the specification leaves a detail open, the models make these choices:
 Left out
 --------
 
-The models leave out the other three lanes and the merge's round robin among them, the limits of 64 read and 64 write bursts outstanding, the status words that share the core-to-ring handshake, reads and writes of ring-domain registers, and a core reset during a merge. The no-loss latency bound of the specification, section Wear merge, is not checked, because it needs the full line period.
+The models leave out the other three lanes and the merge's round robin among them, the limits of 64 read and 64 write bursts outstanding, the status words that share the core-to-ring handshake, reads and writes of ring-domain registers, and a core reset during a merge. merge_axi.m assumes that the delay after which the cut is acted on covers every pixel of the old frame in the lane pipeline, and it does not model the delay itself. It also leaves out the tag of the last frame whose merge completed (STRESS_STATUS[15:8]) and block rows of different widths, so a row pushed out of a full queue never holds a live entry in the model. The no-loss latency bound of the specification, section Wear merge, is not checked, because it needs the full line period.

@@ -10,6 +10,7 @@ const
   READ_ERRORS: true;
   WRITE_ERRORS: true;
   EARLY_FRAMES: true;
+  SOURCE_STOPS: true;
   SPLIT_BURSTS: true;
   HOST_SWAP: true;
 
@@ -40,7 +41,7 @@ type
   total_t: 0..ROWS * BLOCKS;
   lost_count_t: 0..2 * ROWS * BLOCKS;
 
-  lane_phase_t: enum {LANE_WAIT_SOF, LANE_RUN, LANE_ENDED};
+  lane_phase_t: enum {LANE_WAIT_SOF, LANE_RUN, LANE_CUT, LANE_ENDED};
 
   entry_state_t: enum {ENTRY_EMPTY, ENTRY_ACCUM, ENTRY_FINISHED, ENTRY_TAKEN};
   entry_t: record
@@ -70,8 +71,9 @@ var
   lane_frame: frame_t;
   lane_phase: lane_phase_t;
   lane_row: row_t;
+  source_stopped: boolean;
   progress: array [row_t] of step_t;
-  row_cut: array [row_t] of boolean;
+  row_dropped: array [row_t] of boolean;
   entry: array [block_t] of entry_t;
 
   -- merge
@@ -96,6 +98,7 @@ var
   started_total: total_t;
   merged_total: total_t;
   lost_total: total_t;
+  cut_total: total_t;
   ended: boolean;
 
 -- Row and frame helpers
@@ -125,11 +128,6 @@ begin
   end;
 end;
 
-function started(row: row_t; block: block_t): boolean;
-begin
-  return progress[row] > block;
-end;
-
 function finished(row: row_t; block: block_t): boolean;
 begin
   return progress[row] > BLOCKS + block;
@@ -147,36 +145,83 @@ begin
   return true;
 end;
 
-function lane_sof_seen(frame: frame_t): boolean;
-begin
-  return lane_frame > frame | (lane_frame = frame & lane_phase != LANE_WAIT_SOF);
-end;
-
--- A map is busy from the first lane pixel of a frame that uses it until
--- the last write response of that frame's last block row.
-function map_busy(map: map_t): boolean;
-begin
-  for f: frame_t do
-    if f < launched then
-      if set_enable[f] & set_map[f] = map & lane_sof_seen(f) & done_row <= last_row_of(f) then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
 function open_beat(state: beat_state_t): boolean;
 begin
   return state != BEAT_FREE;
 end;
 
+-- The merge holds a block row from the start of its row 3 until its last
+-- write response. Only rows done_row and done_row + 1 can have bursts.
+function held(row: row_t): boolean;
+begin
+  if row < done_row | launched <= frame_of(row) then
+    return false;
+  elsif !set_enable[frame_of(row)] then
+    return false;
+  elsif row < issue_row then
+    return row <= done_row + 1
+         & exists j: beat_t do open_beat(beat[slot_of(row)][j].state) end;
+  else
+    return progress[row] > BLOCKS & !row_dropped[row];
+  end;
+end;
+
+-- Report a map busy while the lane or the merge uses it
+function lane_uses(map: map_t): boolean;
+begin
+  return (lane_phase = LANE_RUN | lane_phase = LANE_CUT) & set_map[lane_frame] = map;
+end;
+
+function merge_holds(map: map_t): boolean;
+begin
+  return exists g: row_t do held(g) & set_map[frame_of(g)] = map end;
+end;
+
+function map_busy(map: map_t): boolean;
+begin
+  return lane_uses(map) | merge_holds(map);
+end;
+
+-- Take a block row into the merge. A row that comes while the merge holds
+-- three rows pushes out the older waiting row, whose entries the rows after
+-- it have overwritten.
+procedure take_row(row: row_t);
+var
+  count: 0..ROWS;
+  waiting: row_t;
+begin
+  count := 0;
+  for g: row_t do
+    if g < row & held(g) then
+      count := count + 1;
+      if count = 2 then
+        waiting := g;
+      end;
+    end;
+  end;
+
+  if count = 3 then
+    assert waiting >= issue_row & !(waiting = issue_row & issue_beat > 0)
+      "the older waiting row already has bursts";
+    for b: block_t do
+      assert entry[b].row > waiting
+        "a full row queue drops a block row whose entries are still in the banks";
+    end;
+    row_dropped[waiting] := true;
+    lost_total := lost_total + BLOCKS;
+    lost_count := lost_count + BLOCKS;
+  end;
+end;
+
+-- Detect the end of the run, with or without the last frame's pixels
 function run_complete(): boolean;
 begin
   return launched = FRAMES
-       & lane_frame = FRAMES - 1
        & lane_phase = LANE_ENDED
-       & done_row = ROWS
+       & done_row = issue_row
+       & issue_beat = 0
+       & ((lane_frame = FRAMES - 1 & done_row = ROWS)
+          | (source_stopped & done_row >= (FRAMES - 1) * FRAME_ROWS))
        & (host_state = HOST_IDLE
           | host_state = HOST_DONE
           | (host_state = HOST_WAIT_LAUNCH & host_launch = FRAMES));
@@ -207,7 +252,7 @@ begin
   for g: row_t do
     if g < issue_row & g < lane_frame * FRAME_ROWS then
       undefine progress[g];
-      undefine row_cut[g];
+      undefine row_dropped[g];
     end;
   end;
 end;
@@ -310,9 +355,10 @@ begin
   lane_frame := 0;
   lane_phase := LANE_WAIT_SOF;
   undefine lane_row;
+  source_stopped := false;
   for g: row_t do
     progress[g] := 0;
-    row_cut[g] := false;
+    row_dropped[g] := false;
   end;
   for b: block_t do
     entry[b].state := ENTRY_EMPTY;
@@ -346,6 +392,7 @@ begin
   started_total := 0;
   merged_total := 0;
   lost_total := 0;
+  cut_total := 0;
   ended := false;
 end;
 
@@ -367,8 +414,7 @@ ruleset enable: boolean do
 
     -- cut the old frame's stream short
     if launched > 0 & lane_phase = LANE_RUN then
-      lane_phase := LANE_ENDED;
-      undefine lane_row;
+      lane_phase := LANE_CUT;
     end;
 
     launched := launched + 1;
@@ -377,21 +423,56 @@ end;
 
 -- Lane
 
+-- The cut is acted on once the early frame's set has passed the lane
+-- pipeline, lines before that frame's first lane pixel. The source can stop
+-- after the last frame's sof, so that this pixel never comes.
+ruleset row3_pixel: boolean; stop: boolean do
+  rule "set passes the lane pipeline"
+    lane_phase = LANE_CUT
+    & (row3_pixel -> progress[lane_row] = BLOCKS)
+    & (stop -> SOURCE_STOPS & launched = FRAMES)
+  ==>
+  var
+    row: row_t;
+  begin
+    row := lane_row;
+    cover "an early frame cuts a started block row"
+      progress[row] > 0;
+    cover "a cut row is finished in its row 3"
+      progress[row] > BLOCKS | row3_pixel;
+    cover "a started cut row is dropped"
+      progress[row] > 0 & progress[row] <= BLOCKS & !row3_pixel;
+
+    -- finish a row whose row 3 has begun, drop any other
+    if ABANDON_CUT_ROW then
+      if progress[row] > BLOCKS | row3_pixel then
+        for b: block_t do
+          if entry[b].state = ENTRY_ACCUM & entry[b].row = row then
+            entry[b].state := ENTRY_FINISHED;
+          end;
+        end;
+        if progress[row] = BLOCKS then
+          take_row(row);
+        end;
+        progress[row] := STEPS;
+      else
+        cut_total := cut_total + progress[row];
+        row_dropped[row] := true;
+      end;
+    end;
+
+    lane_phase := LANE_ENDED;
+    undefine lane_row;
+    source_stopped := stop;
+  end;
+end;
+
 rule "lane sof"
   (lane_phase = LANE_WAIT_SOF & launched > lane_frame)
-  | (lane_phase = LANE_ENDED & lane_frame < FRAMES - 1 & launched > lane_frame + 1)
+  | (lane_phase = LANE_ENDED & lane_frame < FRAMES - 1 & launched > lane_frame + 1 & !source_stopped)
 ==>
-var
-  last: row_t;
 begin
-  -- hand an unfinished block row of the old frame back to the merge
   if lane_phase = LANE_ENDED then
-    last := last_row_of(lane_frame);
-    if set_enable[lane_frame] & progress[last] < STEPS & ABANDON_CUT_ROW then
-      row_cut[last] := true;
-    end;
-    cover "an early frame cuts a started block row"
-      !EARLY_FRAMES | (set_enable[lane_frame] & progress[last] > 0 & progress[last] < STEPS);
     lane_frame := lane_frame + 1;
   end;
 
@@ -426,6 +507,11 @@ begin
     entry[block].state := ENTRY_FINISHED;
   end;
 
+  -- announce the row as its row 3 begins
+  if step = BLOCKS then
+    take_row(lane_row);
+  end;
+
   progress[lane_row] := step + 1;
   if step + 1 = STEPS then
     if lane_row = last_row_of(lane_frame) then
@@ -445,6 +531,7 @@ ruleset length: length_t do
     & issue_beat < BEATS
     & launched > frame_of(issue_row)
     & set_enable[frame_of(issue_row)]
+    & !row_dropped[issue_row]
     & issue_beat + length <= BEATS
     & (length = BEATS - issue_beat | SPLIT_BURSTS)
     & eligible(issue_row, issue_beat, length)
@@ -483,35 +570,15 @@ ruleset length: length_t do
   end;
 end;
 
-rule "skip disabled block row"
+-- Skip disabled and dropped block rows
+rule "skip block row"
   issue_row < ROWS
   & issue_beat = 0
   & launched > frame_of(issue_row)
-  & !set_enable[frame_of(issue_row)]
+  & (!set_enable[frame_of(issue_row)] | row_dropped[issue_row])
 ==>
 begin
   issue_row := issue_row + 1;
-  advance_done_row();
-  release_rows();
-end;
-
--- A burst that covers an unfinished block of a cut row is never issued.
--- Every started block that it covers is counted lost instead.
-rule "abandon cut block row"
-  issue_row < ROWS
-  & issue_beat < BEATS
-  & row_cut[issue_row]
-  & !eligible(issue_row, issue_beat, BEATS - issue_beat)
-==>
-begin
-  for b: block_t do
-    if b >= 2 * issue_beat & started(issue_row, b) then
-      lost_total := lost_total + 1;
-      lost_count := lost_count + 1;
-    end;
-  end;
-  issue_row := issue_row + 1;
-  issue_beat := 0;
   advance_done_row();
   release_rows();
 end;
@@ -720,14 +787,21 @@ invariant "map contents equal the merged wear"
       tainted[m][b] | dram[m][b] + folded[m][b] = expected[m][b]
     end end;
 
-invariant "every started block is merged or counted lost"
-  run_complete() -> started_total = merged_total + lost_total;
+invariant "every started block is merged, counted lost or cut before its row 3"
+  run_complete() -> started_total = merged_total + lost_total + cut_total;
 
 invariant "LOST_COUNT holds every lost block"
   lost_count >= lost_total;
 
 invariant "a write error is flagged"
   (exists m: map_t do exists b: block_t do tainted[m][b] end end) -> write_error;
+
+-- LANE_CUT lasts until the early frame's set has passed the lane pipeline
+invariant "a cut frame's map goes idle without a later lane pixel"
+  forall f: frame_t do
+    (f + 1 < launched & lane_frame = f & lane_phase != LANE_CUT & map_busy(set_map[f]))
+      -> merge_holds(set_map[f])
+  end;
 
 -- Reachability of the cases above
 
@@ -741,3 +815,11 @@ cover "the merge reads while the lane is two block rows ahead"
 
 cover "the host folds a map while the other map is being merged"
   !HOST_SWAP | (host_state = HOST_FOLD_READ & map_busy(1 - host_map));
+
+cover "the host folds a cut frame's map with the source stopped"
+  !SOURCE_STOPS | !EARLY_FRAMES | !HOST_SWAP
+  | (source_stopped & host_state = HOST_FOLD_READ
+     & set_enable[FRAMES - 2] & host_map = set_map[FRAMES - 2]);
+
+cover "a full row queue drops the older waiting row"
+  exists g: row_t do g >= issue_row & row_dropped[g] & progress[g] = STEPS end;
