@@ -107,3 +107,35 @@ ones are the frame set's ``triple_load`` stuck at 1 and its clock gate's enable 
 the triple registers load in every cycle. They hold three times the kernel registers, which change only at a set
 load, so a load in every other cycle writes the value that they already hold, and the reset branch sets the same
 reset values as before. All were judged by reading the RTL only, with no probe run.
+
+Map handover and idle probe
+---------------------------
+
+Commit d8b5414 starts the block sum's four-cycle ``handover`` at every block row push, not only at a push made by a
+cut, and commit 64e889f adds the wear-map idle probe to the bench (a monitor bound into the testbench, which reads
+``pso_stress``'s ports and fails a run when the merge issues a burst to a map after that map read idle, or when a cut
+frame's map reads idle later than the specification's bound). The probe stands in the extra bench of the slice and
+stress configurations. The top's configuration leaves it out, because the top's mutation runs flatten
+``pso_stress`` and its ports with it.
+
+The sign-off command's bench, mutant and coverage checks on commit 64e889f (stress) and on the same tree with the
+top's configuration mended (top, slice):
+
+=========  ================  =====================  ==========================================
+Level      Mutants, all      Mutants, control       Survivors
+=========  ================  =====================  ==========================================
+pso_stress 29 of 30          17 of 20               four, three of them new (below)
+pso_top    29 of 30          18 of 20               the three judged before
+pso_slice  26 of 30          17 of 20               the seven judged before
+=========  ================  =====================  ==========================================
+
+The new stress survivors were judged by reading the RTL, with no probe run:
+
+- the enable of ``handover_map`` with ``cut_push`` inverted (lane 0), which loads ``active_map`` in nearly every
+  cycle. ``active_map`` changes only at a lane frame start, and the early frame's first pixel reaches the lanes many
+  cycles after the four-cycle handover has ended, so the register holds the same map whenever ``handover`` is set.
+- ``last_row`` updated in every cycle in lane 1 (drawn again), and lane 3's ``row3_begin`` stuck at 0. Only lane 0's
+  ``row_push`` reaches the merge, and lane 0's handover covers the map for every lane, since the lanes run in
+  lockstep; a lane's finish at a cut does not depend on either.
+- the reset of ``handover`` (drawn again), cleared by the zeros that it shifts in during the core reset's minimum of
+  10 ns, as above.

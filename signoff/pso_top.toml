@@ -7,9 +7,10 @@ odb = "build/pso_top/final.odb"
 gds = "build/pso_top/final.gds"
 
 # Runs past the design bench's twelve
+# The wear-map idle probe stays out: the top's mutation runs flatten pso_stress, whose ports it reads.
 [[extra_bench]]
 top = "pso_tb"
-files = ["tb/pso_tb_ref.sv", "tb/pso_tb_video.sv", "tb/pso_tb_axi.sv", "tb/pso_tb_ring.sv", "tb/pso_tb.sv", "tb/pso_tb_probe.sv"]
+files = ["tb/pso_tb_ref.sv", "tb/pso_tb_video.sv", "tb/pso_tb_axi.sv", "tb/pso_tb_ring.sv", "tb/pso_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=wear_bound", "+test=split_response", "+test=row_queue", "+test=cut_idle", "+test=reset_fall", "+test=cut_depth"]
 
