@@ -4,11 +4,11 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, fourth release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; the top is not signed off on the current RTL, and `pso_stress` in A0 only.** Commit ac7e335 mends four faults of the wear merge (`pso_stress`) and one of the ring node (`pso_top`), so every layout figure of those two levels in the table below comes from the earlier RTL. The sixth release run (a build of commit eb7d6d3 in an empty build folder, started at 18:14 on 2026-12-28, with the RTL of ac7e335 and later commits pulled in before the stages that hash them; runs/release.rst, Sixth release run) rebuilds every level on the new RTL. When this was written (00:03 on 2026-12-29) `pso_slice` A0 had passed sign-off (SIGNOFF PASS, setup +31.1 ps, hold +3.0 ps, the earlier runs' figures to the picosecond, since its inputs did not change) and its B0 passed sign-off at 00:12 (SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, as before); `pso_stress` A0 on the new RTL passed sign-off at 01:34 (SIGNOFF PASS, setup +9.8 ps, hold +11.5 ps, after commit f613be7 listed the two width bits that the mend left unread) and its B0 was being routed; the top's A0 had started at 00:02. The top's A0 was in its first detailed route (global route: setup -19.5 ps, no overflow), so the top's and the stress partition's B0 and the top's A0 have no sign-off on the new RTL.
+**Status: release 1.0 not made; on the current RTL only `pso_slice` is signed off, in A0 and B0.** Commit d8b5414 changes `pso_stress` once more: a block row pushed to the merge now keeps its map busy until the merge holds it, where a frame cut exactly one group into row 3 of its last block row had let STRESS_STATUS read the map idle for two cycles before the merge read and wrote it (found by a probe run, runs/mutants_first.rst, Map handover and idle probe). So the stress partition and the top need new layouts, and every stress and top layout figure in the table below comes from earlier RTL. The seventh release run (runs/release.rst, Seventh release run) builds commit d8b5414 and its later test commits: its slice results are those of the sixth run, whose inputs did not change, and its stress A0 routed at setup +5.8 ps and hold +5.2 ps on the flow's own extraction before its ECO (started at 02:42 on 2026-12-29). Its stress sign-off and B0 and its top have not run when this was written. The sixth run's top (RTL of commit f613be7, with the fault above) goes on as a trial of the top's flow on nearly the same views: it routed with 0 violations after 1 h 47 min of detailed routing and read setup -35.6 ps and hold -17.9 ps before its ECO.
 
-The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07; its top ECO of commit a37d845 read +7.7 ps setup and +2.4 ps hold on its own extraction before its last route, and no sign-off read that top. CI last passed on commit f613be7 (12 passed, 0 failed), which holds the RTL and tests of ac7e335 and the sign-off configurations; later commits change records and the README.
+The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07. CI last passed on commit f613be7 (12 passed, 0 failed); see the end of this file for later commits.
 
-RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed four times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst), and commit ac7e335 mends five faults: the merge's limit of 32 outstanding write bursts lost wear inside the specification's no-loss bound (now 64, one block row's bursts), a write response in the response sequence's idle cycle after a 4 KB split was lost and stopped the merge for good (responses now wait in a two-entry queue), a full row queue dropped the arriving live row (the older waiting row is now dropped), a cut frame's map stayed busy until a later frame reached the lanes (the cut is now acted on six cycles after the next frame's set reaches stress), and the ring node answered core-held requests in the ring cycle in which `rst_n` fell (its answers are now qualified by the link reset). Each has a bench run that fails on the earlier RTL: `wear_bound`, `split_response`, `row_queue`, `cut_idle` and `reset_fall`.
+RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed five times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst), and commit ac7e335 mends five faults: the merge's limit of 32 outstanding write bursts lost wear inside the specification's no-loss bound (now 64, one block row's bursts), a write response in the response sequence's idle cycle after a 4 KB split was lost and stopped the merge for good (responses now wait in a two-entry queue), a full row queue dropped the arriving live row (the older waiting row is now dropped), a cut frame's map stayed busy until a later frame reached the lanes (the cut is now acted on six cycles after the next frame's set reaches stress), and the ring node answered core-held requests in the ring cycle in which `rst_n` fell (its answers are now qualified by the link reset). Each has a bench run that fails on the earlier RTL: `wear_bound`, `split_response`, `row_queue`, `cut_idle` and `reset_fall`. Commit d8b5414 starts the block sum's four-cycle handover at every block row push, so that a map reads busy until the merge holds a row that a cut followed within four cycles; the bench's idle probe fails `cut_depth` on the earlier RTL.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Utilization, A0 | 53% slices, 52% stress, within one point | 52.91% and 52.33% | own check, fourth release run |
 | Die ratio of the top | 4.45:1 to 4.55:1 | 4.486:1 (789.750 x 176.040 um) | own check, fourth release run |
 | Cells, pso_slice | about 22,000 | 22,636 after synthesis | signoff, run 7 |
-| Cells, pso_stress | about 19,000 | 36,483 after synthesis on the RTL of commit ac7e335, 37,565 placed, off the estimate | synthesis and placement, sixth release run |
+| Cells, pso_stress | about 19,000 | 36,547 after synthesis on the RTL of commit d8b5414, 37,586 placed, off the estimate | synthesis and placement, seventh release run |
 | Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
 | SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
 | Clock slew at every tree pin | at most 80 ps | pso_slice 65.6 ps, pso_stress 51.5 ps, pso_top 68.4 ps, every corner and mode | own check, fourth release run |
@@ -37,7 +37,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | IR sum, partition and top | 3% per rail | 1.63% VDD, 1.23% VSS; passed again in the fourth release run, whose record gives no figure | own check, first release run |
 | Power at the workload, TT | reported | 49.3 mW per slice, 56.7 mW stress (est.) | signoff power, run 7 |
 | DRC, LVS, routing | clean | clean at every level and revision that sign-off has run on (all but the top's B0) | signoff, fourth release run |
-| Mutants | 85% over all, 70% in control | pso_slice 86.7% and 85%, pso_stress 100% and 90%, pso_top 96.7% and 90%, every survivor judged equivalent by reading the RTL (runs/mutants_first.rst) | signoff --only, commit 5284680 |
+| Mutants | 85% over all, 70% in control | pso_slice 86.7% and 85%, pso_stress 96.7% and 85%, pso_top 96.7% and 90%, every survivor judged equivalent by reading the RTL (runs/mutants_first.rst) | signoff --only, commits 64e889f (stress) and 8cae8a8 (top, slice) |
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the fourth release run's netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, fourth release run |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, fourth release run |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second to sixth release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, fourth release run; own B0 checks, run 7 |
@@ -55,8 +55,8 @@ The open items stand in signoff/pending with their figures. In short:
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder.
 - The stage stamps hash each stage's scripts but not the Makefile's recipes. A change to a shared flow file after a release run has stamped the partitions' stages makes that run's later make calls (through the blocks step) rebuild the partitions, which limits the fixes that can enter a running release run.
 - The stress partition is 36,320 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
-- Weaknesses of the mends of commit ac7e335, found by reasoning and by probe runs: a block row pushed out of a full row queue is dropped without bursts, which loses only overwritten entries when the later rows are at least as wide, but also live entries where a later frame is narrower (the specification, Wear merge, says so); the six cycles by which stress acts on a cut after the next frame's set rest on the broadcast being as deep as the wear tap, and the bench also passes with five, so no test checks that depth; the rumur model of the wear merge still hands a cut row back at the lane's `sof`; the ring node's answers now follow the link reset's asynchronous fall, which leaves a window of one clear-to-Q and a few gates before a `ring_clk` edge in which the response register and the write FIFO's push can resolve differently, and the clear-to-Q arc is not timed by sign-off.
-- The five bench runs of commit ac7e335 stand in an extra bench of each sign-off configuration, since the design bench is held to twelve runs: mutants and coverage run them, gate-level simulation does not, and a release counts the design bench alone. `tb/run_bench.sh` runs all seventeen.
+- Weaknesses of the mends of commits ac7e335 and d8b5414, found by reasoning and by probe runs: a block row pushed out of a full row queue is dropped without bursts, which loses only overwritten entries when the later rows are at least as wide, but also live entries where a later frame is narrower (the specification, Wear merge, says so); the ring node's answers now follow the link reset's asynchronous fall, which leaves a window of one clear-to-Q and a few gates before a `ring_clk` edge in which the response register and the write FIFO's push can resolve differently, and the clear-to-Q arc is not timed by sign-off; by reading the merge, three write responses on consecutive cycles whose last two belong to one lane (possible only with a 4 KB split) might finish a cut frame's last row one cycle late, so that its map reads idle one cycle after the specification's bound, which no bench run has shown and which the idle probe would fail.
+- The six bench runs added after the design bench reached twelve (`wear_bound`, `split_response`, `row_queue`, `cut_idle`, `reset_fall`, `cut_depth`) stand in an extra bench of each sign-off configuration: mutants and coverage run them, gate-level simulation does not, and a release counts the design bench alone. `tb/run_bench.sh` runs all eighteen. The wear-map idle probe, a monitor bound into the testbench that reads `pso_stress`'s ports at every clock edge, runs in the bench script and in the slice and stress configurations, but not in the top's, whose mutation runs flatten `pso_stress`; it is an RTL check only. `cut_depth` and the probe check the six-cycle depth of the cut delay from both sides (five cycles fail the merge tag, seven the idle bound).
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
 
 ## Using the repository
