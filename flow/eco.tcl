@@ -346,7 +346,10 @@ foreach net [$block getNets] {
 set changed [dict size $touched]
 
 # A new or resized cell can take the access points of its neighbours' pins, and the router then stops on them
-# (DRT-1231 on a scan enable pin beside a new buffer, pso_slice run 5), so the neighbours' nets are routed again too
+# (DRT-1231 on a scan enable pin beside a new buffer, pso_slice run 5), so the neighbours' nets are routed again too.
+# The top skips them: its neighbours are long channel nets (11,696 in the sixth release run), and the incremental
+# global router had not routed them after four hours, where the 979 changed nets alone took three minutes. The
+# ECO's detailed route takes every signal wire off in any case.
 set bins [dict create]
 set bin [expr {2 * [$block getDefUnits]}]
 foreach inst [$block getInsts] {
@@ -357,7 +360,7 @@ foreach inst [$block getInsts] {
   dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
 }
 set neighbours 0
-foreach inst [$block getInsts] {
+foreach inst [expr {[llength $hard_blocks] ? {} : [$block getInsts]}] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     continue
