@@ -100,4 +100,6 @@ Release run 6                pso_stress   ECO          +9.5 ps        0         
 Release run 6, B0            pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     \-          release.rst
 Release run 6                pso_stress   sign-off     +9.8 ps        0           +11.5 ps    0         0     \-          release.rst (RTL of ac7e335)
 Release run 6                pso_top      routing      -19.5 ps (GR)  -289.7 ps   +7.6 ps     0         \-    \-          release.rst (RTL of ac7e335)
+Release run 6                pso_top      ECO          -35.6 ps       -74.3 ps    -17.9 ps    0         \-    \-          release.rst (routed; ECO stopped)
+Release run 7                pso_stress   ECO          +11.9 ps       0           +11.1 ps    \-        \-    \-          release.rst (RTL of d8b5414)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
