@@ -102,4 +102,5 @@ Release run 6                pso_stress   sign-off     +9.8 ps        0         
 Release run 6                pso_top      routing      -19.5 ps (GR)  -289.7 ps   +7.6 ps     0         \-    \-          release.rst (RTL of ac7e335)
 Release run 6                pso_top      ECO          -35.6 ps       -74.3 ps    -17.9 ps    0         \-    \-          release.rst (routed; ECO stopped)
 Release run 7                pso_stress   ECO          +11.9 ps       0           +11.1 ps    \-        \-    \-          release.rst (RTL of d8b5414)
+Release run 7                pso_stress   sign-off     +11.7 ps       0           +11.1 ps    0         0     \-          release.rst (RTL of d8b5414)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

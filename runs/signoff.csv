@@ -29,18 +29,18 @@ pso_slice_b0,timed_endpoints,19284
 pso_slice_b0,wire_length_um,138167
 pso_stress,bench_cycles,46369
 pso_stress,bench_pixels_per_cycle,4
-pso_stress,cell_area_um2,6048.82
+pso_stress,cell_area_um2,6038.19
 pso_stress,core_area_um2,22467.4
 pso_stress,die_area_um2,22578
 pso_stress,excepted_endpoints,0
 pso_stress,exceptions,2
-pso_stress,hold_slack_ns,0.011499
+pso_stress,hold_slack_ns,0.011135
 pso_stress,period_ns,0.941
-pso_stress,power_mw,56.8597
-pso_stress,setup_slack_ns,0.009832
-pso_stress,synth_cells,36475
-pso_stress,timed_endpoints,31322
-pso_stress,wire_length_um,223499
+pso_stress,power_mw,56.8673
+pso_stress,setup_slack_ns,0.011681
+pso_stress,synth_cells,36539
+pso_stress,timed_endpoints,31314
+pso_stress,wire_length_um,222807
 pso_stress_b0,bench_cycles,46369
 pso_stress_b0,bench_pixels_per_cycle,4
 pso_stress_b0,cell_area_um2,6086.92

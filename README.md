@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, fourth release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; on the current RTL only `pso_slice` is signed off, in A0 and B0.** Commit d8b5414 changes `pso_stress` once more: a block row pushed to the merge now keeps its map busy until the merge holds it, where a frame cut exactly one group into row 3 of its last block row had let STRESS_STATUS read the map idle for two cycles before the merge read and wrote it (found by a probe run, runs/mutants_first.rst, Map handover and idle probe). So the stress partition and the top need new layouts, and every stress and top layout figure in the table below comes from earlier RTL. The seventh release run (runs/release.rst, Seventh release run) builds commit d8b5414 and its later test commits: its slice results are those of the sixth run, whose inputs did not change, and its stress A0 (started at 02:42 on 2026-12-29) was built with setup +11.9 ps and hold +11.1 ps on the flow's own extraction after its ECO; its sign-off started at 08:08 and had no result when this was written, and its B0 and its top have not run. The sixth run's top (RTL of commit f613be7, with the fault above) ran as a trial of the top's flow: it routed with 0 violations after 1 h 47 min of detailed routing and read setup -35.6 ps and hold -17.9 ps before its ECO, whose incremental global route of 11,696 neighbouring nets had not ended after four hours and was stopped. On a copy, the same ECO without the neighbours routed globally in about three minutes, so since commit ee452d6 the top's ECO leaves them out (not yet run through its detailed route).
+**Status: release 1.0 not made; on the current RTL `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0; the top is not.** Commit d8b5414 changes `pso_stress` once more: a block row pushed to the merge now keeps its map busy until the merge holds it, where a frame cut exactly one group into row 3 of its last block row had let STRESS_STATUS read the map idle for two cycles before the merge read and wrote it (found by a probe run, runs/mutants_first.rst, Map handover and idle probe). So the stress partition and the top need new layouts, and every stress and top layout figure in the table below comes from earlier RTL. The seventh release run (runs/release.rst, Seventh release run) builds commit d8b5414 and its later test commits: its slice results are those of the sixth run, whose inputs did not change, and its stress A0 (started at 02:42 on 2026-12-29) was built with setup +11.9 ps and hold +11.1 ps on the flow's own extraction after its ECO, and passed sign-off at 08:34 (SIGNOFF PASS, setup +11.7 ps, hold +11.1 ps). Its B0 and the top on its views (in a second clone with the top's ECO of commit ee452d6) started at 08:13 and had not ended when this was written. The sixth run's top (RTL of commit f613be7, with the fault above) ran as a trial of the top's flow: it routed with 0 violations after 1 h 47 min of detailed routing and read setup -35.6 ps and hold -17.9 ps before its ECO, whose incremental global route of 11,696 neighbouring nets had not ended after four hours and was stopped. On a copy, the same ECO without the neighbours routed globally in about three minutes, so since commit ee452d6 the top's ECO leaves them out (not yet run through its detailed route).
 
 The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07. CI last passed on commit dd87b3b (12 passed, 0 failed); later commits change the top's ECO (ee452d6), records and this file.
 
@@ -17,7 +17,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in the fourth, fifth and sixth release runs (run 7: +29.7 ps, +3.1 ps) | signoff, sixth release run |
-| Core clock at SS, pso_stress | 941 ps | setup +9.8 ps (est.), hold +11.5 ps; SIGNOFF PASS on the RTL of commit ac7e335 (sixth release run). Fourth release run, RTL of commit f22cad5: +8.7 ps, +12.1 ps, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs). Third release run, before that RTL change: +12.8 ps, +11.2 ps | signoff, sixth release run (runs/signoff.csv) |
+| Core clock at SS, pso_stress | 941 ps | setup +11.7 ps (est.), hold +11.1 ps; SIGNOFF PASS on the RTL of commit d8b5414 (seventh release run). Sixth release run, RTL of ac7e335: +9.8 ps, +11.5 ps. Fourth release run, RTL of commit f22cad5: +8.7 ps, +12.1 ps, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs) | signoff, seventh release run (runs/signoff.csv) |
 | Core clock at SS, pso_top | 941 ps | fourth release run: setup +7.2 ps (est.) at SS, hold +5.7 ps at FF; shift mode +212.5 ps and +5.7 ps; SIGNOFF FAIL on electrical only (row below). Fifth release run, with the new views: not signed off; setup -17.9 ps at global routes, and -761.8 to -865.8 ps after each of three ECO versions on one net that the ECO's route sent round slice 0; the fourth version (commit a37d845) -46.1 ps after its route and +7.7 ps setup, +2.4 ps hold on the second touch-up round's own extraction, not yet signed off | signoff, fourth release run (ba9c08e); ECO logs, fifth release run |
 | Data-net slew, A0 | at most 160 ps | pso_slice and pso_stress pass; pso_top 2 pins over, 179.6 ps and 172.7 ps (BUFx3 inputs fed by BUFx2 wire buffers in the south channel) | signoff electrical, fourth release run |
 | Flat timing across the hierarchy | met at SS and FF in both modes | not met: setup -14.8 ps at SS (func, `u_broadcast.orbit_hcoef[25]` into slice 3), hold -0.2 ps at FF in both modes (slice 3's pixel outputs into the wear tap), shift setup met (fourth release run). Cause: the partitions' views, mended in commit e550114; on the fourth run's routed top the new views read -17.4 ps and -7.5 ps on these paths, so the top's own repair now sees them. No top of the fifth release run reached this check | own check, fourth release run; views, fifth release run |
