@@ -2627,6 +2627,110 @@ module pso_tb;
     end
   endtask
 
+  // note the address and edge of each write response
+  logic [31:0] written_address [$];
+  logic [31:0] answered_address [$];
+  longint      answered_edge [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      written_address.delete();
+    end else begin
+      if (axi_bvalid && axi_bready && written_address.size() > 0) begin
+        answered_address.push_back(written_address.pop_front());
+        answered_edge.push_back(u_video.now_edge());
+      end
+      if (axi_awvalid && axi_awready) written_address.push_back(axi_awaddr);
+    end
+  end
+
+  // W = 20, H = 16 and 300-cycle lines. With map A at 0x10000DD0, lane 3's segment of block row 2
+  // at 0x10000FE0 is split at the 4 KB boundary into bursts of 2 beats and 1 beat. The frame is cut
+  // in row 3 of block row 2 by an early frame without wear, and lane 2's response in that row is
+  // held back, so that it and both responses of lane 3 return on consecutive cycles and the last of
+  // them ends the row. The idle probe judges the map's idle edge.
+  task automatic test_split_idle();
+    int f [2];
+    int lost;
+    int rows_left;
+    int columns_left;
+    int first;
+    int count;
+    int last;
+    longint sof;
+    logic [31:0] base;
+    logic [31:0] row_low;
+    logic [31:0] row_high;
+    logic [31:0] split_low;
+
+    phase("configure W = 20, H = 16, lane 3 of block row 2 split at 4 KB");
+    base = 32'h1000_0DD0;
+    row_low = base + 2 * 4 * 48;
+    row_high = row_low + 4 * 48;
+    split_low = row_low + 3 * 48;
+    set_geometry(20, 16);
+    program_pwl(0);
+    program_maps(base, 32'h2000_0000);
+    reg_write(CONTROL, 32'h1);
+    u_axi.read_latency = 40;
+    u_axi.b_delay = 1;
+
+    // hold back lane 2's response in block row 2 by 9 cycles
+    u_axi.slow_low = row_low + 2 * 48;
+    u_axi.slow_high = split_low;
+    u_axi.slow_response = 9;
+    wear_begin();
+    wait_clk(120);
+
+    phase("frame of 14 rows, then an early frame of one row without wear");
+    f[0] = frame(0, 14, 272, 1);
+    f[1] = frame(20, 1, 272, 0);
+    wait_started(f[0]);
+    reg_write(CONTROL, 32'h0);
+    wait_input(f[1]);
+    rows_left = u_video.left_count[f[0]][0] / 20;
+    columns_left = u_video.left_count[f[0]][0] % 20;
+    $display("  frame %0d cut after %0d rows and %0d pixels", f[0], rows_left, columns_left);
+    if (rows_left != 11 || columns_left < 4)
+      fail($sformatf("bench setup: frame %0d cut after %0d rows and %0d pixels, not in a whole group of row 11",
+                     f[0], rows_left, columns_left));
+    await_idle_after_cut(f[1], "split in the cut row");
+    check_wear(f[0], f[0], -1, 32'h0, 32'hFFFF_FFFF, lost);
+    check_stress_status(3'b000, 0, "split in the cut row");
+
+    // check that the last three responses of block row 2 came as intended
+    first = -1;
+    count = 0;
+    foreach (answered_address[index]) begin
+      if (answered_address[index] >= row_low && answered_address[index] < row_high) begin
+        if (first < 0) first = index;
+        count++;
+      end
+    end
+    sof = u_video.frames[f[1]].sof_edge;
+    if (count != 5) begin
+      fail($sformatf("bench setup: block row 2 answered by %0d write responses, expected 5", count));
+    end else begin
+      last = first + 4;
+      $display("  block row 2 answered in cycles %0d, %0d, %0d, %0d and %0d of the early frame",
+               answered_edge[first] - sof, answered_edge[first + 1] - sof, answered_edge[first + 2] - sof,
+               answered_edge[first + 3] - sof, answered_edge[last] - sof);
+      if (answered_address[last - 1] != split_low || answered_address[last] != split_low + 32)
+        fail($sformatf("bench setup: the last two responses of block row 2 are for %08h and %08h, not lane 3's bursts at %08h and %08h",
+                       answered_address[last - 1], answered_address[last], split_low, split_low + 32));
+      if (answered_edge[last - 1] != answered_edge[last - 2] + 1 ||
+          answered_edge[last] != answered_edge[last - 1] + 1)
+        fail("bench setup: the last three responses of block row 2 are not on consecutive cycles");
+      if (answered_edge[last] - sof < 7)
+        fail("bench setup: the last response comes before cycle 7 of the early frame, where cycle 13 sets the bound");
+    end
+    reg_write(STATUS_CLEAR, 32'hF);
+    u_axi.slow_low = '0;
+    u_axi.slow_high = '0;
+    u_axi.slow_response = 0;
+    u_axi.b_delay = 2;
+  endtask
+
   logic [31:0] model_parameters [8];
   logic [47:0] model_writes [512];
   logic [95:0] model_wear [4096];
@@ -2899,6 +3003,14 @@ module pso_tb;
     end
   end
 
+  initial begin : run_split_idle
+    while (!test_running) @(posedge clk);
+    if (test_name == "split_idle") begin
+      test_split_idle();
+      test_running = 1'b0;
+    end
+  end
+
 
   task automatic finish_run();
     int total;
@@ -2939,7 +3051,8 @@ module pso_tb;
     test_running = 1'b1;
     if (!(test_name inside {"workload", "orbit", "blanking", "merge", "errors", "ring", "reset_core",
                             "reset_fall", "reset_ring", "reset_both", "reset_blank", "model", "cut_rows",
-                            "wear_bound", "split_response", "row_queue", "cut_idle", "cut_depth"})) begin
+                            "wear_bound", "split_response", "row_queue", "cut_idle", "cut_depth",
+                            "split_idle"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_running = 1'b0;
     end

@@ -25,6 +25,7 @@ runs=(
   "+test=row_queue"
   "+test=cut_idle"
   "+test=cut_depth"
+  "+test=split_idle"
   "+test=model"
 )
 if [ "$#" -gt 0 ]; then
