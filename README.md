@@ -55,8 +55,8 @@ The open items stand in signoff/pending with their figures. In short:
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder.
 - The stage stamps hash each stage's scripts but not the Makefile's recipes. A change to a shared flow file after a release run has stamped the partitions' stages makes that run's later make calls (through the blocks step) rebuild the partitions, which limits the fixes that can enter a running release run.
 - The stress partition is 36,320 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
-- Weaknesses of the mends of commits ac7e335 and d8b5414, found by reasoning and by probe runs: a block row pushed out of a full row queue is dropped without bursts, which loses only overwritten entries when the later rows are at least as wide, but also live entries where a later frame is narrower (the specification, Wear merge, says so); the ring node's answers now follow the link reset's asynchronous fall, which leaves a window of one clear-to-Q and a few gates before a `ring_clk` edge in which the response register and the write FIFO's push can resolve differently, and the clear-to-Q arc is not timed by sign-off; by reading the merge, three write responses on consecutive cycles whose last two belong to one lane (possible only with a 4 KB split) might finish a cut frame's last row one cycle late, so that its map reads idle one cycle after the specification's bound, which no bench run has shown and which the idle probe would fail.
-- The six bench runs added after the design bench reached twelve (`wear_bound`, `split_response`, `row_queue`, `cut_idle`, `reset_fall`, `cut_depth`) stand in an extra bench of each sign-off configuration: mutants and coverage run them, gate-level simulation does not, and a release counts the design bench alone. `tb/run_bench.sh` runs all eighteen. The wear-map idle probe, a monitor bound into the testbench that reads `pso_stress`'s ports at every clock edge, runs in the bench script and in the slice and stress configurations, but not in the top's, whose mutation runs flatten `pso_stress`; it is an RTL check only. `cut_depth` and the probe check the six-cycle depth of the cut delay from both sides (five cycles fail the merge tag, seven the idle bound).
+- Weaknesses of the mends of commits ac7e335 and d8b5414, found by reasoning and by probe runs: a block row pushed out of a full row queue is dropped without bursts, which loses only overwritten entries when the later rows are at least as wide, but also live entries where a later frame is narrower (the specification, Wear merge, says so); the ring node's answers now follow the link reset's asynchronous fall, which leaves a window of one clear-to-Q and a few gates before a `ring_clk` edge in which the response register and the write FIFO's push can resolve differently, and the clear-to-Q arc is not timed by sign-off; when three write responses arrive on consecutive cycles and the last two belong to one lane (possible only with a 4 KB split), the response sequence, which cannot load a lane in the cycle after loading it, takes the last one a cycle late, so that a cut frame's map reads idle seven cycles after its last write response instead of six. The bench run `split_idle` drives that case and fails on the current RTL (the idle probe reads idle in cycle 94 of the early frame, against 93). The specification (Map swap and idle status) gives no latency from the last write response to idle, while the probe checks the RTL's usual six cycles exactly, so the run is a listed miss that is not in the sign-off configurations, and the RTL is not mended.
+- The six bench runs added after the design bench reached twelve (`wear_bound`, `split_response`, `row_queue`, `cut_idle`, `reset_fall`, `cut_depth`) stand in an extra bench of each sign-off configuration: mutants and coverage run them, gate-level simulation does not, and a release counts the design bench alone. `tb/run_bench.sh` runs all eighteen and `split_idle`, which fails (above). The wear-map idle probe, a monitor bound into the testbench that reads `pso_stress`'s ports at every clock edge, runs in the bench script and in the slice and stress configurations, but not in the top's, whose mutation runs flatten `pso_stress`; it is an RTL check only. `cut_depth` and the probe check the six-cycle depth of the cut delay from both sides (five cycles fail the merge tag, seven the idle bound).
 - The write FIFO's read side and the register file load the entry at the read pointer in every cycle, also while the ring side may be writing it, and discard it unless it is valid. signoff's crossings check accepts this as qualified, and the bench cannot show metastability, so it is listed as a weakness of the RTL.
 
 ## Using the repository
