@@ -103,4 +103,8 @@ Release run 6                pso_top      routing      -19.5 ps (GR)  -289.7 ps 
 Release run 6                pso_top      ECO          -35.6 ps       -74.3 ps    -17.9 ps    0         \-    \-          release.rst (routed; ECO stopped)
 Release run 7                pso_stress   ECO          +11.9 ps       0           +11.1 ps    \-        \-    \-          release.rst (RTL of d8b5414)
 Release run 7                pso_stress   sign-off     +11.7 ps       0           +11.1 ps    0         0     \-          release.rst (RTL of d8b5414)
+Release run 7                pso_top      routing      -58.2 ps (GR)  -145.1 ps   +4.2 ps     0         \-    \-          release.rst (RTL of d8b5414)
+Release run 7                pso_top      ECO          -52.0 ps       -180.2 ps   +1.9 ps     \-        0     \-          release.rst (routed, before repair)
+Release run 7                pso_top      ECO          -53.8 ps       -59.9 ps    +3.8 ps     \-        \-    \-          release.rst (after route)
+Release run 7, B0            pso_stress   ECO          +7.8 ps        0           +7.4 ps     \-        \-    \-          release.rst (touch-up estimate)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

@@ -4,9 +4,9 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, fourth release run](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; on the current RTL `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0; the top is not.** Commit d8b5414 changes `pso_stress` once more: a block row pushed to the merge now keeps its map busy until the merge holds it, where a frame cut exactly one group into row 3 of its last block row had let STRESS_STATUS read the map idle for two cycles before the merge read and wrote it (found by a probe run, runs/mutants_first.rst, Map handover and idle probe). So the stress partition and the top need new layouts, and every stress and top layout figure in the table below comes from earlier RTL. The seventh release run (runs/release.rst, Seventh release run) builds commit d8b5414 and its later test commits: its slice results are those of the sixth run, whose inputs did not change, and its stress A0 (started at 02:42 on 2026-12-29) was built with setup +11.9 ps and hold +11.1 ps on the flow's own extraction after its ECO, and passed sign-off at 08:34 (SIGNOFF PASS, setup +11.7 ps, hold +11.1 ps). Its B0 and the top on its views (in a second clone with the top's ECO of commit ee452d6) started at 08:13 and had not ended when this was written. The sixth run's top (RTL of commit f613be7, with the fault above) ran as a trial of the top's flow: it routed with 0 violations after 1 h 47 min of detailed routing and read setup -35.6 ps and hold -17.9 ps before its ECO, whose incremental global route of 11,696 neighbouring nets had not ended after four hours and was stopped. On a copy, the same ECO without the neighbours routed globally in about three minutes, so since commit ee452d6 the top's ECO leaves them out (not yet run through its detailed route).
+**Status: release 1.0 not made; on the current RTL `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0; the top is not.** Commit d8b5414 changes `pso_stress` once more: a block row pushed to the merge now keeps its map busy until the merge holds it, where a frame cut exactly one group into row 3 of its last block row had let STRESS_STATUS read the map idle for two cycles before the merge read and wrote it (found by a probe run, runs/mutants_first.rst, Map handover and idle probe). So the stress partition and the top need new layouts, and every stress and top layout figure in the table below comes from earlier RTL. The seventh release run (runs/release.rst, Seventh release run) builds commit d8b5414 and its later test commits: its slice results are those of the sixth run, whose inputs did not change, and its stress A0 (started at 02:42 on 2026-12-29) was built with setup +11.9 ps and hold +11.1 ps on the flow's own extraction after its ECO, and passed sign-off at 08:34 (SIGNOFF PASS, setup +11.7 ps, hold +11.1 ps). Its B0 and the top on its views (in a second clone with the top's ECO of commit ee452d6) started at 08:13, were ended by a stop of the machine at about 11:53 and resumed from their build folders at 15:25. The top routed with 0 violations and read setup -52.0 ps (tns -180.2 ps) and hold +1.9 ps before its ECO; the ECO, the first at the top without neighbouring nets, routed globally within a minute and in detail in 1 h 33 min, and read -53.8 ps (tns -59.9 ps) and hold +3.8 ps, which its touch-up estimated at +4.7 ps; the touch-up's route stopped once on a pin without an access point and was routing every data net again at 20:40. The stress B0 routed in its third attempt, after two stops on pins without an access point, and its touch-up estimated SS setup +7.8 ps and FF hold +7.4 ps; its touch-up route was running at 20:40. Neither has reached sign-off (runs/release.rst, Seventh release run). The sixth run's top (RTL of commit f613be7, with the fault above) ran as a trial of the top's flow: it routed with 0 violations after 1 h 47 min of detailed routing and read setup -35.6 ps and hold -17.9 ps before its ECO, whose incremental global route of 11,696 neighbouring nets had not ended after four hours and was stopped. On a copy, the same ECO without the neighbours routed globally in about three minutes, so since commit ee452d6 the top's ECO leaves them out (not yet run through its detailed route).
 
-The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07. CI last passed on commit dd87b3b (12 passed, 0 failed); later commits change the top's ECO (ee452d6), records and this file.
+The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07. CI last passed on commit 199ef13 (12 passed, 0 failed); later commits change records and this file.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed five times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst), and commit ac7e335 mends five faults: the merge's limit of 32 outstanding write bursts lost wear inside the specification's no-loss bound (now 64, one block row's bursts), a write response in the response sequence's idle cycle after a 4 KB split was lost and stopped the merge for good (responses now wait in a two-entry queue), a full row queue dropped the arriving live row (the older waiting row is now dropped), a cut frame's map stayed busy until a later frame reached the lanes (the cut is now acted on six cycles after the next frame's set reaches stress), and the ring node answered core-held requests in the ring cycle in which `rst_n` fell (its answers are now qualified by the link reset). Each has a bench run that fails on the earlier RTL: `wear_bound`, `split_response`, `row_queue`, `cut_idle` and `reset_fall`. Commit d8b5414 starts the block sum's four-cycle handover at every block row push, so that a map reads busy until the merge holds a row that a cut followed within four cycles; the bench's idle probe fails `cut_depth` on the earlier RTL.
 
