@@ -57,17 +57,17 @@ pso_stress_b0,timed_endpoints,31298
 pso_stress_b0,wire_length_um,224885
 pso_top,bench_cycles,46369
 pso_top,bench_pixels_per_cycle,4
-pso_top,cell_area_um2,3148.14
+pso_top,cell_area_um2,3153.8
 pso_top,core_area_um2,138563
 pso_top,die_area_um2,139028
 pso_top,excepted_endpoints,1650
 pso_top,exceptions,30
 pso_top,gpixels_per_s,4.2508
-pso_top,hold_slack_ns,0.00572
+pso_top,hold_slack_ns,0.004605
 pso_top,max_delays_ns,0.941
 pso_top,period_ns,0.941
-pso_top,power_mw,260.702
-pso_top,setup_slack_ns,0.007229
-pso_top,synth_cells,13540
-pso_top,timed_endpoints,20100
-pso_top,wire_length_um,312152
+pso_top,power_mw,6.59902
+pso_top,setup_slack_ns,0.006107
+pso_top,synth_cells,13550
+pso_top,timed_endpoints,20096
+pso_top,wire_length_um,311485

@@ -2,11 +2,11 @@
 
 Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV SoC. It moves every frame along a slow orbit by a fraction of a pixel, so that panel wear is spread, and it adds the wear of every subpixel into a map in DRAM. Four column stripes of 1,920 pixels enter in parallel, one pixel per cycle each, so the block carries four pixels per cycle, 4.25 Gpixel/s at 1.0625 GHz. It is built in ASAP7 as four resampler slices (`pso_slice`, six 256x128 SRAMs each), one stress partition (`pso_stress`, eight 256x64 SRAMs and a 128-bit AXI4 master) and a top (`pso_top`: orbit sequencer, coefficient generation, register ring node, crossings and the channel pipelines).
 
-![pso_top routed, fourth release run](runs/pso_top_routed.png)
+![pso_top routed, seventh release run (RTL of d8b5414)](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; on the current RTL `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0; the top is not.** Commit d8b5414 changes `pso_stress` once more: a block row pushed to the merge now keeps its map busy until the merge holds it, where a frame cut exactly one group into row 3 of its last block row had let STRESS_STATUS read the map idle for two cycles before the merge read and wrote it (found by a probe run, runs/mutants_first.rst, Map handover and idle probe). So the stress partition and the top need new layouts, and every stress and top layout figure in the table below comes from earlier RTL. The seventh release run (runs/release.rst, Seventh release run) builds commit d8b5414 and its later test commits: its slice results are those of the sixth run, whose inputs did not change, and its stress A0 (started at 02:42 on 2026-12-29) was built with setup +11.9 ps and hold +11.1 ps on the flow's own extraction after its ECO, and passed sign-off at 08:34 (SIGNOFF PASS, setup +11.7 ps, hold +11.1 ps). Its B0 and the top on its views (in a second clone with the top's ECO of commit ee452d6) started at 08:13, were ended by a stop of the machine at about 11:53 and resumed from their build folders at 15:25. The top routed with 0 violations and read setup -52.0 ps (tns -180.2 ps) and hold +1.9 ps before its ECO; the ECO, the first at the top without neighbouring nets, routed globally within a minute and in detail in 1 h 33 min, and read -53.8 ps (tns -59.9 ps) and hold +3.8 ps, which its touch-up estimated at +4.7 ps; the touch-up's route stopped once on a pin without an access point and was routing every data net again at 20:40. The stress B0 routed in its third attempt, after two stops on pins without an access point, and its touch-up estimated SS setup +7.8 ps and FF hold +7.4 ps; its touch-up route was running at 20:40. Neither has reached sign-off (runs/release.rst, Seventh release run). The sixth run's top (RTL of commit f613be7, with the fault above) ran as a trial of the top's flow: it routed with 0 violations after 1 h 47 min of detailed routing and read setup -35.6 ps and hold -17.9 ps before its ECO, whose incremental global route of 11,696 neighbouring nets had not ended after four hours and was stopped. On a copy, the same ECO without the neighbours routed globally in about three minutes, so since commit ee452d6 the top's ECO leaves them out (not yet run through its detailed route).
+**Status: release 1.0 not made; on the current RTL (commit d8b5414; later commits change tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0. The top's A0 failed sign-off on one clock pin only, and the stress B0 on 3.4 ps of setup; the top's B0 has not run.** The seventh release run (runs/release.rst, Seventh release run) carries the sixth run's slice results, whose inputs did not change, and built `pso_stress` A0 (SIGNOFF PASS, setup +11.7 ps, hold +11.1 ps). Its top (a second clone with the top's ECO of commit ee452d6, which leaves the neighbouring nets out of the ECO's incremental global route) routed with 0 violations, read setup -52.0 ps before its ECO and -53.8 ps after the ECO's route, and +6.1 ps setup and +4.6 ps hold once its touch-up had routed every data net again. Its sign-off (SIGNOFF FAIL) passed slack, electrical, DRC, LVS, IR and every other check of the layout except clocks: one clock pin, `u_broadcast.orbit_hcoef[37]`'s CLK, reads 68.3 ps against 60 ps at TT, since the ECO's launch repair moved that register from its leaf buffer onto the net that drives 23 leaf buffers. It also failed its pending rows for slack and electrical, which now pass and are removed, and levels, because the partitions' own sign-offs ran in the other clone. Flat timing across the hierarchy on that top read setup +8.2 ps and hold +3.0 ps in func mode (own check; shift mode had not ended when this was written). The stress B0 routed in its third attempt after two stops on pins without an access point, and its sign-off read setup -3.4 ps at SS on `axi_wready` into the write data register (2 endpoints), where its touch-up had estimated +7.8 ps. A stop of the machine at about 11:53 ended both runs, which resumed from their build folders at 15:25.
 
-The latest top sign-off is the fourth release run's, on the earlier RTL and the earlier partition views (runs/release.rst, Fourth release run): the top's A0 met timing in the signoff command (+7.2 ps at SS, +5.7 ps at FF) and failed electrical only (2 pins at 179.6 ps and 172.7 ps against 160 ps), and flat timing across the hierarchy failed (-14.8 ps setup at SS, -0.2 ps hold at FF). The fifth release run traced the flat-timing misses to the partitions' timing views, which since commit e550114 carry tables over the input's transition, with the top derating their clock-to-output arcs by 0.87 and 1.07. CI last passed on commit 199ef13 (12 passed, 0 failed); later commits change records and this file.
+The top's previous sign-off, the fourth release run's on earlier RTL and earlier partition views, had met timing in the signoff command (+7.2 ps, +5.7 ps) and failed electrical on 2 pins; flat timing then failed (-14.8 ps, -0.2 ps), which the partitions' views of commit e550114 mended. CI last passed on commit 199ef13 (12 passed, 0 failed); later commits change records, the pending list and this file.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed five times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst), and commit ac7e335 mends five faults: the merge's limit of 32 outstanding write bursts lost wear inside the specification's no-loss bound (now 64, one block row's bursts), a write response in the response sequence's idle cycle after a 4 KB split was lost and stopped the merge for good (responses now wait in a two-entry queue), a full row queue dropped the arriving live row (the older waiting row is now dropped), a cut frame's map stayed busy until a later frame reached the lanes (the cut is now acted on six cycles after the next frame's set reaches stress), and the ring node answered core-held requests in the ring cycle in which `rst_n` fell (its answers are now qualified by the link reset). Each has a bench run that fails on the earlier RTL: `wear_bound`, `split_response`, `row_queue`, `cut_idle` and `reset_fall`. Commit d8b5414 starts the block sum's four-cycle handover at every block row push, so that a map reads busy until the merge holds a row that a cut followed within four cycles; the bench's idle probe fails `cut_depth` on the earlier RTL.
 
@@ -18,9 +18,9 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 |---|---|---|---|
 | Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in the fourth, fifth and sixth release runs (run 7: +29.7 ps, +3.1 ps) | signoff, sixth release run |
 | Core clock at SS, pso_stress | 941 ps | setup +11.7 ps (est.), hold +11.1 ps; SIGNOFF PASS on the RTL of commit d8b5414 (seventh release run). Sixth release run, RTL of ac7e335: +9.8 ps, +11.5 ps. Fourth release run, RTL of commit f22cad5: +8.7 ps, +12.1 ps, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs) | signoff, seventh release run (runs/signoff.csv) |
-| Core clock at SS, pso_top | 941 ps | fourth release run: setup +7.2 ps (est.) at SS, hold +5.7 ps at FF; shift mode +212.5 ps and +5.7 ps; SIGNOFF FAIL on electrical only (row below). Fifth release run, with the new views: not signed off; setup -17.9 ps at global routes, and -761.8 to -865.8 ps after each of three ECO versions on one net that the ECO's route sent round slice 0; the fourth version (commit a37d845) -46.1 ps after its route and +7.7 ps setup, +2.4 ps hold on the second touch-up round's own extraction, not yet signed off | signoff, fourth release run (ba9c08e); ECO logs, fifth release run |
-| Data-net slew, A0 | at most 160 ps | pso_slice and pso_stress pass; pso_top 2 pins over, 179.6 ps and 172.7 ps (BUFx3 inputs fed by BUFx2 wire buffers in the south channel) | signoff electrical, fourth release run |
-| Flat timing across the hierarchy | met at SS and FF in both modes | not met: setup -14.8 ps at SS (func, `u_broadcast.orbit_hcoef[25]` into slice 3), hold -0.2 ps at FF in both modes (slice 3's pixel outputs into the wear tap), shift setup met (fourth release run). Cause: the partitions' views, mended in commit e550114; on the fourth run's routed top the new views read -17.4 ps and -7.5 ps on these paths, so the top's own repair now sees them. No top of the fifth release run reached this check | own check, fourth release run; views, fifth release run |
+| Core clock at SS, pso_top | 941 ps | setup +6.1 ps (est.) at SS, hold +4.6 ps at FF; slack passes in sign-off, which fails on one clock pin (row below) | signoff, seventh release run (RTL of d8b5414) |
+| Data-net slew, A0 | at most 160 ps | every level passes | signoff electrical, seventh release run (top), sixth and seventh (partitions) |
+| Flat timing across the hierarchy | met at SS and FF in both modes | func mode: setup +8.2 ps at SS, hold +3.0 ps at FF; shift mode not ended when this was written | own check, seventh release run |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
 | Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, fourth release run |
@@ -31,6 +31,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
 | SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
 | Clock slew at every tree pin | at most 80 ps | pso_slice 65.6 ps, pso_stress 51.5 ps, pso_top 68.4 ps, every corner and mode | own check, fourth release run |
+| Clock-pin slew at TT (sign-off clocks) | at most 60 ps | pso_top: 68.3 ps on `u_broadcast.orbit_hcoef[37]` (1 of 4,329 pins), SIGNOFF FAIL on clocks; partitions pass | signoff, seventh release run |
 | Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 196.9 to 296.6 ps; pso_stress 58.7 ps over 209.0 to 267.7 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 7 |
 | IR drop inside a partition | 2.0% | slice 0.63% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 7 |
 | IR drop at the top | 1.0% | 0.72% | signoff ir, fourth release run |
@@ -41,16 +42,16 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the fourth release run's netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, fourth release run |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, fourth release run |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second to sixth release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, fourth release run; own B0 checks, run 7 |
-| B0, pso_stress | sign-off of the B0 configuration | SIGNOFF PASS, setup +10.5 ps, hold +5.8 ps (third release run: +5.8 ps, +8.0 ps). First release run: +7.6 ps, +8.1 ps; 472 cells added, 118 resized, 13 moved (0.03%), hold buffers 2.42%, clock slew 66.9 ps (own B0 checks on run 7 with the touch-up) | signoff, fourth release run; own B0 checks, run 7 |
+| B0, pso_stress | sign-off of the B0 configuration | seventh release run (RTL of d8b5414): SIGNOFF FAIL on slack, setup -3.4 ps at SS on `axi_wready` into `axi_wdata[91]` (2 endpoints), touch-up estimate +7.8 ps. Earlier RTL: SIGNOFF PASS, setup +10.5 ps, hold +5.8 ps (fourth release run) | signoff, seventh release run |
 | B0, pso_top | sign-off of the B0 configuration | not signed off; in the fourth release run its repair estimated +35.6 ps at SS and +8.0 ps hold at FF, and its route had not ended when this was written. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's A0 is not signed off. In the fifth release run, with the new partition views, its ECO's route read -761.8 ps (trial on the same inputs), -765.1 ps and -865.8 ps over three versions of the ECO, each on `u_config.return_stage[49]` into `u_message.fetch_data[17]`: the last net of that path, 60 um from a repeater in the south channel to the west region, was routed north round slice 0 (78.5 fF). The three versions changed the repeater's drive (BUFx2 to BUFx6f), and the wire's resistance then held the path. The cause is the channel's mouth at the west region, which is full: a trial that left the ECO's 13,600 neighbouring nets on their global routes read the same miss (-869.5 ps), so the ECO's own new net from the channel into the west region finds no room there; the fourth run's ECO on the old views had routed without such a net. In the fourth release run the top met timing in the signoff command and failed electrical on 2 pins (179.6 ps and 172.7 ps, BUFx3 fed by BUFx2 wire buffers in the south channel), which a second touch-up round (commit 696277f) mended on a copy of that top; a whole run of that flow has not reached sign-off. The router's stops on pins without an access point (SDFHx1 pins in the west region) recur in ECO routes at the top; since commit e550114 the touch-up and B0 routes at the top route every data net from their second attempt.
-- Flat timing across the hierarchy failed in the fourth release run (setup -14.8 ps at SS on `u_broadcast.orbit_hcoef[25]` into slice 3, hold -0.2 ps at FF on slice 3's pixel outputs into the wear tap). The cause was in the partitions' views, which now give those paths at or past their flat figures (-17.4 ps and -7.5 ps on the fourth run's top); a top built and signed off on the new views has not yet been checked flat.
-- B0 of the top is not signed off. The fourth release run's top B0 repair estimated setup +35.6 ps at SS and hold +8.0 ps at FF with 22 pins over 110 ps left for its touch-up, and its route had not ended when that session ended; the fifth run's top A0 did not reach sign-off, so its B0 did not run. On the first release run's top A0, three trials of the B0 scripts had taken setup from -78.1 ps to -29.5 ps at SS and the pins over 110 ps from 17 to 4; each route read 6 to 12 ps worse than its repair estimated, on the channel wires from the west region into the partitions.
+- The top's A0 is not signed off. In the seventh release run it failed sign-off on one clock pin only: `u_broadcast.orbit_hcoef[37]`'s CLK reads 68.3 ps at TT against 60 ps, because the ECO's launch repair moved that register (a launch path 5.2 ps short) from its leaf buffer `clock_split_leaf_44` onto `clock_split_delay_0_1`, a BUFx10 that drives 23 BUFx8 leaf buffers over 46 um, and the ECO's clock sizing judges clock drivers at SS against its own 70 ps rather than each clock pin at TT against sign-off's limit. Its slack (+6.1 ps, +4.6 ps), electrical, DRC and LVS passed. The mend is an ECO on the routed database that returns the register to its leaf buffer or sizes the driver, with a check of every clock pin at TT in the ECO; it has not been written. The earlier runs' top misses (fifth run: a net that the ECO's incremental global route sent round slice 0; fourth run: 2 pins over 160 ps) did not recur. The router's stops on pins without an access point still cost 70 to 76 minutes each at the top and in the stress B0.
+- Flat timing across the hierarchy passed in func mode on the seventh run's top (setup +8.2 ps at SS, hold +3.0 ps at FF), where the fourth release run had failed (-14.8 ps, -0.2 ps); its shift mode had not ended when this was written, so the row flat_timing_pso_top stays pending.
+- The B0 of the top has not run on the current RTL: it needs the stress B0's views, and the stress B0 failed sign-off by 3.4 ps of setup at SS on `axi_wready` into the write data register (2 endpoints), which its touch-up had estimated at +7.8 ps. Earlier trials of the top's B0 (first release run's top: -29.5 ps after three attempts; fourth run's repair estimate +35.6 ps) are in signoff/pending.
 - The top's A0 margin came from three attempts on `u_broadcast`'s last stage (second release run: -17.4 ps): spreading its stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps), placement regions at the middle of its loads (commit c44ed21), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). On the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder.
 - The stage stamps hash each stage's scripts but not the Makefile's recipes. A change to a shared flow file after a release run has stamped the partitions' stages makes that run's later make calls (through the blocks step) rebuild the partitions, which limits the fixes that can enter a running release run.
