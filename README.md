@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, seventh release run (RTL of d8b5414)](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; on the current RTL (commit d8b5414; later commits change tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0. The top's A0 failed sign-off on one clock pin only, and the stress B0 on 3.4 ps of setup; the top's B0 has not run.** The seventh release run (runs/release.rst, Seventh release run) carries the sixth run's slice results, whose inputs did not change, and built `pso_stress` A0 (SIGNOFF PASS, setup +11.7 ps, hold +11.1 ps). Its top (a second clone with the top's ECO of commit ee452d6, which leaves the neighbouring nets out of the ECO's incremental global route) routed with 0 violations, read setup -52.0 ps before its ECO and -53.8 ps after the ECO's route, and +6.1 ps setup and +4.6 ps hold once its touch-up had routed every data net again. Its sign-off (SIGNOFF FAIL) passed slack, electrical, DRC, LVS, IR and every other check of the layout except clocks: one clock pin, `u_broadcast.orbit_hcoef[37]`'s CLK, reads 68.3 ps against 60 ps at TT, since the ECO's launch repair moved that register from its leaf buffer onto the net that drives 23 leaf buffers. It also failed its pending rows for slack and electrical, which now pass and are removed, and levels, because the partitions' own sign-offs ran in the other clone. Flat timing across the hierarchy on that top read setup +8.2 ps and hold +3.0 ps in func mode (own check; shift mode had not ended when this was written). The stress B0 routed in its third attempt after two stops on pins without an access point, and its sign-off read setup -3.4 ps at SS on `axi_wready` into the write data register (2 endpoints), where its touch-up had estimated +7.8 ps. A stop of the machine at about 11:53 ended both runs, which resumed from their build folders at 15:25.
+**Status: release 1.0 not made; on the current RTL (commit d8b5414; later commits change tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0. The top's A0 failed sign-off on one clock pin only, and the stress B0 on 3.4 ps of setup; the top's B0 has not run.** The seventh release run (runs/release.rst, Seventh release run) carries the sixth run's slice results, whose inputs did not change, and built `pso_stress` A0 (SIGNOFF PASS, setup +11.7 ps, hold +11.1 ps). Its top (a second clone with the top's ECO of commit ee452d6, which leaves the neighbouring nets out of the ECO's incremental global route) routed with 0 violations, read setup -52.0 ps before its ECO and -53.8 ps after the ECO's route, and +6.1 ps setup and +4.6 ps hold once its touch-up had routed every data net again. Its sign-off (SIGNOFF FAIL) passed slack, electrical, DRC, LVS, IR and every other check of the layout except clocks: one clock pin, `u_broadcast.orbit_hcoef[37]`'s CLK, reads 68.3 ps against 60 ps at TT, since the ECO's launch repair moved that register from its leaf buffer onto the net that drives 23 leaf buffers. It also failed its pending rows for slack and electrical, which now pass and are removed, and levels, because the partitions' own sign-offs ran in the other clone. Flat timing across the hierarchy on that top passed in both modes (own check: setup +8.2 ps at SS, hold +3.0 ps at FF). The stress B0 routed in its third attempt after two stops on pins without an access point, and its sign-off read setup -3.4 ps at SS on `axi_wready` into the write data register (2 endpoints), where its touch-up had estimated +7.8 ps. A stop of the machine at about 11:53 ended both runs, which resumed from their build folders at 15:25.
 
 The top's previous sign-off, the fourth release run's on earlier RTL and earlier partition views, had met timing in the signoff command (+7.2 ps, +5.7 ps) and failed electrical on 2 pins; flat timing then failed (-14.8 ps, -0.2 ps), which the partitions' views of commit e550114 mended. CI last passed on commit 199ef13 (12 passed, 0 failed); later commits change records, the pending list and this file.
 
@@ -20,7 +20,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Core clock at SS, pso_stress | 941 ps | setup +11.7 ps (est.), hold +11.1 ps; SIGNOFF PASS on the RTL of commit d8b5414 (seventh release run). Sixth release run, RTL of ac7e335: +9.8 ps, +11.5 ps. Fourth release run, RTL of commit f22cad5: +8.7 ps, +12.1 ps, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs) | signoff, seventh release run (runs/signoff.csv) |
 | Core clock at SS, pso_top | 941 ps | setup +6.1 ps (est.) at SS, hold +4.6 ps at FF; slack passes in sign-off, which fails on one clock pin (row below) | signoff, seventh release run (RTL of d8b5414) |
 | Data-net slew, A0 | at most 160 ps | every level passes | signoff electrical, seventh release run (top), sixth and seventh (partitions) |
-| Flat timing across the hierarchy | met at SS and FF in both modes | func mode: setup +8.2 ps at SS, hold +3.0 ps at FF; shift mode not ended when this was written | own check, seventh release run |
+| Flat timing across the hierarchy | met at SS and FF in both modes | PASS: setup +8.2 ps at SS and hold +3.0 ps at FF in func mode, +49.6 ps and +3.0 ps in shift mode | own check, seventh release run |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
 | Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, fourth release run |
@@ -50,7 +50,6 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 The open items stand in signoff/pending with their figures. In short:
 
 - The top's A0 is not signed off. In the seventh release run it failed sign-off on one clock pin only: `u_broadcast.orbit_hcoef[37]`'s CLK reads 68.3 ps at TT against 60 ps, because the ECO's launch repair moved that register (a launch path 5.2 ps short) from its leaf buffer `clock_split_leaf_44` onto `clock_split_delay_0_1`, a BUFx10 that drives 23 BUFx8 leaf buffers over 46 um, and the ECO's clock sizing judges clock drivers at SS against its own 70 ps rather than each clock pin at TT against sign-off's limit. Its slack (+6.1 ps, +4.6 ps), electrical, DRC and LVS passed. The mend is an ECO on the routed database that returns the register to its leaf buffer or sizes the driver, with a check of every clock pin at TT in the ECO; it has not been written. The earlier runs' top misses (fifth run: a net that the ECO's incremental global route sent round slice 0; fourth run: 2 pins over 160 ps) did not recur. The router's stops on pins without an access point still cost 70 to 76 minutes each at the top and in the stress B0.
-- Flat timing across the hierarchy passed in func mode on the seventh run's top (setup +8.2 ps at SS, hold +3.0 ps at FF), where the fourth release run had failed (-14.8 ps, -0.2 ps); its shift mode had not ended when this was written, so the row flat_timing_pso_top stays pending.
 - The B0 of the top has not run on the current RTL: it needs the stress B0's views, and the stress B0 failed sign-off by 3.4 ps of setup at SS on `axi_wready` into the write data register (2 endpoints), which its touch-up had estimated at +7.8 ps. Earlier trials of the top's B0 (first release run's top: -29.5 ps after three attempts; fourth run's repair estimate +35.6 ps) are in signoff/pending.
 - The top's A0 margin came from three attempts on `u_broadcast`'s last stage (second release run: -17.4 ps): spreading its stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps), placement regions at the middle of its loads (commit c44ed21), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). On the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session here (about nine hours): the top starts only once both partitions are built, and each stop of the router on a pin without an access point costs 40 to 47 minutes at the top. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder.
