@@ -108,5 +108,5 @@ Release run 7                pso_top      ECO          -52.0 ps       -180.2 ps 
 Release run 7                pso_top      ECO          -53.8 ps       -59.9 ps    +3.8 ps     \-        \-    \-          release.rst (after route)
 Release run 7, B0            pso_stress   ECO          +7.8 ps        0           +7.4 ps     \-        \-    \-          release.rst (touch-up estimate)
 Release run 7                pso_top      sign-off     +6.1 ps        0           +4.6 ps     0         0     \-          release.rst (fails clocks: 1 pin)
-Release run 7, B0            pso_stress   sign-off     -3.4 ps        -6.1 ps     \-          0         \-    \-          release.rst (slack fails)
+Release run 7, B0            pso_stress   sign-off     -3.4 ps        -6.1 ps     +7.3 ps     0         \-    \-          release.rst (slack fails)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

@@ -43,18 +43,18 @@ pso_stress,timed_endpoints,31314
 pso_stress,wire_length_um,222807
 pso_stress_b0,bench_cycles,46369
 pso_stress_b0,bench_pixels_per_cycle,4
-pso_stress_b0,cell_area_um2,6086.92
+pso_stress_b0,cell_area_um2,6079.01
 pso_stress_b0,core_area_um2,22467.4
 pso_stress_b0,die_area_um2,22578
 pso_stress_b0,excepted_endpoints,0
 pso_stress_b0,exceptions,2
-pso_stress_b0,hold_slack_ns,0.00584
+pso_stress_b0,hold_slack_ns,0.00733
 pso_stress_b0,period_ns,0.941
-pso_stress_b0,power_mw,56.9013
-pso_stress_b0,setup_slack_ns,0.010453
-pso_stress_b0,synth_cells,40721
-pso_stress_b0,timed_endpoints,31298
-pso_stress_b0,wire_length_um,224885
+pso_stress_b0,power_mw,56.8941
+pso_stress_b0,setup_slack_ns,-0.003375
+pso_stress_b0,synth_cells,40740
+pso_stress_b0,timed_endpoints,31314
+pso_stress_b0,wire_length_um,223592
 pso_top,bench_cycles,46369
 pso_top,bench_pixels_per_cycle,4
 pso_top,cell_area_um2,3153.8

@@ -42,7 +42,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the fourth release run's netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, fourth release run |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, fourth release run |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second to sixth release runs. Run 7: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, fourth release run; own B0 checks, run 7 |
-| B0, pso_stress | sign-off of the B0 configuration | seventh release run (RTL of d8b5414): SIGNOFF FAIL on slack, setup -3.4 ps at SS on `axi_wready` into `axi_wdata[91]` (2 endpoints), touch-up estimate +7.8 ps. Earlier RTL: SIGNOFF PASS, setup +10.5 ps, hold +5.8 ps (fourth release run) | signoff, seventh release run |
+| B0, pso_stress | sign-off of the B0 configuration | seventh release run (RTL of d8b5414): SIGNOFF FAIL on slack alone, setup -3.4 ps at SS on `axi_wready` into `axi_wdata[91]` (2 endpoints), hold +7.3 ps, touch-up estimate +7.8 ps. Earlier RTL: SIGNOFF PASS, setup +10.5 ps, hold +5.8 ps (fourth release run) | signoff, seventh release run |
 | B0, pso_top | sign-off of the B0 configuration | not signed off; in the fourth release run its repair estimated +35.6 ps at SS and +8.0 ps hold at FF, and its route had not ended when this was written. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
 ## What is open
