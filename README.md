@@ -6,7 +6,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 **Status: release 1.0 not made; on the current RTL (commit d8b5414; later commits change tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0. The top's A0 failed sign-off on one clock pin only, and the stress B0 on 3.4 ps of setup; the top's B0 has not run.** The seventh release run (runs/release.rst, Seventh release run) carries the sixth run's slice results, whose inputs did not change, and built `pso_stress` A0 (SIGNOFF PASS, setup +11.7 ps, hold +11.1 ps). Its top (a second clone with the top's ECO of commit ee452d6, which leaves the neighbouring nets out of the ECO's incremental global route) routed with 0 violations, read setup -52.0 ps before its ECO and -53.8 ps after the ECO's route, and +6.1 ps setup and +4.6 ps hold once its touch-up had routed every data net again. Its sign-off (SIGNOFF FAIL) passed slack, electrical, DRC, LVS, IR and every other check of the layout except clocks: one clock pin, `u_broadcast.orbit_hcoef[37]`'s CLK, reads 68.3 ps against 60 ps at TT, since the ECO's launch repair moved that register from its leaf buffer onto the net that drives 23 leaf buffers. It also failed its pending rows for slack and electrical, which now pass and are removed, and levels, because the partitions' own sign-offs ran in the other clone. Flat timing across the hierarchy on that top passed in both modes (own check: setup +8.2 ps at SS, hold +3.0 ps at FF). The stress B0 routed in its third attempt after two stops on pins without an access point, and its sign-off read setup -3.4 ps at SS on `axi_wready` into the write data register (2 endpoints), where its touch-up had estimated +7.8 ps. A stop of the machine at about 11:53 ended both runs, which resumed from their build folders at 15:25.
 
-The top's previous sign-off, the fourth release run's on earlier RTL and earlier partition views, had met timing in the signoff command (+7.2 ps, +5.7 ps) and failed electrical on 2 pins; flat timing then failed (-14.8 ps, -0.2 ps), which the partitions' views of commit e550114 mended. CI last passed on commit 199ef13 (12 passed, 0 failed); later commits change records, the pending list and this file.
+The top's previous sign-off, the fourth release run's on earlier RTL and earlier partition views, had met timing in the signoff command (+7.2 ps, +5.7 ps) and failed electrical on 2 pins; flat timing then failed (-14.8 ps, -0.2 ps), which the partitions' views of commit e550114 mended. CI last passed on commit e144123 (12 passed, 0 failed); later commits change records and this file.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed five times, each with its reason: the AXI4 valids are gated during reset (design review F5), the stress assertions wait for a reset to reach the partition (a random-start gate-level failure of run 5), a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2, as the specification (Wear merge) states, where the RTL had dropped it (commit f22cad5, found by the bench test `cut_rows`, runs/mutants_first.rst), and commit ac7e335 mends five faults: the merge's limit of 32 outstanding write bursts lost wear inside the specification's no-loss bound (now 64, one block row's bursts), a write response in the response sequence's idle cycle after a 4 KB split was lost and stopped the merge for good (responses now wait in a two-entry queue), a full row queue dropped the arriving live row (the older waiting row is now dropped), a cut frame's map stayed busy until a later frame reached the lanes (the cut is now acted on six cycles after the next frame's set reaches stress), and the ring node answered core-held requests in the ring cycle in which `rst_n` fell (its answers are now qualified by the link reset). Each has a bench run that fails on the earlier RTL: `wear_bound`, `split_response`, `row_queue`, `cut_idle` and `reset_fall`. Commit d8b5414 starts the block sum's four-cycle handover at every block row push, so that a map reads busy until the merge holds a row that a cut followed within four cycles; the bench's idle probe fails `cut_depth` on the earlier RTL.
 
