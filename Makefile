@@ -120,7 +120,7 @@ route: $(OUT)/9_route.odb
 # The detailed route runs in up to three sessions: one that stops on a pin without an access point exits with 3.
 # A touch-up then repairs what that route left on its own extraction, and routes only the nets that it changed.
 ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_touch.tcl flow/eco_touch_route.tcl eco/b0_nets.tcl flow/extract.tcl \
-  $(if $(HARD_BLOCKS),flow/eco_blocks.tcl flow/eco_launch.tcl flow/eco_slew.tcl)
+  $(if $(HARD_BLOCKS),flow/eco_blocks.tcl flow/eco_launch.tcl flow/eco_slew.tcl flow/eco_clock.tcl)
 $(STAMPS)/eco.hash: $(ECO_SCRIPTS) $(SESSION) $(SDC_FUNC) $(SDC_SHIFT) $(OUT)/9_route.odb FORCE
 	$(stamp)
 $(OUT)/9_eco.odb: $(STAMPS)/eco.hash
@@ -140,6 +140,28 @@ $(OUT)/9_eco.odb: $(STAMPS)/eco.hash
 	  $(MAKE) --no-print-directory eco-touch TOUCH_ROUND=$$round || exit 1; \
 	  [ -f $(OUT)/touch_rerouted ] || break; \
 	done
+	@$(if $(HARD_BLOCKS),$(MAKE) --no-print-directory eco-clock,true)
+
+# At a level with hardened blocks, every clock sink at TT against sign-off's clock limit (flow/eco_clock.tcl). A sink
+# that it moves onto a leaf buffer changes two clock nets, which are routed again as a touch-up's nets are; a
+# touch-up round on the new extraction then repairs the timing that the move changed, and the check runs again.
+.PHONY: eco-clock
+eco-clock:
+	@rm -f $(OUT)/clock_changed $(LOGS)/clock_route_*.log
+	CHECKPOINT=9_eco SPEF=$(OUT)/clock_input.spef $(call openroad,flow/extract.tcl,clock_extract)
+	$(call openroad,flow/eco_clock.tcl,clock)
+	@grep -h "^eco_clock:" $(LOGS)/clock.log
+	@if [ -f $(OUT)/clock_changed ]; then for attempt in 1 2 3 4; do \
+	  TOUCH_ATTEMPT=$$attempt $(OPENROAD) flow/eco_touch_route.tcl > $(LOGS)/clock_route_$$attempt.log 2>&1; status=$$?; \
+	  grep "^eco_touch_route:" $(LOGS)/clock_route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 20 $(LOGS)/clock_route_$$attempt.log; exit 1; fi; \
+	done; \
+	$(MAKE) --no-print-directory eco-touch TOUCH_ROUND=3 || exit 1; \
+	CHECKPOINT=9_eco SPEF=$(OUT)/clock_input.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/clock_extract_after.log 2>&1 || exit 1; \
+	ECO_CLOCK_CHECK=1 $(OPENROAD) flow/eco_clock.tcl > $(LOGS)/clock_after.log 2>&1 || { tail -n 20 $(LOGS)/clock_after.log; exit 1; }; \
+	grep -h "^eco_clock:" $(LOGS)/clock_after.log; fi
+	@rm -f $(OUT)/clock_input.spef $(OUT)/clock_changed
 
 # A touch-up round whose route changed nets is followed by a second round on its own extraction. In the fourth
 # release run the top's touch-up route stopped three times and took the wires off 580 nets, and 2 pins then read

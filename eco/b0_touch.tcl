@@ -5,11 +5,17 @@
 # extracted, on the buffer tree that slew repair built for rst_n into u_pwl's table registers). This session
 # repairs what the route left on the routed B0 database's own extraction, func first, and the changed nets are
 # routed again by b0_touch_route.tcl. The database passes on as it is where nothing misses.
+#
+# A second round (B0_TOUCH_INPUT=b0_touched) repeats this on the touched database's own extraction where the first
+# round's route changed nets, as the A0 touch-up does: in the seventh release run the stress partition's touch-up
+# estimated +7.8 ps of setup with 43 nets to route, and sign-off then read -3.4 ps on axi_wready into the write
+# data register.
 set b0_mode $::env(B0_MODE)
 source eco/b0_session.tcl
 source eco/b0_nets.tcl
 read_physical_views
-read_db $out_dir/[expr {$b0_mode eq "func" ? "b0_routed.odb" : "b0_touch.odb"}]
+set touch_input [env_or B0_TOUCH_INPUT b0_routed]
+read_db $out_dir/[expr {$b0_mode eq "func" ? "$touch_input.odb" : "b0_touch.odb"}]
 set_dont_use $b0_dont_use
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -21,7 +27,7 @@ set block [ord::get_db_block]
 
 # Time on the routed B0 wires, with the constraints after them as in sign-off
 foreach corner $session_corners {
-  read_spef -corner $corner $out_dir/b0_routed.spef
+  read_spef -corner $corner $out_dir/$touch_input.spef
 }
 read_b0_constraints $b0_mode
 puts "b0_touch: $b0_mode before: [b0_figures]"
@@ -36,7 +42,7 @@ set hold_short [expr {1e12 * [sta::worst_slack_cmd min] < $touch_hold_margin}]
 set slew_short [expr {[sta::max_slew_violation_count] > 0}]
 if {!$setup_short && !$hold_short && !$slew_short} {
   if {$b0_mode eq "func"} {
-    file copy -force $out_dir/b0_routed.odb $out_dir/b0_touch.odb
+    file copy -force $out_dir/$touch_input.odb $out_dir/b0_touch.odb
   }
   puts "b0_touch: $b0_mode nothing to mend"
   exit 0
@@ -62,8 +68,9 @@ b0_strong_buffers_only 0
 repair_timing -hold -hold_margin $touch_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -max_buffer_percent 1
 puts "b0_touch: $b0_mode after repair, with the routed parasitics on unchanged nets: [b0_figures]"
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/reports/b0_touch_$b0_mode.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $out_dir/reports/b0_touch_$b0_mode.rpt
+set report $out_dir/reports/b0_touch_$b0_mode[expr {$touch_input eq "b0_routed" ? "" : "_round2"}].rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 lassign $snapshot cells_before

@@ -48,21 +48,35 @@ $(B0_OUT)/b0_routed.odb: $(B0_STAMPS)/routed.hash
 	done
 
 # Touch-up on the routed database's own extraction: repair in func, then in shift, and route the changed nets
-# in up to five sessions, each of which exits with 3 where it stops on a pin without an access point
+# in up to five sessions, each of which exits with 3 where it stops on a pin without an access point. A round
+# whose route changed nets is followed by a second round on the touched database's own extraction.
 $(B0_STAMPS)/touched.hash: $(B0_OUT)/b0_routed.odb eco/b0_extract.tcl eco/b0_touch.tcl eco/b0_touch_route.tcl $(B0_SESSION) $(B0_SDC) FORCE
 	$(call b0_stamp,$(B0_BLOCK_LIBS))
 $(B0_OUT)/b0_touched.odb: $(B0_STAMPS)/touched.hash
-	@rm -f $(B0_OUT)/b0_touch_changed $(B0_LOGS)/b0_touch_route_*.log
-	$(call b0_run,B0_EXTRACT=b0_routed,eco/b0_extract.tcl,b0_touch_extract)
-	$(call b0_run,B0_MODE=func,eco/b0_touch.tcl,b0_touch_func)
-	$(call b0_run,B0_MODE=shift,eco/b0_touch.tcl,b0_touch_shift)
-	@grep -h "^b0_touch:" $(B0_LOGS)/b0_touch_func.log $(B0_LOGS)/b0_touch_shift.log
-	@if [ ! -f $(B0_OUT)/b0_touch_changed ]; then cp $(B0_OUT)/b0_touch.odb $@; exit 0; fi; \
+	@rm -f $(B0_OUT)/b0_touched.odb
+	@for round in 1 2; do \
+	  $(MAKE) --no-print-directory b0-touch-round B0_TOUCH_ROUND=$$round || exit 1; \
+	  [ -f $(B0_OUT)/b0_touch_rerouted ] || break; \
+	done
+	@test -f $@ || { echo "b0_touch: no touched database written"; exit 1; }
+
+B0_TOUCH_ROUND ?= 1
+B0_TOUCH_TAG := $(if $(filter-out 1,$(B0_TOUCH_ROUND)),_round$(B0_TOUCH_ROUND))
+B0_TOUCH_INPUT := $(if $(filter-out 1,$(B0_TOUCH_ROUND)),b0_touched,b0_routed)
+.PHONY: b0-touch-round
+b0-touch-round:
+	@rm -f $(B0_OUT)/b0_touch_changed $(B0_OUT)/b0_touch_rerouted $(B0_LOGS)/b0_touch_route$(B0_TOUCH_TAG)_*.log
+	$(call b0_run,B0_EXTRACT=$(B0_TOUCH_INPUT),eco/b0_extract.tcl,b0_touch_extract$(B0_TOUCH_TAG))
+	$(call b0_run,B0_MODE=func B0_TOUCH_INPUT=$(B0_TOUCH_INPUT),eco/b0_touch.tcl,b0_touch_func$(B0_TOUCH_TAG))
+	$(call b0_run,B0_MODE=shift B0_TOUCH_INPUT=$(B0_TOUCH_INPUT),eco/b0_touch.tcl,b0_touch_shift$(B0_TOUCH_TAG))
+	@grep -h "^b0_touch:" $(B0_LOGS)/b0_touch_func$(B0_TOUCH_TAG).log $(B0_LOGS)/b0_touch_shift$(B0_TOUCH_TAG).log
+	@if [ ! -f $(B0_OUT)/b0_touch_changed ]; then \
+	  if [ "$(B0_TOUCH_INPUT)" = b0_routed ]; then cp $(B0_OUT)/b0_touch.odb $(B0_OUT)/b0_touched.odb; fi; exit 0; fi; \
 	for attempt in 1 2 3 4 5; do \
-	  $(B0_ENV) B0_ATTEMPT=$$attempt $(B0_OPENROAD) eco/b0_touch_route.tcl > $(B0_LOGS)/b0_touch_route_$$attempt.log 2>&1; status=$$?; \
-	  grep "^b0_touch_route:" $(B0_LOGS)/b0_touch_route_$$attempt.log; \
-	  if [ $$status -eq 0 ]; then exit 0; fi; \
-	  if [ $$status -ne 3 ]; then tail -n 20 $(B0_LOGS)/b0_touch_route_$$attempt.log; exit 1; fi; \
+	  $(B0_ENV) B0_ATTEMPT=$$attempt $(B0_OPENROAD) eco/b0_touch_route.tcl > $(B0_LOGS)/b0_touch_route$(B0_TOUCH_TAG)_$$attempt.log 2>&1; status=$$?; \
+	  grep "^b0_touch_route:" $(B0_LOGS)/b0_touch_route$(B0_TOUCH_TAG)_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then touch $(B0_OUT)/b0_touch_rerouted; exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -n 20 $(B0_LOGS)/b0_touch_route$(B0_TOUCH_TAG)_$$attempt.log; exit 1; fi; \
 	done; \
 	echo "b0_touch_route: five attempts stopped on pins without an access point"; exit 1
 
