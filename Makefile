@@ -163,6 +163,11 @@ eco-clock:
 	grep -h "^eco_clock:" $(LOGS)/clock_after.log; fi
 	@rm -f $(OUT)/clock_input.spef $(OUT)/clock_changed
 
+# The stage on a damaged copy of the level's routed ECO database (tests/cases/eco_clock_bad), in a scratch tree
+.PHONY: eco-clock-bad
+eco-clock-bad: $(OUT)/9_eco.odb
+	tests/cases/eco_clock_bad/run.sh $(LEVEL)
+
 # A touch-up round whose route changed nets is followed by a second round on its own extraction. In the fourth
 # release run the top's touch-up route stopped three times and took the wires off 580 nets, and 2 pins then read
 # up to 179.6 ps of slew at sign-off, which no round had seen.

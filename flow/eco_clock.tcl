@@ -46,7 +46,7 @@ proc is_clock_repeater {master} {
   return [regexp {^(BUF|INV|HB|CKINV)} $master]
 }
 
-# The worst slew at a pin at TT, rise or fall, in ps
+# The worst slew at a pin at TT, rise or fall, in the kit's time unit (ps)
 set scene [sta::find_scene TT]
 proc pin_slew {pin} {
   global scene
@@ -56,7 +56,7 @@ proc pin_slew {pin} {
       set slew [expr {max($slew, [string trim [$vertex slew_scenes_string $edge [list $scene] max 0 3]])}]
     }
   }
-  return [expr {1e12 * $slew}]
+  return $slew
 }
 
 # Every clock sink of the level, with the worst
@@ -70,7 +70,7 @@ proc clock_sinks {} {
     if {[is_clock_repeater [get_property $cell ref_name]]} {
       continue
     }
-    lappend sinks [list [get_full_name $pin] [pin_slew $pin]]
+    lappend sinks [list [get_full_name $pin] [pin_slew $pin] [sta::sta_to_db_inst $cell] [get_property $pin lib_pin_name]]
   }
   return [lsort -real -decreasing -index 1 $sinks]
 }
@@ -88,7 +88,7 @@ lassign [lindex $sinks 0] worst_pin worst_slew
 puts [format "eco_clock: %d clock sinks at TT, worst %.1f ps at %s; %d over %s ps" [llength $sinks] $worst_slew \
   $worst_pin [llength $over] $limit]
 foreach sink $over {
-  puts [format "eco_clock: over: %s %.1f ps" {*}$sink]
+  puts [format "eco_clock: over: %s %.1f ps" {*}[lrange $sink 0 1]]
 }
 if {$check_only || ![llength $over]} {
   exit 0
@@ -103,17 +103,7 @@ global_route -start_incremental
 set changed [dict create]
 set moved 0
 foreach sink $over {
-  lassign $sink name slew
-  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
-    error "eco_clock: cannot split pin name $name"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco_clock: no instance $inst_name"
-  }
+  lassign $sink name slew inst term_name
   set iterm [$inst findITerm $term_name]
   set net [$iterm getNet]
   lassign [inst_centre $inst] x y
