@@ -59,7 +59,8 @@ proc pin_slew {pin} {
   return $slew
 }
 
-# Every clock sink of the level, with the worst
+# Every clock sink of the level, with the worst first. A hardened block's clock pin is left out: sign-off reads the
+# blocks flat, where the pin is the input of the block's own tree, and the block's sign-off holds its sinks.
 proc clock_sinks {} {
   set sinks {}
   foreach pin [get_pins -hierarchical *] {
@@ -67,7 +68,7 @@ proc clock_sinks {} {
       continue
     }
     set cell [get_cells -of_objects $pin]
-    if {[is_clock_repeater [get_property $cell ref_name]]} {
+    if {[is_clock_repeater [get_property $cell ref_name]] || [get_property $cell ref_name] in $::hard_blocks} {
       continue
     }
     lappend sinks [list [get_full_name $pin] [pin_slew $pin] [sta::sta_to_db_inst $cell] [get_property $pin lib_pin_name]]
