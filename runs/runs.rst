@@ -109,4 +109,9 @@ Release run 7                pso_top      ECO          -53.8 ps       -59.9 ps  
 Release run 7, B0            pso_stress   ECO          +7.8 ps        0           +7.4 ps     \-        \-    \-          release.rst (touch-up estimate)
 Release run 7                pso_top      sign-off     +6.1 ps        0           +4.6 ps     0         0     \-          release.rst (fails clocks: 1 pin)
 Release run 7, B0            pso_stress   sign-off     -3.4 ps        -6.1 ps     +7.3 ps     0         \-    \-          release.rst (slack fails)
+Release run 8                pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     3,986       release.rst
+Release run 8, B0            pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     4,024       release.rst
+Release run 8                pso_stress   sign-off     +11.7 ps       0           +11.1 ps    0         0     6,038       release.rst
+Release run 8                pso_top      routing      -58.2 ps (GR)  -145.1 ps   +4.2 ps     0         \-    \-          release.rst
+Release run 8                pso_top      ECO          -52.0 ps       -180.2 ps   +1.9 ps     0         \-    \-          release.rst (before)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
