@@ -56,6 +56,7 @@ The open items stand in signoff/pending with their figures. In short:
 - The top's A0 margin came from three attempts on `u_broadcast`'s last stage (second release run: -17.4 ps): spreading its stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps), placement regions at the middle of its loads (commit c44ed21), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). On the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
 - Release 1.0 is not made. A full `make signoff` took longer than one working session on the last machine (about nine hours); on this one the partitions reached their views in 1 h 37 min (slice) and 3 h 15 min (stress, including a restart of its ECO after the kernel ended its route for want of memory while three other routes and a sign-off ran beside it), and the top routed in 44 minutes. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder: the seventh run's folder was lost with its machine.
 - The stage stamps hash each stage's scripts but not the Makefile's recipes. A change to a shared flow file after a release run has stamped the partitions' stages makes that run's later make calls (through the blocks step) rebuild the partitions, which limits the fixes that can enter a running release run.
+- The top's power figure at sign-off fell from 260.7 mW (fourth release run) to 6.6 mW (seventh run), while the partitions' figures stayed at about 49 and 57 mW; its cause has not been looked into, so the top's power figure is not to be relied on.
 - The stress partition is 36,320 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
 - Weaknesses of the mends of commits ac7e335 and d8b5414, found by reasoning and by probe runs: a block row pushed out of a full row queue is dropped without bursts, which loses only overwritten entries when the later rows are at least as wide, but also live entries where a later frame is narrower (the specification, Wear merge, says so); the ring node's answers now follow the link reset's asynchronous fall, which leaves a window of one clear-to-Q and a few gates before a `ring_clk` edge in which the response register and the write FIFO's push can resolve differently, and the clear-to-Q arc is not timed by sign-off; when three write responses arrive on consecutive cycles and the last two belong to one lane (possible only with a 4 KB split), the response sequence, which cannot load a lane in the cycle after loading it, takes the last one a cycle late, so that a cut frame's map reads idle seven cycles after its last write response instead of six. The bench run `split_idle` drives that case and fails on the current RTL (the idle probe reads idle in cycle 94 of the early frame, against 93). The specification (Map swap and idle status) gives no latency from the last write response to idle, while the probe checks the RTL's usual six cycles exactly, so the run is a listed miss that is not in the sign-off configurations, and the RTL is not mended.
 - The six bench runs added after the design bench reached twelve (`wear_bound`, `split_response`, `row_queue`, `cut_idle`, `reset_fall`, `cut_depth`) stand in an extra bench of each sign-off configuration: mutants and coverage run them, gate-level simulation does not, and a release counts the design bench alone. `tb/run_bench.sh` runs all eighteen and `split_idle`, which fails (above). The wear-map idle probe, a monitor bound into the testbench that reads `pso_stress`'s ports at every clock edge, runs in the bench script and in the slice and stress configurations, but not in the top's, whose mutation runs flatten `pso_stress`; it is an RTL check only. `cut_depth` and the probe check the six-cycle depth of the cut delay from both sides (five cycles fail the merge tag, seven the idle bound).
