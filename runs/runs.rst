@@ -114,4 +114,6 @@ Release run 8, B0            pso_slice    sign-off     +4.1 ps        0         
 Release run 8                pso_stress   sign-off     +11.7 ps       0           +11.1 ps    0         0     6,038       release.rst
 Release run 8                pso_top      routing      -58.2 ps (GR)  -145.1 ps   +4.2 ps     0         \-    \-          release.rst
 Release run 8                pso_top      ECO          -52.0 ps       -180.2 ps   +1.9 ps     0         \-    \-          release.rst (before)
+Release run 8                pso_top      ECO          +6.1 ps        0           +8.2 ps     \-        \-    \-          release.rst (after clock stage)
+Release run 8, B0            pso_stress   ECO          +0.2 ps        0           +7.5 ps     \-        \-    \-          release.rst (second round)
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

@@ -4,7 +4,7 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, seventh release run (RTL of d8b5414)](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made; on the current RTL (commit d8b5414; later commits change the flow's ECO stages, tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0, in the seventh release run and again in the eighth. The top's A0 failed sign-off in the seventh run on one clock pin only; the ECO now ends with a clock-pin stage at TT that mends such a pin, which has run on a damaged slice database but not yet at the top. The stress B0 missed setup by 3.4 ps in the seventh run; the B0 touch-up now has a second round on its own extraction, whose stress B0 had not reached sign-off when this was written. The top's B0 has not run.** The machine that held the seventh run's build folders was replaced, so the eighth release run (runs/release.rst, Eighth release run) rebuilds every level from committed files, at commits 1637c9d to 60ac4fb. On this machine the partitions' A0 stages repeated the seventh run to the tenth of a picosecond: `pso_slice` A0 SIGNOFF PASS (setup +31.1 ps, hold +3.0 ps), `pso_slice` B0 SIGNOFF PASS (+4.1 ps, +7.1 ps; its second touch-up round found nothing to mend) and `pso_stress` A0 SIGNOFF PASS (+11.7 ps, +11.1 ps). The top repeated the seventh run through its global route (setup -58.2 ps, hold +4.2 ps), routed in 44 minutes and read -52.0 ps before its ECO, as before; its ECO, touch-up and new clock-pin stage, and the stress B0's route (stopped once on a pin without an access point, as in the seventh run), were running when this was written.
+**Status: release 1.0 not made; on the current RTL (commit d8b5414; later commits change the flow's ECO stages, tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0, in the seventh release run and again in the eighth. The top's A0 failed sign-off in the seventh run on one clock pin only; the ECO now ends with a clock-pin stage at TT, which in the eighth run found that pin at 68.3 ps, moved it back onto its leaf buffer and read the worst of 4,386 sinks at 32.5 ps once routed (setup +6.1 ps, hold +8.2 ps on its own extraction); the eighth run's top reached GDS, and its sign-off had not ended when this was written. The stress B0 missed setup by 3.4 ps in the seventh run; the B0 touch-up now has a second round on its own extraction, which in the eighth run found -3.1 ps there and left +0.2 ps; that stress B0's sign-off had not ended when this was written. The top's B0 has not run.** The machine that held the seventh run's build folders was replaced, so the eighth release run (runs/release.rst, Eighth release run) rebuilds every level from committed files, at commits 1637c9d to 60ac4fb. On this machine the partitions' A0 stages repeated the seventh run to the tenth of a picosecond: `pso_slice` A0 SIGNOFF PASS (setup +31.1 ps, hold +3.0 ps), `pso_slice` B0 SIGNOFF PASS (+4.1 ps, +7.1 ps; its second touch-up round found nothing to mend) and `pso_stress` A0 SIGNOFF PASS (+11.7 ps, +11.1 ps). The top repeated the seventh run through its global route (setup -58.2 ps, hold +4.2 ps), routed in 44 minutes and read -52.0 ps before its ECO, as before; its ECO and touch-up repeated the seventh run, and its clock-pin stage mended the seventh run's failing pin.
 
 The top's last sign-off is the seventh release run's (runs/release.rst, Seventh release run; RTL of d8b5414, top flow of commit ee452d6): its touch-up routed every data net again and read setup +6.1 ps and hold +4.6 ps, and sign-off (SIGNOFF FAIL) passed slack, electrical, DRC, LVS, IR and every other check of the layout except clocks, where `u_broadcast.orbit_hcoef[37]`'s CLK read 68.3 ps against 60 ps at TT: the ECO's launch repair had moved that register from its leaf buffer onto the net that drives 23 leaf buffers. Levels failed too, because the partitions' sign-offs ran in another clone. Flat timing across the hierarchy on that top passed in both modes (own check: setup +8.2 ps at SS, hold +3.0 ps at FF). That run's stress B0 routed in its third attempt after two stops on pins without an access point, and its sign-off read setup -3.4 ps at SS on `axi_wready` into the write data register (2 endpoints), where its touch-up had estimated +7.8 ps.
 
@@ -33,7 +33,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
 | SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
 | Clock slew at every tree pin | at most 80 ps | pso_slice 65.6 ps, pso_stress 51.5 ps, pso_top 68.4 ps, every corner and mode | own check, fourth release run |
-| Clock-pin slew at TT (sign-off clocks) | at most 60 ps | pso_top: 68.3 ps on `u_broadcast.orbit_hcoef[37]` (1 of 4,329 pins), SIGNOFF FAIL on clocks in the seventh run; partitions pass. The ECO's clock-pin stage (commit 05e99b3 on) holds every sink to 57 ps at TT; on a damaged slice database it found 101.5 ps and read 48.0 ps once the pin was moved back and routed; not yet run at the top | signoff, seventh release run; tests/cases/eco_clock_bad, eighth release run |
+| Clock-pin slew at TT (sign-off clocks) | at most 60 ps | pso_top: 68.3 ps on `u_broadcast.orbit_hcoef[37]` (1 of 4,329 pins), SIGNOFF FAIL on clocks in the seventh run; partitions pass. The ECO's clock-pin stage (commit 05e99b3 on) holds every sink to 57 ps at TT; on a damaged slice database it found 101.5 ps and read 48.0 ps once the pin was moved back and routed; at the eighth run's top it found the same pin at 68.3 ps and read 32.5 ps at the worst sink afterwards (own extraction); sign-off of that top had not ended when this was written | signoff, seventh release run; own stage, eighth release run |
 | Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 196.9 to 296.6 ps; pso_stress 58.7 ps over 209.0 to 267.7 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 7 |
 | IR drop inside a partition | 2.0% | slice 0.63% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 7 |
 | IR drop at the top | 1.0% | 0.72% | signoff ir, fourth release run |
@@ -44,15 +44,15 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the fourth release run's netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, fourth release run |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, fourth release run |
 | B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second to sixth and the eighth release runs (eighth: the touch-up's second round found nothing to mend). Run 7 trial: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, eighth release run; own B0 checks, run 7 |
-| B0, pso_stress | sign-off of the B0 configuration | seventh release run (RTL of d8b5414): SIGNOFF FAIL on slack alone, setup -3.4 ps at SS on `axi_wready` into `axi_wdata[91]` (2 endpoints), hold +7.3 ps, touch-up estimate +7.8 ps. Eighth run, with the touch-up's second round: its repair repeated the seventh run's (465 cells added, 334 resized), and its route had not ended when this was written. Earlier RTL: SIGNOFF PASS, setup +10.5 ps, hold +5.8 ps (fourth release run) | signoff, seventh release run |
+| B0, pso_stress | sign-off of the B0 configuration | seventh release run (RTL of d8b5414): SIGNOFF FAIL on slack alone, setup -3.4 ps at SS on `axi_wready` into `axi_wdata[91]` (2 endpoints), hold +7.3 ps, touch-up estimate +7.8 ps. Eighth run, with the touch-up's second round: the first round repeated the seventh run's, the second read -3.1 ps on its own extraction and left +0.2 ps at SS (hold +7.5 ps at FF), so the margin against sign-off's extraction is none; its sign-off had not ended when this was written. Earlier RTL: SIGNOFF PASS, setup +10.5 ps, hold +5.8 ps (fourth release run) | signoff, seventh release run |
 | B0, pso_top | sign-off of the B0 configuration | not signed off; in the fourth release run its repair estimated +35.6 ps at SS and +8.0 ps hold at FF, and its route had not ended when this was written. On the first release run's top A0, with SLVT allowed, 40 ps of setup margin and no BUFx2 or BUFx3 in slew and setup repair: setup -29.5 ps at SS (5 endpoints, `u_broadcast`'s frame height into stress), hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps), SIGNOFF FAIL on slack and electrical; before these settings -78.1 ps and 17 pins | trial 3 on the first release run's top A0, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
 ## What is open
 
 The open items stand in signoff/pending with their figures. In short:
 
-- The top's A0 is not signed off. In the seventh release run it failed sign-off on one clock pin only: `u_broadcast.orbit_hcoef[37]`'s CLK read 68.3 ps at TT against 60 ps, because the ECO's launch repair moved that register (a launch path 5.2 ps short) from its leaf buffer `clock_split_leaf_44` onto `clock_split_delay_0_1`, a BUFx10 that drives 23 BUFx8 leaf buffers over 46 um; the slew there is the wire's, which no driver size reaches. Its slack (+6.1 ps, +4.6 ps), electrical, DRC and LVS passed. Since commit 05e99b3 the top's ECO ends with a clock-pin stage (flow/eco_clock.tcl, `make eco-clock`): it reads the routed database with its own extraction at TT, holds every clock sink to 57 ps (sign-off's 60 ps less 3 ps for the difference between extractions), moves a sink over it onto the nearest clock buffer that its net drives, routes the two clock nets again, runs a touch-up round on the new extraction and checks again. The damaged case (`make eco-clock-bad`, tests/cases/eco_clock_bad) passed on the slice; at the top the stage runs in the eighth release run, which had not reached it when this was written. Its weaknesses: it judges func mode only (the seventh run's pin read the same in both modes), a sink that no clock buffer on its net can take is reported and left, and the launch repair itself still moves registers without a look at the pin's slew, so a pin that it spoils costs a route of the two clock nets afterwards. The earlier runs' top misses (fifth run: a net that the ECO's incremental global route sent round slice 0; fourth run: 2 pins over 160 ps) did not recur. The router's stops on pins without an access point cost 70 to 76 minutes each on the last machine, at the top and in the stress B0.
-- The B0 of the top has not run on the current RTL: it needs the stress B0's views, and the stress B0 failed sign-off in the seventh run by 3.4 ps of setup at SS on `axi_wready` into the write data register (2 endpoints), which its touch-up had estimated at +7.8 ps with 43 nets still to route. Since commit 05e99b3 the B0 touch-up runs a second round on the touched database's own extraction wherever its first round routed changed nets, as the A0 touch-up does; on the slice it found nothing to mend, and the stress B0 with it had not reached sign-off when this was written. Earlier trials of the top's B0 (first release run's top: -29.5 ps after three attempts; fourth run's repair estimate +35.6 ps) are in signoff/pending.
+- The top's A0 is not signed off. In the seventh release run it failed sign-off on one clock pin only: `u_broadcast.orbit_hcoef[37]`'s CLK read 68.3 ps at TT against 60 ps, because the ECO's launch repair moved that register (a launch path 5.2 ps short) from its leaf buffer `clock_split_leaf_44` onto `clock_split_delay_0_1`, a BUFx10 that drives 23 BUFx8 leaf buffers over 46 um; the slew there is the wire's, which no driver size reaches. Its slack (+6.1 ps, +4.6 ps), electrical, DRC and LVS passed. Since commit 05e99b3 the top's ECO ends with a clock-pin stage (flow/eco_clock.tcl, `make eco-clock`): it reads the routed database with its own extraction at TT, holds every clock sink to 57 ps (sign-off's 60 ps less 3 ps for the difference between extractions), moves a sink over it onto the nearest clock buffer that its net drives, routes the two clock nets again, runs a touch-up round on the new extraction and checks again. The damaged case (`make eco-clock-bad`, tests/cases/eco_clock_bad) passed on the slice; at the eighth run's top it found `u_broadcast.orbit_hcoef[37]` at 68.3 ps (sign-off's seventh-run figure), moved it back onto `clock_split_leaf_44`, routed the two clock nets in one attempt (33 minutes), and then read 0 of 4,386 sinks over 57 ps (worst 32.5 ps) with setup +6.1 ps and hold +8.2 ps; that top's sign-off had not ended when this was written. Its weaknesses: it judges func mode only (the seventh run's pin read the same in both modes), a sink that no clock buffer on its net can take is reported and left, and the launch repair itself still moves registers without a look at the pin's slew, so a pin that it spoils costs a route of the two clock nets afterwards. The earlier runs' top misses (fifth run: a net that the ECO's incremental global route sent round slice 0; fourth run: 2 pins over 160 ps) did not recur. The router's stops on pins without an access point cost 70 to 76 minutes each on the last machine, at the top and in the stress B0.
+- The B0 of the top has not run on the current RTL: it needs the stress B0's views, and the stress B0 failed sign-off in the seventh run by 3.4 ps of setup at SS on `axi_wready` into the write data register (2 endpoints), which its touch-up had estimated at +7.8 ps with 43 nets still to route. Since commit 05e99b3 the B0 touch-up runs a second round on the touched database's own extraction wherever its first round routed changed nets, as the A0 touch-up does; on the slice it found nothing to mend; on the stress B0 of the eighth run it read -3.1 ps (the first round's route had cost that) and its setup repair stopped on RSZ-0074 at +0.2 ps, short of its 5 ps margin, so that B0 may still miss at sign-off, whose run had not ended when this was written. Earlier trials of the top's B0 (first release run's top: -29.5 ps after three attempts; fourth run's repair estimate +35.6 ps) are in signoff/pending.
 - The top's A0 margin came from three attempts on `u_broadcast`'s last stage (second release run: -17.4 ps): spreading its stages along the channel after placement (not adopted: -33.8 ps and -208.6 ps), placement regions at the middle of its loads (commit c44ed21), and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea). On the second release run's partitions the same settings left an ECO whose incremental global routing had not ended after 25 minutes, so it was stopped (runs/closure.rst).
 - Release 1.0 is not made. A full `make signoff` took longer than one working session on the last machine (about nine hours); on this one the partitions reached their views in 1 h 37 min (slice) and 3 h 15 min (stress, including a restart of its ECO after the kernel ended its route for want of memory while three other routes and a sign-off ran beside it), and the top routed in 44 minutes. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder: the seventh run's folder was lost with its machine.
 - The stage stamps hash each stage's scripts but not the Makefile's recipes. A change to a shared flow file after a release run has stamped the partitions' stages makes that run's later make calls (through the blocks step) rebuild the partitions, which limits the fixes that can enter a running release run.
