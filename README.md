@@ -2,7 +2,7 @@
 
 Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV SoC. It moves every frame along a slow orbit by a fraction of a pixel, so that panel wear is spread, and it adds the wear of every subpixel into a map in DRAM. Four column stripes of 1,920 pixels enter in parallel, one pixel per cycle each, so the block carries four pixels per cycle, 4.25 Gpixel/s at 1.0625 GHz. It is built in ASAP7 as four resampler slices (`pso_slice`, six 256x128 SRAMs each), one stress partition (`pso_stress`, eight 256x64 SRAMs and a 128-bit AXI4 master) and a top (`pso_top`: orbit sequencer, coefficient generation, register ring node, crossings and the channel pipelines).
 
-![pso_top routed, seventh release run (RTL of d8b5414)](runs/pso_top_routed.png)
+![pso_top routed, eighth release run (RTL of d8b5414, after the clock-pin stage)](runs/pso_top_routed.png)
 
 **Status: release 1.0 not made; on the current RTL (commit d8b5414; later commits change the flow's ECO stages, tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0, in the seventh release run and again in the eighth. The top's A0 failed sign-off in the seventh run on one clock pin only; the ECO now ends with a clock-pin stage at TT, which in the eighth run found that pin at 68.3 ps, moved it back onto its leaf buffer and read the worst of 4,386 sinks at 32.5 ps once routed (setup +6.1 ps, hold +8.2 ps on its own extraction); the eighth run's top reached GDS, and its sign-off had not ended when this was written. The stress B0 missed setup by 3.4 ps in the seventh run; the B0 touch-up now has a second round on its own extraction, which in the eighth run found -3.1 ps there and left +0.2 ps; that stress B0's sign-off had not ended when this was written. The top's B0 has not run.** The machine that held the seventh run's build folders was replaced, so the eighth release run (runs/release.rst, Eighth release run) rebuilds every level from committed files, at commits 1637c9d to 60ac4fb. On this machine the partitions' A0 stages repeated the seventh run to the tenth of a picosecond: `pso_slice` A0 SIGNOFF PASS (setup +31.1 ps, hold +3.0 ps), `pso_slice` B0 SIGNOFF PASS (+4.1 ps, +7.1 ps; its second touch-up round found nothing to mend) and `pso_stress` A0 SIGNOFF PASS (+11.7 ps, +11.1 ps). The top repeated the seventh run through its global route (setup -58.2 ps, hold +4.2 ps), routed in 44 minutes and read -52.0 ps before its ECO, as before; its ECO and touch-up repeated the seventh run, and its clock-pin stage mended the seventh run's failing pin.
 
