@@ -32,10 +32,43 @@ foreach corner $session_corners {
 read_b0_constraints $b0_mode
 puts "b0_touch: $b0_mode before: [b0_figures]"
 
-# Pass the database on where nothing misses
-set touch_setup_margin 5
+# Setup repair that goes on buffering past a broken global route. Rebuffering builds each net's tree from its
+# global route, and where a net's route reaches only some of its pins repair stops on RSZ-0074 (the top's A0
+# touch-up, second release run; the stress partition's B0 second round, eighth release run, which then repaired
+# by sizing alone, from -3.1 ps to +0.3 ps against its margin of 5 ps). The net that it names is held with
+# dont_touch and repair goes on from where it stopped, buffering elsewhere; after ten such nets it goes on without
+# buffering, as repair_setup_routed does. The held nets are freed again before the database is written.
+proc repair_setup_touch {args} {
+  set held {}
+  for {set stop 0} {$stop < 10} {incr stop} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -setup {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return $held
+    }
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $log -> name] || [get_nets -quiet $name] eq "" ||
+        [lsearch -exact $held $name] >= 0} {
+      break
+    }
+    lappend held $name
+    set_dont_touch [get_nets $name]
+    puts "b0_touch: setup repair stopped on RSZ-0074 at net $name, which is held; repair goes on"
+  }
+  puts "b0_touch: setup repair stopped on RSZ-0074 ($message), again without buffering"
+  repair_timing -setup {*}$args -skip_buffering
+  return $held
+}
+
+# Pass the database on where nothing misses. B0_TOUCH_SETUP_TRIGGER (ps, 0 unless set) and B0_TOUCH_SETUP_MARGIN
+# (5 unless set) serve trials of the repair on a database that meets timing; the flow sets neither.
+set touch_setup_trigger [env_or B0_TOUCH_SETUP_TRIGGER 0]
+set touch_setup_margin [env_or B0_TOUCH_SETUP_MARGIN 5]
 set touch_hold_margin 5
-set setup_short [expr {[sta::worst_slack_cmd max] < 0}]
+set setup_short [expr {1e12 * [sta::worst_slack_cmd max] < $touch_setup_trigger}]
 set hold_short [expr {1e12 * [sta::worst_slack_cmd min] < $touch_hold_margin}]
 # Slew is mended in both modes: in trial 3 on the first release run's top, the func touch-up's route left four scan
 # enable pins of the register file's clock gates at 112.2 ps, which only the shift touch-up then saw
@@ -62,7 +95,11 @@ if {$slew_short} {
   puts "b0_touch: $b0_mode after slew repair: [b0_figures]"
 }
 if {$setup_short} {
-  repair_setup_routed b0_touch -setup_margin $touch_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set held_nets [repair_setup_touch -setup_margin $touch_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal]
+  if {[llength $held_nets]} {
+    unset_dont_touch [get_nets $held_nets]
+  }
 }
 b0_strong_buffers_only 0
 repair_timing -hold -hold_margin $touch_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
