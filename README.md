@@ -59,7 +59,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 The open items stand in signoff/pending with their figures. In short:
 
 - The top's A0 is not signed off (table above). Its ECO ends with a clock-pin stage (flow/eco_clock.tcl, `make eco-clock`): it reads the routed database with its own extraction at TT, holds every clock sink to 57 ps (sign-off's 60 ps less 3 ps for the difference between extractions), moves a sink over it onto the nearest clock buffer that its net drives, routes the two clock nets again, runs a touch-up round on the new extraction and checks again; its damaged case is `make eco-clock-bad` (tests/cases/eco_clock_bad). Its weaknesses: it judges func mode only, a sink that no clock buffer on its net can take is reported and left, and the ECO's launch repair still moves registers without a look at the pin's slew, so a pin that it spoils costs a route of the two clock nets afterwards.
-- The stress B0 is not signed off: its touch-up's first round routes the nets that it changed and the route costs setup (eighth run: +7.8 ps estimated, -3.1 ps read on the touched database's own extraction), and the second round's setup repair stopped on a broken global route (RSZ-0074) and went on by sizing alone, to +0.2 ps. Since commit a50082d the B0 touch-up holds the net that such a stop names and goes on buffering; this has not yet run on the stress B0.
+- The stress B0 is not signed off: its touch-up's first round routes the nets that it changed and the route costs setup (eighth run: +7.8 ps estimated, -3.1 ps read on the touched database's own extraction), and the second round's setup repair stopped on a broken global route (RSZ-0074) and went on by sizing alone, to +0.2 ps. Since commit a50082d the B0 touch-up holds the net that such a stop names and goes on buffering; in a trial on the slice's B0 with a 30 ps margin it ran past six such stops to its margin (runs/release.rst, Ninth release run), and it has not yet run on the stress B0. Its weakness: a held net is left unbuffered, and a routed database's stored global routes can be broken on many nets.
 - The top's B0 has not run on the current RTL: it needs the stress B0's views and a routed top A0. Its earlier trials (signoff/pending) missed setup at SS on the channel wires from the west region, since each route read 6 to 12 ps worse than its repair estimated, and left pins over the B0 slew limit of 110 ps.
 - The top's A0 margin on `u_broadcast`'s last stage comes from placement regions at the middle of its loads (commit c44ed21) and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea); spreading its stages along the channel after placement was tried and not adopted (runs/closure.rst).
 - Release 1.0 is not made. A full `make signoff` takes longer than one working session: on the machine of the ninth release run the partitions' detailed routes took 58 minutes (slice) and 1 h 48 min (stress), about twice the eighth run's. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder, and the folders of the seventh and eighth runs were lost with their machines.
