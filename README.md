@@ -4,13 +4,13 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, eighth release run (RTL of d8b5414, after the clock-pin stage)](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made. On the current RTL (commit d8b5414; later commits change the flow's ECO stages, tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0; `pso_stress` B0 and both revisions of `pso_top` are not signed off.** The machine that held the eighth release run's build folders was replaced before the stress B0's and the top's sign-offs had ended, so the ninth release run (runs/release.rst, Ninth release run) rebuilds every level from committed files, from commit f90f976 on; in it `pso_slice` A0 has signed off again, with the same figures, and it had not reached the top when this was written.
+**Status: release 1.0 not made. On the current RTL (commit d8b5414; later commits change the flow's ECO stages, tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0; `pso_stress` B0 and both revisions of `pso_top` are not signed off.** The machine that held the eighth release run's build folders was replaced before the stress B0's and the top's sign-offs had ended, so the ninth release run (runs/release.rst, Ninth release run) rebuilds every level from committed files, from commit f90f976 on; in it `pso_slice` A0 and B0 and `pso_stress` A0 have signed off again with the same figures; the stress B0 was in its repair and the top's A0 in its detailed route (its global routes again at -58.2 ps) when this was written.
 
 | Level, revision | Sign-off on the RTL of d8b5414 | Figures | Run |
 |---|---|---|---|
 | `pso_slice` A0 | SIGNOFF PASS | setup +31.1 ps at SS, hold +3.0 ps at FF | seventh, eighth and ninth release runs |
-| `pso_slice` B0 | SIGNOFF PASS | setup +4.1 ps, hold +7.1 ps | eighth release run |
-| `pso_stress` A0 | SIGNOFF PASS | setup +11.7 ps, hold +11.1 ps | seventh and eighth release runs |
+| `pso_slice` B0 | SIGNOFF PASS | setup +4.1 ps, hold +7.1 ps | eighth and ninth release runs |
+| `pso_stress` A0 | SIGNOFF PASS | setup +11.7 ps, hold +11.1 ps | seventh, eighth and ninth release runs |
 | `pso_stress` B0 | not signed off | seventh run: SIGNOFF FAIL on slack alone, setup -3.4 ps at SS from `axi_wready` into `axi_wdata[91]` (2 endpoints); eighth run: +0.2 ps at SS on the B0 touch-up's own extraction, sign-off not ended before the machine was replaced. The last signed-off stress B0 is the fourth release run's (RTL of f22cad5, setup +10.5 ps, hold +5.8 ps), which does not hold the mends of commits ac7e335 and d8b5414 | seventh and eighth release runs |
 | `pso_top` A0 | not signed off | seventh run: SIGNOFF FAIL on clocks alone (one clock pin at 68.3 ps against 60 ps at TT); eighth run, after the ECO's clock-pin stage: a partial sign-off (`--only clocks,slack,electrical`) passed the clock pins, read setup +6.1 ps at SS and hold +8.2 ps at FF, and failed only because the pending row on the clock pin was no longer needed; the full sign-off did not run before the machine was replaced. No top A0 has passed sign-off on any RTL | seventh and eighth release runs |
 | `pso_top` B0 | not run on this RTL | never signed off; trials on earlier RTL missed setup at SS (-29.5 ps at best) and slew at 110 ps (signoff/pending) | trial 3 on the first release run's top A0 |
