@@ -116,4 +116,7 @@ Release run 8                pso_top      routing      -58.2 ps (GR)  -145.1 ps 
 Release run 8                pso_top      ECO          -52.0 ps       -180.2 ps   +1.9 ps     0         \-    \-          release.rst (before)
 Release run 8                pso_top      ECO          +6.1 ps        0           +8.2 ps     \-        \-    \-          release.rst (after clock stage)
 Release run 8, B0            pso_stress   ECO          +0.2 ps        0           +7.5 ps     \-        \-    \-          release.rst (second round)
+Release run 9                pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     3,986       release.rst
+Release run 9, B0            pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     4,024       release.rst
+Release run 9                pso_stress   sign-off     +11.7 ps       0           +11.1 ps    0         0     6,038       release.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================
