@@ -4,18 +4,18 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, eighth release run (RTL of d8b5414, after the clock-pin stage)](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made. On the current RTL (commit d8b5414; later commits change the flow's ECO stages, tests and records only) `pso_slice` is signed off in A0 and B0 and `pso_stress` in A0; `pso_stress` B0 and both revisions of `pso_top` are not signed off.** The machine that held the eighth release run's build folders was replaced before the stress B0's and the top's sign-offs had ended, so the ninth release run (runs/release.rst, Ninth release run) rebuilds every level from committed files, from commit f90f976 on; in it `pso_slice` A0 and B0 and `pso_stress` A0 have signed off again with the same figures; the stress B0 was in its repair and the top's A0 in its detailed route (its global routes again at -58.2 ps) when this was written.
+**Status: release 1.0 not made.** The RTL is that of commit d8b5414; later commits change the flow's ECO stages, tests and records only. `pso_slice` A0 and B0 and `pso_stress` A0 are signed off on it; `pso_stress` B0 and both revisions of `pso_top` are not. Figures are the signoff command's, from the run named in each row (runs/release.rst).
 
-| Level, revision | Sign-off on the RTL of d8b5414 | Figures | Run |
-|---|---|---|---|
-| `pso_slice` A0 | SIGNOFF PASS | setup +31.1 ps at SS, hold +3.0 ps at FF | seventh, eighth and ninth release runs |
-| `pso_slice` B0 | SIGNOFF PASS | setup +4.1 ps, hold +7.1 ps | eighth and ninth release runs |
-| `pso_stress` A0 | SIGNOFF PASS | setup +11.7 ps, hold +11.1 ps | seventh, eighth and ninth release runs |
-| `pso_stress` B0 | not signed off | seventh run: SIGNOFF FAIL on slack alone, setup -3.4 ps at SS from `axi_wready` into `axi_wdata[91]` (2 endpoints); eighth run: +0.2 ps at SS on the B0 touch-up's own extraction, sign-off not ended before the machine was replaced. The last signed-off stress B0 is the fourth release run's (RTL of f22cad5, setup +10.5 ps, hold +5.8 ps), which does not hold the mends of commits ac7e335 and d8b5414 | seventh and eighth release runs |
-| `pso_top` A0 | not signed off | seventh run: SIGNOFF FAIL on clocks alone (one clock pin at 68.3 ps against 60 ps at TT); eighth run, after the ECO's clock-pin stage: a partial sign-off (`--only clocks,slack,electrical`) passed the clock pins, read setup +6.1 ps at SS and hold +8.2 ps at FF, and failed only because the pending row on the clock pin was no longer needed; the full sign-off did not run before the machine was replaced. No top A0 has passed sign-off on any RTL | seventh and eighth release runs |
-| `pso_top` B0 | not run on this RTL | never signed off; trials on earlier RTL missed setup at SS (-29.5 ps at best) and slew at 110 ps (signoff/pending) | trial 3 on the first release run's top A0 |
+| Level, revision | Sign-off on the RTL of d8b5414 | Figures | Run | Last finished, signed-off layout |
+|---|---|---|---|---|
+| `pso_slice` A0 | SIGNOFF PASS | setup +31.1 ps at SS, hold +3.0 ps at FF | ninth release run | this one |
+| `pso_slice` B0 | SIGNOFF PASS | setup +4.1 ps at SS, hold +7.1 ps at FF | ninth release run | this one |
+| `pso_stress` A0 | SIGNOFF PASS | setup +11.7 ps at SS, hold +11.1 ps at FF | ninth release run | this one |
+| `pso_stress` B0 | not signed off | the last finished layout on this RTL failed on slack alone: SIGNOFF FAIL, setup -3.4 ps at SS from `axi_wready` into `axi_wdata[91]` (2 endpoints), hold +7.3 ps at FF; the layouts of the eighth and ninth runs did not finish | seventh release run | fourth release run (flow of commit ba9c08e, RTL of commit f22cad5): setup +10.5 ps, hold +5.8 ps; it does not hold the mends of commits ac7e335 and d8b5414 |
+| `pso_top` A0 | not signed off | the last full sign-off on this RTL failed on clocks alone: SIGNOFF FAIL, one clock pin at 68.3 ps against 60 ps at TT, setup +6.1 ps, hold +4.6 ps. The eighth run's layout, after the ECO's clock-pin stage, got a partial sign-off only (`--only clocks,slack,electrical`): clocks passed every clock pin and failed since its pending row no longer covered a failure, slack passed (setup +6.1 ps, hold +8.2 ps), and the electrical result was not recorded | seventh and eighth release runs | none on any RTL |
+| `pso_top` B0 | not signed off | not run on this RTL; trials on earlier RTL missed setup at SS (-29.5 ps at best) and slew at 110 ps (signoff/pending) | trial 3 on the first release run's top A0 | none on any RTL |
 
-The project's own checks of these layouts: flat timing across the hierarchy passed on the seventh run's top (setup +8.2 ps at SS, hold +3.0 ps at FF in func mode; +49.6 ps and +3.0 ps in shift mode); the own checks listed under Targets name their runs. No own check has run on the eighth run's top. CI last passed on commit 02e52f7 (12 passed, 0 failed), which holds the latest change to the flow.
+The project's own checks of these layouts: flat timing across the hierarchy passed on the seventh run's top (func mode: setup +8.2 ps at SS, hold +3.0 ps at FF; shift mode: +49.6 ps and +3.0 ps); no own check has run on a later top. The other own checks name their runs under Targets. CI last passed on commit 02e52f7 (12 passed, 0 failed), which holds the latest change to the flow.
 
 RTL freeze is declared at commit a999144, and with it the outline: the locked limits hold die area goals of 23,750 um2 (`pso_slice`), 22,620 um2 (`pso_stress`) and 139,200 um2 (`pso_top`), and the top's ratio must lie within 4.45:1 to 4.55:1. After freeze the RTL changed five times, each with its reason and the bench runs that fail on the RTL before it (the commit messages and runs/mutants_first.rst give the detail): the AXI4 valids are gated during reset (design review F5); the stress assertions wait for a reset to reach the partition; a stress block row cut by an early frame inside its first row-3 group is merged with its rows 0 to 2 (commit f22cad5, `cut_rows`); commit ac7e335 mends five faults of the wear merge and the ring node (`wear_bound`, `split_response`, `row_queue`, `cut_idle`, `reset_fall`); and commit d8b5414 keeps a cut frame's map busy until the merge holds its last row (`cut_depth`).
 
@@ -25,9 +25,9 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS in the fourth to eighth release runs (run 7: +29.7 ps, +3.1 ps) | signoff, eighth release run |
-| Core clock at SS, pso_stress | 941 ps | setup +11.7 ps (est.), hold +11.1 ps; SIGNOFF PASS on the RTL of commit d8b5414 in the seventh and eighth release runs. Sixth release run, RTL of ac7e335: +9.8 ps, +11.5 ps. Fourth release run, RTL of commit f22cad5: +8.7 ps, +12.1 ps, with the AXI4 budgets of 560 ps late and -47 ps early (-35 ps on the ready inputs) | signoff, eighth release run (runs/signoff.csv) |
-| Core clock at SS, pso_top | 941 ps | setup +6.1 ps (est.) at SS, hold +8.2 ps at FF in a partial sign-off (clocks, slack, electrical) of the eighth run's top; the seventh run's full sign-off read +6.1 ps and +4.6 ps | signoff, seventh and eighth release runs (RTL of d8b5414) |
+| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS | signoff, ninth release run |
+| Core clock at SS, pso_stress | 941 ps | setup +11.7 ps (est.), hold +11.1 ps; SIGNOFF PASS | signoff, ninth release run |
+| Core clock at SS, pso_top | 941 ps | not signed off; setup +6.1 ps (est.) at SS, hold +8.2 ps at FF in a partial sign-off (clocks, slack, electrical) | signoff, eighth release run |
 | Data-net slew, A0 | at most 160 ps | every level passes | signoff electrical, seventh release run (top), sixth and seventh (partitions) |
 | Flat timing across the hierarchy | met at SS and FF in both modes | PASS: setup +8.2 ps at SS and hold +3.0 ps at FF in func mode, +49.6 ps and +3.0 ps in shift mode | own check, seventh release run |
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
@@ -40,7 +40,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
 | SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
 | Clock slew at every tree pin | at most 80 ps | pso_slice 65.6 ps, pso_stress 51.5 ps, pso_top 68.4 ps, every corner and mode | own check, fourth release run |
-| Clock-pin slew at TT (sign-off clocks) | at most 60 ps | partitions pass; pso_top passes in the eighth run's partial sign-off after the ECO's clock-pin stage (own reading: worst of 4,386 sinks 32.5 ps); it failed in the seventh run (68.3 ps on `u_broadcast.orbit_hcoef[37]`) | signoff, seventh and eighth release runs |
+| Clock-pin slew at TT (sign-off clocks) | at most 60 ps | partitions pass; pso_top passes in a partial sign-off after the ECO's clock-pin stage (own reading: worst of 4,386 sinks 32.5 ps) | signoff, eighth release run |
 | Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 196.9 to 296.6 ps; pso_stress 58.7 ps over 209.0 to 267.7 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 7 |
 | IR drop inside a partition | 2.0% | slice 0.63% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 7 |
 | IR drop at the top | 1.0% | 0.72% | signoff ir, fourth release run |
@@ -50,8 +50,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Mutants | 85% over all, 70% in control | pso_slice 86.7% and 85%, pso_stress 96.7% and 85%, pso_top 96.7% and 90%, every survivor judged equivalent by reading the RTL (runs/mutants_first.rst) | signoff --only, commits 64e889f (stress) and 8cae8a8 (top, slice) |
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the fourth release run's netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, fourth release run |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, fourth release run |
-| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps, in the second to sixth and the eighth release runs (eighth: the touch-up's second round found nothing to mend). Run 7 trial: setup +2.7 ps, hold +8.1 ps, 0 pins over 110 ps; 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, eighth release run; own B0 checks, run 7 |
-| B0, pso_stress | sign-off of the B0 configuration | not signed off on the RTL of d8b5414: SIGNOFF FAIL on slack alone in the seventh run (setup -3.4 ps at SS, hold +7.3 ps); +0.2 ps at SS and +7.5 ps at FF on the touch-up's own extraction in the eighth run, whose sign-off did not end. Fourth release run, RTL of f22cad5: SIGNOFF PASS, +10.5 ps, +5.8 ps | signoff, seventh release run; B0 touch-up, eighth |
+| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps; own B0 checks (run 7, earlier RTL): 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, ninth release run; own B0 checks, run 7 |
+| B0, pso_stress | sign-off of the B0 configuration | not signed off: SIGNOFF FAIL on slack alone (setup -3.4 ps at SS, hold +7.3 ps) | signoff, seventh release run |
 | B0, pso_top | sign-off of the B0 configuration | not signed off on any RTL; best trial (first release run's top A0): setup -29.5 ps at SS, hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps) | trial 3, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
 ## What is open
