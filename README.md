@@ -62,7 +62,7 @@ The open items stand in signoff/pending with their figures. In short:
 - The stress B0 is not signed off: its touch-up's first round routes the nets that it changed and the route costs setup (eighth run: +7.8 ps estimated, -3.1 ps read on the touched database's own extraction), and the second round's setup repair stopped on a broken global route (RSZ-0074) and went on by sizing alone, to +0.2 ps. Since commit a50082d the B0 touch-up holds the net that such a stop names and goes on buffering; in a trial on the slice's B0 with a 30 ps margin it ran past six such stops to its margin (runs/release.rst, Ninth release run), and it has not yet run on the stress B0. Its weakness: a held net is left unbuffered, and a routed database's stored global routes can be broken on many nets.
 - The top's B0 has not run on the current RTL: it needs the stress B0's views and a routed top A0. Its earlier trials (signoff/pending) missed setup at SS on the channel wires from the west region, since each route read 6 to 12 ps worse than its repair estimated, and left pins over the B0 slew limit of 110 ps.
 - The top's A0 margin on `u_broadcast`'s last stage comes from placement regions at the middle of its loads (commit c44ed21) and 10% in place of 20% of M4 and M6 kept back from the global router (commit 72868ea); spreading its stages along the channel after placement was tried and not adopted (runs/closure.rst).
-- Release 1.0 is not made. A full `make signoff` takes longer than one working session: on the machine of the ninth release run the partitions' detailed routes took 58 minutes (slice) and 1 h 48 min (stress), about twice the eighth run's. A release run resumes from its build folder, whose stages are stamped by the content of their inputs, but only on the machine that holds that folder, and the folders of the seventh and eighth runs were lost with their machines.
+- Release 1.0 is not made. A full `make signoff` can take longer than one working session, and a release run resumes from its build folder, whose stages are stamped by the content of their inputs, only on the machine that holds that folder.
 - The stage stamps hash each stage's scripts but not the Makefile's recipes. A change to a shared flow file after a release run has stamped the partitions' stages makes that run's later make calls (through the blocks step) rebuild the partitions, which limits the fixes that can enter a running release run.
 - The top's power figure at sign-off fell from 260.7 mW (fourth release run) to 6.6 mW (seventh run), while the partitions' figures stayed at about 49 and 57 mW; its cause has not been looked into, so the top's power figure is not to be relied on.
 - The stress partition is 36,320 cells against its estimate of 19,000, and the top's own logic 13,540 after synthesis against 10,000.
