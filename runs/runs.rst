@@ -119,4 +119,8 @@ Release run 8, B0            pso_stress   ECO          +0.2 ps        0         
 Release run 9                pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     3,986       release.rst
 Release run 9, B0            pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     4,024       release.rst
 Release run 9                pso_stress   sign-off     +11.7 ps       0           +11.1 ps    0         0     6,038       release.rst
+Release run 10               pso_slice    sign-off     +31.1 ps       0           +3.0 ps     0         0     3,986       release.rst
+Release run 10, B0           pso_slice    sign-off     +4.1 ps        0           +7.1 ps     0         0     4,024       release.rst
+Release run 10               pso_stress   sign-off     +11.7 ps       0           +11.1 ps    0         0     6,038       release.rst
+Release run 10               pso_top      routing      -58.2 ps (GR)  -145.1 ps   +4.2 ps     0         \-    \-          release.rst
 ===========================  ===========  ===========  =============  ==========  ==========  ========  ====  ==========  ==================================

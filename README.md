@@ -4,14 +4,14 @@ Aomori-PSO is the pixel-shift resampler and stress accumulator of an 8K OLED TV 
 
 ![pso_top routed, eighth release run (RTL of d8b5414, after the clock-pin stage)](runs/pso_top_routed.png)
 
-**Status: release 1.0 not made.** The RTL is that of commit d8b5414; later commits change the flow's ECO stages, tests and records only. `pso_slice` A0 and B0 and `pso_stress` A0 are signed off on it; `pso_stress` B0 and both revisions of `pso_top` are not. Figures are the signoff command's, from the run named in each row (runs/release.rst).
+**Status: release 1.0 not made.** The RTL is that of commit d8b5414; later commits change the flow's ECO stages, tests and records only. `pso_slice` A0 and B0 and `pso_stress` A0 are signed off on it; `pso_stress` B0 and both revisions of `pso_top` are not. Figures are the signoff command's, from the run named in each row (runs/release.rst). In the tenth release run the top's A0 and the stress partition's B0 were still in their detailed routes when this was written, so neither has a finished layout on this RTL yet.
 
 | Level, revision | Sign-off on the RTL of d8b5414 | Figures | Run | Last finished, signed-off layout |
 |---|---|---|---|---|
-| `pso_slice` A0 | SIGNOFF PASS | setup +31.1 ps at SS, hold +3.0 ps at FF | ninth release run | this one |
-| `pso_slice` B0 | SIGNOFF PASS | setup +4.1 ps at SS, hold +7.1 ps at FF | ninth release run | this one |
-| `pso_stress` A0 | SIGNOFF PASS | setup +11.7 ps at SS, hold +11.1 ps at FF | ninth release run | this one |
-| `pso_stress` B0 | not signed off | the last finished layout on this RTL failed on slack alone: SIGNOFF FAIL, setup -3.4 ps at SS from `axi_wready` into `axi_wdata[91]` (2 endpoints), hold +7.3 ps at FF; the layouts of the eighth and ninth runs did not finish | seventh release run | fourth release run (flow of commit ba9c08e, RTL of commit f22cad5): setup +10.5 ps, hold +5.8 ps; it does not hold the mends of commits ac7e335 and d8b5414 |
+| `pso_slice` A0 | SIGNOFF PASS | setup +31.1 ps at SS, hold +3.0 ps at FF | tenth release run (clone of commit d364379) | this one |
+| `pso_slice` B0 | SIGNOFF PASS | setup +4.1 ps at SS, hold +7.1 ps at FF | tenth release run (clone of commit d364379) | this one |
+| `pso_stress` A0 | SIGNOFF PASS | setup +11.7 ps at SS, hold +11.1 ps at FF | tenth release run (clone of commit d364379) | this one |
+| `pso_stress` B0 | not signed off | the last finished layout on this RTL failed on slack alone: SIGNOFF FAIL, setup -3.4 ps at SS from `axi_wready` into `axi_wdata[91]` (2 endpoints), hold +7.3 ps at FF; the layouts of the eighth, ninth and tenth runs did not finish | seventh release run | fourth release run (flow of commit ba9c08e, RTL of commit f22cad5): setup +10.5 ps, hold +5.8 ps; it does not hold the mends of commits ac7e335 and d8b5414 |
 | `pso_top` A0 | not signed off | the last full sign-off on this RTL failed on clocks alone: SIGNOFF FAIL, one clock pin at 68.3 ps against 60 ps at TT, setup +6.1 ps, hold +4.6 ps. The eighth run's layout, after the ECO's clock-pin stage, got a partial sign-off only (`--only clocks,slack,electrical`): clocks passed every clock pin and failed since its pending row no longer covered a failure, slack passed (setup +6.1 ps, hold +8.2 ps), and the electrical result was not recorded | seventh and eighth release runs | none on any RTL |
 | `pso_top` B0 | not signed off | not run on this RTL; trials on earlier RTL missed setup at SS (-29.5 ps at best) and slew at 110 ps (signoff/pending) | trial 3 on the first release run's top A0 | none on any RTL |
 
@@ -25,8 +25,8 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS | signoff, ninth release run |
-| Core clock at SS, pso_stress | 941 ps | setup +11.7 ps (est.), hold +11.1 ps; SIGNOFF PASS | signoff, ninth release run |
+| Core clock at SS, pso_slice | 941 ps | setup +31.1 ps (est.), hold +3.0 ps; SIGNOFF PASS | signoff, tenth release run |
+| Core clock at SS, pso_stress | 941 ps | setup +11.7 ps (est.), hold +11.1 ps; SIGNOFF PASS | signoff, tenth release run |
 | Core clock at SS, pso_top | 941 ps | not signed off; setup +6.1 ps (est.) at SS, hold +8.2 ps at FF in a partial sign-off (clocks, slack, electrical) | signoff, eighth release run |
 | Data-net slew, A0 | at most 160 ps | every level passes | signoff electrical, seventh release run (top), sixth and seventh (partitions) |
 | Flat timing across the hierarchy | met at SS and FF in both modes | PASS: setup +8.2 ps at SS and hold +3.0 ps at FF in func mode, +49.6 ps and +3.0 ps in shift mode | own check, seventh release run |
@@ -50,7 +50,7 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Mutants | 85% over all, 70% in control | pso_slice 86.7% and 85%, pso_stress 96.7% and 85%, pso_top 96.7% and 90%, every survivor judged equivalent by reading the RTL (runs/mutants_first.rst) | signoff --only, commits 64e889f (stress) and 8cae8a8 (top, slice) |
 | Scan | every chain shifts; scan ports carry no functional path | every chain of every level shifts on the fourth release run's netlists (the top's ten chains among them), and the scan port proof passes at every level | own checks, fourth release run |
 | Control outputs known after reset | four-state run | 6 of 6 pass | own check, fourth release run |
-| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps; own B0 checks (run 7, earlier RTL): 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, ninth release run; own B0 checks, run 7 |
+| B0, pso_slice (hold 10 ps, slew 110 ps) | sign-off of the B0 configuration | SIGNOFF PASS, setup +4.1 ps, hold +7.1 ps; own B0 checks (run 7, earlier RTL): 447 cells added, 45 resized, 24 moved (0.08%), hold buffers 2.51% of cell area | signoff, tenth release run; own B0 checks, run 7 |
 | B0, pso_stress | sign-off of the B0 configuration | not signed off: SIGNOFF FAIL on slack alone (setup -3.4 ps at SS, hold +7.3 ps) | signoff, seventh release run |
 | B0, pso_top | sign-off of the B0 configuration | not signed off on any RTL; best trial (first release run's top A0): setup -29.5 ps at SS, hold +5.5 ps, 4 pins over 110 ps (up to 112.2 ps) | trial 3, B0 scripts of commit b8c8465 (runs/closure.rst) |
 
