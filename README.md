@@ -33,15 +33,15 @@ Figures marked (est.) rest on the SRAMs' typical-only timing views, which signof
 | Port registers within 5% of the mean (47.05 ps) | sign-off clocks | pso_slice 27.9 ps (381 registers), pso_stress 21.4 ps, pso_top within (sign-off clocks passes) | signoff, run 7 |
 | Throughput | 4 pixels per cycle, 4.25 Gpixel/s | 4.0000 pixels per cycle in the sustained workload, 4.25 Gpixel/s at 941 ps | bench `+test=workload` |
 | Die area | 23,750 / 22,620 / 139,200 um2 | 23,747, 22,578 and 139,028 um2 | signoff goals, fourth release run |
-| Utilization, A0 | 53% slices, 52% stress, within one point | 52.91% and 52.33% | own check, fourth release run |
+| Utilization, A0 | 53% slices, 52% stress, within one point | 52.91% and 52.31% | own check, tenth release run |
 | Die ratio of the top | 4.45:1 to 4.55:1 | 4.486:1 (789.750 x 176.040 um) | own check, fourth release run |
 | Cells, pso_slice | about 22,000 | 22,636 after synthesis | signoff, run 7 |
 | Cells, pso_stress | about 19,000 | 36,547 after synthesis on the RTL of commit d8b5414, 37,586 placed, off the estimate | synthesis and placement, seventh release run |
 | Cells, pso_top own logic | about 10,000 | 13,540 after synthesis, 17,001 placed with port buffers and repair, off the estimate | signoff and placement, run 7 |
-| SLVT share | at most 28% of cells | 1.96% (slice), 3.47% (stress), 2.42% (top) | own check, run 7 |
-| Clock slew at every tree pin | at most 80 ps | pso_slice 65.6 ps, pso_stress 51.5 ps, pso_top 68.4 ps, every corner and mode | own check, fourth release run |
+| SLVT share | at most 28% of cells | 1.96% (slice), 3.67% (stress); 2.42% (top) | own check, tenth release run (partitions), run 7 (top) |
+| Clock slew at every tree pin | at most 80 ps | pso_slice 65.6 ps, pso_stress 50.5 ps; pso_top 68.4 ps; every corner and mode | own check, tenth release run (partitions), fourth release run (top) |
 | Clock-pin slew at TT (sign-off clocks) | at most 60 ps | partitions pass; pso_top passes in a partial sign-off after the ECO's clock-pin stage (own reading: worst of 4,386 sinks 32.5 ps) | signoff, eighth release run |
-| Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 196.9 to 296.6 ps; pso_stress 58.7 ps over 209.0 to 267.7 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, run 7 |
+| Clock skew and insertion at SS | reported | pso_slice 99.7 ps over 197.4 to 297.1 ps; pso_stress 53.9 ps over 211.1 to 265.0 ps; the top's own registers 107.1 ps over 462.6 to 569.7 ps; every partition's registers within -16.8 to +28.8 ps of the top's mean at SS, TT and FF (47 ps budget) | own check, tenth release run (partitions), run 7 (top) |
 | IR drop inside a partition | 2.0% | slice 0.63% VDD, 0.49% VSS; stress 0.91%, 0.65% | signoff ir, run 7 |
 | IR drop at the top | 1.0% | 0.72% | signoff ir, fourth release run |
 | IR sum, partition and top | 3% per rail | 1.63% VDD, 1.23% VSS; passed again in the fourth release run, whose record gives no figure | own check, first release run |
